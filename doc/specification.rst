@@ -1,0 +1,334 @@
+nazca-ppc specification
+=======================
+
+nazca-ppc is the phasing and prephasing corrector of a DNA base-call chip, built
+in IHP SG13G2 at 140 MHz. Every core cycle it takes one cluster's four 12-bit
+color intensities, corrects them for color crosstalk and for phasing, calls the
+base with a 6-bit quality, and keeps a 128-bit history record per cluster that a
+DMA neighbor drains to DRAM and reloads. The block is four identical hardened
+partitions (``ppc_partition``, instances ``u_part0`` to ``u_part3``) around a
+top-level spine (``nazca_ppc``). Ports and registers are in the interface
+specification (doc/interface.rst in this repository's terms: *Interface*).
+
+Parameter ``W`` is the number of past calls in the lag correction, 4 to 6,
+default 5. It is a parameter of both levels.
+
+Normal operation
+----------------
+
+Clusters arrive in batches of 1,024 in index order. A chemistry cycle is a
+programmed number ``N`` of batches (2 to 64). Each cluster's index is 16 bits:
+
+======== =======================================================
+bits     meaning
+======== =======================================================
+[1:0]    partition (``u_part0`` .. ``u_part3``)
+[9:2]    SRAM address inside the partition
+[10]     bank (the batch's parity)
+[15:10]  batch tag, counting on modulo 64 across chemistry cycles
+======== =======================================================
+
+The top keeps an *expected index*, a 16-bit counter that starts at 0 after
+reset and steps by one for every slot it issues. The index is never reset at a
+chemistry-cycle boundary, so the batch tag counts on modulo 64 across cycles.
+Each slot goes to the partition that the expected index selects, so each
+partition gets at most one slot every four core cycles.
+
+Per slot the partition reads the cluster's record, computes, and writes the
+record back. The call of a pass is for the *previous* chemistry cycle, because
+the lead tap needs this cycle's intensities.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. ``>>>`` is an
+arithmetic (flooring) right shift, ``>>`` a logical one on a non-negative value.
+``sat_n(v)`` clamps ``v`` to the signed range of ``n`` bits.
+
+============== ======== ======================================================
+quantity       format   meaning
+============== ======== ======================================================
+raw[c]         u12      intensity of channel c (0 = A, 1 = C, 2 = G, 3 = T)
+M[r][c]        s10      crosstalk coefficient, 256 is 1.0
+lag[k]         u10      phasing row, k = 1..W, 1024 is 1.0
+lead           u10      prephasing coefficient, 1024 is 1.0
+s[c]           s16      crosstalk-corrected intensity
+x[c]           s16      phasing-corrected intensity
+b[k], a[k]     u2, u8   base and intensity of the call k cycles back
+============== ======== ======================================================
+
+History record
+--------------
+
+A record is 128 bits, stored as two 64-bit words at one address: the low word
+(bits [63:0]) in SRAM ``lo`` and the high word in SRAM ``hi`` of the bank.
+
+============================ ==================================================
+bits                         field
+============================ ==================================================
+[11:0], [23:12], ... [47:36] ``raw_prev``: raw intensities of the last pass,
+                             channels 0 to 3
+[48+10(k-1)+1 : 48+10(k-1)]  ``b[k]``, base of call k (k = 1 is the newest)
+[48+10(k-1)+9 : 48+10(k-1)+2] ``a[k]``, intensity of call k
+[125 : 48+10W]               reserved, written as zero
+[126]                        ``missing``: ``raw_prev`` stands for a cycle in
+                             which the cluster was missing
+[127]                        ``valid``: ``raw_prev`` holds a pass's intensities
+============================ ==================================================
+
+Fields beyond call W of a loaded record are ignored, and every write-back
+writes the reserved bits as zero. A record of all zeros is a new cluster.
+
+Datapath of one slot
+--------------------
+
+A slot is *normal* (intensities from the intensity port) or *blank* (issued by
+the top for a missing cluster or in the closing pass). A blank slot uses raw
+intensities of zero and the lead term off. Let ``raw_now`` be the slot's
+intensities and ``raw_prev``, ``b[k]``, ``a[k]``, ``valid`` and ``missing``
+the fields of the record read.
+
+Crosstalk, for both vectors (``v`` = ``raw_now`` gives ``s_now``, ``v`` =
+``raw_prev`` gives ``s_prev``)::
+
+    s[r] = (M[r][0]*v[0] + M[r][1]*v[1] + M[r][2]*v[2] + M[r][3]*v[3] + 128) >>> 8
+
+The sum fits 24 bits and the result fits s16 without clamping.
+
+Phasing, for each channel ``c``::
+
+    lag_sum[c]  = sum over k = 1..W with b[k] == c of lag[k] * a[k]
+    lag_corr[c] = (lag_sum[c] + 32) >> 6
+    lead_corr[c] = (lead_eff * s_now[c] + 512) >>> 10
+    x[c] = sat16(s_prev[c] - lag_corr[c] - lead_corr[c])
+
+``lead_eff`` is ``lead`` in a normal slot and 0 in a blank one. A call with
+``a[k]`` of zero contributes nothing, so a new record needs no special case.
+
+Base call. ``b0`` is the channel with the largest ``x``; on a tie the lowest
+channel wins. ``x1 = x[b0]`` and ``x2`` is the largest ``x`` of the other
+three channels::
+
+    if missing:      q = 0
+    elif x1 <= 0:    q = 0
+    elif x2 <= 0:    q = 63
+    else:            q = min(63, floor(16 * (x1 - x2) / x2))
+    a0 = 0 if x1 <= 0 else min(255, x1 >> 4)
+
+Call emission. A call is emitted if and only if ``valid`` is set; it is the call
+for the chemistry cycle of ``raw_prev``. The call word is ``{index[15:0],
+b0[1:0], q[5:0], a0[7:0]}``. The first pass over a cluster therefore emits no
+call.
+
+Record update::
+
+    raw_prev <= raw_now            (zero for a blank slot)
+    if valid: b[k+1], a[k+1] <= b[k], a[k] for k = 1..W-1;  b[1], a[1] <= b0, a0
+    valid    <= 1
+    missing  <= 1 for a blank slot, 0 for a normal one
+
+Estimator sample. A sample is taken from a normal slot when ``valid`` is set,
+``missing`` is clear and ``b[1] != b0``. It uses channel ``c = b[1]``, where
+the newest past call left light, and three 12-bit two's complement terms::
+
+    x_lag  = a[1] << 3
+    x_lead = sat12(s_now[c] >>> 3)
+    y      = sat12(x[c] >>> 3)
+
+Index errors, blank slots and the closing pass
+----------------------------------------------
+
+For each cluster at the intensity port the top takes ``d``, the difference
+``index - expected`` modulo 2^16, read as a signed 16-bit number:
+
+* ``d < 0`` (an old index or a repeat): the cluster is accepted and dropped.
+  STATUS.index_dropped is set and DROP_COUNT counts it.
+* ``d = 0``: a normal slot is issued.
+* ``d > 0`` (a gap, also a new batch tag before a batch is complete): the top
+  first issues ``d`` blank slots, one per cycle as records allow, for the
+  missing indices, then the normal slot. STATUS.index_gap is set and
+  SKIP_COUNT counts the blank slots.
+
+A blank slot for a missing cluster calls the previous cycle from ``raw_prev``
+with the lead off, so that cycle's call is not lost, and marks the record
+``missing``. The next pass then calls the missing cycle with quality 0 and
+takes no estimator sample.
+
+The closing pass (COMMAND.close) issues blank slots for the ``N`` x 1,024
+indices from the expected index on, so that the last chemistry cycle of a run
+is called, with the lead off and no estimator sample. It then flushes. A flush
+(COMMAND.flush, or the end of the closing pass) starts the drain of the bank of
+the last issued slot. From a close or flush command until the next core reset
+the intensity port accepts nothing.
+
+Chemistry cycles
+----------------
+
+The top counts issued slots. A chemistry cycle starts with the first slot after
+reset and then every ``N`` x 1,024 slots, where ``N`` is CYCLE_BATCHES clamped
+to 2..64 and sampled when the cycle's first slot is issued. Every slot carries
+the parity of its chemistry cycle.
+
+Coefficients
+------------
+
+The top holds the master crosstalk matrix, row and lead (registers XTALK, ROW,
+LEAD). Each partition holds a shadow and a working copy. Reset loads the
+identity matrix (256 on the diagonal, 0 elsewhere), a row of zeros and a lead
+of zero into every copy.
+
+COMMAND.apply, or an accepted estimator result, starts a broadcast: the top
+sends the whole master set (16 + W + 1 coefficients, one per cycle) over the
+coefficient bus to all shadows. When the broadcast is complete the set is
+*pending*. The first slot that each partition receives in a chemistry cycle
+carries the commit flag if a set is pending at the moment the cycle's first slot
+is issued. The partition copies its shadow crosstalk matrix into the working
+matrix when that slot reaches the crosstalk stage, and the shadow row and lead
+when it reaches the phasing stage, so every slot of a chemistry cycle uses one
+set. The pending flag then clears. The coefficient bus is idle from the issue
+of a commit-flagged slot until 32 cycles after it.
+
+A write to any XTALK, ROW or LEAD register while an apply is broadcasting or
+pending cancels it (STATUS.apply_cancelled), so a half-written set is never
+committed. Software must then write COMMAND.apply again. The set committed is
+therefore always a whole set from one apply.
+
+Estimator
+---------
+
+Each sample gives five products, each a 23-bit signed value::
+
+    ll = x_lag*x_lag   lq = x_lag*x_lead   qq = x_lead*x_lead
+    ly = x_lag*y       qy = x_lead*y
+
+which are summed into five 40-bit signed accumulators, each a one-cycle adder
+loop. At most 64 x 1,024 = 2^16 samples fall in a chemistry cycle, and each
+product is at most 2^22 in magnitude, so no sum can exceed 2^38. An overflow flag
+per accumulator, registered after the loop, records a signed overflow all the
+same.
+
+The sums of a chemistry cycle are copied to a second set and cleared when the
+first sample of the next cycle arrives, or 32 cycles after that cycle's first
+slot is issued if no sample of it has arrived by then. The accumulation goes on
+with no bubble.
+
+When CONTROL.est_enable is set, each copied set is solved while the next cycle
+streams, by Cramer's rule with sequential multipliers and a sequential divider::
+
+    det = Sll*Sqq - Slq*Slq
+    n_p = Sly*Sqq - Slq*Sqy
+    n_q = Sll*Sqy - Slq*Sly
+
+The result is rejected, the master row and lead are kept and a STATUS bit is set
+in each of these cases, checked in this order:
+
+* any of the five sums overflowed: est_overflow;
+* ``det == 0`` or ``det >> 40 < DET_THRESHOLD``: est_singular;
+* ``n_p < 0``, ``n_q < 0``, ``n_p >= det`` or ``n_q >= det``, or a rate above
+  RATE_MAX: est_range.
+
+Otherwise ``p = floor(n_p * 1024 / det)`` and ``q = floor(n_q * 1024 / det)``
+(both u10), and the row advances from the master row::
+
+    row[0] = 1024
+    lag'[k] = min(1023, ((1024 - p) * lag[k] + p * lag[k-1] + 512) >> 10)   k = 1..W
+    lead'   = q
+
+The new row and lead are written into the masters, EST_RESULT records ``p``
+and ``q``, and a broadcast starts. The estimate from chemistry cycle t
+therefore sets the row used in cycle t + 2. The solve takes fewer than 400
+cycles, far less than the shortest chemistry cycle (2,048 slots).
+
+Memories and bank hand-off
+--------------------------
+
+Each partition has two banks of two ``ppc_sram_256x64`` (low and high word).
+Bank 0 holds even batches and bank 1 odd ones. Every bank runs a fixed
+four-cycle slot wheel, the same phase in both banks: record read, write-back,
+drain read, reload write. A slot is used whatever the bank's role, so the drain
+and reload of one bank can go on while that bank processes again.
+
+* The DMA loads records in index order, one stream over all batches: batch 0
+  into bank 0, batch 1 into bank 1, batch 2 into bank 0 and so on. The top
+  routes record ``j`` of a batch to partition ``j[1:0]``, address ``j[9:2]``.
+* Both banks are empty after reset, so the first two batches load at once. A
+  record of a later batch loads only after the same address of that bank has
+  been drained.
+* The top issues the slot of index ``i`` only once record ``i`` has been written
+  into its bank. A late record therefore holds ``in_ready`` and never delays a
+  call.
+* When the first slot of a batch is issued, the top tells every partition to
+  drain the bank of the previous batch. A partition starts that drain once no
+  slot of that bank is left in its pipeline, then reads addresses 0 to 255 in
+  order. The top merges the four partitions' drains in index order to the drain
+  port, one record a cycle.
+
+At full rate the DMA moves one record a cycle each way, so the load and drain
+ports have no idle cycles in steady state. A DMA stall costs intake cycles and
+nothing else.
+
+Links between the top and a partition
+-------------------------------------
+
+Every link is registered at both ends. ``in``, ``load``, ``drain`` carry
+valid/ready. The receiver holds a skid FIFO of 6 entries and registers its
+ready, which is high while the FIFO holds fewer than 2 entries, so the four
+entries left cover the round trip of ready and data through the registers at
+both ends. ``call`` and ``est`` have no ready: the partition produces exactly one
+call result per slot (with an emit flag) and the top issues a slot to a partition
+only while its receive FIFO for that partition has room for every result in
+flight. ``coef`` and ``bank`` are valid-only commands.
+
+The top merges the call results round-robin in slot order and sends emitted
+calls to the call port. Samples reach the estimator in slot order, at most one
+per cycle, because all partitions have the same pipeline length.
+
+Latency
+-------
+
+From the intake handshake at the block port to ``call_valid`` at the block port
+a call takes at most 24 core cycles when ``call_ready`` is held high. The
+budget, in core cycles:
+
+=================================================== ======= =======
+stage                                               level   cycles
+=================================================== ======= =======
+intake port register (west end of the spine)        top     1
+spine pipeline register                             top     1
+partition input register and receive FIFO           part.   2
+wait for the bank's read slot                       part.   0 to 3
+SRAM read (address registered in the macro)         part.   1
+read-data capture flops at the SRAM pin edge        part.   1
+crosstalk multiply and sum                          part.   2
+lag and lead subtraction                            part.   2
+brightest and second brightest                      part.   1
+quality                                             part.   3
+partition output register                           part.   1
+spine receive register, FIFO and round-robin merge  top     3
+call output register (east end)                     top     1
+total                                                       19 to 22
+=================================================== ======= =======
+
+The 2 to 5 spare cycles are the only slack for later retiming.
+
+Throughput
+----------
+
+With the DMA and call sink always ready the block takes one cluster per core
+cycle, whatever W, across batch and chemistry-cycle boundaries. A closing pass,
+a flush, a gap and a late record cost intake cycles.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (140 MHz) clocks everything but the register-port front end, which
+runs on ``reg_clk`` (50 MHz, asynchronous). Both resets are active low,
+asserted asynchronously and released through a two-flop synchronizer in their
+own domain (``ppc_reset_sync``); each partition has its own synchronizer on
+``core_rst_n``. In test mode the synchronizers are bypassed by the raw reset
+pins. The register port is the only clock crossing. What each reset does alone,
+and each reset's minimum length, are stated in the interface specification.
+
+Clock gates (``ppc_clock_gate``, test enable from ``scan_en``) gate the
+estimator solver, the coefficient and configuration registers and the idle
+bank's pipeline registers.
