@@ -159,7 +159,10 @@ indices from the expected index on, so that the last chemistry cycle of a run
 is called, with the lead off and no estimator sample. It then flushes. A flush
 (COMMAND.flush, or the end of the closing pass) starts the drain of the bank of
 the last issued slot. From a close or flush command until the next core reset
-the intensity port accepts nothing.
+the intensity port accepts nothing. Software gives close or flush only at a
+batch boundary, once. The closing pass takes ``N`` from CYCLE_BATCHES when the
+command is taken, starts a chemistry cycle of its own and counts in
+CYCLE_COUNT.
 
 Chemistry cycles
 ----------------
@@ -190,13 +193,16 @@ of a commit-flagged slot until 32 cycles after it.
 
 A write to any XTALK, ROW or LEAD register while an apply is broadcasting or
 pending cancels it (STATUS.apply_cancelled), so a half-written set is never
-committed. Software must then write COMMAND.apply again. The set committed is
+committed. Software must then write COMMAND.apply again. The same holds for a
+set that came from an estimator result. A write to a ROW entry past W is
+ignored and cancels nothing, and an apply while a set is pending broadcasts the
+masters again. The set committed is
 therefore always a whole set from one apply.
 
 Estimator
 ---------
 
-Each sample gives five products, each a 23-bit signed value::
+Each sample gives five products, each a 24-bit signed value::
 
     ll = x_lag*x_lag   lq = x_lag*x_lead   qq = x_lead*x_lead
     ly = x_lag*y       qy = x_lead*y
@@ -235,7 +241,9 @@ Otherwise ``p = floor(n_p * 1024 / det)`` and ``q = floor(n_q * 1024 / det)``
     lead'   = q
 
 The new row and lead are written into the masters, EST_RESULT records ``p``
-and ``q``, and a broadcast starts. The estimate from chemistry cycle t
+and ``q``, and a broadcast starts, so the masters change during cycle t + 1. If
+CONTROL.est_enable is clear when the sums are copied, they are discarded. The
+estimate from chemistry cycle t
 therefore sets the row used in cycle t + 2. The solve takes fewer than 400
 cycles, far less than the shortest chemistry cycle (2,048 slots).
 
