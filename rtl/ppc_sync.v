@@ -1,5 +1,7 @@
 // Two-flop synchronizer for a level from another clock domain.
-module ppc_sync (
+module ppc_sync #(
+    parameter RESET_VALUE = 1'b0
+) (
     input  wire clk,
     input  wire rst_n,
     input  wire d,
@@ -11,8 +13,8 @@ module ppc_sync (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
+            stage1 <= RESET_VALUE;
+            stage2 <= RESET_VALUE;
         end else begin
             stage1 <= d;
             stage2 <= stage1;

@@ -1,0 +1,123 @@
+// Call merge: credits per partition and strict round-robin in slot order.
+module ppc_top_call #(
+    parameter DEPTH = 8   // results in flight per partition
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // RECEIVE REGISTERS
+    input  wire [3:0]   receive_valid,
+    input  wire [131:0] receive_data,
+
+    // CREDITS
+    input  wire         slot_valid,
+    input  wire [1:0]   slot_part,
+    output wire [3:0]   credit_ok,
+
+    // CALL PORT
+    output reg          call_valid,
+    input  wire         call_ready,
+    output reg  [31:0]  call_data
+);
+
+    localparam [3:0] FULL = DEPTH;
+
+    wire [131:0] head;
+    wire [3:0]   not_empty;
+    wire [15:0]  count;
+    reg  [15:0]  credit;
+    reg  [1:0]   turn;
+    reg          merge_valid;
+    reg  [31:0]  merge_data;
+
+    wire [32:0] turn_head  = head[33*turn +: 33];
+    wire        turn_ready = not_empty[turn];
+    wire        out_take   = ~call_valid | call_ready;
+    wire        merge_take = ~merge_valid | out_take;
+    // A result without a call is dropped at the merge without waiting.
+    wire        pop_any    = turn_ready & (merge_take | ~turn_head[32]);
+
+    // FIFOS AND CREDITS
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : gen_fifo
+            wire pop   = pop_any & (turn == part);
+            wire issue = slot_valid & (slot_part == part);
+
+            ppc_top_fifo #(
+                .WIDTH        (33),
+                .DEPTH        (DEPTH),
+                .POINTER_BITS (3),
+                .COUNT_BITS   (4)
+            ) u_fifo (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .push      (receive_valid[part]),
+                .push_data (receive_data[33*part +: 33]),
+                .pop       (pop),
+                .head      (head[33*part +: 33]),
+                .count     (count[4*part +: 4])
+            );
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    credit[4*part +: 4] <= FULL;
+                end else if (issue & ~pop) begin
+                    credit[4*part +: 4] <= credit[4*part +: 4] - 4'd1;
+                end else if (pop & ~issue) begin
+                    credit[4*part +: 4] <= credit[4*part +: 4] + 4'd1;
+                end
+            end
+
+            assign not_empty[part] = (count[4*part +: 4] != 4'd0);
+            assign credit_ok[part] = (credit[4*part +: 4] != 4'd0);
+        end
+    endgenerate
+
+    // MERGE REGISTER AND OUTPUT REGISTER
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn        <= 2'd0;
+            merge_valid <= 1'b0;
+            call_valid  <= 1'b0;
+        end else begin
+            if (pop_any) begin
+                turn <= turn + 2'd1;
+            end
+            if (merge_take) begin
+                merge_valid <= turn_ready & turn_head[32];
+            end
+            if (out_take) begin
+                call_valid <= merge_valid;
+            end
+        end
+    end
+
+    wire merge_clk;
+    wire output_clk;
+
+    ppc_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (merge_take),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    ppc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (out_take),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        merge_data <= turn_head[31:0];
+    end
+
+    always @(posedge output_clk) begin
+        call_data <= merge_data;
+    end
+
+endmodule

@@ -1,0 +1,112 @@
+// Drain merge: four receive FIFOs joined in index order.
+module ppc_top_drain (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // RECEIVE REGISTERS
+    input  wire [3:0]   receive_valid,
+    input  wire [511:0] receive_data,
+    output wire [3:0]   room,
+
+    // DRAIN PORT
+    output reg          drain_valid,
+    input  wire         drain_ready,
+    output reg  [127:0] drain_data,
+
+    // PROGRESS
+    input  wire         bank_command,
+    input  wire         flushed,
+    output reg  [15:0]  drained_count,
+    output wire         drained
+);
+
+    wire [511:0] head;
+    wire [3:0]   not_empty;
+    wire [11:0]  count;
+    reg  [1:0]   turn;
+    reg  [11:0]  owed;   // records commanded but not yet out
+
+    wire take     = ~drain_valid | drain_ready;
+    wire pop_any  = take & not_empty[turn];
+    wire transfer = drain_valid & drain_ready;
+
+    // FIFOS
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : gen_fifo
+            ppc_top_fifo #(
+                .WIDTH        (128),
+                .DEPTH        (6),
+                .POINTER_BITS (3),
+                .COUNT_BITS   (3)
+            ) u_fifo (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .push      (receive_valid[part]),
+                .push_data (receive_data[128*part +: 128]),
+                .pop       (pop_any & (turn == part)),
+                .head      (head[128*part +: 128]),
+                .count     (count[3*part +: 3])
+            );
+            assign not_empty[part] = (count[3*part +: 3] != 3'd0);
+            assign room[part]      = (count[3*part +: 3] < 3'd2);
+        end
+    endgenerate
+
+    // MERGE AND OUTPUT REGISTER
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_valid <= 1'b0;
+            turn        <= 2'd0;
+        end else begin
+            if (take) begin
+                drain_valid <= not_empty[turn];
+            end
+            if (pop_any) begin
+                turn <= turn + 2'd1;
+            end
+        end
+    end
+
+    wire output_clk;
+
+    ppc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (pop_any),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        drain_data <= head[128*turn +: 128];
+    end
+
+    // DRAIN PROGRESS
+    // Transfers are counted a cycle late, to keep drain_ready off the counters.
+    reg counted;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            counted       <= 1'b0;
+            drained_count <= 16'd0;
+            owed          <= 12'd0;
+        end else begin
+            counted <= transfer;
+            if (counted) begin
+                drained_count <= drained_count + 16'd1;
+            end
+            if (bank_command & ~counted) begin
+                owed <= owed + 12'd1024;
+            end else if (bank_command & counted) begin
+                owed <= owed + 12'd1023;
+            end else if (counted) begin
+                owed <= owed - 12'd1;
+            end
+        end
+    end
+
+    assign drained = flushed & (owed == 12'd0);
+
+endmodule
