@@ -247,7 +247,7 @@ class PpcModel:
     chemistry cycle starts before reading estimator results).
     """
 
-    def __init__(self, width=5):
+    def __init__(self, width=4):
         if width not in (4, 5, 6):
             raise ModelError("W must be 4, 5 or 6")
         self.width = width
@@ -545,7 +545,7 @@ def check_case(folder, width):
 def main():
     parser = argparse.ArgumentParser(description="Check a test case folder against the reference model.")
     parser.add_argument("folders", nargs="+")
-    parser.add_argument("--width", type=int, default=5)
+    parser.add_argument("--width", type=int, default=4)
     arguments = parser.parse_args()
     failed = False
     for folder in arguments.folders:

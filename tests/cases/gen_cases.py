@@ -32,7 +32,7 @@ DRAM_LINES = 70000
 
 # CASE WRITER
 class Case:
-    def __init__(self, name, width=5):
+    def __init__(self, name, width=4):
         self.name = name
         self.width = width
         self.model = PpcModel(width)
@@ -257,7 +257,7 @@ SMOKE_MATRIX = (
 
 
 # CASES
-def smoke(width=5, name="smoke"):
+def smoke(width=4, name="smoke"):
     case = Case(name, width)
     case.segment(random_image(11 + width, 2 * BATCH, width))
     case.csr_check(REG_ID)
@@ -274,7 +274,7 @@ def smoke(width=5, name="smoke"):
     return case
 
 
-def workload(width=5):
+def workload(width=4):
     case = Case("workload", width)
     batches = 4
     clusters = batches * BATCH
@@ -302,7 +302,7 @@ def workload(width=5):
     return case
 
 
-def index_errors(width=5):
+def index_errors(width=4):
     case = Case("index_errors", width)
     case.segment(random_image(21, 2 * BATCH, width, valid_share=1.0, missing_share=0.0))
     generator = random.Random(5)
@@ -351,7 +351,7 @@ def index_errors(width=5):
 SATURATING_MATRIX = tuple(511 if row == column else 200 for row in range(4) for column in range(4))
 
 
-def estimator(width=5):
+def estimator(width=4):
     case = Case("estimator", width)
     clusters = 2 * BATCH
     cycles = 5
@@ -413,7 +413,7 @@ def estimator(width=5):
     return case
 
 
-def apply_cancel(width=5):
+def apply_cancel(width=4):
     case = Case("apply_cancel", width)
     case.segment(random_image(31, 2 * BATCH, width, valid_share=1.0, missing_share=0.0))
     generator = random.Random(7)
@@ -462,7 +462,7 @@ def apply_cancel(width=5):
     return case
 
 
-def reset_core(width=5):
+def reset_core(width=4):
     case = Case("reset_core", width)
     case.segment(random_image(41, 2 * BATCH, width))
     generator = random.Random(8)
@@ -490,7 +490,7 @@ def reset_core(width=5):
     return case
 
 
-def reset_reg(width=5):
+def reset_reg(width=4):
     case = Case("reset_reg", width)
     case.segment(random_image(51, 2 * BATCH, width))
     generator = random.Random(10)
@@ -528,7 +528,7 @@ CASES = {
     "apply_cancel": apply_cancel,
     "reset_core": reset_core,
     "reset_reg": reset_reg,
-    "w4_smoke": lambda: smoke(4, "w4_smoke"),
+    "w5_smoke": lambda: smoke(5, "w5_smoke"),
     "w6_smoke": lambda: smoke(6, "w6_smoke"),
 }
 
