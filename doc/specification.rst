@@ -295,8 +295,11 @@ Latency
 -------
 
 From the intake handshake at the block port to ``call_valid`` at the block port
-a call takes at most 24 core cycles when ``call_ready`` is held high. The
-budget, in core cycles:
+a call takes at most 24 core cycles when ``call_ready`` is held high. An index
+gap is the one exception: the top learns of it only after the cluster that
+reveals it has been taken, so that cluster, and the one taken in the next
+cycle, wait behind the ``d`` blank slots and are late by up to ``d`` cycles.
+The budget, in core cycles:
 
 =================================================== ======= =======
 stage                                               level   cycles
@@ -338,5 +341,6 @@ pins. The register port is the only clock crossing. What each reset does alone,
 and each reset's minimum length, are stated in the interface specification.
 
 Clock gates (``ppc_clock_gate``, test enable from ``scan_en``) gate the
-estimator solver, the coefficient and configuration registers and the idle
-bank's pipeline registers.
+estimator solver, the coefficient and configuration registers, the receive FIFO
+entries and the per-slot pipeline registers of the partitions, which load only
+once every four cycles. Every gated group has at least 18 flops.

@@ -1,0 +1,192 @@
+include tools/tools.mk
+
+THREADS ?= 4
+W ?= 4
+PARAMETERS := W=$(W)
+
+# KIT
+# The open flow's copy of the IHP views, which sign-off reads as well.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SIGNOFF_DIR := /opt/signoff
+
+# Synthesis maps every flop to sg13g2_dfrbpq_1, so that the scan swap has one plain flop
+# to replace. Clock gates come only from the RTL.
+DONT_USE_SYNTH := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* \
+  sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+SYNTH_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# DESIGN
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+PARTITION_RTL ?= $(filter-out rtl/nazca_ppc.v rtl/ppc_top_%,$(RTL))
+TOP_RTL ?= $(filter-out rtl/ppc_part_%,$(RTL))
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PARTITION_DIR := $(BUILD)/partition
+
+.PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
+  partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
+  ci-equiv ci-early check-floorplan clean xcheck w-variants FORCE
+all: partition-place
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs, which is rewritten only when their content or
+# the stage's settings change, so an edit that restores a file causes no rebuild.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; printf '%s\n' '$3'; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs of $(notdir $(basename $1)) changed"; fi
+endef
+
+# SYNTHESIS
+PARTITION_SDC := constraints/ppc_partition_func.sdc
+TOP_SDC := constraints/nazca_ppc_func.sdc
+PARTITION_NETLIST := $(SYNTH_DIR)/partition/ppc_partition.v
+TOP_NETLIST := $(SYNTH_DIR)/top/nazca_ppc.v
+
+synth: synth-partition synth-top
+synth-partition: $(PARTITION_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SYNTH_DIR)/partition.stamp: FORCE
+	$(call stamp,$@,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(PARAMETERS) $(DONT_USE_SYNTH))
+
+$(PARTITION_NETLIST): $(SYNTH_DIR)/partition.stamp
+	$(call synthesize,ppc_partition,$(SYNTH_DIR)/partition,$(PARTITION_RTL),$(PARTITION_SDC),)
+	@cat $(SYNTH_DIR)/partition/results.rpt
+
+$(SYNTH_DIR)/top.stamp: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(PARAMETERS) $(DONT_USE_SYNTH))
+
+$(TOP_NETLIST): $(SYNTH_DIR)/top.stamp
+	$(call synthesize,nazca_ppc,$(SYNTH_DIR)/top,$(TOP_RTL),$(TOP_SDC),ppc_partition)
+	@cat $(SYNTH_DIR)/top/results.rpt
+
+# PARTITION LAYOUT
+# Each stage reads the database of the one before and writes its own.
+export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW PLATFORM_DIR THREADS
+LAYOUT_COMMON := flow/common/kit.tcl flow/common/cells.tcl flow/common/checks.tcl \
+  flow/partition/settings.tcl flow/partition/pin_order.tcl
+
+PARTITION_FLOORPLAN := $(PARTITION_DIR)/1_floorplan.odb
+PARTITION_SCAN := $(PARTITION_DIR)/2_scan.odb
+PARTITION_GRID := $(PARTITION_DIR)/3_grid.odb
+PARTITION_PLACED := $(PARTITION_DIR)/4_global_place.odb
+PARTITION_DETAIL := $(PARTITION_DIR)/5_detail_place.odb
+
+partition-place: $(PARTITION_PLACED)
+partition-detail: $(PARTITION_DETAIL)
+
+$(PARTITION_DIR)/1_floorplan.stamp: FORCE | $(PARTITION_NETLIST)
+	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(LAYOUT_COMMON) flow/partition/floorplan.tcl,$(PNR_VERSION))
+$(PARTITION_FLOORPLAN): $(PARTITION_DIR)/1_floorplan.stamp
+	NETLIST=$(PARTITION_NETLIST) SDC=$(PARTITION_SDC) RESULT=$@ \
+	  $(call layout,flow/partition/floorplan.tcl,$(PARTITION_DIR)/1_floorplan.log)
+
+$(PARTITION_DIR)/2_scan.stamp: FORCE | $(PARTITION_FLOORPLAN)
+	$(call stamp,$@,$(PARTITION_FLOORPLAN) $(PARTITION_SDC) $(LAYOUT_COMMON) flow/partition/scan_swap.tcl,$(PNR_VERSION))
+$(PARTITION_SCAN): $(PARTITION_DIR)/2_scan.stamp
+	SOURCE=$(PARTITION_FLOORPLAN) SDC=$(PARTITION_SDC) RESULT=$@ \
+	  $(call layout,flow/partition/scan_swap.tcl,$(PARTITION_DIR)/2_scan.log)
+
+$(PARTITION_DIR)/3_grid.stamp: FORCE | $(PARTITION_SCAN)
+	$(call stamp,$@,$(PARTITION_SCAN) $(LAYOUT_COMMON) flow/partition/grid.tcl,$(PNR_VERSION))
+$(PARTITION_GRID): $(PARTITION_DIR)/3_grid.stamp
+	SOURCE=$(PARTITION_SCAN) RESULT=$@ \
+	  $(call layout,flow/partition/grid.tcl,$(PARTITION_DIR)/3_grid.log)
+
+$(PARTITION_DIR)/4_global_place.stamp: FORCE | $(PARTITION_GRID)
+	$(call stamp,$@,$(PARTITION_GRID) $(PARTITION_SDC) $(LAYOUT_COMMON) flow/partition/global_place.tcl \
+	  flow/partition/scan_stitch.tcl,$(PNR_VERSION))
+$(PARTITION_PLACED): $(PARTITION_DIR)/4_global_place.stamp
+	SOURCE=$(PARTITION_GRID) SDC=$(PARTITION_SDC) RESULT=$@ \
+	  $(call layout,flow/partition/global_place.tcl,$(PARTITION_DIR)/4_global_place.log)
+
+$(PARTITION_DIR)/5_detail_place.stamp: FORCE | $(PARTITION_PLACED)
+	$(call stamp,$@,$(PARTITION_PLACED) $(PARTITION_SDC) $(LAYOUT_COMMON) flow/partition/detail_place.tcl,$(PNR_VERSION))
+$(PARTITION_DETAIL): $(PARTITION_DIR)/5_detail_place.stamp
+	SOURCE=$(PARTITION_PLACED) SDC=$(PARTITION_SDC) RESULT=$@ \
+	  $(call layout,flow/partition/detail_place.tcl,$(PARTITION_DIR)/5_detail_place.log)
+
+# PICTURE AND FLOORPLAN CHECK
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+PARTITION_PLACED_DEF := $(PARTITION_DIR)/4_global_place.def
+
+partition-image: $(PARTITION_DIR)/placed.png
+$(PARTITION_DIR)/placed.png: $(PARTITION_PLACED)
+	DEF=$(PARTITION_PLACED_DEF) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/save_image.tcl > $(PARTITION_DIR)/placed_image.log 2>&1
+
+check-floorplan: $(PARTITION_PLACED)
+	DEF=$(PARTITION_PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(PARTITION_DIR)/check_floorplan.log 2>&1 \
+	  || { grep "FAIL\|Error" $(PARTITION_DIR)/check_floorplan.log; exit 1; }
+	@grep "^PASS\|^NOTE\|faults" $(PARTITION_DIR)/check_floorplan.log
+
+# EQUIVALENCE
+# The placed partition against its RTL, in functional mode with scan held off.
+PARTITION_REFERENCE := $(PARTITION_DIR)/reference/ppc_partition.v
+
+$(PARTITION_DIR)/reference.stamp: FORCE
+	$(call stamp,$@,$(PARTITION_RTL) tools/tools.mk,$(SYNTH_VERSION) $(PARAMETERS))
+$(PARTITION_REFERENCE): $(PARTITION_DIR)/reference.stamp
+	mkdir -p $(dir $@)
+	$(call write_reference,ppc_partition,$@,$(PARTITION_RTL),,scan_out)
+
+partition-equiv: $(PARTITION_DIR)/equiv/proved
+$(PARTITION_DIR)/equiv.stamp: FORCE | $(PARTITION_PLACED) $(PARTITION_REFERENCE)
+	$(call stamp,$@,$(PARTITION_DIR)/4_global_place.v $(PARTITION_REFERENCE) tools/tools.mk tools/equiv_job.py,$(EQUIV_VERSION))
+$(PARTITION_DIR)/equiv/proved: $(PARTITION_DIR)/equiv.stamp
+	rm -f $@
+	$(call prove_equal,ppc_partition,$(PARTITION_REFERENCE),$(PARTITION_DIR)/4_global_place.v,\
+	  $(PARTITION_DIR)/equiv/job.yaml,core_clk,scan_en=0,core_rst_n=0,scan_out,$(SYNTH_DIR)/partition/stages)
+	touch $@
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, its floorplan check and its proof, then the
+# early sign-off of the placed partition and of the synthesized top.
+SIGNOFF := signoff
+
+ci-flow: partition-place check-floorplan
+ci-equiv: partition-equiv
+ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
+	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
+ci: ci-flow ci-equiv ci-early
+
+# OWN SIMULATIONS
+# The four-state check that no control output is unknown after reset, and the bench's
+# smoke case on the RTL built with the other values of W (the sign-off bench overrides no
+# parameter, so these runs take a copy of the RTL with another default).
+VARIANT_DIR := $(BUILD)/variants
+
+xcheck:
+	$(call four_state,nazca_ppc_xcheck_tb,tests/xcheck/nazca_ppc_xcheck_tb.sv $(RTL),$(BUILD)/xcheck/xcheck.log)
+
+w-variants: w5-variant w6-variant
+w%-variant:
+	rm -rf $(VARIANT_DIR)/w$* && mkdir -p $(VARIANT_DIR)/w$*
+	for file in $(RTL); do sed -E 's/^( *parameter W = )[0-9]+/\1$*/' $$file > $(VARIANT_DIR)/w$*/$$(basename $$file); done
+	test "$$(grep -l 'parameter W = $*' $(VARIANT_DIR)/w$*/*.v | wc -l)" -ge 2
+	$(call bench_run,$(addprefix $(VARIANT_DIR)/w$*/,$(notdir $(RTL))) tb/nazca_ppc_tb.sv,+case=w$*_smoke,$(VARIANT_DIR)/w$*.log)
+
+include flow/top/top.mk
+
+# LATER STAGES
+partition-cts partition-route partition-final signoff:
+	@echo "$@: not written yet"; exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \
+	  $(PARTITION_DIR)/*.stamp $(PARTITION_DIR)/*.log $(PARTITION_DIR)/reports $(PARTITION_DIR)/equiv \
+	  $(PARTITION_DIR)/reference $(PARTITION_DIR)/placed.png
+
+FORCE:

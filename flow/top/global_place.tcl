@@ -1,0 +1,43 @@
+source flow/top/design.tcl
+
+# GLOBAL PLACEMENT
+# First each spine unit is placed in its region by wire length alone. The units then leave
+# their regions, which would keep every buffer of the timing repair outside them, and the
+# placement goes on from there with timing.
+global_placement -density $::place_density
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $::place_density
+global_connect
+
+# REPORTS AT THE SLOW CORNER
+set reports [file dirname $env(RESULT)]/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $reports/global_place_setup.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1 \
+    -fields {fanout cap slew} > $reports/global_place_worst.rpt
+report_wns > $reports/global_place_wns.rpt
+report_tns > $reports/global_place_tns.rpt
+report_design_area
+report_wns
+report_tns
+
+# The DEF and netlist come ahead of the checks, so a failed stage can still be looked at.
+write_def [file rootname $env(RESULT)].def
+write_verilog [file rootname $env(RESULT)].v
+
+# CHECKS
+check_constrained $reports/global_place_unconstrained.rpt
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $env(RESULT)

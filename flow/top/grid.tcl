@@ -1,0 +1,134 @@
+source flow/top/design.tcl
+
+# Straps and pitches go on a 10 nm grid, a multiple of the manufacturing grid.
+proc on_grid {value} { expr {round($value * 100) / 100.0} }
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TRUNK PLACES
+# North-south current has only the TopMetal1 trunks in the west margin, the centre
+# channel and the east margin, so each rail's trunk there is wider than the 25 um that
+# the drop budget needs. Offsets of the grid commands are strap centres.
+set trunk_width $::trunk_width
+set trunk_gap $::trunk_gap
+set trunk_pair [expr {2 * $trunk_width + $trunk_gap}]
+set west_gap [microns [[outline u_part0] xMin]]
+set channel_low [microns [[outline u_part0] xMax]]
+set channel_high [microns [[outline u_part1] xMin]]
+set east_low [microns [[outline u_part1] xMax]]
+set west_centre [expr {$west_gap / 2}]
+set east_centre [expr {($east_low + $die_width) / 2}]
+set trunk_spacing [on_grid [expr {($east_centre - $west_centre) / 2}]]
+set trunk_centres [list $west_centre [expr {$west_centre + $trunk_spacing}] $east_centre]
+set trunks {}
+foreach centre $trunk_centres {
+    lappend trunks [on_grid [expr {$centre - $trunk_pair / 2}]]
+}
+if {[lindex $trunks 1] < $channel_low || [lindex $trunks 1] + $trunk_pair > $channel_high} {
+    error "the centre trunks do not fit the channel from $channel_low to $channel_high um"
+}
+
+# SPINE STRAPS
+# TopMetal1 pairs in the spine and channels, set halfway between trunk centres so that
+# none lands on a trunk.
+set spine_width $::spine_strap_width
+set spine_gap $::spine_strap_gap
+set spine_pitch [on_grid [expr {$trunk_spacing / round($trunk_spacing / $::spine_strap_pitch)}]]
+set spine_offset [on_grid [expr {[lindex $trunk_centres 0] + $spine_pitch / 2 - ($spine_gap + $spine_width) / 2}]]
+
+# TOPMETAL2 STRAPS
+# The straps span the die at an even pitch whose first and last pairs lie at the south
+# and north edges, where the chip grid taps them.
+set strap_width $::strap_width
+set strap_gap $::strap_gap
+set strap_edge $::strap_edge
+set strap_pair [expr {2 * $strap_width + $strap_gap}]
+set strap_count [expr {int(($die_height - 2 * $strap_edge - $strap_pair) / $::strap_pitch) + 1}]
+set strap_pitch [expr {floor(($die_height - 2 * $strap_edge - $strap_pair) / ($strap_count - 1) * 100) / 100.0}]
+
+# CORE GRID
+# The rails reach TopMetal1 through via stacks. Metal5 has no supply straps here: it runs
+# parallel to the rails, so its straps block the stacks beside them (PDN-0178), and the
+# spine buses want its tracks.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer Metal1 -width $::rail_width -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $trunk_width -spacing $trunk_gap \
+    -pitch $trunk_spacing -offset [expr {[lindex $trunks 0] + $trunk_width / 2}] -starts_with POWER
+add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing $spine_gap \
+    -pitch $spine_pitch -offset $spine_offset
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_gap \
+    -pitch $strap_pitch -offset [expr {$strap_edge + $strap_width / 2}]
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# A partition's supply pins are its TopMetal1 straps; the top only drops vias onto them
+# from its TopMetal2 straps.
+define_pdn_grid -name partition -macro -cells ppc_partition -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# The spine straps would also run over the partitions, whose TopMetal1 is their own, so
+# that layer is blocked over them while the grid is built. Top signals may still cross
+# a partition there.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set blockages {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set box [outline $name]
+    lappend blockages [odb::dbObstruction_create $block $tm1 \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+pdngen -dont_add_pins
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
+# CHIP GRID TAPS
+# Three taps a rail on each of the north and south edges, over the three trunks, on the
+# outermost TopMetal2 strap of the rail. They are the supply pins of the block and the
+# power sources of the drop analysis.
+set tech [ord::get_db_tech]
+set top_layer [$tech findLayer $::supply_layer]
+set tap_length $::tap_length
+set taps {}
+foreach net_name {VDD VSS} rail {0 1} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set south [expr {$strap_edge + $rail * ($strap_width + $strap_gap)}]
+    set north [expr {$strap_edge + ($strap_count - 1) * $strap_pitch + $rail * ($strap_width + $strap_gap)}]
+    foreach y_low [list $south $north] {
+        foreach trunk $trunks {
+            set x [expr {$trunk + $rail * ($trunk_width + $trunk_gap) + $trunk_width / 2}]
+            set y [expr {$y_low + $strap_width / 2}]
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top_layer \
+                [expr {round(($x - $tap_length / 2) * $dbu)}] [expr {round($y_low * $dbu)}] \
+                [expr {round(($x + $tap_length / 2) * $dbu)}] [expr {round(($y_low + $strap_width) * $dbu)}]
+            $bpin setPlacementStatus FIRM
+            lappend taps [format "%s %s %.2f %.2f" $net_name $::supply_layer $x $y]
+        }
+    }
+}
+set report [open [file join [file dirname $env(RESULT)] power_taps.txt] w]
+foreach tap $taps {
+    puts $report $tap
+    puts "tap $tap"
+}
+close $report
+
+# CHECKS
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $env(RESULT)

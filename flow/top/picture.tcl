@@ -1,0 +1,20 @@
+# PICTURE OF THE PLACED TOP
+# Drawn by OpenROAD from the DEF, because its reader cannot take the router's database.
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+read_lef $env(PARTITION_LEF)
+read_def $env(DEF)
+
+# Cells, partitions, regions and pins; wires stay hidden.
+save_image -width 2400 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Layers/Metal2 false} \
+    -display_option {Layers/Metal3 false} \
+    -display_option {Layers/Metal4 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Misc/Regions true} \
+    $env(IMAGE)

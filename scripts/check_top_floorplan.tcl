@@ -1,0 +1,352 @@
+# Holds the placed top and the flow's settings to the floorplan targets.
+# Run in openroad with DEF (the placed top), PARTITION_LEF and the kit's LEF files in the environment.
+
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+read_kit_lef
+read_lef $::env(PARTITION_LEF)
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults 0
+
+proc verdict {ok name detail} {
+    puts [format "%-5s %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::faults
+    }
+}
+
+proc microns {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# TARGETS
+set target_margin 60.0
+set target_channel 60.0
+set target_spine 300.0
+set target_trunk 25.0
+set target_top_layer TopMetal1
+set target_supply_layer TopMetal2
+set target_orientations {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX}
+set target_corners {u_part0 {south west} u_part1 {south east} u_part2 {north west} u_part3 {north east}}
+set unit_reach 600.0                 ;# a unit's registers centre this near its place
+
+# SETTINGS
+set planned [concat {*}[lmap {name row column orientation} $::partition_plan {list $name $orientation}]]
+verdict [expr {$::margin >= $target_margin}] settings:margin "$::margin um"
+verdict [expr {$::channel_limit <= $target_channel}] settings:channel "$::channel_limit um"
+verdict [expr {$::spine_height >= $target_spine}] settings:spine "$::spine_height um at least"
+verdict [expr {$::max_routing_layer eq $target_top_layer && $::supply_layer eq $target_supply_layer}] \
+    settings:layers "signals to $::max_routing_layer, supply on $::supply_layer"
+verdict [expr {$::trunk_width >= $target_trunk}] settings:trunk "$::trunk_width um a rail"
+verdict [expr {$planned eq $target_orientations}] settings:orientations "$planned"
+
+# PARTITIONS
+set die [$block getDieArea]
+set partitions [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        dict set partitions [$inst getName] $inst
+    }
+}
+set names [lsort [dict keys $partitions]]
+verdict [expr {$names eq {u_part0 u_part1 u_part2 u_part3}}] partitions:names "$names"
+if {$names ne {u_part0 u_part1 u_part2 u_part3}} {
+    puts "faults: $faults"
+    exit 1
+}
+foreach {name orientation} $target_orientations {
+    set inst [dict get $partitions $name]
+    set box [$inst getBBox]
+    lassign [dict get $target_corners $name] row column
+    set on_row [expr {$row eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
+    set on_column [expr {$column eq "west" ? [$box xMax] < [$die xCenter] : [$box xMin] > [$die xCenter]}]
+    set fixed [expr {[$inst getPlacementStatus] in {LOCKED FIRM}}]
+    verdict [expr {[$inst getOrient] eq $orientation && $on_row && $on_column && $fixed}] partitions:$name \
+        "[$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]] [$inst getPlacementStatus], $row $column $orientation wanted"
+}
+
+# DIE
+set sw [[dict get $partitions u_part0] getBBox]
+set se [[dict get $partitions u_part1] getBBox]
+set nw [[dict get $partitions u_part2] getBBox]
+set west_margin [expr {[$sw xMin] - [$die xMin]}]
+set east_margin [expr {[$die xMax] - [$se xMax]}]
+set channel [expr {[$se xMin] - [$sw xMax]}]
+set spine [expr {[$nw yMin] - [$sw yMax]}]
+verdict [expr {$west_margin >= [um $target_margin] && $east_margin >= [um $target_margin]}] die:margins \
+    "west [microns $west_margin] um, east [microns $east_margin] um"
+verdict [expr {$channel > 0 && $channel <= [um $target_channel]}] die:channel "[microns $channel] um"
+verdict [expr {$spine >= [um [expr {$target_spine - 4}]]}] die:spine "[microns $spine] um"
+verdict [expr {[$die dx] == $west_margin + [$sw getDX] + $channel + [$se getDX] + $east_margin}] die:width \
+    "[microns [$die dx]] um, two partitions, channel and margins"
+verdict [expr {[$die dy] == [$sw getDY] + $spine + [$nw getDY]}] die:height \
+    "[microns [$die dy]] um, two partitions and the spine"
+
+# THROATS
+# Every partition's signal pins lie on its edge that faces the spine.
+foreach {name orientation} $target_orientations {
+    set inst [dict get $partitions $name]
+    set box [$inst getBBox]
+    set spine_edge [expr {[$box yMin] == [$die yMin] ? [$box yMax] : [$box yMin]}]
+    set far 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr pins
+        if {abs([lindex [centre [$iterm getBBox]] 1] - $spine_edge) > [um 2.0]} {
+            incr far
+        }
+    }
+    verdict [expr {$pins > 0 && !$far}] throat:$name "$far of $pins signal pins off the spine edge"
+}
+
+# PINS
+# The west and east pins lie on the spine's stretch of their edge, the north and south
+# pins on the centre channel's, and the core clock at the southwest corner.
+set spine_low [$sw yMax]
+set spine_high [$nw yMin]
+set edges [dict create \
+    left [list [$die xMin] $spine_low [$die xMin] $spine_high] \
+    right [list [$die xMax] $spine_low [$die xMax] $spine_high] \
+    top [list [$sw xMax] [$die yMax] [$se xMin] [$die yMax]] \
+    bottom [list [$sw xMax] [$die yMin] [$se xMin] [$die yMin]]]
+set side_layers [dict create left $::pin_hor_layers right $::pin_hor_layers \
+    top $::pin_ver_layers bottom $::pin_ver_layers]
+proc pin_box {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return $box
+        }
+    }
+    return {}
+}
+set sided [dict create]
+foreach {side patterns} $::pin_sides {
+    set wrong {}
+    set count 0
+    lassign [dict get $edges $side] x0 y0 x1 y1
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [dict exists $sided $name]} {
+            continue
+        }
+        dict set sided $name 1
+        incr count
+        set box [pin_box $bterm]
+        if {$box eq ""} {
+            lappend wrong $name
+            continue
+        }
+        lassign [centre $box] x y
+        if {$side in {left right}} {
+            set on_edge [expr {([$box xMin] == $x0 || [$box xMax] == $x0) && $y >= $y0 && $y <= $y1}]
+        } else {
+            set on_edge [expr {([$box yMin] == $y0 || [$box yMax] == $y0) && $x >= $x0 && $x <= $x1}]
+        }
+        if {!$on_edge || [[$box getTechLayer] getName] ni [dict get $side_layers $side]} {
+            lappend wrong $name
+        }
+    }
+    verdict [expr {$count > 0 && ![llength $wrong]}] pins:$side \
+        "$count pins, [llength $wrong] off their stretch or layer [lrange $wrong 0 2]"
+}
+set clock [$block findBTerm $::clock_pin]
+set box [expr {$clock eq "NULL" ? "" : [pin_box $clock]}]
+if {$box eq ""} {
+    verdict 0 pins:clock "$::clock_pin not placed"
+} else {
+    dict set sided $::clock_pin 1
+    lassign [centre $box] x y
+    verdict [expr {[$box yMin] == [$die yMin] && $x < [$sw xMin]}] pins:clock \
+        "$::clock_pin at [microns $x] [microns $y], in the west margin on the south edge wanted"
+}
+set unsided {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $sided [$bterm getName]]} {
+        lappend unsided [$bterm getName]
+    }
+}
+verdict [expr {![llength $unsided]}] pins:sides "[llength $unsided] ports with no side [lrange $unsided 0 2]"
+
+# SUPPLY TRUNKS
+# Each rail has a TopMetal1 trunk of the target width over most of the die height in the
+# west margin, the centre channel and the east margin.
+set zones [dict create \
+    west [list [$die xMin] [$sw xMin]] channel [list [$sw xMax] [$se xMin]] east [list [$se xMax] [$die xMax]]]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach zone {west channel east} {
+        lassign [dict get $zones $zone] low high
+        set widest 0
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} {
+                        continue
+                    }
+                    if {[$wire xMin] >= $low && [$wire xMax] <= $high && [$wire getDY] >= 0.9 * [$die dy]} {
+                        set widest [expr {max($widest, [$wire getDX])}]
+                    }
+                }
+            }
+        }
+        verdict [expr {$widest >= [um $target_trunk]}] trunks:$net_name:$zone "[microns $widest] um wide"
+    }
+}
+
+# TAPS
+# Six supply pins a rail on TopMetal2, three on the north edge and three on the south,
+# one over each trunk zone.
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set north {}
+    set south {}
+    set stray 0
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [lindex [centre $box] 0]
+                set zone ""
+                dict for {name span} $zones {
+                    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                        set zone $name
+                    }
+                }
+                if {[[$box getTechLayer] getName] ne $target_supply_layer || $zone eq ""} {
+                    incr stray
+                } elseif {[$box yMax] - [$die yMin] < [um 30]} {
+                    lappend south $zone
+                } elseif {[$die yMax] - [$box yMin] < [um 30]} {
+                    lappend north $zone
+                } else {
+                    incr stray
+                }
+            }
+        }
+    }
+    set each {channel east west}
+    verdict [expr {[lsort $north] eq $each && [lsort $south] eq $each && !$stray}] taps:$net_name \
+        "north over {$north}, south over {$south}, $stray elsewhere"
+}
+
+# SPINE UNITS
+# The registers of each unit centre near their place: the ends, the middle, and each link
+# unit in the spine half beside its partition's throat. A register belongs to the first
+# unit whose pattern it matches, link units first, as in the floorplan.
+set claimed [dict create]
+proc centre_of {patterns} {
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[dict exists $::claimed $name] || ![$inst isPlaced]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set ::claimed $name 1
+                lassign [centre [$inst getBBox]] inst_x inst_y
+                set x [expr {$x + $inst_x}]
+                set y [expr {$y + $inst_y}]
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        return {}
+    }
+    list [expr {$x / $count}] [expr {$y / $count}] $count
+}
+set reach [um $unit_reach]
+set spine_half [expr {($spine_low + $spine_high) / 2}]
+set places [dict create \
+    west [list [$die xMin] $spine_low [expr {[$die xMin] + $reach}] $spine_high] \
+    east [list [expr {[$die xMax] - $reach}] $spine_low [$die xMax] $spine_high] \
+    middle [list [expr {[$die xCenter] - $reach}] $spine_low [expr {[$die xCenter] + $reach}] $spine_high]]
+foreach {name row column orientation} $::partition_plan {
+    set throat [lindex [centre [[dict get $partitions $name] getBBox]] 0]
+    set y0 [expr {$row eq "south" ? $spine_low : $spine_half}]
+    set y1 [expr {$row eq "south" ? $spine_half : $spine_high}]
+    dict set places ${name}_link [list [expr {$throat - $reach}] $y0 [expr {$throat + $reach}] $y1]
+}
+set units [concat [lmap {name patterns} $::link_units {list ${name}_link $patterns}] \
+    [lmap {name patterns} $::spine_units {list $name $patterns}]]
+foreach unit $units {
+    lassign $unit name patterns
+    set found [centre_of $patterns]
+    if {$found eq ""} {
+        verdict 0 units:$name "no placed register matches"
+        continue
+    }
+    lassign $found x y count
+    verdict [inside $x $y [dict get $places $name]] units:$name \
+        "$count registers centred at [microns $x] [microns $y]"
+}
+
+# PLACEMENT
+# Before legalization the placer's cells may still straddle a partition edge, so cells
+# over a partition are judged once every cell stands on a row.
+set row_origins [dict create]
+foreach row [$block getRows] {
+    dict set row_origins [lindex [$row getOrigin] 1] 1
+}
+set unplaced 0
+set off_rows 0
+set on_partition 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    if {![dict exists $row_origins [lindex [$inst getOrigin] 1]]} {
+        incr off_rows
+    }
+    lassign [centre [$inst getBBox]] x y
+    dict for {name partition} $partitions {
+        set outline [$partition getBBox]
+        if {[inside $x $y [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]]} {
+            incr on_partition
+        }
+    }
+}
+verdict [expr {!$unplaced}] placement:placed "$unplaced cells not placed"
+if {$off_rows} {
+    puts [format "%-5s %-26s %s" NOTE placement:partitions \
+        "$on_partition cells over a partition; cells not on rows yet, judged after detailed placement"]
+} else {
+    verdict [expr {!$on_partition}] placement:partitions "$on_partition cells over a partition"
+}
+
+puts "faults: $faults"
+if {$faults} {
+    exit 1
+}
