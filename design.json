@@ -65,7 +65,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 9,
   "plusargs": [
    "+case=workload +workload",
    "+case=smoke",
@@ -79,12 +79,14 @@
    "+case=workload +in_gap=20 +call_stall=25 +seed=3",
    "+case=index_errors +in_gap=15 +dma_delay=20 +dma_burst=30 +seed=4",
    "+case=reset_core +in_gap=15 +dma_burst=30 +drain_stall=30 +call_stall=30 +seed=5"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/ppc_model.py",
  "macros": [
-  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "ppc_partition"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

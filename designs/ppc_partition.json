@@ -53,11 +53,12 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 9,
   "instance": "dut.u_part0",
   "plusargs": [
    "+case=workload +workload"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/ppc_model.py",

@@ -298,7 +298,8 @@ From the intake handshake at the block port to ``call_valid`` at the block port
 a call takes at most 24 core cycles when ``call_ready`` is held high. An index
 gap is the one exception: the top learns of it only after the cluster that
 reveals it has been taken, so that cluster, and the one taken in the next
-cycle, wait behind the ``d`` blank slots and are late by up to ``d`` cycles.
+cycle, wait behind the ``d`` blank slots. They are late by ``d`` cycles when the
+DMA keeps up, and by longer when the blank slots also wait for records.
 The budget, in core cycles:
 
 =================================================== ======= =======

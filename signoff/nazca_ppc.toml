@@ -88,5 +88,6 @@ reason = "held stable while the request or acknowledge level that qualifies them
 
 # POWER
 [power]
+workload = "+case=workload +workload"
 sources.VDD = [["TopMetal2", 15.00, 7.00], ["TopMetal2", 2053.56, 7.00], ["TopMetal2", 4092.12, 7.00], ["TopMetal2", 15.00, 1807.36], ["TopMetal2", 2053.56, 1807.36], ["TopMetal2", 4092.12, 1807.36]]
 sources.VSS = [["TopMetal2", 45.00, 22.00], ["TopMetal2", 2083.56, 22.00], ["TopMetal2", 4122.12, 22.00], ["TopMetal2", 45.00, 1822.36], ["TopMetal2", 2083.56, 1822.36], ["TopMetal2", 4122.12, 1822.36]]
