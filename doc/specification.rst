@@ -316,12 +316,14 @@ lag and lead subtraction                            part.   2
 brightest and second brightest                      part.   1
 quality                                             part.   3
 partition output register                           part.   1
-spine receive register, FIFO and round-robin merge  top     3
+spine receive register, FIFO, east stage and merge top     4
 call output register (east end)                     top     1
-total                                                       19 to 22
+total                                                       20 to 23
 =================================================== ======= =======
 
-The 2 to 5 spare cycles are the only slack for later retiming.
+The 1 to 4 spare cycles are the only slack for later retiming. The east stage
+holds each partition's result next to the merge, so the merge select never
+crosses the spine.
 
 Throughput
 ----------

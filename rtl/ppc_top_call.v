@@ -24,26 +24,32 @@ module ppc_top_call #(
     localparam [3:0] FULL = DEPTH;
 
     wire [131:0] head;
-    wire [3:0]   not_empty;
-    wire [15:0]  count;
+    wire [3:0]   forward;       // FIFO head sent to the merge stage
+    wire [3:0]   stage_valid;
+    wire [131:0] stage_data;
+    wire [3:0]   released;      // stage emptied a cycle ago
     reg  [15:0]  credit;
     reg  [1:0]   turn;
     reg          merge_valid;
     reg  [31:0]  merge_data;
 
-    wire [32:0] turn_head  = head[33*turn +: 33];
-    wire        turn_ready = not_empty[turn];
+    wire [32:0] turn_head  = stage_data[33*turn +: 33];
+    wire        turn_ready = stage_valid[turn];
     wire        out_take   = ~call_valid | call_ready;
     wire        merge_take = ~merge_valid | out_take;
     // A result without a call is dropped at the merge without waiting.
     wire        pop_any    = turn_ready & (merge_take | ~turn_head[32]);
 
     // FIFOS AND CREDITS
+    // As in the drain merge, a head is sent only into an empty stage at the merge, which
+    // frees itself through a register. A credit returns when its result leaves the FIFO,
+    // so the credits can sit next to the slot issue.
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_fifo
-            wire pop   = pop_any & (turn == part);
-            wire issue = slot_valid & (slot_part == part);
+            wire [3:0] count;
+            wire       issue = slot_valid & (slot_part == part);
+            reg        stage_free;
 
             ppc_top_fifo #(
                 .WIDTH        (33),
@@ -56,23 +62,73 @@ module ppc_top_call #(
                 .scan_en   (scan_en),
                 .push      (receive_valid[part]),
                 .push_data (receive_data[33*part +: 33]),
-                .pop       (pop),
+                .pop       (forward[part]),
                 .head      (head[33*part +: 33]),
-                .count     (count[4*part +: 4])
+                .count     (count)
             );
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    stage_free <= 1'b1;
+                end else if (forward[part]) begin
+                    stage_free <= 1'b0;
+                end else if (released[part]) begin
+                    stage_free <= 1'b1;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
                     credit[4*part +: 4] <= FULL;
-                end else if (issue & ~pop) begin
+                end else if (issue & ~forward[part]) begin
                     credit[4*part +: 4] <= credit[4*part +: 4] - 4'd1;
-                end else if (pop & ~issue) begin
+                end else if (forward[part] & ~issue) begin
                     credit[4*part +: 4] <= credit[4*part +: 4] + 4'd1;
                 end
             end
 
-            assign not_empty[part] = (count[4*part +: 4] != 4'd0);
+            assign forward[part]   = (count != 4'd0) & stage_free;
             assign credit_ok[part] = (credit[4*part +: 4] != 4'd0);
+        end
+    endgenerate
+
+    // MERGE STAGES
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : gen_stage
+            wire       taken = pop_any & (turn == part);
+            wire       stage_clk;
+            reg        valid;
+            reg        release_sent;
+            reg [32:0] data;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid        <= 1'b0;
+                    release_sent <= 1'b0;
+                end else begin
+                    if (forward[part]) begin
+                        valid <= 1'b1;
+                    end else if (taken) begin
+                        valid <= 1'b0;
+                    end
+                    release_sent <= taken;
+                end
+            end
+
+            ppc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (forward[part]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                data <= head[33*part +: 33];
+            end
+
+            assign stage_valid[part]         = valid;
+            assign stage_data[33*part +: 33] = data;
+            assign released[part]            = release_sent;
         end
     endgenerate
 

@@ -22,19 +22,28 @@ module ppc_top_drain (
 );
 
     wire [511:0] head;
-    wire [3:0]   not_empty;
-    wire [11:0]  count;
+    wire [3:0]   forward;       // FIFO head sent to the merge stage
+    wire [3:0]   stage_valid;
+    wire [511:0] stage_data;
+    wire [3:0]   released;      // stage emptied a cycle ago
     reg  [1:0]   turn;
-    reg  [11:0]  owed;   // records commanded but not yet out
+    reg  [11:0]  owed;          // records commanded but not yet out
 
     wire take     = ~drain_valid | drain_ready;
-    wire pop_any  = take & not_empty[turn];
+    wire pop_any  = take & stage_valid[turn];
     wire transfer = drain_valid & drain_ready;
 
     // FIFOS
+    // A FIFO sits with its link registers at the partition's throat and its stage at the
+    // merge. A head is sent only into an empty stage, and the stage frees itself through a
+    // register, so the merge select never reaches the FIFO and nothing crosses the spine
+    // twice in one cycle.
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_fifo
+            wire [2:0] count;
+            reg        stage_free;
+
             ppc_top_fifo #(
                 .WIDTH        (128),
                 .DEPTH        (6),
@@ -46,12 +55,63 @@ module ppc_top_drain (
                 .scan_en   (scan_en),
                 .push      (receive_valid[part]),
                 .push_data (receive_data[128*part +: 128]),
-                .pop       (pop_any & (turn == part)),
+                .pop       (forward[part]),
                 .head      (head[128*part +: 128]),
-                .count     (count[3*part +: 3])
+                .count     (count)
             );
-            assign not_empty[part] = (count[3*part +: 3] != 3'd0);
-            assign room[part]      = (count[3*part +: 3] < 3'd2);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stage_free <= 1'b1;
+                end else if (forward[part]) begin
+                    stage_free <= 1'b0;
+                end else if (released[part]) begin
+                    stage_free <= 1'b1;
+                end
+            end
+
+            assign forward[part] = (count != 3'd0) & stage_free;
+            assign room[part]    = (count < 3'd2);
+        end
+    endgenerate
+
+    // MERGE STAGES
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : gen_stage
+            wire        taken = pop_any & (turn == part);
+            wire        stage_clk;
+            reg         valid;
+            reg         release_sent;
+            reg [127:0] data;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid        <= 1'b0;
+                    release_sent <= 1'b0;
+                end else begin
+                    if (forward[part]) begin
+                        valid <= 1'b1;
+                    end else if (taken) begin
+                        valid <= 1'b0;
+                    end
+                    release_sent <= taken;
+                end
+            end
+
+            ppc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (forward[part]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                data <= head[128*part +: 128];
+            end
+
+            assign stage_valid[part]           = valid;
+            assign stage_data[128*part +: 128]  = data;
+            assign released[part]              = release_sent;
         end
     endgenerate
 
@@ -62,7 +122,7 @@ module ppc_top_drain (
             turn        <= 2'd0;
         end else begin
             if (take) begin
-                drain_valid <= not_empty[turn];
+                drain_valid <= stage_valid[turn];
             end
             if (pop_any) begin
                 turn <= turn + 2'd1;
@@ -80,7 +140,7 @@ module ppc_top_drain (
     );
 
     always @(posedge output_clk) begin
-        drain_data <= head[128*turn +: 128];
+        drain_data <= stage_data[128*turn +: 128];
     end
 
     // DRAIN PROGRESS

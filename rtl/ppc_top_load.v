@@ -28,12 +28,24 @@ module ppc_top_load #(
     reg [127:0] skid_data;
     reg [15:0]  load_count;
     reg [SETTLE-1:0] settle;
+    reg         full;
 
     // A record of batch b loads only after the same record of batch b-2 has left the drain port.
+    // The drain count comes from the far end of the spine, so the check is registered and made
+    // for the next record with this cycle's count, which can only be behind.
     wire [15:0] ahead = load_count - drained_count;
-    wire        room  = (ahead < 16'd2048);
 
-    assign load_send = port_valid & room & part_ready[load_count[1:0]];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full <= 1'b0;
+        end else if (load_send) begin
+            full <= (ahead >= 16'd2047);
+        end else begin
+            full <= (ahead >= 16'd2048);
+        end
+    end
+
+    assign load_send = port_valid & ~full & part_ready[load_count[1:0]];
     assign load_part = load_count[1:0];
     assign load_word = {load_count[10], load_count[9:2], port_data};
 

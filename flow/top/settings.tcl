@@ -16,14 +16,15 @@ set ::middle_width 800.0
 set ::end_width 100.0               ;# least width of the west and east end regions
 set ::region_fill 0.50
 set ::spine_use 0.85
+# The call credits sit with the slot issue that spends them, and return from the FIFOs.
 set ::spine_units {
-    west   {u_intake.* u_load.*}
+    west   {u_intake.* u_load.* u_call.credit*}
     east   {u_drain.* u_call.*}
     middle {u_estimator.* u_solver.* u_regs.* u_coef.* u_bridge_core.* u_bridge_reg.*}
 }
 
 # The receive FIFOs of the drain and call links sit with the link registers at each
-# throat, and only the merge at the east end.
+# throat, and their merge stages and the merge at the east end.
 set ::link_units {
     u_part0 {u_link0.* {u_drain.gen_fifo\[0\].*} {u_call.gen_fifo\[0\].*}}
     u_part1 {u_link1.* {u_drain.gen_fifo\[1\].*} {u_call.gen_fifo\[1\].*}}

@@ -37,6 +37,9 @@ $(VIEW_DIR)/ppc_partition_%.lib: $(VIEW_SOURCE) $(VIEW_SDC) flow/top/abstract.tc
 $(PARTITION_LEF): $(VIEW_DIR)/ppc_partition_slow.lib
 	test -s $@
 
+# The top's sign-off configuration reads the views of every corner, also in its early run.
+ci-early: top-views
+
 # NETLIST FOR LAYOUT
 # The netlist reader of the layout flow takes no parameter on an instance of a cell from
 # Liberty, so the partitions lose theirs. The views come from a partition built with the
