@@ -79,31 +79,47 @@ module ppc_part_phasing #(
 
     wire [18*W-1:0] lag_product = {lag_second_product, lag_first_product};
 
+    // CHANNEL HITS
+    // The base of every stored call is decoded in the first lag pass and held here, so
+    // the sums two cycles later start from local flops and not from the record flops
+    // at the SRAM edge.
+    reg [4*W-1:0] hit;
+
+    genvar c;
+    generate
+        for (k = 0; k < W; k = k + 1) begin : g_hit
+            for (c = 0; c < 4; c = c + 1) begin : g_channel
+                localparam [1:0] CHANNEL = c;
+
+                always @(posedge first_clk) begin
+                    hit[4*k+c] <= (calls[10*k +: 2] == CHANNEL);
+                end
+            end
+        end
+    endgenerate
+
     // LAG SUMS PER CHANNEL
+    // The rounding constant starts the sum.
     wire [59:0] lag_corr_next;
     wire [23:0] lag_drop;
     reg  [59:0] lag_corr;
 
-    genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_gather
-            localparam [1:0] CHANNEL = c;
             reg [20:0] total;
             integer    j;
 
             always @* begin
-                total = 21'd0;
+                total = 21'd32;
                 for (j = 0; j < W; j = j + 1) begin
-                    if (calls[10*j +: 2] == CHANNEL) begin
+                    if (hit[4*j+c]) begin
                         total = total + {3'b000, lag_product[18*j +: 18]};
                     end
                 end
             end
 
-            wire [20:0] rounded = total + 21'd32;
-
-            assign lag_corr_next[15*c +: 15] = rounded[20:6];
-            assign lag_drop[6*c +: 6]         = rounded[5:0];
+            assign lag_corr_next[15*c +: 15] = total[20:6];
+            assign lag_drop[6*c +: 6]         = total[5:0];
         end
     endgenerate
 

@@ -12,16 +12,25 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_routing_layer-$::max_routing_layer
 
 # GLOBAL PLACEMENT
-# Not timing driven: its repair drops buffers into the SRAM halos and changes the netlist
-# before the scan stitch. Slews and loads are repaired after the stitch, timing after the
-# clock tree.
+# Not timing driven: its repair drops buffers into the SRAM halos. Slews, loads and setup
+# are repaired after it, hold after the clock tree.
 global_placement -routability_driven -density $::place_density
+
+# SETUP REPAIR
+# Placed wires leave single-strength gates driving 0.1 to 0.16 pF with slews over 1 ns,
+# which is within the slew limits. These drivers are sized and buffered before the scan
+# stitch, because the repair moves light loads behind inverter pairs and would put the
+# next flop of a chain behind them. The logic keeps its synthesized form, and no flop
+# is copied, so every flop still pairs by name with the RTL.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
 
 source flow/partition/scan_stitch.tcl
 
 # REPAIR
-# scan_en, the reset and other wide nets get buffer trees, which are then placed among
-# the cells without moving these far.
+# The scan ports, scan_en, the reset and other wide nets get buffer trees, which are then
+# placed among the cells without moving these far.
 estimate_parasitics -placement
 repair_design
 global_placement -incremental -routability_driven -density $::place_density
