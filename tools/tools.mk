@@ -71,3 +71,6 @@ define bench_run
 	test "$$(tail -1 $3 | tr -d '\r')" = "BENCH PASS" || { tail -20 $3; exit 1; }
 	@tail -1 $3
 endef
+
+# Every tool of this layer must be on PATH; a missing one fails the build.
+TOOLS_PRESENT := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
