@@ -35,7 +35,7 @@ PARTITION_DIR := $(BUILD)/partition
 
 .PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
   partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
-  ci-equiv ci-early check-floorplan clean xcheck w-variants FORCE
+  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench FORCE
 all: partition-place
 
 # CONTENT STAMPS
@@ -160,7 +160,19 @@ ci-equiv: partition-equiv
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
-ci: ci-flow ci-equiv ci-early
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early xcheck w-variants
+
+tools-present:
+	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+model-test:
+	python3 tests/test_model.py
+
+# The bench, its mutants and the lock through the sign-off command, on the RTL.
+ci-bench:
+	$(SIGNOFF) run signoff/nazca_ppc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/ppc_partition.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_partition
 
 # OWN SIMULATIONS
 # The four-state check that no control output is unknown after reset, and the bench's
