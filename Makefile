@@ -35,7 +35,7 @@ PARTITION_DIR := $(BUILD)/partition
 
 .PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
   partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
-  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench FORCE
+  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures FORCE
 all: partition-place
 
 # CONTENT STAMPS
@@ -189,6 +189,15 @@ w%-variant:
 	for file in $(RTL); do sed -E 's/^( *parameter W = )[0-9]+/\1$*/' $$file > $(VARIANT_DIR)/w$*/$$(basename $$file); done
 	test "$$(grep -l 'parameter W = $*' $(VARIANT_DIR)/w$*/*.v | wc -l)" -ge 2
 	$(call bench_run,$(addprefix $(VARIANT_DIR)/w$*/,$(notdir $(RTL))) tb/nazca_ppc_tb.sv,+case=w$*_smoke,$(VARIANT_DIR)/w$*.log)
+
+# PICTURES FOR THE DOCUMENTS
+# doc/images holds these files as generated here, from the placed databases.
+pictures: $(PARTITION_PLACED) $(TOP_PLACED)
+	mkdir -p doc/images
+	DEF=$(PARTITION_PLACED_DEF) IMAGE=$(abspath doc/images/ppc_partition_placed.png) RESOLUTION=2.0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/save_image.tcl > $(BUILD)/pictures.log 2>&1
+	DEF=$(TOP_PLACED_DEF) IMAGE=$(abspath doc/images/nazca_ppc_placed.png) WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl >> $(BUILD)/pictures.log 2>&1
 
 include flow/top/top.mk
 

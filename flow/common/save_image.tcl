@@ -2,4 +2,8 @@ source flow/common/kit.tcl
 read_kit_lef
 read_def $::env(DEF)
 
-save_image -resolution 1.0 $::env(IMAGE)
+set resolution 1.0
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)

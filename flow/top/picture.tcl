@@ -6,7 +6,11 @@ read_lef $env(PARTITION_LEF)
 read_def $env(DEF)
 
 # Cells, partitions, regions and pins; wires stay hidden.
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \

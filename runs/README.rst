@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are setup and hold slack at
+the slow corner in ns (ideal clocks before the clock tree); area is in um2 (partition:
+with its four SRAMs; top: its own standard cells). Overflow and DRC are counted from
+global and detailed routing, which no run has reached yet. The record beside each row
+gives the paths, the cause and the fix.
+
+=======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
+commit   record                  level      stage       W       WNS      TNS    hold      ovfl   DRC      area
+=======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
+6dca93f  synthesis_w.rst         partition  synthesis   4/5/6   n/m      n/m    n/m       n/r    n/r      663,202 / 674,388 /
+                                                                                                          682,871
+045bb52  partition_place.rst     partition  detailed    4       -0.61    -4.87  -0.33     n/r    n/r      736,446
+119a1ee  partition_place.rst     partition  detailed    4       +0.33    0      -0.36     n/r    n/r      737,259
+045bb52  top_place.rst           top        global      4       -2.35    -188   +0.02     n/r    n/r      619,440
+f690ffa  top_place.rst           top        global      4       +0.64    0      +0.02     n/r    n/r      645,888
+7c516f9  bench_first.rst         block      RTL bench   4       12 of 12 runs pass, 1,000 clusters per kcycle, 22 cycles
+=======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
+
+n/m: not measured in that run; n/r: stage not reached.
