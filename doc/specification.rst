@@ -347,3 +347,96 @@ Clock gates (``ppc_clock_gate``, test enable from ``scan_en``) gate the
 estimator solver, the coefficient and configuration registers, the receive FIFO
 entries and the per-slot pipeline registers of the partitions, which load only
 once every four cycles. Every gated group has at least 18 flops.
+
+Sizes
+-----
+
+W was set from the first synthesis, at the value whose partition cell count came
+nearest the planned 16,000: 16,285 cells at W = 4, 17,210 at W = 5 and 17,791 at
+W = 6 (the four SRAMs counted). W is therefore 4. The top's own logic came to about
+22,000 to 23,600 cells against a planned 12,000, because the receive FIFOs, links and
+estimator that this specification requires hold about 8,150 flops. The planned top size
+is corrected to 24,000 cells, the locked ceiling.
+
+Floorplan
+---------
+
+The partition's width is set by its SRAMs. Bank 1's two SRAMs (784.48 x 118.78 um
+each) lie along the spine edge with the 400 um port throat between them, so the core
+is 2 x 784.48 + 400 = 1,968.96 um wide. Bank 0's two SRAMs lie side by side along the
+outer edge. The height follows from the 52% start utilization::
+
+    height = (cell area with scan flops + 4 x 93,181 um2) / 0.52 / 1,968.96 um
+
+With 341,047 um2 of cells at W = 4 this gives 699.30 um of core, rounded up to whole
+3.78 um rows, and a partition of 1,978.56 x 706.86 um with its margins. The figures move
+with every synthesis; the floorplan script derives them from the netlist.
+
+Every SRAM's pins face the logic band between the two SRAM rows, because Metal5 is the
+only signal layer over an SRAM and no SRAM may lie between the ports and the logic. All
+partition pins sit in the throat on Metal2 and Metal4, in the pin order of
+flow/partition/pin_order.tcl, with the port registers behind them at 65% local density
+at most and the receive FIFOs in the band behind the throat. Read-data capture flops
+sit at each SRAM's pin edge.
+
+The top places the partitions 2 x 2: ``u_part0`` (southwest) and ``u_part1``
+(southeast) in R0, ``u_part2`` and ``u_part3`` above them mirrored (MX), so every throat
+faces the spine. The die is::
+
+    width  = 60 + 1,978.56 + 60 + 1,978.56 + 60 = 4,137.12 um
+    height = 2 x 706.86 + spine
+
+with 60 um west and east margins for the supply and clock trunks, a 60 um channel
+between the columns (the limit) and a spine of 328.86 um, sized so the top's units fill
+half of their regions. The intake and load logic sit at the west end of the spine, the
+drain and call merge at the east end, and the estimator, register file and bridge in
+the middle. Pins: intensity and load on the west edge, drain and calls on the east,
+the register port, reg_clk and reg_rst_n on the north, core_clk at the southwest
+corner, core_rst_n west, test ports south. Top signals route up to TopMetal1 and cross a
+partition only north-south on TopMetal1; TopMetal2 carries power.
+
+Clocking
+--------
+
+The core_clk tree runs from the southwest corner north in the west margin to the
+spine, east along the spine to the centre, and in a balanced H to the four partition
+clock pins at the centres of the throats, about 4 mm from the root. The partition's
+tree starts at its pin. The top-side link registers of each partition hang on the H
+leg that feeds that partition. The budget is 5.1 ns of insertion (3.0 ns top trunk,
+1.6 ns partition tree, 0.5 ns margin) and 0.8 ns of skew over every flip-flop and SRAM
+clock pin. The SRAM read path leaves about 1.1 ns after the SRAM's 5.2 ns clock to
+output at the slow corner, and SRAM input hold is about 0.85 ns slow and 0.34 ns fast,
+so each SRAM clock pin is clocked 0.5 to 0.6 ns ahead of the flops at its pin edge, and
+delay cells fix the rest of the input hold.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+neighbours must be timed to a clock of that latency (integration notes).
+
+Power
+-----
+
+The IR-drop target is 2% per rail at 1.25 times the workload power (full-rate
+streaming with a drain and reload running). Static drop scales with current, so the
+levels share 1.6% at the workload power: 1.3% for the top (taps to partition pins and
+top cells) and 0.3% for a partition (its pins to its cells). The partition grid is
+Metal1 rails reaching TopMetal1 vertical straps, the partition's supply pins, with
+Metal5 straps over the SRAMs crossing their Metal4 supply pins. Metal5 straps over the
+logic were dropped, because the grid generator cannot join Metal1 rails to parallel
+Metal5 straps. The top grid is TopMetal2 horizontal straps over the whole die, joined to
+the partitions' TopMetal1 pins, with TopMetal1 trunks of 26 um per rail in the west
+margin, the centre channel and the east margin, and TopMetal1 straps in the spine. VDD
+and VSS each enter from six TopMetal2 taps, three on the north edge and three on the
+south.
+
+Decap is at least 5% of standard-cell area at each level, inserted before detailed
+routing. Spare groups (tied-off gates and a non-scan flop, about 1% of instances) sit on
+a grid so that no flop is farther than 150 um from one.
+
+Test
+----
+
+Scan flops (``sg13g2_sdfrbpq_1``) are swapped in after the floorplan and stitched by
+location after global placement: four chains per partition, four core_clk chains and
+one reg_clk chain at the top, each in one clock domain. In test mode the reset
+synchronizers are bypassed by the raw reset pins. No chain ends on a synchronizer's
+first stage, and spare flops are outside scan.
