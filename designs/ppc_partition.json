@@ -44,6 +44,7 @@
    "rtl/ppc_top_intake.v",
    "rtl/ppc_top_link.v",
    "rtl/ppc_top_load.v",
+   "rtl/ppc_top_merge_stage.v",
    "rtl/ppc_top_product.v",
    "rtl/ppc_top_regs.v",
    "rtl/ppc_top_solver.v",

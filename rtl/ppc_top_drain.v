@@ -78,40 +78,19 @@ module ppc_top_drain (
     // MERGE STAGES
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_stage
-            wire        taken = pop_any & (turn == part);
-            wire        stage_clk;
-            reg         valid;
-            reg         release_sent;
-            reg [127:0] data;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    valid        <= 1'b0;
-                    release_sent <= 1'b0;
-                end else begin
-                    if (forward[part]) begin
-                        valid <= 1'b1;
-                    end else if (taken) begin
-                        valid <= 1'b0;
-                    end
-                    release_sent <= taken;
-                end
-            end
-
-            ppc_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (forward[part]),
-                .test_enable (scan_en),
-                .gated_clk   (stage_clk)
+            ppc_top_merge_stage #(
+                .WIDTH (128)
+            ) u_stage (
+                .clk      (clk),
+                .rst_n    (rst_n),
+                .scan_en  (scan_en),
+                .forward  (forward[part]),
+                .taken    (pop_any & (turn == part)),
+                .head     (head[128*part +: 128]),
+                .valid    (stage_valid[part]),
+                .data     (stage_data[128*part +: 128]),
+                .released (released[part])
             );
-
-            always @(posedge stage_clk) begin
-                data <= head[128*part +: 128];
-            end
-
-            assign stage_valid[part]           = valid;
-            assign stage_data[128*part +: 128]  = data;
-            assign released[part]              = release_sent;
         end
     endgenerate
 
