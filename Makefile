@@ -35,7 +35,7 @@ PARTITION_DIR := $(BUILD)/partition
 
 .PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
   partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
-  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures FORCE
+  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures ci-top FORCE
 all: partition-place
 
 # CONTENT STAMPS
@@ -117,6 +117,20 @@ $(PARTITION_DETAIL): $(PARTITION_DIR)/5_detail_place.stamp
 	SOURCE=$(PARTITION_PLACED) SDC=$(PARTITION_SDC) RESULT=$@ \
 	  $(call layout,flow/partition/detail_place.tcl,$(PARTITION_DIR)/5_detail_place.log)
 
+# From the clock tree on, the stages time the slow and the fast corner together.
+PARTITION_LATE := $(LAYOUT_COMMON) flow/partition/route_settings.tcl flow/partition/corners.tcl
+FAST_LIBS = CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST)
+PARTITION_CTS := $(PARTITION_DIR)/6_clock_tree.odb
+
+partition-cts: $(PARTITION_CTS)
+
+$(PARTITION_DIR)/6_clock_tree.stamp: FORCE | $(PARTITION_DETAIL)
+	$(call stamp,$@,$(PARTITION_DETAIL) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/clock_tree.tcl \
+	  flow/partition/spares.tcl,$(PNR_VERSION) $(CELL_LIB_FAST) $(SRAM_LIB_FAST))
+$(PARTITION_CTS): $(PARTITION_DIR)/6_clock_tree.stamp
+	SOURCE=$(PARTITION_DETAIL) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/clock_tree.tcl,$(PARTITION_DIR)/6_clock_tree.log)
+
 # PICTURE AND FLOORPLAN CHECK
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PARTITION_PLACED_DEF := $(PARTITION_DIR)/4_global_place.def
@@ -157,10 +171,11 @@ SIGNOFF := signoff
 
 ci-flow: partition-place check-floorplan
 ci-equiv: partition-equiv
+ci-top: top-place check-top-floorplan
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
-ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early xcheck w-variants
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top xcheck w-variants
 
 tools-present:
 	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \
@@ -202,7 +217,7 @@ pictures: $(PARTITION_PLACED) $(TOP_PLACED)
 include flow/top/top.mk
 
 # LATER STAGES
-partition-cts partition-route partition-final signoff:
+signoff:
 	@echo "$@: not written yet"; exit 1
 
 clean:
