@@ -250,6 +250,12 @@ module ppc_top_solver #(
         det <= wide_difference[79:0];
     end
 
+    // The row is stored one entry at a time through a decode, not through a part-select
+    // at row_index. That select becomes a shift by a negative amount once the netlist is
+    // read back, and some simulators take its out-of-range bits wrongly.
+    wire [9:0] row_value = row_sum[20] ? 10'd1023 : row_sum[19:10];
+    integer    entry;
+
     always @(posedge solve_clk or negedge rst_n) begin
         if (!rst_n) begin
             operation <= 3'd0;
@@ -291,8 +297,12 @@ module ppc_top_solver #(
                     step <= step + 6'd1;
                 end
                 ROW_STORE: begin
-                    new_row[10*row_index +: 10] <= row_sum[20] ? 10'd1023 : row_sum[19:10];
-                    row_index                   <= row_index + 3'd1;
+                    for (entry = 0; entry < W; entry = entry + 1) begin
+                        if (row_index == entry[2:0]) begin
+                            new_row[10*entry +: 10] <= row_value;
+                        end
+                    end
+                    row_index <= row_index + 3'd1;
                 end
                 default: begin
                 end
