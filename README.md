@@ -32,7 +32,7 @@ runs/.
 | die | about 4,120 x 1,700 um | 4,137.12 x 1,742.58 um | runs/top_place.rst |
 | placed partition proved equal to the RTL | proof | proved | make partition-equiv |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | sign-off `--only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, 16 of 20 | runs/mutants_first.rst |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
 | no control output unknown after reset | four-state check | passes | make xcheck |
 | core and reg clocks, IR drop, decap, spares, antennas, DRC, LVS, fill | see the specification | not run yet | |
 
@@ -41,7 +41,6 @@ runs/.
 - Clock trees, hold repair, routing, fill, decap, spare groups and GDS at both levels.
 - The whole sign-off run in both modes, flat timing across the hierarchy, insertion and
   skew, and the summed IR drop. signoff/pending lists what fails today.
-- Mutants: 24 of 30 caught over all modules against a bar of 26 (signoff/pending).
 - Coverage is measured from RTL freeze on; the RTL is not frozen.
 - The top is twice its planned 12,000 cells; the FIFOs, links and estimator that the
   specification requires hold about 8,150 flops.
