@@ -321,6 +321,14 @@ call output register (east end)                     top     1
 total                                                       20 to 23
 =================================================== ======= =======
 
+Inside the partition the split differs from the table, because eight multipliers
+serve both vectors over the four cycles of a slot: the products of ``raw_now`` start in
+the cycle after the read, the two vectors' sums overlap the lag terms, ``x`` is ready
+six cycles after the read, the brightest channel a cycle later, and the radix-4
+quality divider takes three more. The write-back lands nine cycles after the read, in
+the bank's write-back phase, and the call leaves the partition eleven cycles after the
+read, as the table's partition rows add up to.
+
 The 1 to 4 spare cycles are the only slack for later retiming. The east stage
 holds each partition's result next to the merge, so the merge select never
 crosses the spine.
