@@ -57,7 +57,18 @@
   "seconds": 9,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+case=workload +workload"
+   "+case=workload +workload",
+   "+case=smoke",
+   "+case=index_errors",
+   "+case=estimator",
+   "+case=apply_cancel",
+   "+case=reset_core",
+   "+case=reset_reg",
+   "+reset_sweep=all",
+   "+case=workload +dma_delay=40 +dma_burst=30 +drain_stall=25 +seed=2",
+   "+case=workload +in_gap=20 +call_stall=25 +seed=3",
+   "+case=index_errors +in_gap=15 +dma_delay=20 +dma_burst=30 +seed=4",
+   "+case=reset_core +in_gap=15 +dma_burst=30 +drain_stall=30 +call_stall=30 +seed=5"
   ],
   "timescale": "1ns/1ps"
  },
