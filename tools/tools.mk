@@ -74,3 +74,7 @@ endef
 
 # Every tool of this layer must be on PATH; a missing one fails the build.
 TOOLS_PRESENT := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
+
+# LAYOUT HOOKS
+# Commands of the layout tool beyond OpenROAD's, which the flow scripts call by these names.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
