@@ -1,3 +1,9 @@
+# LAYOUT TOOL HOOKS
+# Commands that OpenROAD lacks come from the file that the make include names.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # LIBRARIES
 proc read_kit_lef {} {
     read_lef $::env(TECH_LEF)

@@ -11,11 +11,28 @@ if {[info exists env(SOURCE)]} {
     read_kit_lef
     read_lef $env(PARTITION_LEF)
 }
-read_liberty $env(CELL_LIB_SLOW)
-read_liberty $env(PARTITION_LIB)
+# Stages behind the clock tree time the slow and the fast corner together.
+if {[info exists env(FAST_LIBS)]} {
+    define_corners slow fast
+    read_liberty -corner slow $env(CELL_LIB_SLOW)
+    read_liberty -corner slow $env(PARTITION_LIB)
+    foreach library $env(FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+} else {
+    read_liberty $env(CELL_LIB_SLOW)
+    read_liberty $env(PARTITION_LIB)
+}
 if {![info exists env(SOURCE)]} {
     read_verilog $env(NETLIST)
     link_design nazca_ppc
+}
+
+# CONSTRAINTS
+# Behind the tree the constraints propagate the clocks and count port budgets from the
+# mean arrival at the registers.
+if {[info exists env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
 }
 read_constraints $env(SDC)
 set_layout_rc
@@ -35,3 +52,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} { expr {$value / double($::dbu)} }
 proc outline {name} { [$::block findInst $name] getBBox }
+
+# Worst slack of one corner, max for setup and min for hold.
+proc corner_slack {corner kind} {
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return 0.0
+    }
+    get_property [lindex $paths 0] slack
+}

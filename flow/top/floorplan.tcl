@@ -2,10 +2,15 @@ source flow/top/design.tcl
 
 proc snap_up {value step} { expr {(($value + $step - 1) / $step) * $step} }
 proc snap_down {value step} { expr {($value / $step) * $step} }
+# Flops count at the size of their scan twin, which replaces them in the next stage.
+set scan_master [[ord::get_db] findMaster $::scan_flop]
 proc cell_area {instances} {
     set area 0.0
     foreach inst $instances {
         set master [$inst getMaster]
+        if {[$master getName] eq $::plain_flop} {
+            set master $::scan_master
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     return $area
@@ -165,6 +170,34 @@ foreach {name row column orientation} $::partition_plan {
 
 # Rows stop one row short of the partitions, so no Metal1 rail lies on their obstructions.
 cut_rows -halo_width_x 1.0 -halo_width_y [microns $row_height]
+
+# The centre channel and the east margin beside the partitions keep no rows. Their Metal1
+# rails would join the supply trunks through via stacks at every row, which close Metal2 to
+# Metal5 across the trunks, and the register port and test signals run north and south
+# through the channel. The west margin keeps its rows for the clock trunk.
+set channel_low [expr {$west_x + $partition_width}]
+set east_margin [expr {$east_x + $partition_width}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] < $spine_bottom || [$box yMax] > $spine_top)
+        && ([$box xMin] >= $channel_low && [$box xMax] <= $east_x || [$box xMin] >= $east_margin)} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "rows removed beside the partitions: $removed"
+
+# The west margin keeps its rows beside the partitions for the clock trunk alone; the
+# placer leaves it to that, since its trunks leave Metal2 and Metal4 no room either.
+foreach {y_low y_high} [list 0 $spine_bottom $spine_top $die_height] {
+    [odb::dbBlockage_create $block 0 $y_low $west_x $y_high] setSoft
+}
+
+# Where the centre trunks cross the spine, the same via stacks leave little room for the
+# buses that cross them, so the placer keeps its cells out of that stretch.
+set crossing [odb::dbBlockage_create $block $channel_low $spine_bottom $east_x $spine_top]
+$crossing setSoft
 
 # PORT THROATS
 # Found from the partition's own signal pins, so a new abstract moves the regions with it.

@@ -14,6 +14,18 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 global_placement -timing_driven -incremental -density $::place_density
+
+source flow/top/scan_stitch.tcl
+
+# REPAIR
+# Every port that switches gets a buffer of its own, which later repairs keep. The scan
+# ports, scan_en and the reset get their buffer trees here, which are then placed among
+# the cells without moving these far.
+keep_port_buffers
+buffer_ports
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -density $::place_density
 global_connect
 
 # REPORTS AT THE SLOW CORNER

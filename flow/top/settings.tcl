@@ -63,3 +63,58 @@ set ::tap_length 20.0
 
 # PLACEMENT
 set ::place_density 0.60
+
+# SCAN
+# Chains by the clock port that reaches their flops; the partitions' chains pass through
+# scan_in[15:0] and scan_out[15:0].
+set ::scan_chains {
+    core_clk {16 17 18 19}
+    reg_clk  {20}
+}
+set ::scan_band 20.0                ;# column width of the serpentine order
+set ::sync_first_stages {*sync.stage1* *reset.stage1*}
+
+# CLOCK TREE
+# Trunk and H of placed buffers, one every trunk_step along the way; the tree builder
+# then makes the leaf trees under the four H legs, behind the clock gates and of reg_clk.
+set ::trunk_buffer sg13g2_buf_16
+set ::trunk_step 300.0
+set ::leaf_cluster 8                ;# sinks a leaf buffer drives, the kit's fanout limit
+set ::leaf_max_skew 0.25            ;# ns, within one leg
+set ::pin_buffer_gap 8.0            ;# um from a partition's clock pin to its buffer
+# Leg balance: delay cells with their rough delay in ns at the slow corner, largest first.
+set ::balance_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_4 0.10 sg13g2_buf_2 0.08}
+set ::balance_tolerance 0.04        ;# ns
+set ::balance_most_cells 12
+
+# TIMING REPAIR
+set ::setup_margin 0.05             ;# ns, for the routed wires to come
+set ::hold_margin 0.05              ;# ns; 0.03 left nothing at sign-off
+set ::shift_setup_margin 0.3        ;# ns on the raw reset tree, which routing makes 0.3 ns slower
+
+# SPARES, DIODES AND DECAP
+set ::spare_cells {sg13g2_dfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1}
+set ::spare_tie sg13g2_tielo
+set ::spare_tie_fanout 8
+set ::spare_reach 150.0             ;# um, farthest flop from a group
+set ::spare_rows 3                  ;# grid rows across the spine
+set ::spare_slack 0.9               ;# share of the reach that the grid spends, for legalization
+set ::antenna_diode sg13g2_antennanp
+set ::decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set ::decap_share 0.055
+set ::decap_least 5.0               ;# percent of the standard cells' area
+set ::supply_volts 1.08             ;# slow corner
+
+# GLOBAL ROUTE
+set ::route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set ::route_setup_limit 0.1         ;# ns of setup miss from which detailed routing does not start
+set ::route_iterations 100          ;# rounds against overflow, all of them
+
+# DETAILED ROUTE
+set ::route_time_limit 3600         ;# s, after which routing stops with markers left
+set ::trim_tolerance 0.01           ;# ns between partition clock pins left untrimmed
+set ::trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# sizes a branch's last delay cell may take
+set ::extraction_rules IHP_rcx_patterns.rules
+
+# FILL
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

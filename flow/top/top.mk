@@ -29,6 +29,20 @@ $(VIEW_SDC): $(PARTITION_SDC)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
+# Once the partition is routed, its own flow writes the views beside its final DEF, and
+# the top takes copies of those in place of views of the placed partition.
+ROUTED_VIEW_DIR := $(PARTITION_DIR)/views
+ROUTED_PARTITION := $(wildcard $(PARTITION_DIR)/final/ppc_partition.def $(ROUTED_VIEW_DIR)/ppc_partition_slow.lib)
+
+ifeq ($(words $(ROUTED_PARTITION)),2)
+$(VIEW_DIR)/ppc_partition_%.lib: $(ROUTED_VIEW_DIR)/ppc_partition_%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(PARTITION_LEF): $(ROUTED_VIEW_DIR)/ppc_partition.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+else
 $(VIEW_DIR)/ppc_partition_%.lib: $(VIEW_SOURCE) $(VIEW_SDC) flow/top/abstract.tcl
 	SOURCE=$(VIEW_SOURCE) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*)' SDC=$(VIEW_SDC) RESULT=$@ \
 	  $(if $(filter slow,$*),LEF=$(PARTITION_LEF)) \
@@ -36,6 +50,7 @@ $(VIEW_DIR)/ppc_partition_%.lib: $(VIEW_SOURCE) $(VIEW_SDC) flow/top/abstract.tc
 
 $(PARTITION_LEF): $(VIEW_DIR)/ppc_partition_slow.lib
 	test -s $@
+endif
 
 # The top's sign-off configuration reads the views of every corner, also in its early run.
 ci-early: top-views
@@ -45,27 +60,47 @@ ci-early: top-views
 # Liberty, so the partitions lose theirs. The views come from a partition built with the
 # same W.
 TOP_LAYOUT_NETLIST := $(TOP_DIR)/nazca_ppc.v
+TOP_SHIFT_SDC := constraints/nazca_ppc_shift.sdc
 $(TOP_LAYOUT_NETLIST): $(TOP_NETLIST)
 	mkdir -p $(dir $@)
 	sed -E 's/^( *ppc_partition) #\(\.W\([^)]*\)\) /\1 /' $< > $@
 	test "$$(grep -c '^ *ppc_partition u_part' $@)" -eq 4
 
 # STAGES
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own. Stages behind the
+# clock tree time the slow and fast corners together, with propagated clocks.
 export PARTITION_LEF PARTITION_LIB
-TOP_COMMON := flow/common/kit.tcl flow/common/cells.tcl flow/common/checks.tcl \
+PARTITION_LIB_FAST := $(VIEW_DIR)/ppc_partition_fast.lib
+TOP_COMMON := $(LAYOUT_HOOKS) flow/common/kit.tcl flow/common/cells.tcl flow/common/checks.tcl \
   flow/top/settings.tcl flow/top/design.tcl
 TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_LIB)
 TOP_FLOORPLAN := $(TOP_DIR)/1_floorplan.odb
-TOP_PINS := $(TOP_DIR)/2_pins.odb
-TOP_GRID := $(TOP_DIR)/3_grid.odb
-TOP_PLACED := $(TOP_DIR)/4_global_place.odb
-TOP_PLACED_DEF := $(TOP_DIR)/4_global_place.def
+TOP_SCAN := $(TOP_DIR)/2_scan.odb
+TOP_PINS := $(TOP_DIR)/3_pins.odb
+TOP_GRID := $(TOP_DIR)/4_grid.odb
+TOP_PLACED := $(TOP_DIR)/5_global_place.odb
+TOP_PLACED_DEF := $(TOP_DIR)/5_global_place.def
+TOP_CLOCK_TREE := $(TOP_DIR)/6_clock_tree.odb
+TOP_REPAIRED := $(TOP_DIR)/7_repair.odb
+TOP_GLOBAL_ROUTE := $(TOP_DIR)/8_global_route.odb
+TOP_ROUTED := $(TOP_DIR)/9_detail_route.odb
+TOP_FINAL_DIR := $(TOP_DIR)/final
+TOP_FINAL_DEF := $(TOP_FINAL_DIR)/nazca_ppc.def
+TOP_FINAL_GDS := $(TOP_FINAL_DIR)/nazca_ppc.gds
+CORNER_ENV := CLOCK_TREE_BUILT=1 FAST_LIBS='$(CORNER_LIBS_fast) $(PARTITION_LIB_FAST)'
+
+.PHONY: top-scan top-clock-tree top-repair top-global-route top-route top-final top-gds top-clock-report
 
 top-floorplan: $(TOP_FLOORPLAN)
+top-scan: $(TOP_SCAN)
 top-pins: $(TOP_PINS)
 top-grid: $(TOP_GRID)
 top-place: $(TOP_PLACED)
+top-clock-tree: $(TOP_CLOCK_TREE)
+top-repair: $(TOP_REPAIRED)
+top-global-route: $(TOP_GLOBAL_ROUTE)
+top-route: $(TOP_ROUTED)
+top-final: $(TOP_FINAL_DEF)
 
 $(TOP_DIR)/1_floorplan.stamp: FORCE | $(TOP_LAYOUT_NETLIST) $(TOP_VIEWS)
 	$(call stamp,$@,$(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON) flow/top/floorplan.tcl,$(PNR_VERSION))
@@ -73,23 +108,97 @@ $(TOP_FLOORPLAN): $(TOP_DIR)/1_floorplan.stamp
 	NETLIST=$(TOP_LAYOUT_NETLIST) SDC=$(TOP_SDC) RESULT=$@ \
 	  $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
 
-$(TOP_DIR)/2_pins.stamp: FORCE | $(TOP_FLOORPLAN)
-	$(call stamp,$@,$(TOP_FLOORPLAN) $(TOP_COMMON) flow/top/pins.tcl,$(PNR_VERSION))
-$(TOP_PINS): $(TOP_DIR)/2_pins.stamp
+$(TOP_DIR)/2_scan.stamp: FORCE | $(TOP_FLOORPLAN)
+	$(call stamp,$@,$(TOP_FLOORPLAN) $(TOP_COMMON) flow/top/scan_swap.tcl,$(PNR_VERSION))
+$(TOP_SCAN): $(TOP_DIR)/2_scan.stamp
 	SOURCE=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) RESULT=$@ \
-	  $(call layout,flow/top/pins.tcl,$(TOP_DIR)/2_pins.log)
+	  $(call layout,flow/top/scan_swap.tcl,$(TOP_DIR)/2_scan.log)
 
-$(TOP_DIR)/3_grid.stamp: FORCE | $(TOP_PINS)
+$(TOP_DIR)/3_pins.stamp: FORCE | $(TOP_SCAN)
+	$(call stamp,$@,$(TOP_SCAN) $(TOP_COMMON) flow/top/pins.tcl,$(PNR_VERSION))
+$(TOP_PINS): $(TOP_DIR)/3_pins.stamp
+	SOURCE=$(TOP_SCAN) SDC=$(TOP_SDC) RESULT=$@ \
+	  $(call layout,flow/top/pins.tcl,$(TOP_DIR)/3_pins.log)
+
+$(TOP_DIR)/4_grid.stamp: FORCE | $(TOP_PINS)
 	$(call stamp,$@,$(TOP_PINS) $(TOP_COMMON) flow/top/grid.tcl,$(PNR_VERSION))
-$(TOP_GRID): $(TOP_DIR)/3_grid.stamp
+$(TOP_GRID): $(TOP_DIR)/4_grid.stamp
 	SOURCE=$(TOP_PINS) SDC=$(TOP_SDC) RESULT=$@ \
-	  $(call layout,flow/top/grid.tcl,$(TOP_DIR)/3_grid.log)
+	  $(call layout,flow/top/grid.tcl,$(TOP_DIR)/4_grid.log)
 
-$(TOP_DIR)/4_global_place.stamp: FORCE | $(TOP_GRID)
-	$(call stamp,$@,$(TOP_GRID) $(TOP_COMMON) flow/top/global_place.tcl,$(PNR_VERSION))
-$(TOP_PLACED): $(TOP_DIR)/4_global_place.stamp
+$(TOP_DIR)/5_global_place.stamp: FORCE | $(TOP_GRID)
+	$(call stamp,$@,$(TOP_GRID) $(TOP_COMMON) flow/top/global_place.tcl flow/top/scan_stitch.tcl,$(PNR_VERSION))
+$(TOP_PLACED): $(TOP_DIR)/5_global_place.stamp
 	SOURCE=$(TOP_GRID) SDC=$(TOP_SDC) RESULT=$@ \
-	  $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/4_global_place.log)
+	  $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/5_global_place.log)
+
+$(TOP_DIR)/6_clock_tree.stamp: FORCE | $(TOP_PLACED)
+	$(call stamp,$@,$(TOP_PLACED) $(TOP_COMMON) flow/top/clock_tree.tcl,$(PNR_VERSION))
+$(TOP_CLOCK_TREE): $(TOP_DIR)/6_clock_tree.stamp
+	SOURCE=$(TOP_PLACED) SDC=$(TOP_SDC) RESULT=$@ \
+	  $(call layout,flow/top/clock_tree.tcl,$(TOP_DIR)/6_clock_tree.log)
+
+$(TOP_DIR)/7_repair.stamp: FORCE | $(TOP_CLOCK_TREE)
+	$(call stamp,$@,$(TOP_CLOCK_TREE) $(PARTITION_LIB_FAST) $(TOP_SHIFT_SDC) $(TOP_COMMON) flow/top/repair.tcl,$(PNR_VERSION))
+$(TOP_REPAIRED): $(TOP_DIR)/7_repair.stamp
+	SOURCE=$(TOP_CLOCK_TREE) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RESULT=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/repair.tcl,$(TOP_DIR)/7_repair.log)
+
+$(TOP_DIR)/8_global_route.stamp: FORCE | $(TOP_REPAIRED)
+	$(call stamp,$@,$(TOP_REPAIRED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/global_route.tcl,$(PNR_VERSION))
+$(TOP_GLOBAL_ROUTE): $(TOP_DIR)/8_global_route.stamp
+	SOURCE=$(TOP_REPAIRED) SDC=$(TOP_SDC) RESULT=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/global_route.tcl,$(TOP_DIR)/8_global_route.log)
+
+$(TOP_DIR)/9_detail_route.stamp: FORCE | $(TOP_GLOBAL_ROUTE)
+	$(call stamp,$@,$(TOP_GLOBAL_ROUTE) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/detail_route.tcl,$(PNR_VERSION))
+$(TOP_ROUTED): $(TOP_DIR)/9_detail_route.stamp
+	SOURCE=$(TOP_GLOBAL_ROUTE) SDC=$(TOP_SDC) RESULT=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/detail_route.tcl,$(TOP_DIR)/9_detail_route.log)
+
+$(TOP_DIR)/10_final.stamp: FORCE | $(TOP_ROUTED)
+	$(call stamp,$@,$(TOP_ROUTED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/final.tcl,$(PNR_VERSION))
+$(TOP_FINAL_DEF): $(TOP_DIR)/10_final.stamp
+	mkdir -p $(TOP_FINAL_DIR)
+	SOURCE=$(TOP_ROUTED) SDC=$(TOP_SDC) RESULT=$(TOP_DIR)/10_final.odb DEF=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/final.tcl,$(TOP_DIR)/10_final.log)
+
+# GDS
+# The top's DEF with the kit's cells and the routed partition's GDS, merged in KLayout from
+# the final folder. Its layer file names every LEF in full, the partition's abstract too.
+KLAYOUT ?= klayout
+TOP_LYT := $(TOP_FINAL_DIR)/sg13g2.lyt
+# The SRAM's bit-cell frame cells have no layout in the kit's GDS.
+SRAM_EMPTY_CELLS ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PARTITION_FINAL_GDS := $(PARTITION_DIR)/final/ppc_partition.gds
+
+top-gds: $(TOP_FINAL_GDS)
+
+$(TOP_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PARTITION_LEF)
+	mkdir -p $(dir $@)
+	sed -e 's|<lef-files></lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files><lef-files>$(abspath $(PARTITION_LEF))</lef-files>|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+	grep -q '<lef-files>$(abspath $(PARTITION_LEF))</lef-files>' $@
+
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_LYT) $(PARTITION_FINAL_GDS)
+	cd $(TOP_FINAL_DIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=nazca_ppc -rd in_def=$(notdir $(TOP_FINAL_DEF)) \
+	  -rd tech_file=$(notdir $(TOP_LYT)) -rd layer_map= -rd seal_file= \
+	  -rd in_files='$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(PARTITION_FINAL_GDS))' \
+	  -rd out_file=$(notdir $@) -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 \
+	  || { tail -20 merge.log; exit 1; }
+
+# FLAT CLOCK REPORT
+# Insertion and skew over every flop and SRAM clock pin of the block, on both levels'
+# routed netlists and parasitics.
+PARTITION_FINAL_NETLIST := $(PARTITION_DIR)/final/ppc_partition.v
+PARTITION_FINAL_SPEF := $(PARTITION_DIR)/final/ppc_partition.spef
+
+top-clock-report: $(TOP_FINAL_DEF)
+	TOP_NETLIST=$(TOP_FINAL_DIR)/nazca_ppc.v TOP_SPEF=$(TOP_FINAL_DIR)/nazca_ppc.spef \
+	  PARTITION_NETLIST=$(PARTITION_FINAL_NETLIST) PARTITION_SPEF=$(PARTITION_FINAL_SPEF) \
+	  LIBERTY='$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)' SDC=$(TOP_SDC) REPORT=$(TOP_DIR)/reports/clock_report.txt \
+	  $(call layout,scripts/clock_report.tcl,$(TOP_DIR)/clock_report.log)
+	@cat $(TOP_DIR)/reports/clock_report.txt
 
 # PICTURE AND FLOORPLAN CHECK
 top-image: $(TOP_DIR)/placed.png
@@ -110,4 +219,4 @@ ir-total:
 
 clean-top:
 	rm -rf $(VIEW_DIR) $(TOP_DIR)/reports $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v \
-	  $(TOP_DIR)/*.stamp $(TOP_DIR)/*.log $(TOP_DIR)/placed.png $(TOP_DIR)/power_taps.txt
+	  $(TOP_DIR)/*.stamp $(TOP_DIR)/*.log $(TOP_DIR)/placed.png $(TOP_DIR)/power_taps.txt $(TOP_FINAL_DIR)
