@@ -74,7 +74,7 @@ $(TOP_NETLIST): $(SYNTH_DIR)/top.stamp
 # PARTITION LAYOUT
 # Each stage reads the database of the one before and writes its own.
 export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW PLATFORM_DIR THREADS
-LAYOUT_COMMON := flow/common/kit.tcl flow/common/cells.tcl flow/common/checks.tcl \
+LAYOUT_COMMON := $(LAYOUT_HOOKS) flow/common/kit.tcl flow/common/cells.tcl flow/common/checks.tcl \
   flow/partition/settings.tcl flow/partition/pin_order.tcl
 
 PARTITION_FLOORPLAN := $(PARTITION_DIR)/1_floorplan.odb
@@ -130,6 +130,97 @@ $(PARTITION_DIR)/6_clock_tree.stamp: FORCE | $(PARTITION_DETAIL)
 $(PARTITION_CTS): $(PARTITION_DIR)/6_clock_tree.stamp
 	SOURCE=$(PARTITION_DETAIL) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
 	  $(call layout,flow/partition/clock_tree.tcl,$(PARTITION_DIR)/6_clock_tree.log)
+
+PARTITION_GRT := $(PARTITION_DIR)/7_global_route.odb
+
+.PHONY: partition-global-route
+partition-global-route: $(PARTITION_GRT)
+
+$(PARTITION_DIR)/7_global_route.stamp: FORCE | $(PARTITION_CTS)
+	$(call stamp,$@,$(PARTITION_CTS) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/global_route.tcl,$(PNR_VERSION))
+$(PARTITION_GRT): $(PARTITION_DIR)/7_global_route.stamp
+	SOURCE=$(PARTITION_CTS) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/global_route.tcl,$(PARTITION_DIR)/7_global_route.log)
+
+PARTITION_DRT := $(PARTITION_DIR)/8_detail_route.odb
+
+$(PARTITION_DIR)/8_detail_route.stamp: FORCE | $(PARTITION_GRT)
+	$(call stamp,$@,$(PARTITION_GRT) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/detail_route.tcl,$(PNR_VERSION))
+$(PARTITION_DRT): $(PARTITION_DIR)/8_detail_route.stamp
+	SOURCE=$(PARTITION_GRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/detail_route.tcl,$(PARTITION_DIR)/8_detail_route.log)
+
+partition-route: $(PARTITION_DRT)
+
+# FINAL DATABASE, GDS AND VIEWS
+# The final folder holds what sign-off reads and what the chip's integration takes: the
+# DEF, the netlist, the parasitics and the filled GDS. The views for the top lie apart, so
+# that the stream, which reads every LEF beside the DEF, never takes the abstract.
+PARTITION_FINAL_DIR := $(PARTITION_DIR)/final
+PARTITION_FINAL := $(PARTITION_FINAL_DIR)/ppc_partition.odb
+PARTITION_DEF := $(PARTITION_FINAL_DIR)/ppc_partition.def
+PARTITION_MERGED := $(PARTITION_FINAL_DIR)/ppc_partition_merged.gds
+PARTITION_GDS := $(PARTITION_FINAL_DIR)/ppc_partition.gds
+PARTITION_VIEW_DIR := $(PARTITION_DIR)/views
+PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/ppc_partition.lef \
+  $(foreach corner,slow typ fast,$(PARTITION_VIEW_DIR)/ppc_partition_$(corner).lib)
+
+partition-final: $(PARTITION_GDS) $(PARTITION_VIEWS)
+
+$(PARTITION_DIR)/9_final.stamp: FORCE | $(PARTITION_DRT)
+	$(call stamp,$@,$(PARTITION_DRT) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/final.tcl,$(PNR_VERSION))
+$(PARTITION_FINAL): $(PARTITION_DIR)/9_final.stamp
+	SOURCE=$(PARTITION_DRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/final.tcl,$(PARTITION_DIR)/9_final.log)
+$(PARTITION_DEF): $(PARTITION_FINAL)
+	test -s $@
+
+# The kit's layer file with the LEF and map files named in full, so that the stream
+# keeps every via whatever folder it runs in.
+KLAYOUT := klayout
+PARTITION_LYT := $(PARTITION_FINAL_DIR)/sg13g2.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PLATFORM_DIR)/gds/$(SRAM).gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(PARTITION_LYT): $(PLATFORM_DIR)/sg13g2.lyt
+	mkdir -p $(dir $@)
+	sed -e 's|<lef-files></lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files><lef-files>$(SRAM_LEF)</lef-files>|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+	grep -q '<lef-files>$(SRAM_LEF)</lef-files>' $@
+
+# The kit's cell and SRAM layouts are merged into the DEF in KLayout, from the DEF's folder.
+$(PARTITION_MERGED): $(PARTITION_DEF) $(PARTITION_LYT)
+	cd $(PARTITION_FINAL_DIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz \
+	  -rd design_name=ppc_partition -rd in_def=$(notdir $(PARTITION_DEF)) -rd tech_file=$(notdir $(PARTITION_LYT)) \
+	  -rd layer_map= -rd seal_file= -rd in_files='$(CELL_GDS) $(SRAM_GDS)' -rd out_file=$(notdir $@) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(notdir $(basename $@)).log 2>&1 || { tail -20 $(notdir $(basename $@)).log; exit 1; }
+
+# Fill for the density rules by the kit's own fill rules, on the GDS alone, with metal
+# fill at the rules' least spacing (Mn.j asks for 35% of every metal).
+FILL_METAL_DISTANCE := 0.42
+$(PARTITION_FINAL_DIR)/fill.stamp: FORCE
+	$(call stamp,$@,flow/partition/fill_gds.py flow/partition/fill_gaps.drc,$(FILL_METAL_DISTANCE))
+$(PARTITION_GDS): $(PARTITION_MERGED) $(PARTITION_FINAL_DIR)/fill.stamp
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/partition/fill_gds.py \
+	  -rd output_file=$(abspath $@) -rd metal_distance=$(FILL_METAL_DISTANCE) \
+	  -rd gap_fill=$(abspath flow/partition/fill_gaps.drc) $(abspath $<) \
+	  > $(PARTITION_FINAL_DIR)/fill.log 2>&1 || { tail -20 $(PARTITION_FINAL_DIR)/fill.log; exit 1; }
+
+# Views of the routed partition for the top, each corner in a session of its own and from
+# constraints without the input driving cell, which the model would count into every arc.
+$(PARTITION_VIEW_DIR)/views.sdc: $(PARTITION_SDC)
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(PARTITION_VIEW_DIR)/ppc_partition_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_DIR)/views.sdc flow/partition/views.tcl
+	SOURCE=$(PARTITION_FINAL) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*)' SDC=$(PARTITION_VIEW_DIR)/views.sdc RESULT=$@ \
+	  $(if $(filter slow,$*),LEF=$(PARTITION_VIEW_DIR)/ppc_partition.lef) \
+	  $(call layout,flow/partition/views.tcl,$(PARTITION_VIEW_DIR)/$*.log)
+
+$(PARTITION_VIEW_DIR)/ppc_partition.lef: $(PARTITION_VIEW_DIR)/ppc_partition_slow.lib
+	test -s $@
 
 # PICTURE AND FLOORPLAN CHECK
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -223,6 +314,6 @@ signoff:
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \
 	  $(PARTITION_DIR)/*.stamp $(PARTITION_DIR)/*.log $(PARTITION_DIR)/reports $(PARTITION_DIR)/equiv \
-	  $(PARTITION_DIR)/reference $(PARTITION_DIR)/placed.png
+	  $(PARTITION_DIR)/reference $(PARTITION_DIR)/placed.png $(PARTITION_FINAL_DIR) $(PARTITION_VIEW_DIR)
 
 FORCE:

@@ -1,0 +1,72 @@
+source flow/common/kit.tcl
+source flow/common/cells.tcl
+source flow/common/checks.tcl
+source flow/partition/settings.tcl
+source flow/partition/route_settings.tcl
+source flow/partition/corners.tcl
+
+read_corner_liberty
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_layout_rc
+set_layout_dont_use
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_routing_layer-$::max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports [file dirname $::env(RESULT)]/reports
+file mkdir $reports
+
+# PORT DIODES
+# The partition's abstract carries no antenna values, so the top cannot see the gates
+# behind its inputs. Each input gets a diode next to its pin here, before routing.
+set diode_master [[ord::get_db] findMaster $::antenna_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[regsub -all {[][]} [$bterm getName] _]]
+    [$diode findITerm A] connect [$bterm getNet]
+    $diode setLocation [$box xMin] [expr {[$box yMin] - round(5 * $dbu)}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+puts "port diodes: $diodes"
+global_connect
+detailed_placement
+
+# GLOBAL ROUTE
+# The stage stops on overflow: a congested design is not worth a detailed route.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_corners $reports global_route_before
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas $::antenna_diode -ratio_margin $::antenna_ratio_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corners $reports global_route
+
+# CHECKS
+check_constrained $reports/global_route_unconstrained.rpt
+check_supply_pins
+
+write_db $::env(RESULT)

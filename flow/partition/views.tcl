@@ -1,0 +1,49 @@
+source flow/common/kit.tcl
+source flow/common/cells.tcl
+source flow/partition/route_settings.tcl
+
+# ROUTED PARTITION AT ONE CORNER
+# One corner a session: with several loaded, every view takes the slow clock-to-output
+# and hides hold misses at the top. The clock is propagated through the built tree, and
+# the wires are extracted.
+foreach library $::env(CORNER_LIBS) {
+    read_liberty $library
+}
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_layout_rc
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+
+# VIEWS
+write_timing_model -library_name ppc_partition_$::env(CORNER) -cell_name ppc_partition $::env(RESULT)
+if {[info exists ::env(LEF)]} {
+    write_abstract_lef $::env(LEF)
+}
+
+# RESET PIN
+# core_rst_n reaches only the reset pins of the partition's synchronizer, but the model
+# writes their recovery and removal checks as setup and hold, which the top would read as
+# an unconstrained data pin. The reset pin's checks get their own kinds back.
+set channel [open $::env(RESULT)]
+set model [read $channel]
+close $channel
+set start [string first {pin("core_rst_n")} $model]
+if {$start < 0} {
+    error "views: the model has no pin core_rst_n"
+}
+set next [string first "pin(" $model [expr {$start + 1}]]
+if {$next < 0} {
+    set next [string length $model]
+}
+set group [string range $model $start [expr {$next - 1}]]
+set checks [regexp -all {timing_type : (setup|hold)_rising;} $group]
+if {!$checks} {
+    error "views: the model gives core_rst_n no setup or hold check"
+}
+set group [string map {"timing_type : setup_rising;" "timing_type : recovery_rising;"
+    "timing_type : hold_rising;" "timing_type : removal_rising;"} $group]
+set channel [open $::env(RESULT) w]
+puts -nonewline $channel [string replace $model $start [expr {$next - 1}] $group]
+close $channel
+puts "views: $checks checks of core_rst_n written as recovery and removal"
