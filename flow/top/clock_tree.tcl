@@ -61,7 +61,7 @@ proc chain {name input points} {
     set net $input
     set index 0
     foreach point $points {
-        set buffer [odb::dbInst_create $::block $master ${name}_$index]
+        set buffer [odb::dbInst_create $::block $master ${name}_buffer$index]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $::block ${name}_$index]
         $net setSigType CLOCK
@@ -274,7 +274,7 @@ puts [format "leg balance: target %.3f ns, %s" $target \
 proc add_pad {driver cell} {
     lassign [middle [$driver getBBox]] x y
     set pad [insert_buffer -buffer_cell $cell -load_pins [list [$driver getName]/A] \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_pad -net_name clock_pad]
+        -location [list [microns $x] [microns $y]] -buffer_name clock_pad_buffer -net_name clock_pad]
     if {[catch {get_full_name $pad} pad_name]} {
         set pad_name [$pad getName]
     }
