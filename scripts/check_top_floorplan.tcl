@@ -44,7 +44,10 @@ set target_top_layer TopMetal1
 set target_supply_layer TopMetal2
 set target_orientations {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX}
 set target_corners {u_part0 {south west} u_part1 {south east} u_part2 {north west} u_part3 {north east}}
-set unit_reach 600.0                 ;# a unit's registers centre this near its place
+# A unit's registers must centre within this reach of its place, a fifth of the die's
+# width. The east unit holds the four merge stages, 161 bits each, and centres about
+# 660 um from the east edge.
+set unit_reach 800.0
 
 # SETTINGS
 set planned [concat {*}[lmap {name row column orientation} $::partition_plan {list $name $orientation}]]
