@@ -71,6 +71,13 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part*.core_rst_n"]
+modes = ["func"]
+reason = "each partition releases core_rst_n through its own synchronizer, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
@@ -89,5 +96,5 @@ reason = "held stable while the request or acknowledge level that qualifies them
 # POWER
 [power]
 workload = "+case=workload +workload"
-sources.VDD = [["TopMetal2", 15.00, 7.00], ["TopMetal2", 2053.56, 7.00], ["TopMetal2", 4092.12, 7.00], ["TopMetal2", 15.00, 1807.36], ["TopMetal2", 2053.56, 1807.36], ["TopMetal2", 4092.12, 1807.36]]
-sources.VSS = [["TopMetal2", 45.00, 22.00], ["TopMetal2", 2083.56, 22.00], ["TopMetal2", 4122.12, 22.00], ["TopMetal2", 45.00, 1822.36], ["TopMetal2", 2083.56, 1822.36], ["TopMetal2", 4122.12, 1822.36]]
+sources.VDD = [["TopMetal2", 15.00, 7.00], ["TopMetal2", 2053.56, 7.00], ["TopMetal2", 4092.12, 7.00], ["TopMetal2", 15.00, 1792.35], ["TopMetal2", 2053.56, 1792.35], ["TopMetal2", 4092.12, 1792.35]]
+sources.VSS = [["TopMetal2", 45.00, 22.00], ["TopMetal2", 2083.56, 22.00], ["TopMetal2", 4122.12, 22.00], ["TopMetal2", 45.00, 1807.35], ["TopMetal2", 2083.56, 1807.35], ["TopMetal2", 4122.12, 1807.35]]

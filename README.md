@@ -10,40 +10,50 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Placed top: four partitions around the spine](doc/images/nazca_ppc_placed.png)
 
-**The design is not signed off.** It is placed at both levels; clock trees, routing,
-GDS and the full sign-off run are still open (see Open items).
+**The block is not signed off.** The partition passes its whole sign-off run (SIGNOFF
+PASS). The top is routed and merged to GDS, and its sign-off run is still open (see Open
+items). The flat clock skew misses its target by 39 ps.
 
 ## Targets and results
 
-Figures are from commit `f690ffa` and its successors up to the commit that carries this
-README, at W = 4, slow corner (1.08 V, 125 C) unless stated. The run records are in
-runs/.
+Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
+run it comes from; the run records are in runs/. The sign-off figures of the partition
+come from the build of commit `b4069ea`, the top's from `f17f0ca`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | bench `workload` (sign-off bench) |
-| intensity in to call out | at most 24 cycles | 23 | bench `workload` |
-| bench runs passing (RTL) | 12 of 12 | 12 of 12 | sign-off `--only bench` |
-| partition cells (synthesis) | planned 16,000, size check 48,000 | 16,373 | runs/partition_place.rst |
-| top's own cells (synthesis) | planned 12,000, size check 36,000 | 23,573 | runs/top_place.rst |
-| partition setup WNS after detailed placement | at least -0.36 ns | +0.33 ns (TNS 0) | runs/partition_place.rst |
-| top setup WNS after global placement | at least -0.36 ns | +0.64 ns (TNS 0) | runs/top_place.rst |
-| partition start utilization | 52% | 52% of the core at the floorplan; 54% after placement | runs/partition_place.rst |
-| die | about 4,120 x 1,700 um | 4,137.12 x 1,742.58 um | runs/top_place.rst |
-| placed partition proved equal to the RTL | proof | proved | make partition-equiv |
-| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | sign-off `--only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
-| no control output unknown after reset | four-state check | passes | make xcheck |
-| core and reg clocks, IR drop, decap, spares, antennas, DRC, LVS, fill | see the specification | not run yet | |
+| clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
+| intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/signoff_ppc_partition.txt |
+| partition setup and hold, extracted | not negative | +0.63 ns, +0.06 ns (fast) | partition sign-off |
+| top setup and hold, extracted | not negative | all 45 slack items pass | top sign-off |
+| partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
+| top's own cells (synthesis) | planned 12,000, check 36,000 | 23,573 | runs/top_place.rst |
+| core_clk insertion, flat | at most 5.1 ns | 3.81 ns | make top-clock-report (runs/top_route.rst) |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | **0.839 ns** | make top-clock-report |
+| partition start utilization | 52% | 52% at the floorplan, 55.6% routed | partition sign-off |
+| channel between partitions | at most 60 um | 60 um | runs/top_place.rst |
+| die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um | runs/top_route.rst |
+| static IR drop, partition | 0.3% | 0.08% | partition sign-off |
+| static IR drop, top | 1.3% | passes | top sign-off |
+| decap share of standard-cell area | at least 5% | 5.50% partition, 5.47% top | runs/partition_route.rst, runs/top_route.rst |
+| spare groups, farthest flop | about 1%, 150 um | 1.4% and 140 um partition; 1.15% and 137 um top | same |
+| antennas | zero | zero at both levels | both sign-offs |
+| DRC with density, LVS | clean at each level | partition clean; top open | both sign-offs |
+| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
 
 ## Open items
 
-- Clock trees, hold repair, routing, fill, decap, spare groups and GDS at both levels.
-- The whole sign-off run in both modes, flat timing across the hierarchy, insertion and
-  skew, and the summed IR drop. signoff/pending lists what fails today.
-- Coverage is measured from RTL freeze on; the RTL is not frozen.
-- The top is twice its planned 12,000 cells; the FIFOs, links and estimator that the
-  specification requires hold about 8,150 flops.
+signoff/pending lists each miss with its figure. In short:
+- The flat core_clk skew is 0.839 ns against 0.8 ns. The partition's own window is
+  0.828 ns: its SRAM clocks lead the capture flops by 0.58 ns and its flops spread over
+  0.21 ns. The next step is a 0.50 ns lead aim and a tighter partition tree.
+- The top's whole sign-off run (its DRC with density fill, the levels check and the run
+  record) is not finished.
+- Not written yet: a flat setup and hold run across the hierarchy, the scan shift
+  simulation through every chain, and RTL freeze.
 
 ## Building and testing
 
@@ -53,19 +63,23 @@ The test command, which CI runs from a clean checkout:
 
 It runs the reference model's self-test, the sign-off bench and mutants on the RTL, the
 partition through global placement with its floorplan check, the proof of the placed
-partition against the RTL, the early sign-off of both levels, the four-state check and
-the bench's smoke case at W = 5 and 6. Other targets: `make synth`, `make
-partition-place partition-detail`, `make top-place`, `make pictures`.
+partition against the RTL, the early sign-off of both levels, the top through global
+placement with its floorplan check, the four-state check and the bench's smoke case at
+W = 5 and 6. `make signoff` rebuilds both levels to GDS and runs both sign-offs and the
+own checks; `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
+netlist, SPEF, SDC) into build/views/. Other targets: `make synth`, `make
+partition-final`, `make top-gds`, `make pictures`.
 
-Tools: the machine's `signoff` command is the project's sign-off, OpenROAD, Verilator and
-Python 3. Synthesis, layout, simulation and equivalence run on the tools that tools/
-names; tools/README.rst gives their versions and which tool runs each step.
+Tools: the machine's `signoff` command is the project's sign-off; only its SIGNOFF PASS
+signs a level off. OpenROAD, KLayout, Verilator and Python 3 run the rest. Synthesis,
+layout, simulation and equivalence run on the tools that tools/ names; tools/README.rst
+gives their versions and which tool runs each step.
 
 ## Documents
 
 - doc/specification.rst: the design, arithmetic, record format, pipeline, memories,
-  estimator, floorplan and clocking.
+  estimator, sizes, floorplan, clocking, power and test.
 - doc/interface.rst: ports, streams, registers and reset behaviour.
 - doc/design_review.rst: review cases and what covers them.
 - doc/integration.rst: notes for the chip's integration owner.
-- runs/: one record per run that decided something.
+- runs/: the run table and one record per run that decided something.
