@@ -38,20 +38,25 @@ DR-6  A reset of one domain tears a register-port  serious  Held request and rea
                                                             detection on the core side.
 DR-7  The IR-drop split leaves the top no margin   serious  1.3% top and 0.3% partition at workload      sign-off ir at both
       with 9 um trunks.                                     power; 60 um margins; trunks of at least 25   levels with the real
-                                                            um per rail in both margins and the centre.   taps (not run yet)
+                                                            um per rail in both margins and the centre.   taps: partition 0.08%,
+                                                                                                          top passes its 1.3%
 DR-8  Cell area is understated for a flop-heavy    minor    Flop-weighted estimate; the first synthesis   synthesis report, runs/
       design.                                               replaces the sizes.
 DR-9  SRAM input hold fails at the slow corner     minor    SRAM clock pins scheduled 0.5 to 0.6 ns       partition sign-off
-      by about 0.6 ns on 288 pins.                          early; delay cells for the rest.              timing (not run yet)
+      by about 0.6 ns on 288 pins.                          early; delay cells for the rest.              slack at both corners
+                                                                                                          (passes, lead 0.58 ns)
 DR-10 The throat cannot hold the port registers    minor    Port registers in the throat at 65% local    floorplan check script,
       and the FIFOs.                                        density; FIFOs behind it.                     placement density map
 DR-11 A read takes its bank from a live select     serious  Every slot carries its bank (index bit 10)    bench ``batch_stall``
       at the swap and overwrites the other                  from intake; read, write-back and sample
       bank's record.                                        use it.
 DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mode buffered; a local       scan shift simulation
-      shift and the test bypass.                            reset synchronizer in each partition.         (not run yet), reset runs
+      shift and the test bypass.                            reset synchronizer in each partition.         (not written yet), reset
+                                                                                                          runs
 DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition     flat timing at both
-      partition lose 0.33 ns to derates.                    on that partition's H leg.                    corners (not run yet)
+      partition lose 0.33 ns to derates.                    on that partition's H leg.                    corners (not written
+                                                                                                          yet); legs in
+                                                                                                          runs/top_route.rst
 ===== ============================================ ======== ============================================= =========================
 
 Second review
