@@ -10,79 +10,79 @@ or flow run that covers it. Bench runs are named by their ``+case`` argument.
 First review
 ------------
 
-===== ============================================ ======== ============================================= =========================
-case  failing case                                 severity fix                                           covered by
-===== ============================================ ======== ============================================= =========================
-DR-1  The bank hand-off deadlocks at the second    serious  Fixed four-slot wheel per bank (read,         bench ``workload``: four
-      swap: with role-based access, about 12                write-back, drain, reload) used whatever      batches a cycle at full
-      records per bank are neither drained nor              the role; the drain starts at the swap        rate, three cycles, no
-      reloaded when the bank processes again.               and never passes a write-back.                stall after the first
-                                                                                                          batch
-DR-2  The record wait lies inside the 24-cycle     serious  The top issues cluster i only after record i  bench ``dma``: delayed
-      window: after reset the first record                  is in its bank; a late record holds           and bursty DMA, 24-cycle
-      arrives 10 to 40 cycles late and the                  ``in_ready``. No per-address loaded flags.    bound asserted on every
-      first call leaves at 28 to 58 cycles.                                                               call
-DR-3  Holding intake for the solve gives 0.90      serious  Double-buffered sums, shadow and working       bench ``workload``:
-      clusters a cycle at two batches a cycle.              coefficients; solve and broadcast run while   clusters_per_kcycle
-                                                            the next cycle streams.                       across two boundaries
-DR-4  A missing or repeated index corrupts         serious  Every index is checked: old or repeated is    bench ``index_errors``
+===== ============================================ ======== =============================================== =========================
+case  failing case                                 severity fix                                             covered by
+===== ============================================ ======== =============================================== =========================
+DR-1  The bank hand-off deadlocks at the second    serious  Fixed four-slot wheel per bank (read,           bench ``workload``: four
+      swap: with role-based access, about 12                write-back, drain, reload) used whatever        batches a cycle at full
+      records per bank are neither drained nor              the role; the drain starts at the swap          rate, three cycles, no
+      reloaded when the bank processes again.               and never passes a write-back.                  stall after the first
+                                                                                                            batch
+DR-2  The record wait lies inside the 24-cycle     serious  The top issues cluster i only after record i    bench ``dma``: delayed
+      window: after reset the first record                  is in its bank; a late record holds             and bursty DMA, 24-cycle
+      arrives 10 to 40 cycles late and the                  ``in_ready``. No per-address loaded flags.      bound asserted on every
+      first call leaves at 28 to 58 cycles.                                                                 call
+DR-3  Holding intake for the solve gives 0.90      serious  Double-buffered sums, shadow and working        bench ``workload``:
+      clusters a cycle at two batches a cycle.              coefficients; solve and broadcast run while     clusters_per_kcycle
+                                                            the next cycle streams.                         across two boundaries
+DR-4  A missing or repeated index corrupts         serious  Every index is checked: old or repeated is      bench ``index_errors``
       records and hangs the merge.                          dropped, a gap is filled with blank slots,
                                                             each with a sticky bit and a counter.
-DR-5  A singular solve gives full-scale rates;     serious  12-bit sample terms so 2^16 samples cannot    bench ``estimator``
+DR-5  A singular solve gives full-scale rates;     serious  12-bit sample terms so 2^16 samples cannot      bench ``estimator``
       a full-scale lead square wraps a 40-bit               overflow 40 bits; overflow flag after the
       sum after 32 batches.                                 loop; row kept on overflow, small det or
                                                             a rate out of range.
-DR-6  A reset of one domain tears a register-port  serious  Held request and read-data registers         bench ``reset_sweep``,
-      transfer, or repeats or loses a write.                without reset, a synchronized core-active     ``reset_core``,
-                                                            level, retry after a core reset, edge         ``reset_reg``
+DR-6  A reset of one domain tears a register-port  serious  Held request and read-data registers            bench ``reset_sweep``,
+      transfer, or repeats or loses a write.                without reset, a synchronized core-active       ``reset_core``,
+                                                            level, retry after a core reset, edge           ``reset_reg``
                                                             detection on the core side.
-DR-7  The IR-drop split leaves the top no margin   serious  1.3% top and 0.3% partition at workload      sign-off ir at both
-      with 9 um trunks.                                     power; 60 um margins; trunks of at least 25   levels with the real
-                                                            um per rail in both margins and the centre.   taps: partition 0.08%,
-                                                                                                          top passes its 1.3%
-DR-8  Cell area is understated for a flop-heavy    minor    Flop-weighted estimate; the first synthesis   synthesis report, runs/
+DR-7  The IR-drop split leaves the top no margin   serious  1.3% top and 0.3% partition at workload         sign-off ir at both
+      with 9 um trunks.                                     power; 60 um margins; trunks of at least 25     levels with the real
+                                                            um per rail in both margins and the centre.     taps: partition 0.08%,
+                                                                                                            top passes its 1.3%
+DR-8  Cell area is understated for a flop-heavy    minor    Flop-weighted estimate; the first synthesis     synthesis report, runs/
       design.                                               replaces the sizes.
-DR-9  SRAM input hold fails at the slow corner     minor    SRAM clock pins scheduled 0.5 to 0.6 ns       partition sign-off
-      by about 0.6 ns on 288 pins.                          early; delay cells for the rest.              slack at both corners
-                                                                                                          (passes, lead 0.58 ns)
-DR-10 The throat cannot hold the port registers    minor    Port registers in the throat at 65% local    floorplan check script,
-      and the FIFOs.                                        density; FIFOs behind it.                     placement density map
-DR-11 A read takes its bank from a live select     serious  Every slot carries its bank (index bit 10)    bench ``batch_stall``
+DR-9  SRAM input hold fails at the slow corner     minor    SRAM clock pins scheduled 0.5 to 0.6 ns         partition sign-off
+      by about 0.6 ns on 288 pins.                          early; delay cells for the rest.                slack at both corners
+                                                                                                            (passes, lead 0.58 ns)
+DR-10 The throat cannot hold the port registers    minor    Port registers in the throat at 65% local       floorplan check script,
+      and the FIFOs.                                        density; FIFOs behind it.                       placement density map
+DR-11 A read takes its bank from a live select     serious  Every slot carries its bank (index bit 10)      bench ``batch_stall``
       at the swap and overwrites the other                  from intake; read, write-back and sample
       bank's record.                                        use it.
-DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mode buffered; a local       scan shift simulation
-      shift and the test bypass.                            reset synchronizer in each partition.         (not written yet), reset
-                                                                                                          runs
-DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition     flat timing at both
-      partition lose 0.33 ns to derates.                    on that partition's H leg.                    corners (not written
-                                                                                                          yet); legs in
-                                                                                                          runs/top_route.rst
-===== ============================================ ======== ============================================= =========================
+DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mode buffered; a local         scan shift simulation
+      shift and the test bypass.                            reset synchronizer in each partition.           (not written yet), reset
+                                                                                                            runs
+DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition       flat timing at both
+      partition lose 0.33 ns to derates.                    on that partition's H leg.                      corners (not written
+                                                                                                            yet); legs in
+                                                                                                            runs/top_route.rst
+===== ============================================ ======== =============================================== =========================
 
 Second review
 -------------
 
-===== ============================================ ======== ============================================= =========================
-case  failing case                                 severity fix                                           covered by
-===== ============================================ ======== ============================================= =========================
-SR-1  Port budgets against a clock 4.6 ns late     serious  The budgets count from the mean clock         sign-off timing (port
-      leave no time at the outputs if the                   arrival at the port registers, as the        budgets, reference
-      neighbours' clocks are not as late.                   limits state. The integration notes           pins); latency figures
-                                                            publish that arrival per corner as the        in the integration
-                                                            clock the neighbours must be timed to.        notes once measured
-SR-2  A missing cluster's skip slot writes the     serious  A blank slot calls the previous cycle with   bench ``index_errors``
+===== ============================================ ======== =============================================== =========================
+case  failing case                                 severity fix                                             covered by
+===== ============================================ ======== =============================================== =========================
+SR-1  Port budgets against a clock 4.6 ns late     serious  The budgets count from the mean clock           sign-off timing (port
+      leave no time at the outputs if the                   arrival at the port registers, as the           budgets, reference
+      neighbours' clocks are not as late.                   limits state. The integration notes             pins); latency figures
+                                                            publish that arrival per corner as the          in the integration
+                                                            clock the neighbours must be timed to.          notes once measured
+SR-2  A missing cluster's skip slot writes the     serious  A blank slot calls the previous cycle with      bench ``index_errors``
       record back unchanged, so the next cycle              zero intensities and the lead off, and marks
       reports cycle t-1's base as cycle t.                  the record; the next call gets quality 0
                                                             and no estimator sample.
-SR-3  The commit at a cycle boundary can apply a   serious  Coefficient writes go to the masters only;   bench ``apply_cancel``
+SR-3  The commit at a cycle boundary can apply a   serious  Coefficient writes go to the masters only;      bench ``apply_cancel``
       half-written crosstalk matrix.                        an apply broadcasts the whole set; a write
                                                             while a set is broadcasting or pending
                                                             cancels its commit.
-SR-4  The last chemistry cycle of a run is never   serious  A closing pass of blank slots calls the last bench ``workload``
-      called, and the first pass calls nothing              cycle; a record's first pass emits no call.  (ends with the closing
-      real.                                                                                               pass)
-SR-5  A late repeat after the expected index       serious  The difference from the expected index is    bench ``index_errors``
+SR-4  The last chemistry cycle of a run is never   serious  A closing pass of blank slots calls the last    bench ``workload``
+      called, and the first pass calls nothing              cycle; a record's first pass emits no call.     (ends with the closing
+      real.                                                                                                 pass)
+SR-5  A late repeat after the expected index       serious  The difference from the expected index is       bench ``index_errors``
       wraps is taken as a huge gap; tag rules               read as a signed 16-bit number, tags count
       conflict with index rules.                            on modulo 64 across cycles, and one rule
                                                             covers both.
-===== ============================================ ======== ============================================= =========================
+===== ============================================ ======== =============================================== =========================

@@ -63,18 +63,18 @@ History record
 A record is 128 bits, stored as two 64-bit words at one address: the low word
 (bits [63:0]) in SRAM ``lo`` and the high word in SRAM ``hi`` of the bank.
 
-============================ ==================================================
-bits                         field
-============================ ==================================================
-[11:0], [23:12], ... [47:36] ``raw_prev``: raw intensities of the last pass,
-                             channels 0 to 3
-[48+10(k-1)+1 : 48+10(k-1)]  ``b[k]``, base of call k (k = 1 is the newest)
-[48+10(k-1)+9 : 48+10(k-1)+2] ``a[k]``, intensity of call k
-[125 : 48+10W]               reserved, written as zero
-[126]                        ``missing``: ``raw_prev`` stands for a cycle in
-                             which the cluster was missing
-[127]                        ``valid``: ``raw_prev`` holds a pass's intensities
-============================ ==================================================
+================================ ==================================================
+bits                             field
+================================ ==================================================
+[11:0], [23:12], ... [47:36]     ``raw_prev``: raw intensities of the last pass,
+                                 channels 0 to 3
+[48+10(k-1)+1 : 48+10(k-1)]      ``b[k]``, base of call k (k = 1 is the newest)
+[48+10(k-1)+9 : 48+10(k-1)+2]    ``a[k]``, intensity of call k
+[125 : 48+10W]                   reserved, written as zero
+[126]                            ``missing``: ``raw_prev`` stands for a cycle in
+                                 which the cluster was missing
+[127]                            ``valid``: ``raw_prev`` holds a pass's intensities
+================================ ==================================================
 
 Fields beyond call W of a loaded record are ignored, and every write-back
 writes the reserved bits as zero. A record of all zeros is a new cluster.
@@ -316,7 +316,7 @@ lag and lead subtraction                            part.   2
 brightest and second brightest                      part.   1
 quality                                             part.   3
 partition output register                           part.   1
-spine receive register, FIFO, east stage and merge top     4
+spine receive, FIFO, east stage, merge              top     4
 call output register (east end)                     top     1
 total                                                       20 to 23
 =================================================== ======= =======

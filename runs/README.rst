@@ -16,8 +16,8 @@ commit   record                  level      stage       W       WNS      TNS    
 119a1ee  partition_place.rst     partition  detailed    4       +0.33    0      -0.36     n/r    n/r      737,259
 045bb52  top_place.rst           top        global      4       -2.35    -188   +0.02     n/r    n/r      619,440
 f690ffa  top_place.rst           top        global      4       +0.64    0      +0.02     n/r    n/r      645,888
-7c516f9  bench_first.rst         block      RTL bench   4       12 of 12 runs pass, 1,000 clusters per kcycle, 22 cycles
-ffae096  mutants_tests.rst       block      mutants     4       26 of 30 caught over all modules, 16 of 20 in control
+7c516f9  bench_first.rst         block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      12 of 12 runs pass, 1,000 clusters per kcycle, 22 cycles
+ffae096  mutants_tests.rst       block      mutants     4       n/a      n/a    n/a       n/a    n/a      26 of 30 caught over all modules, 16 of 20 in control
 b4069ea  partition_route.rst     partition  final       4       +0.71    0      +0.07 f   0      0        765,975
 b4069ea  partition_route.rst     partition  sign-off    4       +0.63    0      +0.06 f   0      0        28 of 29 checks pass
 14fd2fb  top_route.rst           top        final       4       +0.48    0      +0.09 f   0 (a)  0        849,328

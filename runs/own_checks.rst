@@ -3,21 +3,21 @@ Own checks seen to fail
 
 Each check that the project writes was run once on a bad input and seen to fail.
 
-==============================  ==========================================================  ==============================
-check                           bad input                                                   result
-==============================  ==========================================================  ==============================
-scripts/check_floorplan.tcl     placed partition DEF with u_bank0_lo turned from MX to R0   FAIL macros:..., exit 1
-scripts/check_top_floorplan.tcl placed top DEF with u_part2 turned from MX to R0            exit 1
-flow stop checks (placement)    SDC naming a missing port; output delays deleted; one VDD   each stopped the stage
-                                pin disconnected; two SRAMs overlapped
-make xcheck                     RTL copy whose call_valid register lost its reset value     call_valid unknown, exit 1
-make w5-variant                 w5_smoke case run against the RTL at W = 4                  ID reads 50500004 for
-                                                                                            50500005, BENCH FAIL
-scripts/ir_total.py             report without ir_drop_pct; hand-made sum over 2%           exit 1 in both
-tests/test_model.py             every hand-computed value replaced by a wrong one            each check fails
-bench                           faults planted in a stand-in of the ports, and the real     every group of checks failed
-                                RTL's misses before they were fixed                         at least once
-==============================  ==========================================================  ==============================
+================================  ==========================================================  ==============================
+check                             bad input                                                   result
+================================  ==========================================================  ==============================
+scripts/check_floorplan.tcl       placed partition DEF with u_bank0_lo turned from MX to R0   FAIL macros:..., exit 1
+scripts/check_top_floorplan.tcl   placed top DEF with u_part2 turned from MX to R0            exit 1
+flow stop checks (placement)      SDC naming a missing port; output delays deleted; one VDD   each stopped the stage
+                                  pin disconnected; two SRAMs overlapped
+make xcheck                       RTL copy whose call_valid register lost its reset value     call_valid unknown, exit 1
+make w5-variant                   w5_smoke case run against the RTL at W = 4                  ID reads 50500004 for
+                                                                                              50500005, BENCH FAIL
+scripts/ir_total.py               report without ir_drop_pct; hand-made sum over 2%           exit 1 in both
+tests/test_model.py               every hand-computed value replaced by a wrong one            each check fails
+bench                             faults planted in a stand-in of the ports, and the real     every group of checks failed
+                                  RTL's misses before they were fixed                         at least once
+================================  ==========================================================  ==============================
 
 The simulator exits 0 even when the bench prints BENCH FAIL, so the make rules that run
 the bench judge the last line of its log, not its exit status. The w5-variant row above

@@ -28,7 +28,7 @@ global place     -1.89   -19.72  n/m         n/m         ideal               n/r
 clock tree       -1.44   -30.10  +0.02       n/m         regs 3.32 to 3.47,  n/r          n/r     n/m
                                                          pins 2.66 to 2.67
 repair           +0.85   0       +0.28       +0.05       as above            n/r          n/r     827,544
-global route     +0.69   0       +0.29       +0.07       as above            0 (see note) n/r     849,322
+global route     +0.69   0       +0.29       +0.07       as above            0, see note  n/r     849,322
 detailed route   +0.48   0       +0.26       +0.09       regs 3.21 to 3.37,  n/r          0       849,328
                                                          pins 2.58 to 2.59
 flat clock       n/a     n/a     n/a         n/a         3.810 insertion,    n/a          n/a     n/a
