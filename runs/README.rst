@@ -21,6 +21,7 @@ ffae096  mutants_tests.rst       block      mutants     4       n/a      n/a    
 b4069ea  partition_route.rst     partition  final       4       +0.71    0      +0.07 f   0      0        765,975
 b4069ea  partition_route.rst     partition  sign-off    4       +0.63    0      +0.06 f   0      0        28 of 29 checks pass
 14fd2fb  top_route.rst           top        final       4       +0.48    0      +0.09 f   0 (a)  0        849,328
+f17f0ca  top_signoff.rst         top        sign-off    4       pass     0      pass      0 (a)  open     all checks but drc, record
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
