@@ -26,8 +26,14 @@ Clocks
 Port budgets count from the mean arrival of ``core_clk`` at the block's port
 registers, not from the clock pin. The neighbours must therefore be timed to a
 clock that arrives at that mean latency. The latency is published here per
-corner once the clock tree of the top is built; until then the plan's figure
-is 4.6 ns (3.0 ns top trunk and 1.6 ns partition tree) at the slow corner.
+corner once the clock skew of the block is closed. The routed top of the first full
+pass has its registers' clocks between 2.97 and 3.81 ns after the core_clk pin at the
+slow corner (top_route run), and the top's own port registers between 3.21 and 3.37 ns;
+the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition tree).
+
+The constraints of the hand-off (``make views``) source the sign-off's helper for the
+mean clock arrival, which an integration flow must provide or replace by the published
+latency.
 
 ``reg_clk`` is asynchronous to ``core_clk``. The register port is timed
 against ``reg_clk`` with a 9 ns budget each way.
