@@ -11,9 +11,9 @@ banks, merges the calls and runs the least-squares phasing estimator.
 ![Placed top: four partitions around the spine](doc/images/nazca_ppc_placed.png)
 
 **The block is not signed off.** The partition passes its whole sign-off run (SIGNOFF
-PASS). The top is routed and merged to GDS; its sign-off run passes every check but DRC,
-whose density rules fail because the top's GDS has no fill yet, and the run record (see
-Open items). The flat clock skew misses its target by 39 ps.
+PASS). The top is routed and merged to GDS; its whole sign-off run passed 28 checks and
+failed three: DRC on its density rules alone, because the top's GDS has no fill yet, the
+run record, and a crossing entry that has since been fixed (see Open items). The flat clock skew misses its target by 39 ps.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ come from the build of commit `b4069ea`, the top's from `f17f0ca`.
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/signoff_ppc_partition.txt |
 | partition setup and hold, extracted | not negative | +0.63 ns, +0.06 ns (fast) | partition sign-off |
-| top setup and hold, extracted | not negative | all 45 slack items pass | top sign-off |
+| top setup and hold, extracted | not negative | +0.339 ns, +0.051 ns | runs/signoff_nazca_ppc.txt |
 | partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
 | top's own cells (synthesis) | planned 12,000, check 36,000 | 23,573 | runs/top_place.rst |
 | core_clk insertion, flat | at most 5.1 ns | 3.81 ns | make top-clock-report (runs/top_route.rst) |
@@ -38,11 +38,12 @@ come from the build of commit `b4069ea`, the top's from `f17f0ca`.
 | die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um | runs/top_route.rst |
 | static IR drop, partition | 0.3% | 0.08% | partition sign-off |
 | static IR drop, top | 1.3% | 0.49% | runs/top_signoff.rst |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.71% (by hand from both runs) | runs/top_signoff.rst |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.717% | make ir-total (runs/top_signoff.rst) |
+| power at the workload | estimate 160 mW | 140.7 mW top, 25.5 mW a partition | both sign-offs |
 | decap share of standard-cell area | at least 5% | 5.50% partition, 5.47% top | runs/partition_route.rst, runs/top_route.rst |
 | spare groups, farthest flop | about 1%, 150 um | 1.4% and 140 um partition; 1.15% and 137 um top | same |
 | antennas | zero | zero at both levels | both sign-offs |
-| DRC with density, LVS | clean at each level | partition clean; top LVS clean, DRC density fails (no fill) | both sign-offs |
+| DRC with density, LVS | clean at each level | partition clean; top LVS clean, DRC fails density rules only (no fill) | both sign-offs |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | top sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
 
@@ -52,8 +53,8 @@ signoff/pending lists each miss with its figure. In short:
 - The flat core_clk skew is 0.839 ns against 0.8 ns. The partition's own window is
   0.828 ns: its SRAM clocks lead the capture flops by 0.58 ns and its flops spread over
   0.21 ns. The next step is a 0.50 ns lead aim and a tighter partition tree.
-- The top's GDS has no density fill, so its DRC fails the density rules; the extra DRC
-  rules, the levels check and the run record of the top had not finished.
+- The top's GDS has no density fill, so its DRC fails the density rules (every other
+  rule is clean), and the top has no run record yet.
 - Not written yet: a flat setup and hold run across the hierarchy, the scan shift
   simulation through every chain, and RTL freeze.
 
