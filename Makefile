@@ -35,7 +35,7 @@ PARTITION_DIR := $(BUILD)/partition
 
 .PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
   partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
-  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures ci-top views FORCE
+  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures ci-top views pictures-routed FORCE
 all: partition-place
 
 # CONTENT STAMPS
@@ -304,6 +304,13 @@ pictures: $(PARTITION_PLACED) $(TOP_PLACED)
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/save_image.tcl > $(BUILD)/pictures.log 2>&1
 	DEF=$(TOP_PLACED_DEF) IMAGE=$(abspath doc/images/nazca_ppc_placed.png) WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl >> $(BUILD)/pictures.log 2>&1
+
+pictures-routed: $(PARTITION_DEF) $(TOP_FINAL_DEF)
+	mkdir -p doc/images
+	DEF=$(PARTITION_DEF) IMAGE=$(abspath doc/images/ppc_partition_routed.png) RESOLUTION=2.0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/save_image.tcl > $(BUILD)/pictures_routed.log 2>&1
+	DEF=$(TOP_FINAL_DEF) IMAGE=$(abspath doc/images/nazca_ppc_routed.png) WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl >> $(BUILD)/pictures_routed.log 2>&1
 
 include flow/top/top.mk
 
