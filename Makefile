@@ -118,7 +118,8 @@ $(PARTITION_DETAIL): $(PARTITION_DIR)/5_detail_place.stamp
 	  $(call layout,flow/partition/detail_place.tcl,$(PARTITION_DIR)/5_detail_place.log)
 
 # From the clock tree on, the stages time the slow and the fast corner together.
-PARTITION_LATE := $(LAYOUT_COMMON) flow/partition/route_settings.tcl flow/partition/corners.tcl
+PARTITION_LATE := $(LAYOUT_COMMON) flow/partition/route_settings.tcl flow/partition/corners.tcl \
+  flow/partition/sram_clock.tcl
 FAST_LIBS = CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST)
 PARTITION_CTS := $(PARTITION_DIR)/6_clock_tree.odb
 

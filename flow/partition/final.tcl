@@ -4,6 +4,7 @@ source flow/common/checks.tcl
 source flow/partition/settings.tcl
 source flow/partition/route_settings.tcl
 source flow/partition/corners.tcl
+source flow/partition/sram_clock.tcl
 
 read_corner_liberty
 read_db $::env(SOURCE)
@@ -53,4 +54,15 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
 write_spef $final/ppc_partition.spef
 read_spef $final/ppc_partition.spef
 report_corners $reports final
+
+# SRAM CLOCK LEADS
+set branches [sram_branches]
+report_sram_leads $branches
+lassign $::sram_lead_limits low high
+dict for {name entry} $branches {
+    set lead [sram_lead {*}$entry slow]
+    if {$lead < $low || $lead > $high} {
+        error [format "final: %s clock leads its capture flops by %.3f ns, outside %.2f to %.2f ns" $name $lead $low $high]
+    }
+}
 check_constrained $reports/final_unconstrained.rpt

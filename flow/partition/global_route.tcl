@@ -4,6 +4,7 @@ source flow/common/checks.tcl
 source flow/partition/settings.tcl
 source flow/partition/route_settings.tcl
 source flow/partition/corners.tcl
+source flow/partition/sram_clock.tcl
 
 read_corner_liberty
 read_db $::env(SOURCE)
@@ -43,9 +44,14 @@ detailed_placement
 # The stage stops on overflow: a congested design is not worth a detailed route.
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# REPAIR ON GLOBAL ROUTES
+# SRAM CLOCK TRIM
 estimate_parasitics -global_routing
 report_corners $reports global_route_before
+set branches [sram_branches]
+report_sram_leads $branches
+trim_sram_clocks $branches $::sram_trim_low $::sram_trim_high groute
+
+# REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -64,6 +70,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -global_routing
 report_corners $reports global_route
+report_sram_leads $branches
 
 # CHECKS
 check_constrained $reports/global_route_unconstrained.rpt
