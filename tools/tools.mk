@@ -72,6 +72,15 @@ define bench_run
 	@tail -1 $3
 endef
 
+# $(call scan_shift,TOP,FILES,LOG): scan shift of a netlist in the simulator; exit 0 only on SCAN SHIFT PASS
+define scan_shift
+	mkdir -p $(dir $3)
+	$(SIM) sim -DFUNCTIONAL --threads $(THREADS) --top $1 $2 $(SIM_MODELS) > $3 2>&1 \
+	  || { tail -30 $3; exit 1; }
+	tail -1 $3 | grep -q "^SCAN SHIFT PASS" && ! grep -q "SCAN SHIFT FAIL" $3 || { tail -30 $3; exit 1; }
+	@tail -1 $3
+endef
+
 # Every tool of this layer must be on PATH; a missing one fails the build.
 TOOLS_PRESENT := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 
