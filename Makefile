@@ -267,7 +267,7 @@ ci-top: top-place check-top-floorplan
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
-ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top xcheck w-variants
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants
 
 tools-present:
 	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \
@@ -314,6 +314,7 @@ pictures-routed: $(PARTITION_DEF) $(TOP_FINAL_DEF)
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl >> $(BUILD)/pictures_routed.log 2>&1
 
 include flow/top/top.mk
+include tests/scan/scan.mk
 
 # SIGN-OFF
 # Every level from the sources to its filled GDS, the sign-off of each level, and the
@@ -324,6 +325,7 @@ signoff: partition-final top-gds
 	$(SIGNOFF) run signoff/ppc_partition.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	exit $$status
 

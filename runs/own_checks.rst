@@ -13,6 +13,11 @@ flow stop checks (placement)      SDC naming a missing port; output delays delet
 make xcheck                       RTL copy whose call_valid register lost its reset value     call_valid unknown, exit 1
 make w5-variant                   w5_smoke case run against the RTL at W = 4                  ID reads 50500004 for
                                                                                               50500005, BENCH FAIL
+make scan-shift                   partition netlist with two chain links swapped, one scan    trace and simulation fail,
+                                  input left open, a clock gate's test enable tied low, a     exit 1 (runs/scan_shift.rst)
+                                  chain length one short, test_mode low
+flow final stage, SRAM leads      trim by last-stage resizing alone: u_bank1_hi led by        the stage stopped
+                                  0.459 ns, outside 0.5 to 0.6 ns
 scripts/ir_total.py               report without ir_drop_pct; hand-made sum over 2%           exit 1 in both
 tests/test_model.py               every hand-computed value replaced by a wrong one            each check fails
 bench                             faults planted in a stand-in of the ports, and the real     every group of checks failed

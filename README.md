@@ -67,7 +67,8 @@ The test command, which CI runs from a clean checkout:
 It runs the reference model's self-test, the sign-off bench and mutants on the RTL, the
 partition through global placement with its floorplan check, the proof of the placed
 partition against the RTL, the early sign-off of both levels, the top through global
-placement with its floorplan check, the four-state check and the bench's smoke case at
+placement with its floorplan check, the scan shift through all 21 chains of the placed
+netlists, the four-state check and the bench's smoke case at
 W = 5 and 6. `make signoff` rebuilds both levels to GDS and runs both sign-offs and the
 own checks; `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
 netlist, SPEF, SDC) into build/views/. Other targets: `make synth`, `make
