@@ -102,7 +102,9 @@ top-global-route: $(TOP_GLOBAL_ROUTE)
 top-route: $(TOP_ROUTED)
 top-final: $(TOP_FINAL_DEF)
 
-$(TOP_DIR)/1_floorplan.stamp: FORCE | $(TOP_LAYOUT_NETLIST) $(TOP_VIEWS)
+# Every corner's view is brought up to date ahead of the first stage, since the later
+# stages and the sign-off read the fast and typical views too.
+$(TOP_DIR)/1_floorplan.stamp: FORCE | $(TOP_LAYOUT_NETLIST) top-views
 	$(call stamp,$@,$(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON) flow/top/floorplan.tcl,$(PNR_VERSION))
 $(TOP_FLOORPLAN): $(TOP_DIR)/1_floorplan.stamp
 	NETLIST=$(TOP_LAYOUT_NETLIST) SDC=$(TOP_SDC) RESULT=$@ \
