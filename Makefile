@@ -315,17 +315,25 @@ pictures-routed: $(PARTITION_DEF) $(TOP_FINAL_DEF)
 
 include flow/top/top.mk
 include tests/scan/scan.mk
+include scripts/flat_timing.mk
 
 # SIGN-OFF
 # Every level from the sources to its filled GDS, the sign-off of each level, and the
 # project's own checks of what the sign-off does not measure. Every step runs; the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. Flat timing reads the parasitics that each
+# level's sign-off extracts at each corner.
+SIGNOFF_PARASITICS = $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/nazca_ppc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+  FLAT_PARTITION_SPEF_$(corner)=$(BUILD)/signoff/ppc_partition/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
 signoff: partition-final top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ppc_partition.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	exit $$status
 

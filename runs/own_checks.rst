@@ -16,6 +16,9 @@ make w5-variant                   w5_smoke case run against the RTL at W = 4    
 make scan-shift                   partition netlist with two chain links swapped, one scan    trace and simulation fail,
                                   input left open, a clock gate's test enable tied low, a     exit 1 (runs/scan_shift.rst)
                                   chain length one short, test_mode low
+make flat-timing                  partition parasitics cut inside a net and at a net          every session failed, exit 2
+                                  boundary; slow corner without the SRAM Liberty; core_clk    (runs/flat_timing.rst)
+                                  at 5.0 ns
 flow final stage, SRAM leads      trim by last-stage resizing alone: u_bank1_hi led by        the stage stopped
                                   0.459 ns, outside 0.5 to 0.6 ns
 scripts/ir_total.py               report without ir_drop_pct; hand-made sum over 2%           exit 1 in both
