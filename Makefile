@@ -316,6 +316,7 @@ pictures-routed: $(PARTITION_DEF) $(TOP_FINAL_DEF)
 include flow/top/top.mk
 include tests/scan/scan.mk
 include scripts/flat_timing.mk
+include scripts/check_final.mk
 
 # SIGN-OFF
 # Every level from the sources to its filled GDS, the sign-off of each level, and the
@@ -333,6 +334,7 @@ signoff: partition-final top-gds
 	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	exit $$status

@@ -1,33 +1,12 @@
 source flow/common/kit.tcl
 source flow/common/cells.tcl
 source flow/partition/settings.tcl
+source scripts/checks_common.tcl
 read_kit_lef
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set faults 0
-
-proc verdict {ok name detail} {
-    puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        incr ::faults
-    }
-}
-
-proc rect {box} {
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc overlap {first second} {
-    lassign $first ax0 ay0 ax1 ay1
-    lassign $second bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
-
-proc microns {value} {
-    format %.2f [expr {double($value) / $::dbu}]
-}
 
 # TARGETS
 set target_utilization 0.52
@@ -141,16 +120,10 @@ verdict [expr {!$rows_in_halo}] keep-out:rows "$rows_in_halo rows within [micron
 if {$legal} {
     verdict [expr {!$cells_in_halo}] keep-out:cells "$cells_in_halo cells within [microns $halo] um of an SRAM"
 } else {
-    puts [format "%-5s %-22s %s" NOTE keep-out:cells "cells not on rows yet, judged after detailed placement"]
+    note keep-out:cells "cells not on rows yet, judged after detailed placement"
 }
 
-set north_macros [lsort -integer -index 1 [lmap inst $macros {
-    set box [$inst getBBox]
-    if {[$box yMax] != [$core yMax]} continue
-    list $inst [$box xMin] [$box xMax]
-}]]
-set throat_lx [lindex $north_macros 0 2]
-set throat_ux [lindex $north_macros end 1]
+lassign [partition_throat $block $core] throat_lx throat_ux
 set throat_limit ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -162,41 +135,7 @@ verdict [expr {$throat_limit ne "" && $throat_limit > 0 && $throat_limit <= $tar
     keep-out:throat "density limit '$throat_limit' % over the throat, [microns [expr {$throat_ux - $throat_lx}]] um wide"
 
 # PINS
-# Every signal pin on the north edge inside the throat, on Metal2 or Metal4, the clock mid-throat.
-set astray {}
-set clock_x ""
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach shape [$bpin getBoxes] {
-            set layer [[$shape getTechLayer] getName]
-            set inside [expr {[$shape yMax] == [$die yMax] && [$shape xMin] >= $throat_lx && [$shape xMax] <= $throat_ux}]
-            if {!$inside || $layer ni $target_pin_layers} {
-                lappend astray [$bterm getName]
-            }
-            if {[$bterm getName] eq "core_clk"} {
-                set clock_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-            }
-        }
-    }
-}
-verdict [expr {![llength $astray]}] pins:sides "[llength $astray] outside the throat or off Metal2 and Metal4 [lrange $astray 0 3]"
-set throat_middle [expr {($throat_lx + $throat_ux) / 2}]
-verdict [expr {$clock_x ne "" && abs($clock_x - $throat_middle) <= 0.05 * ($throat_ux - $throat_lx)}] pins:clock \
-    "core_clk at [expr {$clock_x eq "" ? "none" : [microns $clock_x]}], throat middle [microns $throat_middle]"
-set supply_layers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        foreach bpin [$bterm getBPins] {
-            foreach shape [$bpin getBoxes] {
-                lappend supply_layers [[$shape getTechLayer] getName]
-            }
-        }
-    }
-}
-verdict [expr {[lsort -unique $supply_layers] eq $::pin_strap_layer}] pins:supply "on [lsort -unique $supply_layers]"
+check_partition_pins $block $die $throat_lx $throat_ux $target_pin_layers $::pin_strap_layer
 
 # ROUTING LAYERS
 set max_level [[[ord::get_db_tech] findLayer [lindex $target_layers 1]] getRoutingLevel]

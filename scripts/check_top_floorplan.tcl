@@ -3,37 +3,14 @@
 
 source flow/common/kit.tcl
 source flow/top/settings.tcl
+source scripts/checks_common.tcl
 read_kit_lef
 read_lef $::env(PARTITION_LEF)
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set faults 0
-
-proc verdict {ok name detail} {
-    puts [format "%-5s %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        incr ::faults
-    }
-}
-
-proc microns {value} {
-    format %.2f [expr {double($value) / $::dbu}]
-}
-
-proc um {value} {
-    expr {round($value * $::dbu)}
-}
-
-proc inside {x y box} {
-    lassign $box x0 y0 x1 y1
-    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
-}
-
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+set ::verdict_width 26
 
 # TARGETS
 set target_margin 60.0
@@ -61,27 +38,10 @@ verdict [expr {$planned eq $target_orientations}] settings:orientations "$planne
 
 # PARTITIONS
 set die [$block getDieArea]
-set partitions [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        dict set partitions [$inst getName] $inst
-    }
-}
-set names [lsort [dict keys $partitions]]
-verdict [expr {$names eq {u_part0 u_part1 u_part2 u_part3}}] partitions:names "$names"
-if {$names ne {u_part0 u_part1 u_part2 u_part3}} {
+set partitions [top_partitions $block $die $target_orientations $target_corners]
+if {![dict size $partitions]} {
     puts "faults: $faults"
     exit 1
-}
-foreach {name orientation} $target_orientations {
-    set inst [dict get $partitions $name]
-    set box [$inst getBBox]
-    lassign [dict get $target_corners $name] row column
-    set on_row [expr {$row eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
-    set on_column [expr {$column eq "west" ? [$box xMax] < [$die xCenter] : [$box xMin] > [$die xCenter]}]
-    set fixed [expr {[$inst getPlacementStatus] in {LOCKED FIRM}}]
-    verdict [expr {[$inst getOrient] eq $orientation && $on_row && $on_column && $fixed}] partitions:$name \
-        "[$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]] [$inst getPlacementStatus], $row $column $orientation wanted"
 }
 
 # DIE
@@ -102,98 +62,10 @@ verdict [expr {[$die dy] == [$sw getDY] + $spine + [$nw getDY]}] die:height \
     "[microns [$die dy]] um, two partitions and the spine"
 
 # THROATS
-# Every partition's signal pins lie on its edge that faces the spine.
-foreach {name orientation} $target_orientations {
-    set inst [dict get $partitions $name]
-    set box [$inst getBBox]
-    set spine_edge [expr {[$box yMin] == [$die yMin] ? [$box yMax] : [$box yMin]}]
-    set far 0
-    set pins 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        incr pins
-        if {abs([lindex [centre [$iterm getBBox]] 1] - $spine_edge) > [um 2.0]} {
-            incr far
-        }
-    }
-    verdict [expr {$pins > 0 && !$far}] throat:$name "$far of $pins signal pins off the spine edge"
-}
+check_throats $partitions $die $target_orientations
 
 # PINS
-# The west and east pins lie on the spine's stretch of their edge, the north and south
-# pins on the centre channel's, and the core clock at the southwest corner.
-set spine_low [$sw yMax]
-set spine_high [$nw yMin]
-set edges [dict create \
-    left [list [$die xMin] $spine_low [$die xMin] $spine_high] \
-    right [list [$die xMax] $spine_low [$die xMax] $spine_high] \
-    top [list [$sw xMax] [$die yMax] [$se xMin] [$die yMax]] \
-    bottom [list [$sw xMax] [$die yMin] [$se xMin] [$die yMin]]]
-set side_layers [dict create left $::pin_hor_layers right $::pin_hor_layers \
-    top $::pin_ver_layers bottom $::pin_ver_layers]
-proc pin_box {bterm} {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            return $box
-        }
-    }
-    return {}
-}
-set sided [dict create]
-foreach {side patterns} $::pin_sides {
-    set wrong {}
-    set count 0
-    lassign [dict get $edges $side] x0 y0 x1 y1
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        set matched 0
-        foreach pattern $patterns {
-            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
-                set matched 1
-            }
-        }
-        if {!$matched || [dict exists $sided $name]} {
-            continue
-        }
-        dict set sided $name 1
-        incr count
-        set box [pin_box $bterm]
-        if {$box eq ""} {
-            lappend wrong $name
-            continue
-        }
-        lassign [centre $box] x y
-        if {$side in {left right}} {
-            set on_edge [expr {([$box xMin] == $x0 || [$box xMax] == $x0) && $y >= $y0 && $y <= $y1}]
-        } else {
-            set on_edge [expr {([$box yMin] == $y0 || [$box yMax] == $y0) && $x >= $x0 && $x <= $x1}]
-        }
-        if {!$on_edge || [[$box getTechLayer] getName] ni [dict get $side_layers $side]} {
-            lappend wrong $name
-        }
-    }
-    verdict [expr {$count > 0 && ![llength $wrong]}] pins:$side \
-        "$count pins, [llength $wrong] off their stretch or layer [lrange $wrong 0 2]"
-}
-set clock [$block findBTerm $::clock_pin]
-set box [expr {$clock eq "NULL" ? "" : [pin_box $clock]}]
-if {$box eq ""} {
-    verdict 0 pins:clock "$::clock_pin not placed"
-} else {
-    dict set sided $::clock_pin 1
-    lassign [centre $box] x y
-    verdict [expr {[$box yMin] == [$die yMin] && $x < [$sw xMin]}] pins:clock \
-        "$::clock_pin at [microns $x] [microns $y], in the west margin on the south edge wanted"
-}
-set unsided {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $sided [$bterm getName]]} {
-        lappend unsided [$bterm getName]
-    }
-}
-verdict [expr {![llength $unsided]}] pins:sides "[llength $unsided] ports with no side [lrange $unsided 0 2]"
+check_top_pins $block $die $partitions
 
 # SUPPLY TRUNKS
 # Each rail has a TopMetal1 trunk of the target width over most of the die height in the
@@ -287,6 +159,8 @@ proc centre_of {patterns} {
     list [expr {$x / $count}] [expr {$y / $count}] $count
 }
 set reach [um $unit_reach]
+set spine_low [$sw yMax]
+set spine_high [$nw yMin]
 set spine_half [expr {($spine_low + $spine_high) / 2}]
 set places [dict create \
     west [list [$die xMin] $spine_low [expr {[$die xMin] + $reach}] $spine_high] \
@@ -343,8 +217,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {!$unplaced}] placement:placed "$unplaced cells not placed"
 if {$off_rows} {
-    puts [format "%-5s %-26s %s" NOTE placement:partitions \
-        "$on_partition cells over a partition; cells not on rows yet, judged after detailed placement"]
+    note placement:partitions "$on_partition cells over a partition; cells not on rows yet, judged after detailed placement"
 } else {
     verdict [expr {!$on_partition}] placement:partitions "$on_partition cells over a partition"
 }

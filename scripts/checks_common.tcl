@@ -1,0 +1,224 @@
+set ::faults 0
+set ::verdict_width 22
+
+proc verdict {ok name detail} {
+    puts [format "%-5s %-${::verdict_width}s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::faults
+    }
+}
+
+proc note {name detail} {
+    puts [format "%-5s %-${::verdict_width}s %s" NOTE $name $detail]
+}
+
+# GEOMETRY
+proc rect {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlap {first second} {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc microns {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc pin_box {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return $box
+        }
+    }
+    return {}
+}
+
+# PARTITION PINS
+# The throat spans the gap between the SRAMs on the core's north edge.
+proc partition_throat {block core} {
+    set north_macros [lsort -integer -index 1 [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] != [$core yMax]} continue
+        list $inst [$box xMin] [$box xMax]
+    }]]
+    list [lindex $north_macros 0 2] [lindex $north_macros end 1]
+}
+
+# Every signal pin on the north edge inside the throat, on Metal2 or Metal4, the clock mid-throat.
+proc check_partition_pins {block die throat_lx throat_ux pin_layers supply_layer} {
+    set astray {}
+    set clock_x ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                set layer [[$shape getTechLayer] getName]
+                set inside [expr {$throat_lx ne "" && [$shape yMax] == [$die yMax]
+                    && [$shape xMin] >= $throat_lx && [$shape xMax] <= $throat_ux}]
+                if {!$inside || $layer ni $pin_layers} {
+                    lappend astray [$bterm getName]
+                }
+                if {[$bterm getName] eq "core_clk"} {
+                    set clock_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $astray]}] pins:sides "[llength $astray] outside the throat or off Metal2 and Metal4 [lrange $astray 0 3]"
+    if {$throat_lx eq "" || $throat_ux eq ""} {
+        verdict 0 pins:clock "no throat, since no SRAM lies on the core's north edge"
+    } else {
+        set throat_middle [expr {($throat_lx + $throat_ux) / 2}]
+        verdict [expr {$clock_x ne "" && abs($clock_x - $throat_middle) <= 0.05 * ($throat_ux - $throat_lx)}] pins:clock \
+            "core_clk at [expr {$clock_x eq "" ? "none" : [microns $clock_x]}], throat middle [microns $throat_middle]"
+    }
+    set supply_layers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            foreach bpin [$bterm getBPins] {
+                foreach shape [$bpin getBoxes] {
+                    lappend supply_layers [[$shape getTechLayer] getName]
+                }
+            }
+        }
+    }
+    verdict [expr {[lsort -unique $supply_layers] eq $supply_layer}] pins:supply "on [lsort -unique $supply_layers]"
+}
+
+# TOP PARTITIONS
+# The four partitions by name, or an empty dict after a FAIL when any is missing.
+proc top_partitions {block die target_orientations target_corners} {
+    set partitions [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            dict set partitions [$inst getName] $inst
+        }
+    }
+    set names [lsort [dict keys $partitions]]
+    verdict [expr {$names eq {u_part0 u_part1 u_part2 u_part3}}] partitions:names "$names"
+    if {$names ne {u_part0 u_part1 u_part2 u_part3}} {
+        return {}
+    }
+    foreach {name orientation} $target_orientations {
+        set inst [dict get $partitions $name]
+        set box [$inst getBBox]
+        lassign [dict get $target_corners $name] row column
+        set on_row [expr {$row eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
+        set on_column [expr {$column eq "west" ? [$box xMax] < [$die xCenter] : [$box xMin] > [$die xCenter]}]
+        set fixed [expr {[$inst getPlacementStatus] in {LOCKED FIRM}}]
+        verdict [expr {[$inst getOrient] eq $orientation && $on_row && $on_column && $fixed}] partitions:$name \
+            "[$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]] [$inst getPlacementStatus], $row $column $orientation wanted"
+    }
+    return $partitions
+}
+
+# Every partition's signal pins lie on its edge that faces the spine.
+proc check_throats {partitions die target_orientations} {
+    foreach {name orientation} $target_orientations {
+        set inst [dict get $partitions $name]
+        set box [$inst getBBox]
+        set spine_edge [expr {[$box yMin] == [$die yMin] ? [$box yMax] : [$box yMin]}]
+        set far 0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr pins
+            if {abs([lindex [centre [$iterm getBBox]] 1] - $spine_edge) > [um 2.0]} {
+                incr far
+            }
+        }
+        verdict [expr {$pins > 0 && !$far}] throat:$name "$far of $pins signal pins off the spine edge"
+    }
+}
+
+# TOP PINS
+# The west and east pins lie on the spine's stretch of their edge, the north and south
+# pins on the centre channel's, and the core clock at the southwest corner.
+proc check_top_pins {block die partitions} {
+    set sw [[dict get $partitions u_part0] getBBox]
+    set se [[dict get $partitions u_part1] getBBox]
+    set nw [[dict get $partitions u_part2] getBBox]
+    set spine_low [$sw yMax]
+    set spine_high [$nw yMin]
+    set edges [dict create \
+        left [list [$die xMin] $spine_low [$die xMin] $spine_high] \
+        right [list [$die xMax] $spine_low [$die xMax] $spine_high] \
+        top [list [$sw xMax] [$die yMax] [$se xMin] [$die yMax]] \
+        bottom [list [$sw xMax] [$die yMin] [$se xMin] [$die yMin]]]
+    set side_layers [dict create left $::pin_hor_layers right $::pin_hor_layers \
+        top $::pin_ver_layers bottom $::pin_ver_layers]
+    set sided [dict create]
+    foreach {side patterns} $::pin_sides {
+        set wrong {}
+        set count 0
+        lassign [dict get $edges $side] x0 y0 x1 y1
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+                    set matched 1
+                }
+            }
+            if {!$matched || [dict exists $sided $name]} {
+                continue
+            }
+            dict set sided $name 1
+            incr count
+            set box [pin_box $bterm]
+            if {$box eq ""} {
+                lappend wrong $name
+                continue
+            }
+            lassign [centre $box] x y
+            if {$side in {left right}} {
+                set on_edge [expr {([$box xMin] == $x0 || [$box xMax] == $x0) && $y >= $y0 && $y <= $y1}]
+            } else {
+                set on_edge [expr {([$box yMin] == $y0 || [$box yMax] == $y0) && $x >= $x0 && $x <= $x1}]
+            }
+            if {!$on_edge || [[$box getTechLayer] getName] ni [dict get $side_layers $side]} {
+                lappend wrong $name
+            }
+        }
+        verdict [expr {$count > 0 && ![llength $wrong]}] pins:$side \
+            "$count pins, [llength $wrong] off their stretch or layer [lrange $wrong 0 2]"
+    }
+    set clock [$block findBTerm $::clock_pin]
+    set box [expr {$clock eq "NULL" ? "" : [pin_box $clock]}]
+    if {$box eq ""} {
+        verdict 0 pins:clock "$::clock_pin not placed"
+    } else {
+        dict set sided $::clock_pin 1
+        lassign [centre $box] x y
+        verdict [expr {[$box yMin] == [$die yMin] && $x < [$sw xMin]}] pins:clock \
+            "$::clock_pin at [microns $x] [microns $y], in the west margin on the south edge wanted"
+    }
+    set unsided {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $sided [$bterm getName]]} {
+            lappend unsided [$bterm getName]
+        }
+    }
+    verdict [expr {![llength $unsided]}] pins:sides "[llength $unsided] ports with no side [lrange $unsided 0 2]"
+}
