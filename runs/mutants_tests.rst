@@ -39,7 +39,9 @@ the planned properties do not hold.
   y is raised by 40, so losing the first of them moves q.
 * The samples follow y = 0.06 x_lag + 0.05 x_lead with a crosstalk matrix of -60 off the
   diagonal, so x_lead is mostly negative and Sqy < 0. The solve is accepted with p = 65
-  and q = 62, and its product Sll*Sqy is negative.
+  and q = 62, and its product Sll*Sqy is negative. The partition's survivors later added
+  samples with a small negative y to this cycle (runs/mutants_partition.rst), and the
+  solve is now accepted with p = 62 and q = 60.
 
 Mutant 10 clears bit 66 of that negative product, which turns n_q negative, so the solve
 is rejected on range. Mutant 22 holds the first partition-3 sample of the odd cycle
