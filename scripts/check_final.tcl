@@ -290,25 +290,10 @@ if {$level eq "partition"} {
     lassign [partition_throat $block $core] throat_lx throat_ux
     check_partition_pins $block $die $throat_lx $throat_ux $target_pin_layers $target_supply_layer
 
-    # The plan puts the port registers in the throat, which no target here bounds.
-    if {$throat_lx ne ""} {
-        set throat_low [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMax] != [$core yMax]} continue
-            [$inst getBBox] yMin
-        }]]
-        set throat [list $throat_lx $throat_low $throat_ux [$core yMax]]
-        set throat_cells 0
-        foreach inst [$block getInsts] {
-            set name [[$inst getMaster] getName]
-            if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
-                continue
-            }
-            if {[inside {*}[centre [$inst getBBox]] $throat]} {
-                incr throat_cells
-            }
-        }
-        note throat:cells "$throat_cells cells in the throat, [microns $throat_lx] to [microns $throat_ux] um above y [microns $throat_low] um"
-    }
+    # The port registers stand in the band behind the throat, under its density limit.
+    lassign [throat_density $block $core $throat_lx $throat_ux [um $::throat_depth]] throat_cells throat_fill
+    verdict [expr {$throat_cells > 0 && $throat_fill <= $::throat_density}] throat:density \
+        [format "%d cells fill %.1f%% of the port register band, at most %d%%" $throat_cells $throat_fill $::throat_density]
 } else {
     set partitions [top_partitions $block $die $target_orientations $target_corners]
     if {![dict size $partitions]} {

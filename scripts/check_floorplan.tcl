@@ -124,15 +124,9 @@ if {$legal} {
 }
 
 lassign [partition_throat $block $core] throat_lx throat_ux
-set throat_limit ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMax] == [$core yMax] && [$box xMin] >= $throat_lx && [$box xMax] <= $throat_ux} {
-        set throat_limit [$blockage getMaxDensity]
-    }
-}
-verdict [expr {$throat_limit ne "" && $throat_limit > 0 && $throat_limit <= $target_throat_density}] \
-    keep-out:throat "density limit '$throat_limit' % over the throat, [microns [expr {$throat_ux - $throat_lx}]] um wide"
+lassign [throat_density $block $core $throat_lx $throat_ux [um $::throat_depth]] throat_cells throat_fill
+verdict [expr {$throat_cells > 0 && $throat_fill <= $target_throat_density}] keep-out:throat \
+    [format "%d cells fill %.1f%% of the port register band, at most %d%%" $throat_cells $throat_fill $target_throat_density]
 
 # PINS
 check_partition_pins $block $die $throat_lx $throat_ux $target_pin_layers $::pin_strap_layer

@@ -61,6 +61,27 @@ proc partition_throat {block core} {
     list [lindex $north_macros 0 2] [lindex $north_macros end 1]
 }
 
+# Cells of the port register band behind the throat, fill and decap aside: the count and
+# their share of the band's area, in percent.
+proc throat_density {block core throat_lx throat_ux depth} {
+    set band [list $throat_lx [expr {[$core yMax] - $depth}] $throat_ux [$core yMax]]
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]
+            || [string match sg13g2_decap_* [$master getName]]} {
+            continue
+        }
+        if {[inside {*}[centre [$inst getBBox]] $band]} {
+            incr count
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    lassign $band x0 y0 x1 y1
+    list $count [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
 # Every signal pin on the north edge inside the throat, on Metal2 or Metal4, the clock mid-throat.
 proc check_partition_pins {block die throat_lx throat_ux pin_layers supply_layer} {
     set astray {}

@@ -103,10 +103,11 @@ foreach inst $macros {
 }
 
 # PORT THROAT
+# No blockage holds the throat's density down: the placers took a partial one as nearly
+# full, and the port registers ended 300 um and more from their pins. The placement
+# density keeps the band under its limit, which the floorplan checks measure.
 set throat_lx [expr {$core_lx + $sram_width + $::macro_halo}]
 set throat_ux [expr {$core_ux - $sram_width - $::macro_halo}]
-create_blockage -region [list $throat_lx [expr {$core_uy - $::throat_depth}] $throat_ux $core_uy] \
-    -max_density $::throat_density
 
 # PINS
 # Spread evenly over the throat on Metal2 and Metal4 in turn, each on a track.

@@ -44,20 +44,27 @@ detailed_placement
 # The stage stops on overflow: a congested design is not worth a detailed route.
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# SRAM CLOCK TRIM
+# REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corners $reports global_route_before
-set branches [sram_branches]
-report_sram_leads $branches
-trim_sram_clocks $branches $::sram_trim_low $::sram_trim_high groute
-
-# REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# SRAM CLOCK TRIM
+# After the repairs, which move the capture flops' clocks a little. A later SRAM clock
+# takes from the SRAM's input hold, which is repaired once more behind the trim.
+estimate_parasitics -global_routing
+set branches [sram_branches]
+report_sram_leads $branches
+trim_sram_clocks $branches $::sram_trim_low $::sram_trim_high groute
+global_route -start_incremental
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_trimmed.rpt
 
 # ANTENNAS
 global_route -start_incremental

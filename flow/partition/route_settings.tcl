@@ -19,8 +19,8 @@ set ::sram_branch_step 500.0        ;# repeater distance on an SRAM clock branch
 set ::sram_delay_buffer sg13g2_buf_2
 set ::sram_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set ::sram_trim_low 0.53            ;# lead window on global routes, slow corner
-set ::sram_trim_high 0.57
+set ::sram_trim_low 0.51            ;# lead window on global routes, slow corner
+set ::sram_trim_high 0.56
 set ::sram_lead_limits {0.5 0.6}    ;# extracted, slow corner
 
 # TIMING REPAIR

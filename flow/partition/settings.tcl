@@ -2,7 +2,7 @@
 set ::utilization 0.52
 set ::throat_width 400.0            ;# port throat between the bank 1 SRAMs
 set ::throat_depth 130.0            ;# port register band behind the throat
-set ::throat_density 65             ;# percent, most that placement may fill there
+set ::throat_density 65             ;# percent, most that the placed cells may fill there
 set ::macro_halo 10.0
 set ::core_margin_x 4.8             ;# ten sites, on the Metal2 and Metal4 track grid
 set ::core_margin_y 3.78            ;# one row, on the Metal1, Metal3 and Metal5 track grid

@@ -133,8 +133,7 @@ proc trim_stage {sram flops cell aim} {
 # The tree's placement estimates put the SRAM branches late, so on global routes each
 # lead comes out about 0.1 ns larger than planned. A trim stage goes in at each SRAM pin
 # whose lead is over the window, sized for the window's middle, and each round routes
-# the changed nets again. A last pass resizes the stage ahead of every pin once more on
-# its routes.
+# the changed nets again.
 proc trim_sram_clocks {branches low high stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -147,15 +146,35 @@ proc trim_sram_clocks {branches low high stage} {
             if {[sram_lead $sram $flops slow] <= $high} {
                 continue
             }
-            set clock_pin [get_pins [$sram getName]/A_CLK]
+            incr changed
             set driver [[[$sram findITerm A_CLK] getNet] getFirstOutput]
+            set master [trim_stage $sram $flops [get_cells [[$driver getInst] getName]] $middle]
+            set lead [sram_lead $sram $flops slow]
+            puts [format "sram clock trim: %s, round %d, last stage made %s, lead %.3f ns" $name $round $master $lead]
+            if {$lead <= $high} {
+                continue
+            }
+
+            # A trim stage that leaves the lead farther from the middle than without it is
+            # taken out again, by name alone, since remove_buffers without one strips them all.
+            set clock_pin [get_pins [$sram getName]/A_CLK]
             set location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
             set delay [insert_buffer -buffer_cell $::sram_delay_buffer -load_pins $clock_pin -location $location \
                 -buffer_name ${name}_clock_${stage}_trim$round -net_name ${name}_clock_${stage}_trimmed$round]
             set master [trim_stage $sram $flops $delay $middle]
+            if {abs([sram_lead $sram $flops slow] - $middle) > abs($lead - $middle)} {
+                set cells [get_cells [get_full_name $delay]]
+                if {[llength $cells] != 1} {
+                    error "sram clock trim: no single cell [get_full_name $delay]"
+                }
+                unset_dont_touch $cells
+                remove_buffers $cells
+                puts [format "sram clock trim: %s, round %d, %s taken out again, lead %.3f ns" $name $round $master \
+                    [sram_lead $sram $flops slow]]
+                continue
+            }
             puts [format "sram clock trim: %s, round %d, %s added, lead %.3f ns" $name $round $master \
                 [sram_lead $sram $flops slow]]
-            incr changed
         }
         if {$changed} {
             detailed_placement
@@ -167,16 +186,50 @@ proc trim_sram_clocks {branches low high stage} {
         }
     }
 
-    global_route -start_incremental
+    # The resized stage moves when it is legalized, and its nets are routed again, which
+    # shifts the lead by up to 0.07 ns. So each SRAM whose lead is still outside the window
+    # tries every size of its last stage on real routes, and keeps the best.
+    set open {}
     dict for {name entry} $branches {
         lassign $entry sram flops
-        set driver [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
-        set master [trim_stage $sram $flops [get_cells [$driver getName]] $middle]
-        puts [format "sram clock trim: %s, last stage %s, lead %.3f ns" $name $master [sram_lead $sram $flops slow]]
+        set lead [sram_lead $sram $flops slow]
+        if {$lead < $low || $lead > $high} {
+            set driver [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
+            dict set open $name [list $sram $flops [get_cells [$driver getName]] [[$driver getMaster] getName] \
+                [expr {abs($lead - $middle)}]]
+        }
     }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    foreach master [concat $::sram_trim_buffers [list {}]] {
+        if {![dict size $open]} {
+            break
+        }
+        global_route -start_incremental
+        dict for {name entry} $open {
+            lassign $entry sram flops cell best
+            set size [expr {$master eq "" ? $best : $master}]
+            unset_dont_touch $cell
+            replace_cell $cell $size
+            set_dont_touch $cell
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {$master eq ""} {
+            break
+        }
+        dict for {name entry} $open {
+            lassign $entry sram flops cell best best_error
+            set error [expr {abs([sram_lead $sram $flops slow] - $middle)}]
+            if {$error < $best_error} {
+                dict set open $name [list $sram $flops $cell $master $error]
+            }
+        }
+    }
+    dict for {name entry} $open {
+        lassign $entry sram flops cell best
+        puts [format "sram clock trim: %s, last stage %s on its routes, lead %.3f ns" $name $best \
+            [sram_lead $sram $flops slow]]
+    }
 }
 
 proc report_sram_leads {branches} {
