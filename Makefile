@@ -121,15 +121,16 @@ $(PARTITION_DETAIL): $(PARTITION_DIR)/5_detail_place.stamp
 PARTITION_LATE := $(LAYOUT_COMMON) flow/partition/route_settings.tcl flow/partition/corners.tcl \
   flow/partition/sram_clock.tcl
 FAST_LIBS = CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST)
+PARTITION_SHIFT_SDC := constraints/ppc_partition_shift.sdc
 PARTITION_CTS := $(PARTITION_DIR)/6_clock_tree.odb
 
 partition-cts: $(PARTITION_CTS)
 
 $(PARTITION_DIR)/6_clock_tree.stamp: FORCE | $(PARTITION_DETAIL)
-	$(call stamp,$@,$(PARTITION_DETAIL) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/clock_tree.tcl \
+	$(call stamp,$@,$(PARTITION_DETAIL) $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(PARTITION_LATE) flow/partition/clock_tree.tcl \
 	  flow/partition/spares.tcl,$(PNR_VERSION) $(CELL_LIB_FAST) $(SRAM_LIB_FAST))
 $(PARTITION_CTS): $(PARTITION_DIR)/6_clock_tree.stamp
-	SOURCE=$(PARTITION_DETAIL) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	SOURCE=$(PARTITION_DETAIL) SDC=$(PARTITION_SDC) SHIFT_SDC=$(PARTITION_SHIFT_SDC) RESULT=$@ $(FAST_LIBS) \
 	  $(call layout,flow/partition/clock_tree.tcl,$(PARTITION_DIR)/6_clock_tree.log)
 
 PARTITION_GRT := $(PARTITION_DIR)/7_global_route.odb
@@ -138,9 +139,9 @@ PARTITION_GRT := $(PARTITION_DIR)/7_global_route.odb
 partition-global-route: $(PARTITION_GRT)
 
 $(PARTITION_DIR)/7_global_route.stamp: FORCE | $(PARTITION_CTS)
-	$(call stamp,$@,$(PARTITION_CTS) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/global_route.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(PARTITION_CTS) $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(PARTITION_LATE) flow/partition/global_route.tcl,$(PNR_VERSION))
 $(PARTITION_GRT): $(PARTITION_DIR)/7_global_route.stamp
-	SOURCE=$(PARTITION_CTS) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	SOURCE=$(PARTITION_CTS) SDC=$(PARTITION_SDC) SHIFT_SDC=$(PARTITION_SHIFT_SDC) RESULT=$@ $(FAST_LIBS) \
 	  $(call layout,flow/partition/global_route.tcl,$(PARTITION_DIR)/7_global_route.log)
 
 PARTITION_DRT := $(PARTITION_DIR)/8_detail_route.odb
@@ -151,7 +152,21 @@ $(PARTITION_DRT): $(PARTITION_DIR)/8_detail_route.stamp
 	SOURCE=$(PARTITION_GRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
 	  $(call layout,flow/partition/detail_route.tcl,$(PARTITION_DIR)/8_detail_route.log)
 
-partition-route: $(PARTITION_DRT)
+# The SRAM clocks' last stages sized on the extracted routes: a choosing session and an
+# applying one.
+PARTITION_ECO := $(PARTITION_DIR)/8_sram_clock.odb
+PARTITION_ECO_CHOICES := $(PARTITION_DIR)/reports/sram_clock_eco.txt
+
+$(PARTITION_DIR)/8_sram_clock.stamp: FORCE | $(PARTITION_DRT)
+	$(call stamp,$@,$(PARTITION_DRT) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/sram_clock_eco.tcl,$(PNR_VERSION))
+$(PARTITION_ECO): $(PARTITION_DIR)/8_sram_clock.stamp
+	mkdir -p $(dir $(PARTITION_ECO_CHOICES))
+	MODE=choose CHOICES=$(PARTITION_ECO_CHOICES) SOURCE=$(PARTITION_DRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/sram_clock_eco.tcl,$(PARTITION_DIR)/8_sram_clock_choose.log)
+	MODE=apply CHOICES=$(PARTITION_ECO_CHOICES) SOURCE=$(PARTITION_DRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	  $(call layout,flow/partition/sram_clock_eco.tcl,$(PARTITION_DIR)/8_sram_clock.log)
+
+partition-route: $(PARTITION_ECO)
 
 # FINAL DATABASE, GDS AND VIEWS
 # The final folder holds what sign-off reads and what the chip's integration takes: the
@@ -168,10 +183,10 @@ PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/ppc_partition.lef \
 
 partition-final: $(PARTITION_GDS) $(PARTITION_VIEWS)
 
-$(PARTITION_DIR)/9_final.stamp: FORCE | $(PARTITION_DRT)
-	$(call stamp,$@,$(PARTITION_DRT) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/final.tcl,$(PNR_VERSION))
+$(PARTITION_DIR)/9_final.stamp: FORCE | $(PARTITION_ECO)
+	$(call stamp,$@,$(PARTITION_ECO) $(PARTITION_SDC) $(PARTITION_LATE) flow/partition/final.tcl,$(PNR_VERSION))
 $(PARTITION_FINAL): $(PARTITION_DIR)/9_final.stamp
-	SOURCE=$(PARTITION_DRT) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
+	SOURCE=$(PARTITION_ECO) SDC=$(PARTITION_SDC) RESULT=$@ $(FAST_LIBS) \
 	  $(call layout,flow/partition/final.tcl,$(PARTITION_DIR)/9_final.log)
 $(PARTITION_DEF): $(PARTITION_FINAL)
 	test -s $@

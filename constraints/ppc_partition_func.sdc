@@ -65,6 +65,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
 # core_rst_n is asserted asynchronously and released through the local synchronizer, so
-# it gets a bound on its wire instead of a clocked budget, and no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# it gets a bound on its wire instead of a clocked budget, and no hold check. The block's
+# 7.0 ns from its port to every flop is split 3.0 ns for the top and 4.0 ns here.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

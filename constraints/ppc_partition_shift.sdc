@@ -44,5 +44,6 @@ set_output_delay {*}$core -min 0.0 $link_outputs
 # RESET
 # In shift the raw core_rst_n clears every flop directly, asynchronously to the
 # scan clock, so it gets a bound on its wire instead of a clocked budget, and no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# The block's 7.0 ns from its port to every flop is split 3.0 ns for the top and 4.0 ns here.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

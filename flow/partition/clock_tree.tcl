@@ -66,6 +66,7 @@ estimate_parasitics -placement
 report_corners $reports clock_tree_before
 repair_design
 repair_timing -setup -skip_pin_swap
+repair_shift_mode
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 

@@ -19,6 +19,18 @@ proc clock_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# In shift the raw core_rst_n reaches every flop through the test bypass, under its
+# bound, which functional timing never sees. The shift constraints set the same ports and
+# exceptions as the functional ones, so reading one over the other switches the mode. The
+# repair may only size up and buffer: with a 40 ns period it would otherwise size the
+# functional paths down.
+proc repair_shift_mode {} {
+    read_constraints $::env(SHIFT_SDC)
+    repair_timing -setup -setup_margin $::shift_setup_margin -skip_size_down -skip_buffer_removal \
+        -skip_pin_swap -skip_gate_cloning
+    read_constraints $::env(SDC)
+}
+
 proc report_corners {reports stage} {
     foreach corner {slow fast} {
         report_checks -path_delay max -scenes $corner -sort_by_slack -group_path_count 20 \

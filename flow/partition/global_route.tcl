@@ -50,6 +50,7 @@ report_corners $reports global_route_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+repair_shift_mode
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

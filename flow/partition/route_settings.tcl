@@ -21,10 +21,12 @@ set ::sram_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::sram_trim_low 0.51            ;# lead window on global routes, slow corner
 set ::sram_trim_high 0.56
+set ::sram_eco_window {0.52 0.58}   ;# extracted, where the routed layout is sized again
 set ::sram_lead_limits {0.5 0.6}    ;# extracted, slow corner
 
 # TIMING REPAIR
 set ::hold_margin 0.1               ;# hold into the SRAMs at the fast corner
+set ::shift_setup_margin 0.3        ;# raw reset to every flop in shift, which routing slows
 
 # ANTENNAS
 set ::antenna_diode sg13g2_antennanp
