@@ -47,10 +47,13 @@ proc last_pad {name} {
     expr {[string match clock_pad* [$pad getName]] ? $pad : ""}
 }
 
+# The delay cells are fixed, so a larger one is freed for legalization, which would
+# otherwise leave it over its neighbour.
 proc resize {inst master_name} {
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $master_name]
     $inst setDoNotTouch 1
+    $inst setPlacementStatus PLACED
 }
 
 set partitions {u_part0 u_part1 u_part2 u_part3}
@@ -93,7 +96,29 @@ if {[llength $swapped]} {
             }
         }
     }
+    # Legalizing a larger cell can push its neighbours aside, whose wires then no longer
+    # meet their pins: every net of a cell that moved is routed again too.
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
     detailed_placement
+    check_placement -verbose
+    foreach pad $swapped {
+        $pad setPlacementStatus FIRM
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]} {
+            continue
+        }
+        puts "clock trim: [$inst getName] moved by legalization"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     global_connect
     global_route -end_incremental
     detailed_route -output_drc $reports/detail_route_trim_drc.rpt \
