@@ -182,12 +182,24 @@ $(TOP_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PARTITION_LEF)
 	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
 	grep -q '<lef-files>$(abspath $(PARTITION_LEF))</lef-files>' $@
 
-$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_LYT) $(PARTITION_FINAL_GDS)
+TOP_MERGED_GDS := $(TOP_FINAL_DIR)/nazca_ppc_merged.gds
+
+$(TOP_MERGED_GDS): $(TOP_FINAL_DEF) $(TOP_LYT) $(PARTITION_FINAL_GDS)
 	cd $(TOP_FINAL_DIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=nazca_ppc -rd in_def=$(notdir $(TOP_FINAL_DEF)) \
 	  -rd tech_file=$(notdir $(TOP_LYT)) -rd layer_map= -rd seal_file= \
 	  -rd in_files='$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(PARTITION_FINAL_GDS))' \
 	  -rd out_file=$(notdir $@) -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 \
 	  || { tail -20 merge.log; exit 1; }
+
+# Density fill in the top's own area. The partitions come filled and are kept out; their
+# fill is trimmed where the top's wires and straps cross it.
+$(TOP_FINAL_DIR)/fill.stamp: FORCE
+	$(call stamp,$@,flow/top/fill.drc,ppc_partition)
+$(TOP_FINAL_GDS): $(TOP_MERGED_GDS) $(TOP_FINAL_DIR)/fill.stamp
+	$(KLAYOUT) -b -r flow/top/fill.drc -rd input=$(abspath $<) -rd output=$(abspath $@) \
+	  -rd partition=ppc_partition -rd threads=$(THREADS) > $(TOP_FINAL_DIR)/fill.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL_DIR)/fill.log; exit 1; }
+	@grep '^fill:' $(TOP_FINAL_DIR)/fill.log
 
 # FLAT CLOCK REPORT
 # Insertion and skew over every flop and SRAM clock pin of the block, on both levels'
