@@ -4,8 +4,9 @@ Runs
 One row per run that decided something. WNS, TNS and hold are setup and hold slack at
 the slow corner in ns (ideal clocks before the clock tree); area is in um2 (partition:
 with its four SRAMs; top: its own standard cells). Overflow and DRC are counted from
-global and detailed routing, which no run has reached yet. The record beside each row
-gives the paths, the cause and the fix.
+global and detailed routing. The record beside each row
+gives the paths, the cause and the fix. Later rows give each figure at the slow corner
+of the flow's extracted timing; sign-off figures are in signoff.csv.
 
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 commit   record                  level      stage       W       WNS      TNS    hold      ovfl   DRC      area
@@ -22,7 +23,17 @@ b4069ea  partition_route.rst     partition  final       4       +0.71    0      
 b4069ea  partition_route.rst     partition  sign-off    4       +0.63    0      +0.06 f   0      0        28 of 29 checks pass
 14fd2fb  top_route.rst           top        final       4       +0.48    0      +0.09 f   0 (a)  0        849,328
 f17f0ca  top_signoff.rst         top        sign-off    4       pass     0      pass      0 (a)  open     all checks but drc, record
+9928044  clock_closure.rst       partition  final       4       +0.75    0      +0.08 f   0      0        SRAM leads trimmed, window 0.727 ns
+16120dd  signoff_ppc_partition   partition  sign-off    4       +0.70    0      +0.05 f   0      0        SIGNOFF PASS, 28 checks
+7d2ea6b  flat_timing.rst         block      flat        4       +0.45    0      +0.03 f   n/a    n/a      4 of 4 sessions pass, skew 0.740 ns
+16120dd  scan_shift.rst          block      scan shift  4       n/a      n/a    n/a       n/a    n/a      21 of 21 chains pass
+dc69d50  final_checks.rst        both       final       4       n/a      n/a    n/a       n/a    n/a      0 faults; no cell in the throat
+e4f55d1  clock_closure.rst       partition  final       4       +0.67    0      +0.08 f   1 (b)  0        throat band 62.1%
+1ba95e3  clock_closure.rst       block      flat        4       +0.37    0      +0.07 f   n/a    n/a      shift reset -0.162 before the split, +1.608 after
+dd07dd9  top_fill.rst            top        fill        4       n/a      n/a    n/a       n/a    n/a      density rules met by the kit's deck
+2546d0c  mutants_partition.rst   partition  mutants     4       n/a      n/a    n/a       n/a    n/a      28 of 30 and 18 of 20 caught
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
 (a) 48 global-route edges exceed the derated capacity with physical tracks free.
+(b) one global-route edge one track over, routed clean by the detailed router.
