@@ -10,8 +10,9 @@ partitions (``ppc_partition``, instances ``u_part0`` to ``u_part3``) around a
 top-level spine (``nazca_ppc``). Ports and registers are in the interface
 specification (doc/interface.rst in this repository's terms: *Interface*).
 
-Parameter ``W`` is the number of past calls in the lag correction, 4 to 6,
-default 5. It is a parameter of both levels.
+Parameter ``W`` is the number of past calls in the lag correction, 4 to 6. It is
+a parameter of both levels, set to 4 from the first synthesis (Sizes), which is
+the RTL's default.
 
 Normal operation
 ----------------
@@ -395,8 +396,9 @@ faces the spine. The die is::
     height = 2 x 706.86 + spine
 
 with 60 um west and east margins for the supply and clock trunks, a 60 um channel
-between the columns (the limit) and a spine of 328.86 um, sized so the top's units fill
-half of their regions. The intake and load logic sit at the west end of the spine, the
+between the columns (the limit) and a spine of 400.68 um, sized with every top flop at
+its scan size so that the top's units fill half of their regions. The die is therefore
+4,137.12 x 1,814.40 um. The intake and load logic sit at the west end of the spine, the
 drain and call merge at the east end, and the estimator, register file and bridge in
 the middle. Pins: intensity and load on the west edge, drain and calls on the east,
 the register port, reg_clk and reg_rst_n on the north, core_clk at the southwest
@@ -415,7 +417,10 @@ leg that feeds that partition. The budget is 5.1 ns of insertion (3.0 ns top tru
 clock pin. The SRAM read path leaves about 1.1 ns after the SRAM's 5.2 ns clock to
 output at the slow corner, and SRAM input hold is about 0.85 ns slow and 0.34 ns fast,
 so each SRAM clock pin is clocked 0.5 to 0.6 ns ahead of the flops at its pin edge, and
-delay cells fix the rest of the input hold.
+delay cells fix the rest of the input hold. The SRAM clocks are fed from branches of
+their own after the partition's tree is built. Their leads are trimmed on global routes
+to 0.53 to 0.57 ns and must lie within 0.5 to 0.6 ns on the extracted layout, at the slow
+corner, against the mean clock arrival at the SRAM's read-data capture flops.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 neighbours must be timed to a clock of that latency (integration notes).
@@ -448,3 +453,26 @@ location after global placement: four chains per partition, four core_clk chains
 one reg_clk chain at the top, each in one clock domain. In test mode the reset
 synchronizers are bypassed by the raw reset pins. No chain ends on a synchronizer's
 first stage, and spare flops are outside scan.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``99c4ea9``, the last change to rtl/ (the solver's store of
+the estimated row through a constant-index decode). The runs of the first full pass
+asked for no further RTL change: their misses were mended in the layout flow, the
+constraints and the testbench. From here on the RTL and the flow scripts of the frozen
+design stay as they are, and a change is made as an ECO on the routed database, with
+any RTL or test change as a patch that the build applies to a copy.
+
+The outline at freeze follows from the 52% start utilization (Floorplan):
+
+=============  ===========================  ==============  ==============================
+level          outline                      die_area_um2    run
+=============  ===========================  ==============  ==============================
+ppc_partition  1,978.56 x 706.86 um         1.3986e6        partition sign-off, commit
+                                                            ``16120dd``
+nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
+                                                            ``f17f0ca``
+=============  ===========================  ==============  ==============================
+
+These figures are to join the locked limits as goals of each level.
