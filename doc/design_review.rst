@@ -44,14 +44,17 @@ DR-8  Cell area is understated for a flop-heavy    minor    Flop-weighted estima
       design.                                               replaces the sizes.
 DR-9  SRAM input hold fails at the slow corner     minor    SRAM clock pins scheduled 0.5 to 0.6 ns         partition sign-off
       by about 0.6 ns on 288 pins.                          early; delay cells for the rest.                slack at both corners
-                                                                                                            (passes, lead 0.58 ns)
-DR-10 The throat cannot hold the port registers    minor    Port registers in the throat at 65% local       floorplan check script,
-      and the FIFOs.                                        density; FIFOs behind it.                       placement density map
+                                                                                                            (passes); leads 0.525
+                                                                                                            to 0.565 ns, final
+                                                                                                            stage check
+DR-10 The throat cannot hold the port registers    minor    Port registers in the throat at 65% local       floorplan and final
+      and the FIFOs.                                        density; FIFOs behind it.                       checks: band 50.7%
+                                                                                                            placed, 62.1% routed
 DR-11 A read takes its bank from a live select     serious  Every slot carries its bank (index bit 10)      bench ``batch_stall``
       at the swap and overwrites the other                  from intake; read, write-back and sample
       bank's record.                                        use it.
 DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mode buffered; a local         scan shift simulation
-      shift and the test bypass.                            reset synchronizer in each partition.           (not written yet), reset
+      shift and the test bypass.                            reset synchronizer in each partition.           (21 of 21 chains), reset
                                                                                                             runs
 DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition       flat timing at both
       partition lose 0.33 ns to derates.                    on that partition's H leg.                      corners (not written
