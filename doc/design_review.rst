@@ -57,9 +57,8 @@ DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mod
       shift and the test bypass.                            reset synchronizer in each partition.           (21 of 21 chains), reset
                                                                                                             runs
 DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition       flat timing at both
-      partition lose 0.33 ns to derates.                    on that partition's H leg.                      corners (not written
-                                                                                                            yet); legs in
-                                                                                                            runs/top_route.rst
+      partition lose 0.33 ns to derates.                    on that partition's H leg.                      corners (passes); legs
+                                                                                                            in runs/top_route.rst
 ===== ============================================ ======== =============================================== =========================
 
 Second review

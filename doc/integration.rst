@@ -25,11 +25,16 @@ Clocks
 
 Port budgets count from the mean arrival of ``core_clk`` at the block's port
 registers, not from the clock pin. The neighbours must therefore be timed to a
-clock that arrives at that mean latency. The latency is published here per
-corner once the clock skew of the block is closed. The routed top of the first full
-pass has its registers' clocks between 2.97 and 3.81 ns after the core_clk pin at the
-slow corner (top_route run), and the top's own port registers between 3.21 and 3.37 ns;
-the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition tree).
+clock that arrives at that mean latency. In the build of commit ``dd07dd9`` the
+registers' clocks arrive between 3.05 and 3.67 ns after the core_clk pin at the slow
+corner, with derates (``make top-clock-report``), and the top's own registers between
+3.22 and 3.38 ns; the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition
+tree). Figures per corner follow with the release views.
+
+The raw ``core_rst_n`` must reach every flop within 7.0 ns of the port in shift mode,
+where the test bypass passes it straight on. The block takes 3.0 ns of that to each
+partition's pin and 4.0 ns inside the partition; ``make flat-timing`` times it end to
+end.
 
 The constraints of the hand-off (``make views``) source the sign-off's helper for the
 mean clock arrival, which an integration flow must provide or replace by the published
