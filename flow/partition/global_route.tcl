@@ -67,6 +67,37 @@ repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_trimmed.rpt
 
+# INPUT BUFFERS
+# The shift repair can leave a critical load, such as the reset bypass, on an input's own
+# net beside the buffer that it adds. Sign-off wants a buffer between every port and its
+# logic, so such an input gets one ahead of all its loads but the diode.
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    set bare 0
+    foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq $::antenna_diode} {
+            continue
+        }
+        lappend loads $pin
+        if {![string match sg13g2_buf_* $master]} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        set name [regsub -all {[][]} [$bterm getName] _]
+        insert_buffer -buffer_cell $::port_buffer -load_pins $loads -buffer_name input_buffer_$name \
+            -net_name input_$name
+        puts "input buffer: [$bterm getName], [llength $loads] loads"
+    }
+}
+detailed_placement
+global_route -end_incremental
+
 # ANTENNAS
 global_route -start_incremental
 repair_antennas $::antenna_diode -ratio_margin $::antenna_ratio_margin
