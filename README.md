@@ -10,53 +10,87 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Placed top: four partitions around the spine](doc/images/nazca_ppc_placed.png)
 
-**The block is not signed off.** The partition passes its whole sign-off run (SIGNOFF
-PASS). The top is routed and merged to GDS; its whole sign-off run passed 28 checks and
-failed three: DRC on its density rules alone, because the top's GDS has no fill yet, the
-run record, and a crossing entry that has since been fixed (see Open items). The flat clock skew misses its target by 39 ps.
+**Status.** The partition passes its whole sign-off run (SIGNOFF PASS). The top is
+routed, filled and merged to GDS; it has no whole sign-off run on its current build yet (see Open items). The RTL is
+frozen at commit `99c4ea9` (doc/specification.rst, RTL freeze). Every own check of what
+the sign-off does not measure passes: flat clock skew and insertion, flat setup and
+hold of both levels in both modes, the scan shift through all 21 chains, and the final
+checks of utilization, decap, spares, channels and pin sides.
 
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
-run it comes from; the run records are in runs/. The sign-off figures of the partition
-come from the build of commit `b4069ea`, the top's from `f17f0ca`.
+run it comes from; the run records are in runs/. The partition's sign-off figures come
+from the build of commit `16120dd`, the top's from `f17f0ca` unless a row says otherwise,
+and the own checks' from the build of commit `dd07dd9`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
 | intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/signoff_ppc_partition.txt |
-| partition setup and hold, extracted | not negative | +0.63 ns, +0.06 ns (fast) | partition sign-off |
-| top setup and hold, extracted | not negative | +0.339 ns, +0.051 ns | runs/signoff_nazca_ppc.txt |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (16120dd); the current build's run has not finished | runs/signoff_ppc_partition.txt |
+| top sign-off | SIGNOFF PASS | open: f17f0ca failed drc (no fill) and record; a run on 2546d0c passed its first 26 checks before it was stopped | runs/signoff_nazca_ppc.txt |
+| partition setup and hold, extracted | not negative | +0.696 ns, +0.050 ns (fast) | partition sign-off |
+| top setup and hold, extracted | not negative | +0.339 ns, +0.051 ns (fast); sign-off timing of 2546d0c +0.147 ns setup | top sign-off |
+| flat setup and hold, both levels, func | not negative | +0.371 ns, +0.073 ns (fast) | make flat-timing (runs/flat_timing.rst) |
+| flat setup and hold, both levels, shift | not negative | +1.608 ns, +0.073 ns (fast) | make flat-timing |
+| core_clk insertion, flat | at most 5.1 ns | 3.674 ns | make top-clock-report (runs/clock_closure.rst) |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.627 ns | make top-clock-report |
+| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.525 to 0.565 ns | partition final stage |
+| scan chains shifted, routed netlists | 21 of 21 | 21 of 21 | make scan-shift (runs/scan_shift.rst) |
 | partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
 | top's own cells (synthesis) | planned 12,000, check 36,000 | 23,573 | runs/top_place.rst |
-| core_clk insertion, flat | at most 5.1 ns | 3.81 ns | make top-clock-report (runs/top_route.rst) |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | **0.839 ns** | make top-clock-report |
-| partition start utilization | 52% | 52% at the floorplan, 55.6% routed | partition sign-off |
-| channel between partitions | at most 60 um | 60 um | runs/top_place.rst |
-| die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um | runs/top_route.rst |
+| partition start utilization | 52% | 52% at the floorplan, 57.3% routed with decap | make check-final (runs/final_checks.rst) |
+| port register band behind the throat | at most 65% | 62.1% | make check-final |
+| channel between partitions | at most 60 um | 60 um | make check-final |
+| partition outline at freeze | reported | 1,978.56 x 706.86 um, 1.3986e6 um2 | partition sign-off |
+| die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um, 7.5064e6 um2 | top sign-off |
 | static IR drop, partition | 0.3% | 0.08% | partition sign-off |
-| static IR drop, top | 1.3% | 0.49% | runs/top_signoff.rst |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.717% | make ir-total (runs/top_signoff.rst) |
+| static IR drop, top | 1.3% | 0.49% | top sign-off |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.717% (f17f0ca) | make ir-total |
 | power at the workload | estimate 160 mW | 140.7 mW top, 25.5 mW a partition | both sign-offs |
-| decap share of standard-cell area | at least 5% | 5.50% partition, 5.47% top | runs/partition_route.rst, runs/top_route.rst |
-| spare groups, farthest flop | about 1%, 150 um | 1.4% and 140 um partition; 1.15% and 137 um top | same |
+| decap share of standard-cell area | at least 5% | 5.50% partition, 5.48% top | make check-final |
+| spare groups, farthest flop | about 1%, 150 um | 1.43% and 110 um partition; 0.98% and 138 um top (straight line) | make check-final |
 | antennas | zero | zero at both levels | both sign-offs |
-| DRC with density, LVS | clean at each level | partition clean; top LVS clean, DRC fails density rules only (no fill) | both sign-offs |
+| DRC with density, LVS | clean at each level | partition clean; top LVS clean at f17f0ca, top DRC on the filled GDS not yet run by the sign-off (the kit's deck passes density) | both sign-offs |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | top sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | runs/mutants_partition.rst |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
 
 ## Open items
 
 signoff/pending lists each miss with its figure. In short:
-- The flat core_clk skew is 0.839 ns against 0.8 ns. The partition's own window is
-  0.828 ns: its SRAM clocks lead the capture flops by 0.58 ns and its flops spread over
-  0.21 ns. The next step is a 0.50 ns lead aim and a tighter partition tree.
-- The top's GDS has no density fill, so its DRC fails the density rules (every other
-  rule is clean), and the top has no run record yet.
-- Not written yet: a flat setup and hold run across the hierarchy, the scan shift
-  simulation through every chain, and RTL freeze.
+- The top has had no whole sign-off run on its current build, so its DRC on the filled
+  GDS and its run record are open. A top run must start after the partition's own run
+  has passed, since the top's LVS takes the partition as clean only from that report;
+  one run here failed lvs for that reason alone and was stopped.
+- The partition's layout changed after its last SIGNOFF PASS (port registers in the
+  throat, SRAM clock stage on extracted routes, reset bound split, port buffers). Its
+  whole run on the current build had not finished when this README was written. The run
+  before the port-buffer fix failed only electrical (`port_buffers` on `core_rst_n`).
+
+Weaknesses found and not yet mended:
+- The top's fill step drops partition fill where the top's wires and straps cross a
+  partition, so the partition cell in the top's GDS differs from the signed-off
+  partition GDS by that fill. The kit's own deck found the conflicts (19,000 fill
+  spacing faults) that the top's sign-off, which reads the partitions as black boxes,
+  did not report.
+- The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions,
+  on the unfilled GDS as well; the sign-off's DRC does not count it. Not analysed yet.
+- Four mutants of each level survive that no legal input reaches: a second entry in a
+  partition's receive FIFOs and both banks pending at once never occur, so that logic
+  is untested (runs/mutants_partition.rst, runs/mutants_tests.rst).
+- The spare reach is met on straight-line distance at the top (138 um) but not on
+  Manhattan distance (188 um); the partition meets both (110 and 140 um).
+- The top chains hold 2,170 flops against 850 in the partition chains, as the plan
+  fixes their number, so the shift time of a pattern is set by the top's chains.
+- The scan shift simulation has no delays: hold on the chain links rests on the
+  sign-off's shift-mode timing.
+- The flow times each level with one nominal extraction; `make signoff` gives flat
+  timing the sign-off's corner parasitics instead.
+- The simulator exits 0 on a failing bench, so every make rule that runs it judges the
+  last line of its log.
 
 ## Building and testing
 
@@ -70,7 +104,8 @@ partition against the RTL, the early sign-off of both levels, the top through gl
 placement with its floorplan check, the scan shift through all 21 chains of the placed
 netlists, the four-state check and the bench's smoke case at
 W = 5 and 6. `make signoff` rebuilds both levels to GDS and runs both sign-offs and the
-own checks; `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
+own checks (`make top-clock-report`, `scan-shift`, `check-final`, `flat-timing` on the
+sign-off's parasitics, `ir-total`); `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
 netlist, SPEF, SDC) into build/views/. Other targets: `make synth`, `make
 partition-final`, `make top-gds`, `make pictures`.
 
