@@ -32,6 +32,9 @@ e4f55d1  clock_closure.rst       partition  final       4       +0.67    0      
 1ba95e3  clock_closure.rst       block      flat        4       +0.37    0      +0.07 f   n/a    n/a      shift reset -0.162 before the split, +1.608 after
 dd07dd9  top_fill.rst            top        fill        4       n/a      n/a    n/a       n/a    n/a      density rules met by the kit's deck
 2546d0c  mutants_partition.rst   partition  mutants     4       n/a      n/a    n/a       n/a    n/a      28 of 30 and 18 of 20 caught
+1ba95e3  clock_closure.rst       partition  sign-off    4       pass     0      pass      n/a    n/a      fail electrical (port_buffers), stopped
+dd07dd9  clock_closure.rst       top        sign-off    4       pass     0      pass      n/a    n/a      error lvs (partition run unfinished), stopped
+6c36707  clock_closure.rst       both       final       4       +0.42    0      +0.06 f   n/a    n/a      flat skew 0.634 ns; throat band over 65%
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

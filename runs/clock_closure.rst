@@ -108,6 +108,34 @@ top setup / hold fast, flow       +0.48 / +0.09  +0.44 / +0.05     +0.37 / +0.07
 (a) 0.617 ns on the build before the reset change, measured alone; the flat report gives
 each partition 0.619 ns on the last build.
 
+Last sign-off attempts
+----------------------
+
+Both levels' whole runs were started on the build of ``dd07dd9`` together. The top's
+run stopped its LVS with an error, because it takes the partition as clean only from a
+finished partition run::
+
+    ERROR lvs          10 of 11 items passed, 771 s
+            error inside/ppc_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Both runs were stopped. A second partition run failed one item::
+
+    FAIL  electrical   18 of 19 items passed, 492 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+The shift repair had left the reset bypass mux on the port's net beside the buffer that
+it added. The global-route stage now gives a port buffer to every input whose net
+reaches any cell but a buffer (commit ``6c36707``). That buffered about 250 inputs,
+port registers included, and the final check on the rebuilt partition then found the
+port register band over its limit::
+
+    FAIL  throat:density           1515 cells fill 65.0% of the port register band, at most 65%
+
+On that build the other own checks pass: flat skew 0.634 ns and insertion 3.551 ns,
+flat func setup +0.417 ns and hold +0.059 ns (fast), shift setup +1.662 ns, 21 of 21
+chains shifted, SRAM leads 0.530 to 0.556 ns. Its partition run had not finished when
+the session ended, and the top's whole run on it was not started.
+
 Not checked here
 ----------------
 

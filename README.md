@@ -12,17 +12,18 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 **Status.** The partition passes its whole sign-off run (SIGNOFF PASS). The top is
 routed, filled and merged to GDS; it has no whole sign-off run on its current build yet (see Open items). The RTL is
-frozen at commit `99c4ea9` (doc/specification.rst, RTL freeze). Every own check of what
-the sign-off does not measure passes: flat clock skew and insertion, flat setup and
-hold of both levels in both modes, the scan shift through all 21 chains, and the final
-checks of utilization, decap, spares, channels and pin sides.
+frozen at commit `99c4ea9` (doc/specification.rst, RTL freeze). The own checks of what the
+sign-off does not measure pass on the current build (flat clock skew and insertion, flat
+setup and hold of both levels in both modes, the scan shift through all 21 chains, and
+the final checks of utilization, decap, spares, channels and pin sides) but one: the
+partition's port register band is just over its 65% limit.
 
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
 run it comes from; the run records are in runs/. The partition's sign-off figures come
 from the build of commit `16120dd`, the top's from `f17f0ca` unless a row says otherwise,
-and the own checks' from the build of commit `dd07dd9`.
+and the own checks' from the build of commit `6c36707`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,16 +34,16 @@ and the own checks' from the build of commit `dd07dd9`.
 | top sign-off | SIGNOFF PASS | open: f17f0ca failed drc (no fill) and record; a run on 2546d0c passed its first 26 checks before it was stopped | runs/signoff_nazca_ppc.txt |
 | partition setup and hold, extracted | not negative | +0.696 ns, +0.050 ns (fast) | partition sign-off |
 | top setup and hold, extracted | not negative | +0.339 ns, +0.051 ns (fast); sign-off timing of 2546d0c +0.147 ns setup | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.371 ns, +0.073 ns (fast) | make flat-timing (runs/flat_timing.rst) |
-| flat setup and hold, both levels, shift | not negative | +1.608 ns, +0.073 ns (fast) | make flat-timing |
-| core_clk insertion, flat | at most 5.1 ns | 3.674 ns | make top-clock-report (runs/clock_closure.rst) |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.627 ns | make top-clock-report |
-| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.525 to 0.565 ns | partition final stage |
+| flat setup and hold, both levels, func | not negative | +0.417 ns, +0.059 ns (fast) | make flat-timing (runs/flat_timing.rst) |
+| flat setup and hold, both levels, shift | not negative | +1.662 ns, +0.059 ns (fast) | make flat-timing |
+| core_clk insertion, flat | at most 5.1 ns | 3.551 ns | make top-clock-report (runs/clock_closure.rst) |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.634 ns | make top-clock-report |
+| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.530 to 0.556 ns | partition final stage |
 | scan chains shifted, routed netlists | 21 of 21 | 21 of 21 | make scan-shift (runs/scan_shift.rst) |
 | partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
 | top's own cells (synthesis) | planned 12,000, check 36,000 | 23,573 | runs/top_place.rst |
 | partition start utilization | 52% | 52% at the floorplan, 57.3% routed with decap | make check-final (runs/final_checks.rst) |
-| port register band behind the throat | at most 65% | 62.1% | make check-final |
+| port register band behind the throat | at most 65% | **over 65% (prints 65.0%)**; 62.1% at dd07dd9, before the port buffers | make check-final |
 | channel between partitions | at most 60 um | 60 um | make check-final |
 | partition outline at freeze | reported | 1,978.56 x 706.86 um, 1.3986e6 um2 | partition sign-off |
 | die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um, 7.5064e6 um2 | top sign-off |
@@ -50,8 +51,8 @@ and the own checks' from the build of commit `dd07dd9`.
 | static IR drop, top | 1.3% | 0.49% | top sign-off |
 | static IR drop, both levels at 1.25 times the workload power | 2% | 0.717% (f17f0ca) | make ir-total |
 | power at the workload | estimate 160 mW | 140.7 mW top, 25.5 mW a partition | both sign-offs |
-| decap share of standard-cell area | at least 5% | 5.50% partition, 5.48% top | make check-final |
-| spare groups, farthest flop | about 1%, 150 um | 1.43% and 110 um partition; 0.98% and 138 um top (straight line) | make check-final |
+| decap share of standard-cell area | at least 5% | 5.50% partition, 5.47% top | make check-final |
+| spare groups, farthest flop | about 1%, 150 um | 1.40% and 110 um partition; 0.98% and 143 um top (straight line) | make check-final |
 | antennas | zero | zero at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | partition clean; top LVS clean at f17f0ca, top DRC on the filled GDS not yet run by the sign-off (the kit's deck passes density) | both sign-offs |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | top sign-off |
@@ -69,6 +70,11 @@ signoff/pending lists each miss with its figure. In short:
   throat, SRAM clock stage on extracted routes, reset bound split, port buffers). Its
   whole run on the current build had not finished when this README was written. The run
   before the port-buffer fix failed only electrical (`port_buffers` on `core_rst_n`).
+- The port buffers of that fix put the partition's port register band just over its 65%
+  limit (`make check-final`, 1,515 cells, prints 65.0%). The fix buffered every input
+  whose net reaches any cell but a buffer, flops included, about 250 inputs; buffering
+  only inputs that reach logic other than their port registers would take most of them
+  back out. Not done yet.
 
 Weaknesses found and not yet mended:
 - The top's fill step drops partition fill where the top's wires and straps cross a
