@@ -13,3 +13,21 @@ no_filler = input(160, 0)
   pattern = fill_pattern("#{name}_G_FILL_CELL").shape(layer, 22, box(0.0, 0.0, 1.0, 1.0))
   (seal.holes - keep_out).fill(pattern, hstep(1.42), vstep(1.42), auto_origin)
 end
+
+# ACTIV GAP FILL
+# Rows cover the core, and the kit's 3.4 um squares at a 5 um pitch fit only part of the
+# margin and the halos, which left the Activ density under the 35% of rule AFil.g. Squares
+# of 2 um, then of 1 um (AFil.a1), each grid fitted to its gap, fill the rest at the
+# filler spacing (AFil.b) and the keep-outs of rules AFil.c to AFil.i.
+activ_keep = (input(1, 0) | input(1, 22)).sized(0.42) |               # AFil.c1, AFil.b
+  (input(5, 0) | input(5, 22) | input(6, 0)).sized(1.1) |            # AFil.c
+  input(31, 0).sized(1.0) | input(32, 0).sized(1.0) |                 # AFil.d
+  trans.sized(1.0) |                                                  # AFil.e
+  input(46, 21).sized(1.5) |                                          # AFil.i
+  input(1, 23)
+activ_room = seal.holes - activ_keep
+[[2.0, "Act_G2"], [1.0, "Act_G1"]].each do |size, name|
+  pattern = fill_pattern("#{name}_FILL_CELL").shape(1, 22, box(0.0, 0.0, size, size))
+  activ_room.fill(pattern, hstep(size + 0.42), vstep(size + 0.42), auto_origin)
+  activ_room = activ_room - input(1, 22).sized(0.42)
+end

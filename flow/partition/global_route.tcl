@@ -70,7 +70,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_trimme
 # INPUT BUFFERS
 # The shift repair can leave a critical load, such as the reset bypass, on an input's own
 # net beside the buffer that it adds. Sign-off wants a buffer between every port and its
-# logic, so such an input gets one ahead of all its loads but the diode.
+# logic, so an input whose net reaches logic gets one ahead of all its loads but the diode.
+# Port registers may sit on the port's net: a buffer in front of each of them would fill
+# the port register band over its density limit.
 global_route -start_incremental
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
@@ -84,7 +86,7 @@ foreach bterm [$block getBTerms] {
             continue
         }
         lappend loads $pin
-        if {![string match sg13g2_buf_* $master]} {
+        if {![regexp $::port_safe_loads $master]} {
             incr bare
         }
     }
