@@ -35,6 +35,9 @@ dd07dd9  top_fill.rst            top        fill        4       n/a      n/a    
 1ba95e3  clock_closure.rst       partition  sign-off    4       pass     0      pass      n/a    n/a      fail electrical (port_buffers), stopped
 dd07dd9  clock_closure.rst       top        sign-off    4       pass     0      pass      n/a    n/a      error lvs (partition run unfinished), stopped
 6c36707  clock_closure.rst       both       final       4       +0.42    0      +0.06 f   n/a    n/a      flat skew 0.634 ns; throat band over 65%
+6c36707  partition_density.rst   partition  sign-off    4       +0.60    0      +0.09 f   0      0        fail drc (AFil.g, Activ 34.40%)
+278d072  partition_density.rst   partition  sign-off    4       +0.56    0      +0.08 f   0      0        fail on a stale pending row only
+ef3deb7  signoff_ppc_partition   partition  sign-off    4       +0.56    0      +0.08 f   0      0        SIGNOFF PASS, 28 checks
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
