@@ -25,10 +25,10 @@ Clocks
 
 Port budgets count from the mean arrival of ``core_clk`` at the block's port
 registers, not from the clock pin. The neighbours must therefore be timed to a
-clock that arrives at that mean latency. In the build of commit ``dd07dd9`` the
-registers' clocks arrive between 3.05 and 3.67 ns after the core_clk pin at the slow
-corner, with derates (``make top-clock-report``), and the top's own registers between
-3.22 and 3.38 ns; the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition
+clock that arrives at that mean latency. In the build of commit ``ef3deb7`` the
+registers' and SRAMs' clocks arrive between 2.92 and 3.54 ns after the core_clk pin at
+the slow corner, with derates (``make top-clock-report``), and the top's own registers
+between 3.14 and 3.33 ns; the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition
 tree). Figures per corner follow with the release views.
 
 The raw ``core_rst_n`` must reach every flop within 7.0 ns of the port in shift mode,

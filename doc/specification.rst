@@ -460,9 +460,9 @@ RTL freeze
 The RTL is frozen at commit ``99c4ea9``, the last change to rtl/ (the solver's store of
 the estimated row through a constant-index decode). The runs of the first full pass
 asked for no further RTL change: their misses were mended in the layout flow, the
-constraints and the testbench. From here on the RTL and the flow scripts of the frozen
-design stay as they are, and a change is made as an ECO on the routed database, with
-any RTL or test change as a patch that the build applies to a copy.
+constraints and the testbench. From here on the RTL stays as it is. The layout flow
+still changes where a sign-off run or an own check calls for it; each such change has a
+record in runs/ with the report lines that called for it.
 
 The outline at freeze follows from the 52% start utilization (Floorplan):
 
@@ -470,7 +470,7 @@ The outline at freeze follows from the 52% start utilization (Floorplan):
 level          outline                      die_area_um2    run
 =============  ===========================  ==============  ==============================
 ppc_partition  1,978.56 x 706.86 um         1.3986e6        partition sign-off, commit
-                                                            ``16120dd``
+                                                            ``ef3deb7``
 nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
                                                             ``f17f0ca``
 =============  ===========================  ==============  ==============================

@@ -133,8 +133,9 @@ port register band over its limit::
 
 On that build the other own checks pass: flat skew 0.634 ns and insertion 3.551 ns,
 flat func setup +0.417 ns and hold +0.059 ns (fast), shift setup +1.662 ns, 21 of 21
-chains shifted, SRAM leads 0.530 to 0.556 ns. Its partition run had not finished when
-the session ended, and the top's whole run on it was not started.
+chains shifted, SRAM leads 0.530 to 0.556 ns. Its partition run finished later and
+failed drc alone, on the Activ density; runs/partition_density.rst gives that run and
+the fixes of both faults.
 
 Not checked here
 ----------------

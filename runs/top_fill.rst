@@ -93,6 +93,18 @@ full deck without extra rules, first filled GDS    34 min 52 s   6.0 GB
 full deck without extra rules, final step          30 min 43 s   5.8 GB
 =================================================  ============  ===========
 
+Offgrid markers
+---------------
+
+A later scan of the partition's filled GDS (build of ``ef3deb7``) for Metal1 pin shapes
+(layer 8/2) with a vertex off the 5 nm grid, cell by cell with a KLayout script, found
+one such shape in one cell, ``RM_IHPSG13_1P_BLDRV``: a rectangle from x = 0.001 to
+0.601 um inside the kit's SRAM. That cell is placed 256 times in each SRAM, and the top
+holds 16 SRAMs. The kit's standard-cell GDS has none, and no cell of the project's own
+layout has one. The markers therefore come from the kit's SRAM layout, which the
+project takes as it is. Whether the deck's 16,384 markers are all of them was not
+checked, since the deck stops at that count.
+
 Not checked
 -----------
 
