@@ -92,21 +92,27 @@ metals.each do |number, layer|
   end
 end
 
-# METAL2 GAPS
-# The spine's Metal2 wires and via pads leave gaps that no grid reaches. These gaps are
-# filled as drawn: opened by half the least fill width and cut by 0.42 um lines on a
-# 4.9 um grid into shapes under the 5 um limit (MFil.a2). The opening can leave two
-# shapes closer than 0.42 um where it cut a neck, and such shapes are dropped.
-tiles(200.um)
-tile_borders(10.um)
-gaps = (metal_room[2] - own.input(10, 22).sized(0.42)).sized(-0.5).sized(0.5)
+# METAL GAPS
+# The spine's wires and via pads leave gaps that no grid reaches. These gaps are filled
+# as drawn: opened by half the least fill width and cut by 0.42 um lines on a 4.9 um
+# grid into shapes under the 5 um limit (MFil.a2). The opening can leave two shapes
+# closer than 0.42 um where it cut a neck, and such shapes are dropped. Metal2 took this
+# pass first; Metal3 to Metal5 take it too since the spine's Metal3 under the north
+# partitions stood at 24.2% of an 800 um window against the 25% of rule M3Fil.h.
 flat
 cuts = polygon_layer
 (die.left..die.right).step(4.9) { |x| cuts.insert(RBA::DBox.new(x, die.bottom, x + 0.42, die.top)) }
 (die.bottom..die.top).step(4.9) { |y| cuts.insert(RBA::DBox.new(die.left, y, die.right, y + 0.42)) }
-pieces = (gaps.merged - cuts).sized(-0.5).sized(0.5)
-faults = pieces.space(0.42, euclidian).polygons(0.001) | pieces.width(1.0, euclidian).polygons(0.001)
-pieces.not_interacting(faults).output(10, 22)
+[2, 3, 4, 5].each do |number|
+  layer = metals[number]
+  tiles(200.um)
+  tile_borders(10.um)
+  gaps = (metal_room[number] - own.input(layer, 22).sized(0.42)).sized(-0.5).sized(0.5)
+  flat
+  pieces = (gaps.merged - cuts).sized(-0.5).sized(0.5)
+  faults = pieces.space(0.42, euclidian).polygons(0.001) | pieces.width(1.0, euclidian).polygons(0.001)
+  pieces.not_interacting(faults).output(layer, 22)
+end
 
 # PARTITION FILL AT THE TOP'S WIRES
 # The partitions were filled alone, so their fill meets the top's wires where these
