@@ -343,7 +343,8 @@ SIGNOFF_PARASITICS = $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(BUILD)
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-signoff: partition-final top-gds
+signoff:
+	$(MAKE) --no-print-directory top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ppc_partition.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(THREADS) || status=1; \
@@ -363,7 +364,9 @@ TOP_VIEW_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(VIEW_DIR)/ppc_partitio
 TOP_VIEW_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(VIEW_DIR)/ppc_partition_typ.lib
 TOP_VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(VIEW_DIR)/ppc_partition_fast.lib
 
-views: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/nazca_ppc_$(corner).lib) top-gds
+views:
+	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/nazca_ppc_$(corner).lib)
 	cp $(TOP_FINAL_GDS) $(TOP_FINAL_DIR)/nazca_ppc.v $(TOP_FINAL_DIR)/nazca_ppc.spef $(VIEWS_DIR)/
 	cp constraints/nazca_ppc_func.sdc constraints/nazca_ppc_shift.sdc $(VIEWS_DIR)/
 	test -s $(VIEWS_DIR)/nazca_ppc.lef

@@ -174,7 +174,12 @@ TOP_LYT := $(TOP_FINAL_DIR)/sg13g2.lyt
 SRAM_EMPTY_CELLS ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PARTITION_FINAL_GDS := $(PARTITION_DIR)/final/ppc_partition.gds
 
-top-gds: $(TOP_FINAL_GDS)
+# The choice between the placed and the routed partition's views is made when make reads
+# this file, so the partition goes to GDS in a make of its own first, and the top is then
+# built in a second one, which takes the routed views.
+top-gds:
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory $(TOP_FINAL_GDS)
 
 $(TOP_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PARTITION_LEF)
 	mkdir -p $(dir $@)
@@ -185,6 +190,8 @@ $(TOP_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PARTITION_LEF)
 TOP_MERGED_GDS := $(TOP_FINAL_DIR)/nazca_ppc_merged.gds
 
 $(TOP_MERGED_GDS): $(TOP_FINAL_DEF) $(TOP_LYT) $(PARTITION_FINAL_GDS)
+	cmp -s $(PARTITION_LEF) $(ROUTED_VIEW_DIR)/ppc_partition.lef || { echo "top GDS: the top was built on \
+	  views of the placed partition, not the routed one's: run make top-gds"; exit 1; }
 	cd $(TOP_FINAL_DIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=nazca_ppc -rd in_def=$(notdir $(TOP_FINAL_DEF)) \
 	  -rd tech_file=$(notdir $(TOP_LYT)) -rd layer_map= -rd seal_file= \
 	  -rd in_files='$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(PARTITION_FINAL_GDS))' \
