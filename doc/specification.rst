@@ -472,7 +472,7 @@ level          outline                      die_area_um2    run
 ppc_partition  1,978.56 x 706.86 um         1.3986e6        partition sign-off, commit
                                                             ``ef3deb7``
 nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
-                                                            ``f17f0ca``
+                                                            ``99020d1``
 =============  ===========================  ==============  ==============================
 
 These figures are to join the locked limits as goals of each level.

@@ -38,6 +38,9 @@ dd07dd9  clock_closure.rst       top        sign-off    4       pass     0      
 6c36707  partition_density.rst   partition  sign-off    4       +0.60    0      +0.09 f   0      0        fail drc (AFil.g, Activ 34.40%)
 278d072  partition_density.rst   partition  sign-off    4       +0.56    0      +0.08 f   0      0        fail on a stale pending row only
 ef3deb7  signoff_ppc_partition   partition  sign-off    4       +0.56    0      +0.08 f   0      0        SIGNOFF PASS, 28 checks
+ef3deb7  top_signoff.rst         top        sign-off    4       +0.29    0      +0.04 f   0      0        fail drc (M3Fil.h, 4 windows)
+99020d1  signoff_nazca_ppc       top        sign-off    4       +0.29    0      +0.04 f   0      0        SIGNOFF PASS, 30 checks
+ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clean clone: top built on placed views
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

@@ -50,3 +50,44 @@ The partition's fill script (``flow/partition/fill_gds.py``) has not been tried 
 From the two levels' static drops, summed and scaled to 1.25 times the workload power,
 ``make ir-total`` gives 0.717% for the block against 2% (0.493% top plus 0.081%
 partition at the workload power, times 1.25).
+
+Runs on the build of ef3deb7
+----------------------------
+
+With the partition signed off on the same build (runs/partition_density.rst), the top's
+whole run with ``--record`` on ``ef3deb7`` passed 29 checks, LVS among them (117,519
+instances, 35,632 nets and 485 ports compared; 0 faults at the partitions' edges), and
+failed one::
+
+    FAIL  drc          3 of 4 items passed, 3181 s
+            fail rule/M3Fil.h: 4 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1199.76, 1199.37) in nazca_ppc, (2799.76, 1199.37) in nazca_ppc, (799.76, 1199.37) in nazca_ppc and 1 more
+
+The four windows span y = 799 to 1,599 um, over the spine and the north partitions'
+throat side, at 24.20%, 24.34%, 24.91% and 25.00% of Metal3. Measured with a KLayout
+script on the filled GDS, the spine's band (y = 707 to 1,107 um, x = 400 to 1,600 um)
+held 19.5% drawn Metal3 and 3.8% fill, the partition band above it 17.6% and 8.1%. The
+top's fill lays Metal3 on one 1.42 um grid, which fits few of the gaps between the
+spine's wires; Metal2 already had a pass that fills gaps as drawn, cut into pieces under
+the 5 um limit. That pass now runs on Metal3 to Metal5 too (``1f613fe``). Metal3 fill
+outside the partitions rose from 14.65% to 20.23%, the spine band from 23.3% to 30.5%,
+and the kit's density deck, run alone on the new GDS, reports no marker (Metal3 global
+36.9%). The layout itself did not change, only the GDS.
+
+Figures of that run, which the next one repeats unless stated: setup +0.294 ns (slow,
+func), hold +0.037 ns (fast, ``scan_in[18]`` to a scan input), 140.9 mW, IR drop 0.498%
+(VDD), coverage 98.9% of lines and 97.6% of branches, mutants 26 of 30 and 16 of 20,
+clock skew 0.216 ns and latency 3.236 ns (sign-off's own measure at the top's flops).
+
+The run repeated with ``--record`` on ``99020d1``, on the refilled GDS::
+
+    PASS  drc          3 of 3 items passed, 3564 s
+    SIGNOFF PASS nazca_ppc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal those above (runs/signoff_nazca_ppc.txt, runs/signoff.csv). From the two
+levels' runs, ``make ir-total`` gives 0.669% at 1.25 times the workload power against 2%
+(0.498% top plus 0.038% partition at the workload power).
+
+``make flat-timing`` on the parasitics that these two passing runs extracted (both levels
+flat, one session a mode and corner) passed all four sessions: func setup +0.293 ns at
+the slow corner and hold +0.045 ns at the fast corner, shift setup +2.282 ns and hold
++0.045 ns.

@@ -1,0 +1,60 @@
+make signoff from a clean clone
+===============================
+
+A clean clone of ``ef3deb7`` with an empty build folder ran ``make signoff`` beside the
+runs in the working tree, to show that one command rebuilds every result from committed
+files.
+
+What it gave
+------------
+
+The partition came out byte for byte as in the working tree: every stage's database,
+the final DEF, netlist, parasitics, filled GDS and the three timing views had the same
+SHA-256. Its sign-off passed every check of the layout and failed only ``record``, since
+the committed runs/signoff.csv held the figures of an older build at that time::
+
+    FAIL  record       15 of 17 items passed, 0 s
+            fail max_delays_ns: 4, recorded as 7 (within 0.14)
+            fail wire_length_um: 1.1926e+06, recorded as 1.2591e+06 (within 2.52e+04)
+
+The top did not match. Its floorplan database already differed, and its sign-off failed
+electrical, slack and lvs::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst u_part1/core_clk 1.092 ns (at most 0.5952), u_part2/core_clk 1.085 ns (at most 0.5952)
+    FAIL  slack        41 of 45 items passed
+            fail hold/func/fast_1p32V_m40C: -0.001598 ns (at least 0), in_data[51] to u_intake.skid_data[51]$_DFF_P_/D; 2 of 18600 endpoints miss, by 0.001931 ns in all
+    FAIL  lvs          8 of 10 items passed
+            fail macro/ppc_partition: 354 faults at the macro's edge: a wire touches its inner Metal1 at (3216.00, 1109.64), ...
+            fail shorts: 64 shorts: test_mode [_15999_/S (1772.40, 962.01)] with net2873 [antenna_874/A (3085.68, 712.53)], ...
+
+The run was stopped during the top's DRC.
+
+Cause
+-----
+
+The top's make include chooses between two sources of the partition views when make
+reads it: copies of the routed partition's views if the routed DEF and views exist, and
+otherwise abstracts of the placed partition (which ``make ci`` uses to place the top
+early). In a clean clone nothing is routed when ``make signoff`` starts, so the top was
+laid out on the placed partition's abstract (a LEF of 87,904 bytes against 443,075 for
+the routed one's, without its antenna values) and its timing views, although the routed
+partition was built by the same make. The working tree had the routed views from
+earlier runs, which hid the fault. The top's wires then met the routed partition's
+Metal1 in the merged GDS. How each slew and hold miss follows from the placed views was
+not traced.
+
+Fix
+---
+
+``make top-gds`` (``99020d1``) runs ``make partition-final`` and then the top in two
+makes, so that the second reads the routed views; ``make signoff`` and ``make views``
+call it that way. The top's GDS merge now stops unless the top's partition abstract is
+the routed partition's LEF. That guard was seen to fail on the clean clone's bad views
+(routed LEF put in a folder of its own, the merged GDS removed)::
+
+    top GDS: the top was built on   views of the placed partition, not the routed one's: run make top-gds
+    make: *** [flow/top/top.mk:193: build/top/final/nazca_ppc_merged.gds] Error 1
+
+A second clean clone run of ``make signoff`` on ``99020d1`` was started after the fix;
+its outcome follows below.

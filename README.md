@@ -10,71 +10,66 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Placed top: four partitions around the spine](doc/images/nazca_ppc_placed.png)
 
-**Status.** The partition passes its whole sign-off run (SIGNOFF PASS). The top is
-routed, filled and merged to GDS; it has no whole sign-off run on its current build yet (see Open items). The RTL is
-frozen at commit `99c4ea9` (doc/specification.rst, RTL freeze). The own checks of what the
-sign-off does not measure pass on the current build (flat clock skew and insertion, flat
-setup and hold of both levels in both modes, the scan shift through all 21 chains, and
-the final checks of utilization, decap, spares, channels and pin sides) but one: the
-partition's port register band is just over its 65% limit.
+**Status.** Both levels are routed, filled and merged to GDS. The partition passes its
+whole sign-off run (SIGNOFF PASS, commit `ef3deb7`). The top passes its whole sign-off run too (SIGNOFF PASS, commit `99020d1`), with the signed-off partition inside it. The RTL is frozen at
+commit `99c4ea9` (doc/specification.rst, RTL freeze). The own checks of what the
+sign-off does not measure pass on the current build: flat clock skew and insertion,
+flat setup and hold of both levels in both modes, the scan shift through all 21 chains,
+the final checks of utilization, decap, spares, channels and pin sides, and the summed
+IR drop.
 
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
-run it comes from; the run records are in runs/. The partition's sign-off figures come
-from the build of commit `16120dd`, the top's from `f17f0ca` unless a row says otherwise,
-and the own checks' from the build of commit `6c36707`.
+run it comes from; the run records are in runs/. Sign-off figures come from the
+partition's run on the build of commit `ef3deb7` and the top's run on `99020d1`; the
+top's layout is that of `ef3deb7` (only its fill changed after). The own checks' figures
+come from the same build (commit `278d072`, which `ef3deb7` and `99020d1` rebuild byte
+for byte at the partition).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
 | intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (16120dd); the current build's run has not finished | runs/signoff_ppc_partition.txt |
-| top sign-off | SIGNOFF PASS | open: f17f0ca failed drc (no fill) and record; a run on 2546d0c passed its first 26 checks before it was stopped | runs/signoff_nazca_ppc.txt |
-| partition setup and hold, extracted | not negative | +0.696 ns, +0.050 ns (fast) | partition sign-off |
-| top setup and hold, extracted | not negative | +0.339 ns, +0.051 ns (fast); sign-off timing of 2546d0c +0.147 ns setup | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.417 ns, +0.059 ns (fast) | make flat-timing (runs/flat_timing.rst) |
-| flat setup and hold, both levels, shift | not negative | +1.662 ns, +0.059 ns (fast) | make flat-timing |
-| core_clk insertion, flat | at most 5.1 ns | 3.551 ns | make top-clock-report (runs/clock_closure.rst) |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.634 ns | make top-clock-report |
-| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.530 to 0.556 ns | partition final stage |
-| scan chains shifted, routed netlists | 21 of 21 | 21 of 21 | make scan-shift (runs/scan_shift.rst) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`ef3deb7`) | runs/signoff_ppc_partition.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`99020d1`) | runs/signoff_nazca_ppc.txt |
+| partition setup and hold, extracted | not negative | +0.563 ns, +0.080 ns (fast) | partition sign-off |
+| top setup and hold, extracted | not negative | +0.294 ns, +0.037 ns (fast) | top sign-off |
+| flat setup and hold, both levels, func | not negative | +0.293 ns, +0.045 ns (fast) | make flat-timing on the sign-off parasitics (runs/top_signoff.rst) |
+| flat setup and hold, both levels, shift | not negative | +2.282 ns, +0.045 ns (fast) | make flat-timing on the sign-off parasitics (runs/top_signoff.rst) |
+| core_clk insertion, flat | at most 5.1 ns | 3.541 ns | make top-clock-report (runs/partition_density.rst) |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.623 ns | make top-clock-report |
+| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.522 to 0.557 ns | partition final stage |
+| scan chains shifted, routed netlists | 21 of 21 | 21 of 21 | make scan-shift |
 | partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
-| top's own cells (synthesis) | planned 12,000, check 36,000 | 23,573 | runs/top_place.rst |
-| partition start utilization | 52% | 52% at the floorplan, 57.3% routed with decap | make check-final (runs/final_checks.rst) |
-| port register band behind the throat | at most 65% | **over 65% (prints 65.0%)**; 62.1% at dd07dd9, before the port buffers | make check-final |
+| top's own cells (synthesis) | planned 12,000, check 36,000 | 23,569 | top sign-off |
+| partition start utilization | 52% | 52% at the floorplan, 57.4% routed with decap | make check-final |
+| port register band behind the throat | at most 65% | 62.5% | make check-final (runs/partition_density.rst) |
 | channel between partitions | at most 60 um | 60 um | make check-final |
 | partition outline at freeze | reported | 1,978.56 x 706.86 um, 1.3986e6 um2 | partition sign-off |
 | die | about 4,120 x 1,700 um | 4,137.12 x 1,814.40 um, 7.5064e6 um2 | top sign-off |
-| static IR drop, partition | 0.3% | 0.08% | partition sign-off |
-| static IR drop, top | 1.3% | 0.49% | top sign-off |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.717% (f17f0ca) | make ir-total |
-| power at the workload | estimate 160 mW | 140.7 mW top, 25.5 mW a partition | both sign-offs |
+| static IR drop, partition | 0.3% | 0.038% | partition sign-off |
+| static IR drop, top | 1.3% | 0.498% | top sign-off |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.669% | make ir-total |
+| power at the workload | estimate 160 mW | 140.9 mW top, 25.4 mW a partition | both sign-offs |
 | decap share of standard-cell area | at least 5% | 5.50% partition, 5.47% top | make check-final |
-| spare groups, farthest flop | about 1%, 150 um | 1.40% and 110 um partition; 0.98% and 143 um top (straight line) | make check-final |
+| spare groups, farthest flop | about 1%, 150 um | 1.42% and 110 um partition; 0.98% and 143 um top (straight line) | make check-final |
 | antennas | zero | zero at both levels | both sign-offs |
-| DRC with density, LVS | clean at each level | partition clean; top LVS clean at f17f0ca, top DRC on the filled GDS not yet run by the sign-off (the kit's deck passes density) | both sign-offs |
-| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.4% branches | top sign-off |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | runs/mutants_partition.rst |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | runs/mutants_tests.rst |
+| DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
+| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | partition sign-off |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | top sign-off |
+| `make signoff` from a clean clone | rebuilds and signs off | partition: SIGNOFF PASS on a clean clone of `99020d1`; the top's run on that clone had not finished when this was written | runs/clean_rebuild.rst |
 
 ## Open items
 
-signoff/pending lists each miss with its figure. In short:
-- The top has had no whole sign-off run on its current build, so its DRC on the filled
-  GDS and its run record are open. A top run must start after the partition's own run
-  has passed, since the top's LVS takes the partition as clean only from that report;
-  one run here failed lvs for that reason alone and was stopped.
-- The partition's layout changed after its last SIGNOFF PASS (port registers in the
-  throat, SRAM clock stage on extracted routes, reset bound split, port buffers). Its
-  whole run on the current build had not finished when this README was written. The run
-  before the port-buffer fix failed only electrical (`port_buffers` on `core_rst_n`).
-- The port buffers of that fix put the partition's port register band just over its 65%
-  limit (`make check-final`, 1,515 cells, prints 65.0%). The fix buffered every input
-  whose net reaches any cell but a buffer, flops included, about 250 inputs; buffering
-  only inputs that reach logic other than their port registers would take most of them
-  back out. Not done yet.
+signoff/pending is empty: both levels pass their whole sign-off runs. Still open:
+- `make signoff` on a clean clone of `99020d1` had rebuilt both levels and passed the
+  partition's sign-off; its top run had not finished when this README was written. The
+  clean clone of `ef3deb7` before it built the top on the placed partition's views and
+  failed the top's lvs, electrical and slack (runs/clean_rebuild.rst); `99020d1` fixed
+  that.
 
 Weaknesses found and not yet mended:
 - The top's fill step drops partition fill where the top's wires and straps cross a
@@ -82,12 +77,17 @@ Weaknesses found and not yet mended:
   partition GDS by that fill. The kit's own deck found the conflicts (19,000 fill
   spacing faults) that the top's sign-off, which reads the partitions as black boxes,
   did not report.
-- The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions,
-  on the unfilled GDS as well; the sign-off's DRC does not count it. Not analysed yet.
+- The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
+  Their source is one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
+  `RM_IHPSG13_1P_BLDRV`, placed 256 times in each SRAM (runs/top_fill.rst); no cell of
+  the project's layout has one. Whether the deck's capped count holds them all was not
+  checked.
+- The partition's Activ density is 35.2% against a 35% minimum; its margin and halos are
+  full, so a change that takes rows from fill cells can bring it back under.
 - Four mutants of each level survive that no legal input reaches: a second entry in a
   partition's receive FIFOs and both banks pending at once never occur, so that logic
   is untested (runs/mutants_partition.rst, runs/mutants_tests.rst).
-- The spare reach is met on straight-line distance at the top (138 um) but not on
+- The spare reach is met on straight-line distance at the top (143 um) but not on
   Manhattan distance (188 um); the partition meets both (110 and 140 um).
 - The top chains hold 2,170 flops against 850 in the partition chains, as the plan
   fixes their number, so the shift time of a pattern is set by the top's chains.
