@@ -56,5 +56,13 @@ the routed partition's LEF. That guard was seen to fail on the clean clone's bad
     top GDS: the top was built on   views of the placed partition, not the routed one's: run make top-gds
     make: *** [flow/top/top.mk:193: build/top/final/nazca_ppc_merged.gds] Error 1
 
-A second clean clone run of ``make signoff`` on ``99020d1`` was started after the fix;
-its outcome follows below.
+Second clean clone, 99020d1
+---------------------------
+
+A clean clone of ``99020d1`` with an empty build folder then ran ``make signoff`` again.
+The top was built in the second make on copies of the routed partition's views. Both
+levels' final DEFs and filled GDS files came out with the same SHA-256 as those that the
+working tree's passing runs signed off (top DEF ``79ec03da...``, top GDS
+``70b7910b...``). The partition's sign-off in that clone gave::
+
+    SIGNOFF PASS ppc_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -60,13 +60,14 @@ for byte at the partition).
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | partition sign-off |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | top sign-off |
-| `make signoff` from a clean clone | rebuilds and signs off | partition: SIGNOFF PASS on a clean clone of `99020d1`; the top's run on that clone had not finished when this was written | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | both levels' final DEF and GDS equal the signed-off ones byte for byte; partition SIGNOFF PASS; the top's run had not finished when this was written | runs/clean_rebuild.rst |
 
 ## Open items
 
 signoff/pending is empty: both levels pass their whole sign-off runs. Still open:
-- `make signoff` on a clean clone of `99020d1` had rebuilt both levels and passed the
-  partition's sign-off; its top run had not finished when this README was written. The
+- `make signoff` on a clean clone of `99020d1` rebuilt both levels to the same final
+  DEFs and GDS files, byte for byte, as the signed-off ones, and passed the partition's
+  sign-off; its top run had not finished when this README was written. The
   clean clone of `ef3deb7` before it built the top on the placed partition's views and
   failed the top's lvs, electrical and slack (runs/clean_rebuild.rst); `99020d1` fixed
   that.
@@ -112,7 +113,9 @@ netlists, the four-state check and the bench's smoke case at
 W = 5 and 6. `make signoff` rebuilds both levels to GDS and runs both sign-offs and the
 own checks (`make top-clock-report`, `scan-shift`, `check-final`, `flat-timing` on the
 sign-off's parasitics, `ir-total`); `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF, SDC) into build/views/. Other targets: `make synth`, `make
+netlist, SPEF, SDC) into build/views/. `make top-gds` first builds the partition to
+GDS in a make of its own, so that the top is laid out on the routed partition's views.
+Other targets: `make synth`, `make
 partition-final`, `make top-gds`, `make pictures`.
 
 Tools: the machine's `signoff` command is the project's sign-off; only its SIGNOFF PASS
