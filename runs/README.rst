@@ -41,6 +41,7 @@ ef3deb7  signoff_ppc_partition   partition  sign-off    4       +0.56    0      
 ef3deb7  top_signoff.rst         top        sign-off    4       +0.29    0      +0.04 f   0      0        fail drc (M3Fil.h, 4 windows)
 99020d1  signoff_nazca_ppc       top        sign-off    4       +0.29    0      +0.04 f   0      0        SIGNOFF PASS, 30 checks
 ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clean clone: top built on placed views
+99020d1  clean_rebuild.rst       both       make        4       +0.29    0      +0.04 f   0      0        clean clone: same GDS; all pass but top record
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

@@ -66,3 +66,19 @@ working tree's passing runs signed off (top DEF ``79ec03da...``, top GDS
 ``70b7910b...``). The partition's sign-off in that clone gave::
 
     SIGNOFF PASS ppc_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top's sign-off in that clone passed 30 checks, drc (4,246 s on 4 cores) and lvs
+among them, with the same figures as the working tree's passing run, and failed only
+``record``::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for nazca_ppc: run once with --record, and commit it
+    SIGNOFF FAIL nazca_ppc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The clone was taken before the top's row was committed (``930f006``), so its record
+check had nothing to compare. The own checks that ``make signoff`` runs after the two
+sign-offs all passed there: clock report, scan shift of both levels (4 and 21 chains),
+the final checks (0 faults at each level), flat timing in all four sessions on the
+sign-off's parasitics, and ``ir-total`` (0.669%). ``make signoff`` exited non-zero
+because of the top's record check alone. A clean clone taken after ``930f006`` was not
+run through ``make signoff`` again: it takes about two hours here.

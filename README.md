@@ -11,8 +11,9 @@ banks, merges the calls and runs the least-squares phasing estimator.
 ![Placed top: four partitions around the spine](doc/images/nazca_ppc_placed.png)
 
 **Status.** Both levels are routed, filled and merged to GDS. The partition passes its
-whole sign-off run (SIGNOFF PASS, commit `ef3deb7`). The top passes its whole sign-off run too (SIGNOFF PASS, commit `99020d1`), with the signed-off partition inside it. The RTL is frozen at
-commit `99c4ea9` (doc/specification.rst, RTL freeze). The own checks of what the
+whole sign-off run (SIGNOFF PASS, commit `ef3deb7`). The top passes its whole sign-off
+run too (SIGNOFF PASS, commit `99020d1`), with the signed-off partition inside it. The
+RTL is frozen at commit `99c4ea9` (doc/specification.rst, RTL freeze). The own checks of what the
 sign-off does not measure pass on the current build: flat clock skew and insertion,
 flat setup and hold of both levels in both modes, the scan shift through all 21 chains,
 the final checks of utilization, decap, spares, channels and pin sides, and the summed
@@ -60,17 +61,18 @@ for byte at the partition).
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | partition sign-off |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | top sign-off |
-| `make signoff` from a clean clone | rebuilds and signs off | both levels' final DEF and GDS equal the signed-off ones byte for byte; partition SIGNOFF PASS; the top's run had not finished when this was written | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | clean clone of `99020d1`: both levels' final DEF and GDS equal the signed-off ones byte for byte; partition SIGNOFF PASS; top 30 checks pass, record failed (its row was committed after that clone); every own check passes | runs/clean_rebuild.rst |
 
 ## Open items
 
 signoff/pending is empty: both levels pass their whole sign-off runs. Still open:
 - `make signoff` on a clean clone of `99020d1` rebuilt both levels to the same final
-  DEFs and GDS files, byte for byte, as the signed-off ones, and passed the partition's
-  sign-off; its top run had not finished when this README was written. The
-  clean clone of `ef3deb7` before it built the top on the placed partition's views and
-  failed the top's lvs, electrical and slack (runs/clean_rebuild.rst); `99020d1` fixed
-  that.
+  DEFs and GDS files, byte for byte, as the signed-off ones; the partition's run passed,
+  and the top's passed every check but `record`, since that clone predates the top's
+  committed row (`930f006`), so the command exited non-zero. No clean clone taken after
+  that commit has been run through `make signoff` (about two hours). The clean clone of
+  `ef3deb7` before it built the top on the placed partition's views and failed the top's
+  lvs, electrical and slack (runs/clean_rebuild.rst); `99020d1` fixed that.
 
 Weaknesses found and not yet mended:
 - The top's fill step drops partition fill where the top's wires and straps cross a
