@@ -37,9 +37,11 @@ dd07dd9  clock_closure.rst       top        sign-off    4       pass     0      
 6c36707  clock_closure.rst       both       final       4       +0.42    0      +0.06 f   n/a    n/a      flat skew 0.634 ns; throat band over 65%
 6c36707  partition_density.rst   partition  sign-off    4       +0.60    0      +0.09 f   0      0        fail drc (AFil.g, Activ 34.40%)
 278d072  partition_density.rst   partition  sign-off    4       +0.56    0      +0.08 f   0      0        fail on a stale pending row only
+278d072  partition_density.rst   both       final       4       +0.49    0      +0.04 f   n/a    n/a      own checks pass; throat band 62.5%
 ef3deb7  signoff_ppc_partition   partition  sign-off    4       +0.56    0      +0.08 f   0      0        SIGNOFF PASS, 28 checks
 ef3deb7  top_signoff.rst         top        sign-off    4       +0.29    0      +0.04 f   0      0        fail drc (M3Fil.h, 4 windows)
 99020d1  signoff_nazca_ppc       top        sign-off    4       +0.29    0      +0.04 f   0      0        SIGNOFF PASS, 30 checks
+99020d1  top_signoff.rst         block      flat        4       +0.29    0      +0.05 f   n/a    n/a      4 of 4 sessions pass, sign-off RC
 ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clean clone: top built on placed views
 99020d1  clean_rebuild.rst       both       make        4       +0.29    0      +0.04 f   0      0        clean clone: same GDS; all pass but top record
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
