@@ -95,3 +95,7 @@ min = 1000
 [[goal]]
 figure = "bench_call_latency_cycles"   # FIGURE call_latency_cycles: worst intensity-in to call-out of the workload run
 max = 24
+
+[[goal]]
+figure = "die_area_um2"        # die at RTL freeze: 4,137.12 x 1,814.40 um, four 52% partitions, 60 um channel
+max = 7507000

@@ -27,3 +27,7 @@ top_supply_layer = "TopMetal1"
 
 [decks]
 density = true
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 1,978.56 x 706.86 um from 52% start utilization
+max = 1399000
