@@ -56,7 +56,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {call_valid call_data[*]}]
 # the period on each side, the share they have in shift.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -75,10 +75,10 @@ set_output_delay {*}$reg -max 9.0 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$reg -min 0.0 [get_ports {csr_ack csr_rdata[*]}]
 
 # reg_clk scan chain, a quarter of the period on each side as above
-set_input_delay {*}$reg -max 5.0 [get_ports {scan_in[20]}]
-set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[20]}]
-set_output_delay {*}$reg -max 5.0 [get_ports {scan_out[20]}]
-set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[20]}]
+set_input_delay {*}$reg -max 5.0 [get_ports {scan_in[26]}]
+set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[26]}]
+set_output_delay {*}$reg -max 5.0 [get_ports {scan_out[26]}]
+set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[26]}]
 
 # CLOCK CROSSINGS
 # The register port reaches core_clk through a four-phase handshake: request and acknowledge

@@ -32,7 +32,7 @@ set core [at_mean_arrival core_clk]
 # scan chains of the partitions and the top's core chains
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -56,10 +56,10 @@ set_output_delay {*}$core -min 0.0 [get_ports {load_ready drain_valid drain_data
 set reg [at_mean_arrival reg_clk]
 
 # reg_clk scan chain
-set_input_delay {*}$reg -max 10.0 [get_ports {scan_in[20]}]
-set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[20]}]
-set_output_delay {*}$reg -max 10.0 [get_ports {scan_out[20]}]
-set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[20]}]
+set_input_delay {*}$reg -max 10.0 [get_ports {scan_in[26]}]
+set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[26]}]
+set_output_delay {*}$reg -max 10.0 [get_ports {scan_out[26]}]
+set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[26]}]
 
 # register port, with its functional budget as above
 set_input_delay {*}$reg -max 9.0 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]

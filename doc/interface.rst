@@ -36,8 +36,8 @@ csr_ack          out  1     reg_clk   acknowledge level
 csr_rdata        out  32    reg_clk   read data, valid while csr_ack is high
 scan_en          in   1               scan shift enable (south)
 test_mode        in   1               test mode: reset synchronizers bypassed (south)
-scan_in          in   21              scan chain inputs (south)
-scan_out         out  21              scan chain outputs (south)
+scan_in          in   27              scan chain inputs (south)
+scan_out         out  27              scan chain outputs (south)
 ================ ==== ===== ========= ===================================================
 
 Raw intensities are channel 0 (A) in bits [11:0], channel 1 (C) in [23:12],
@@ -187,7 +187,17 @@ Test
 
 ``scan_en`` and ``test_mode`` are held low in functional mode. In shift mode
 both clock ports run at 25 MHz with ``scan_en`` and ``test_mode`` high; each
-``scan_out[n]`` follows ``scan_in[n]`` through one chain. Chains 0 to 15 run
-through the partitions (``u_partN`` has chains 4N to 4N+3), chains 16 to 19
-through the top's core_clk registers and chain 20 through its reg_clk
-registers.
+``scan_out[n]`` follows ``scan_in[n]`` through one chain, in one clock domain:
+
+=========  ==========  ========================================  ==============
+chains     clock       registers                                 flops a chain
+=========  ==========  ========================================  ==============
+0 to 15    core_clk    ``u_partN`` holds chains 4N to 4N+3       849 or 850
+16 to 25   core_clk    the top's own core_clk registers          867 or 868
+26         reg_clk     the top's reg_clk registers               126
+=========  ==========  ========================================  ==============
+
+A pattern therefore takes 868 shift cycles, set by the top's core_clk chains. The top's
+chains are stitched after placement in equal stripes from west to east, so their
+lengths follow the top's flop count. Chain 26 ends on the second stage of the reg_clk
+reset synchronizer.

@@ -36,8 +36,8 @@ module nazca_ppc #(
     // TEST
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [20:0]  scan_in,
-    output wire [20:0]  scan_out
+    input  wire [26:0]  scan_in,
+    output wire [26:0]  scan_out
 );
 
     // RESETS
@@ -666,8 +666,8 @@ module nazca_ppc #(
 
     // SCAN
     // The top's own chains are stitched after placement, so their outputs are low here.
-    assign scan_out[20:16] = 5'd0;
+    assign scan_out[26:16] = 11'd0;
 
-    wire unused_scan = ^scan_in[20:16];
+    wire unused_scan = ^scan_in[26:16];
 
 endmodule

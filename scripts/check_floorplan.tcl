@@ -148,33 +148,6 @@ verdict [expr {!$high}] layers:signals "$high signal wire shapes above [lindex $
 
 # SCAN CHAINS
 # Each chain runs from its scan_in port through buffers and scan flops to its scan_out port.
-proc is_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-# The next scan input or output port behind a net, through buffer trees.
-proc next_stop {net out_port} {
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq [$out_port getNet]} {
-            return [list port $out_port]
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return [list flop $inst]
-            }
-            if {[is_buffer $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return {}
-}
-
 set scan_flops [lmap cell $cells {
     if {[[$cell getMaster] getName] eq $::scan_flop} { set cell } else { continue }
 }]
@@ -182,36 +155,9 @@ set chained 0
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    if {$in_port eq "NULL" || $out_port eq "NULL"} {
-        lappend chain_faults "chain $chain has no ports"
-        continue
-    }
-    set net [$in_port getNet]
-    set length 0
-    set last ""
-    set seen [dict create]
-    while {1} {
-        lassign [next_stop $net $out_port] kind stop
-        if {$kind eq "port"} {
-            break
-        }
-        if {$kind eq "" || [dict exists $seen $stop]} {
-            lappend chain_faults "chain $chain stops after $length flops"
-            break
-        }
-        dict set seen $stop 1
-        set last $stop
-        incr length
-        set net [[$stop findITerm Q] getNet]
-    }
-    if {$last ne ""} {
-        foreach pattern $::sync_first_stages {
-            if {[string match $pattern [$last getName]]} {
-                lappend chain_faults "chain $chain ends on [$last getName]"
-            }
-        }
+    lassign [trace_chain $block $chain] length last fault
+    if {$fault ne ""} {
+        lappend chain_faults $fault
     }
     incr chained $length
     lappend lengths $length

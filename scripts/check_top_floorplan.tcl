@@ -186,6 +186,47 @@ foreach unit $units {
         "$count registers centred at [microns $x] [microns $y]"
 }
 
+# SCAN CHAINS
+# The top's own chains by clock port. The longest core_clk chain may exceed the partition
+# chains, whose lengths the partition's stitch log gives, by a tenth at most, so that the
+# top's chains do not set the shift time of every pattern.
+set target_chains {core_clk 10 reg_clk 1}
+set target_chain_excess 0.10
+set counts [dict map {source chains} $::scan_chains {llength $chains}]
+verdict [expr {$counts eq $target_chains}] settings:chains "$counts"
+
+set partition_lengths {}
+set log [open $::env(PARTITION_STITCH_LOG)]
+foreach line [split [read $log] "\n"] {
+    if {[regexp {^scan stitch: chain \d+ holds (\d+) flops} $line -> length]} {
+        lappend partition_lengths $length
+    }
+}
+close $log
+set chain_faults {}
+set core_lengths {}
+dict for {source chains} $::scan_chains {
+    foreach chain $chains {
+        lassign [trace_chain $block $chain] length last fault
+        if {$fault ne ""} {
+            lappend chain_faults $fault
+        }
+        if {$source eq "core_clk"} {
+            lappend core_lengths $length
+        }
+    }
+}
+verdict [expr {![llength $chain_faults] && [llength $core_lengths]}] scan:chains \
+    "core_clk chains of [join $core_lengths {, }] flops [lrange $chain_faults 0 1]"
+if {[llength $partition_lengths] && [llength $core_lengths]} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set partition_longest [tcl::mathfunc::max {*}$partition_lengths]
+    verdict [expr {$longest <= (1.0 + $target_chain_excess) * $partition_longest}] scan:balance \
+        "longest core_clk chain $longest flops, partition chains $partition_longest"
+} else {
+    verdict 0 scan:balance "no chain lengths read"
+}
+
 # PLACEMENT
 # Before legalization the placer's cells may still straddle a partition edge, so cells
 # over a partition are judged once every cell stands on a row.

@@ -243,3 +243,64 @@ proc check_top_pins {block die partitions} {
     }
     verdict [expr {![llength $unsided]}] pins:sides "[llength $unsided] ports with no side [lrange $unsided 0 2]"
 }
+
+# SCAN CHAINS
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# The next scan input or output port behind a net, through buffer trees.
+proc next_stop {net out_port} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq [$out_port getNet]} {
+            return [list port $out_port]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop $inst]
+            }
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return {}
+}
+
+# Length and last flop of the chain from scan_in[chain] to scan_out[chain], and what stops
+# it, if anything.
+proc trace_chain {block chain} {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        return [list 0 "" "chain $chain has no ports"]
+    }
+    set net [$in_port getNet]
+    set length 0
+    set last ""
+    set seen [dict create]
+    while {1} {
+        lassign [next_stop $net $out_port] kind stop
+        if {$kind eq "port"} {
+            break
+        }
+        if {$kind eq "" || [dict exists $seen $stop]} {
+            return [list $length $last "chain $chain stops after $length flops"]
+        }
+        dict set seen $stop 1
+        set last $stop
+        incr length
+        set net [[$stop findITerm Q] getNet]
+    }
+    foreach pattern $::sync_first_stages {
+        if {$last ne "" && [string match $pattern [$last getName]]} {
+            return [list $length $last "chain $chain ends on [$last getName]"]
+        }
+    }
+    return [list $length $last ""]
+}

@@ -74,8 +74,8 @@ module nazca_ppc_tb;
   wire [31:0] csr_rdata;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [20:0] scan_in = '0;
-  wire [20:0] scan_out;
+  logic [26:0] scan_in = '0;
+  wire [26:0] scan_out;
 
   nazca_ppc dut (
     .core_clk    (core_clk),

@@ -1,5 +1,5 @@
 # SCAN STITCH BY LOCATION
-# Four chains of core_clk flops in stripes of equal count, west to east, and one chain of
+# Chains of core_clk flops in stripes of equal count, west to east, and one chain of
 # reg_clk flops. Each chain runs out along the south half of its stripe, away from the
 # centre channel where the scan pins sit, and back along the north half.
 set ::band [expr {round($::scan_band * $dbu)}]

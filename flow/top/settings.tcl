@@ -68,8 +68,8 @@ set ::place_density 0.60
 # Chains by the clock port that reaches their flops; the partitions' chains pass through
 # scan_in[15:0] and scan_out[15:0].
 set ::scan_chains {
-    core_clk {16 17 18 19}
-    reg_clk  {20}
+    core_clk {16 17 18 19 20 21 22 23 24 25}
+    reg_clk  {26}
 }
 set ::scan_band 20.0                ;# column width of the serpentine order
 set ::sync_first_stages {*sync.stage1* *reset.stage1*}

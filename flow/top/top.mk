@@ -228,7 +228,8 @@ $(TOP_DIR)/placed.png: $(TOP_PLACED) flow/top/picture.tcl
 	  $(OPENROAD) flow/top/picture.tcl > $(TOP_DIR)/placed_image.log 2>&1
 
 check-top-floorplan: $(TOP_PLACED)
-	DEF=$(TOP_PLACED_DEF) $(OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_DIR)/check_floorplan.log 2>&1 \
+	DEF=$(TOP_PLACED_DEF) PARTITION_STITCH_LOG=$(PARTITION_DIR)/4_global_place.log \
+	  $(OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_DIR)/check_floorplan.log 2>&1 \
 	  || { grep "FAIL\|Error" $(TOP_DIR)/check_floorplan.log; exit 1; }
 	@grep "^PASS\|^NOTE\|faults" $(TOP_DIR)/check_floorplan.log
 

@@ -18,7 +18,7 @@ module nazca_ppc_xcheck_tb;
     reg  [31:0]  csr_wdata = 32'bx;
     reg          scan_en = 1'b0;
     reg          test_mode = 1'b0;
-    reg  [20:0]  scan_in = 21'bx;
+    reg  [26:0]  scan_in = 27'bx;
 
     wire         in_ready;
     wire         load_ready;
@@ -28,7 +28,7 @@ module nazca_ppc_xcheck_tb;
     wire [31:0]  call_data;
     wire         csr_ack;
     wire [31:0]  csr_rdata;
-    wire [20:0]  scan_out;
+    wire [26:0]  scan_out;
 
     integer      cycle;
     integer      errors = 0;
