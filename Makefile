@@ -214,14 +214,16 @@ $(PARTITION_MERGED): $(PARTITION_DEF) $(PARTITION_LYT)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(notdir $(basename $@)).log 2>&1 || { tail -20 $(notdir $(basename $@)).log; exit 1; }
 
 # Fill for the density rules by the kit's own fill rules, on the GDS alone, with metal
-# fill at the rules' least spacing (Mn.j asks for 35% of every metal).
+# fill at the rules' least spacing (Mn.j asks for 35% of every metal). The fill keeps out
+# of the places where the top's wires and straps will lie, so the top takes the partition
+# as it is.
 FILL_METAL_DISTANCE := 0.42
 $(PARTITION_FINAL_DIR)/fill.stamp: FORCE
-	$(call stamp,$@,flow/partition/fill_gds.py flow/partition/fill_gaps.drc,$(FILL_METAL_DISTANCE))
+	$(call stamp,$@,flow/partition/fill_gds.py flow/partition/fill_gaps.drc flow/common/fill_plan.tcl,$(FILL_METAL_DISTANCE))
 $(PARTITION_GDS): $(PARTITION_MERGED) $(PARTITION_FINAL_DIR)/fill.stamp
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/partition/fill_gds.py \
 	  -rd output_file=$(abspath $@) -rd metal_distance=$(FILL_METAL_DISTANCE) \
-	  -rd gap_fill=$(abspath flow/partition/fill_gaps.drc) $(abspath $<) \
+	  -rd gap_fill=$(abspath flow/partition/fill_gaps.drc) -rd fill_plan=$(abspath flow/common/fill_plan.tcl) $(abspath $<) \
 	  > $(PARTITION_FINAL_DIR)/fill.log 2>&1 || { tail -20 $(PARTITION_FINAL_DIR)/fill.log; exit 1; }
 
 # Views of the routed partition for the top, each corner in a session of its own and from
@@ -230,7 +232,7 @@ $(PARTITION_VIEW_DIR)/views.sdc: $(PARTITION_SDC)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(PARTITION_VIEW_DIR)/ppc_partition_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_DIR)/views.sdc flow/partition/views.tcl
+$(PARTITION_VIEW_DIR)/ppc_partition_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_DIR)/views.sdc flow/partition/views.tcl flow/common/fill_plan.tcl
 	SOURCE=$(PARTITION_FINAL) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*)' SDC=$(PARTITION_VIEW_DIR)/views.sdc RESULT=$@ \
 	  $(if $(filter slow,$*),LEF=$(PARTITION_VIEW_DIR)/ppc_partition.lef) \
 	  $(call layout,flow/partition/views.tcl,$(PARTITION_VIEW_DIR)/$*.log)
@@ -377,6 +379,7 @@ $(VIEWS_DIR)/nazca_ppc_%.lib: $(TOP_FINAL_DEF) flow/top/views.tcl
 	SOURCE=$(TOP_DIR)/10_final.odb CORNER=$* CORNER_LIBS='$(TOP_VIEW_LIBS_$*)' SDC=$(VIEWS_DIR)/views.sdc RESULT=$@ \
 	  $(if $(filter slow,$*),LEF=$(VIEWS_DIR)/nazca_ppc.lef) \
 	  $(call layout,flow/top/views.tcl,$(VIEWS_DIR)/$*.log)
+
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \

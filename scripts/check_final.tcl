@@ -261,29 +261,30 @@ set scan_spares [lmap inst $spare_flops {
 verdict [expr {![llength $used_outputs] && ![llength $scan_spares]}] spares:scan \
     "[llength $scan_spares] scan flops among the spares, [llength $used_outputs] outputs in use[first_few [concat $scan_spares $used_outputs]]"
 
-# Straight distance between cell centres. The Manhattan figure is printed beside it.
+# Spares are joined by routing, so reach is the Manhattan distance between cell centres.
+# The straight distance is printed beside it.
 set points [lmap inst $spare_flops {centre [$inst getBBox]}]
 set farthest 0.0
-set farthest_manhattan 0.0
+set farthest_straight 0.0
 set farthest_name ""
 foreach inst $flops {
     lassign [centre [$inst getBBox]] x y
     set nearest inf
-    set nearest_manhattan inf
+    set nearest_straight inf
     foreach point $points {
         lassign $point px py
-        set nearest [expr {min($nearest, hypot($x - $px, $y - $py))}]
-        set nearest_manhattan [expr {min($nearest_manhattan, abs($x - $px) + abs($y - $py))}]
+        set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+        set nearest_straight [expr {min($nearest_straight, hypot($x - $px, $y - $py))}]
     }
     if {$nearest > $farthest} {
         set farthest $nearest
         set farthest_name [$inst getName]
     }
-    set farthest_manhattan [expr {max($farthest_manhattan, $nearest_manhattan)}]
+    set farthest_straight [expr {max($farthest_straight, $nearest_straight)}]
 }
 verdict [expr {[llength $flops] && [llength $points] && $farthest <= [um $target_reach]}] spares:reach \
-    [format "%d flops, farthest %s um from a spare flop (%s um Manhattan), %s" \
-    [llength $flops] [microns $farthest] [microns $farthest_manhattan] $farthest_name]
+    [format "%d flops, farthest %s um Manhattan from a spare flop (%s um straight), %s" \
+    [llength $flops] [microns $farthest] [microns $farthest_straight] $farthest_name]
 
 # PLACEMENT AND PINS
 if {$level eq "partition"} {

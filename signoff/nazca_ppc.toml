@@ -96,5 +96,5 @@ reason = "held stable while the request or acknowledge level that qualifies them
 # POWER
 [power]
 workload = "+case=workload +workload"
-sources.VDD = [["TopMetal2", 15.00, 7.00], ["TopMetal2", 2053.56, 7.00], ["TopMetal2", 4092.12, 7.00], ["TopMetal2", 15.00, 1792.35], ["TopMetal2", 2053.56, 1792.35], ["TopMetal2", 4092.12, 1792.35]]
-sources.VSS = [["TopMetal2", 45.00, 22.00], ["TopMetal2", 2083.56, 22.00], ["TopMetal2", 4122.12, 22.00], ["TopMetal2", 45.00, 1807.35], ["TopMetal2", 2083.56, 1807.35], ["TopMetal2", 4122.12, 1807.35]]
+sources.VDD = [["TopMetal2", 15.00, 7.15], ["TopMetal2", 2053.56, 7.15], ["TopMetal2", 4092.12, 7.15], ["TopMetal2", 15.00, 1794.25], ["TopMetal2", 2053.56, 1794.25], ["TopMetal2", 4092.12, 1794.25]]
+sources.VSS = [["TopMetal2", 45.00, 20.15], ["TopMetal2", 2083.56, 20.15], ["TopMetal2", 4122.12, 20.15], ["TopMetal2", 45.00, 1807.25], ["TopMetal2", 2083.56, 1807.25], ["TopMetal2", 4122.12, 1807.25]]

@@ -17,8 +17,32 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/$::extractio
 
 # VIEWS
 write_timing_model -library_name ppc_partition_$::env(CORNER) -cell_name ppc_partition $::env(RESULT)
+# The abstract covers each layer that the partition uses, so the top's wires stay outside
+# the outline but at the pins, and never meet the partition's fill. On TopMetal1 the cover
+# stops at the fill band, which leaves room for the top's supply trunks beside the
+# partition.
 if {[info exists ::env(LEF)]} {
-    write_abstract_lef $::env(LEF)
+    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+    source flow/common/fill_plan.tcl
+    set channel [open $::env(LEF)]
+    set abstract [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set cover [format "RECT  0 0 %s %s ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set cover [string map {".0 " " " ".0 ;" " ;"} $cover]
+    set band $::fill_band_topmetal1
+    set inset [format "RECT  %g %g %g %g ;" $band $band \
+        [expr {[$die xMax] / double($dbu) - $band}] [expr {[$die yMax] / double($dbu) - $band}]]
+    set pattern "LAYER TopMetal1 ;\n     $cover"
+    if {[string first $pattern $abstract] < 0} {
+        error "views: the abstract has no TopMetal1 cover '$cover'"
+    }
+    set abstract [string map [list $pattern "LAYER TopMetal1 ;\n     $inset"] $abstract]
+    set channel [open $::env(LEF) w]
+    puts -nonewline $channel $abstract
+    close $channel
 }
 
 # RESET PIN

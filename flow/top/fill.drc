@@ -114,75 +114,6 @@ cuts = polygon_layer
   pieces.not_interacting(faults).output(layer, 22)
 end
 
-# PARTITION FILL AT THE TOP'S WIRES
-# The partitions were filled alone, so their fill meets the top's wires where these
-# enter a partition and the TopMetal2 straps that cross it. Every element of the
-# partition's fill closer to a top shape of its layer than the fill rule allows
-# (MFil.c, TM1Fil.c, TM2Fil.c) is dropped from that instance. In the top's GDS the
-# partition cell gives up each element that any instance drops, and the top takes it
-# back for every other instance. The partition's own GDS is not changed.
-fill_spacing = { 8 => 0.42, 10 => 0.42, 30 => 0.42, 50 => 0.42, 67 => 0.42, 126 => 3.0, 134 => 3.0 }
-partition_cell = layout.cell($partition)
-placements = top_cell.each_inst.select { |instance| instance.cell.name == $partition }.map(&:cplx_trans)
-outline = RBA::Region.new(partition_cell.bbox)
-
-fill_layers = {}
-fill_layer = lambda do |cell|
-  fill_layers.fetch(cell.cell_index) do
-    layers = layout.layer_indexes.select { |index| !cell.shapes(index).is_empty }.map { |index| layout.get_info(index) }
-    single = layers.size == 1 && layers[0].datatype == 22 && cell.child_cells == 0
-    fill_layers[cell.cell_index] = single ? layers[0].layer : nil
-  end
-end
-
-dropped = Hash.new { |hash, key| hash[key] = Hash.new(0) }
-fill_spacing.each do |layer, spacing|
-  fill_instances = partition_cell.each_inst.select { |instance| fill_layer.call(instance.cell) == layer }
-  next if fill_instances.empty?
-  drawn = (own.input(layer, 0) | own.input(layer, 2)).data.sized((spacing / layout.dbu).round)
-  conflicts = placements.map { |placement| drawn.transformed(placement.inverted) & outline }
-  next if conflicts.all?(&:is_empty?)
-
-  # Elements dropped by each instance, by fill instance and element transformation
-  near = conflicts.map { Hash.new { |hash, key| hash[key] = [] } }
-  fill_instances.each do |instance|
-    touched = conflicts.each_index.select { |index| !conflicts[index].interacting(RBA::Region.new(instance.bbox)).is_empty? }
-    next if touched.empty?
-    box = instance.cell.bbox
-    instance.cell_inst.each_trans do |trans|
-      element = RBA::Region.new(box.transformed(trans))
-      touched.each { |index| near[index][instance] << trans.to_s if !element.interacting(conflicts[index]).is_empty? }
-    end
-  end
-
-  # Split each touched array, keep what no instance drops, and give the rest back to
-  # the instances that keep it
-  near.map(&:keys).flatten.uniq.each do |instance|
-    cell_index = instance.cell_index
-    array = instance.cell_inst.dup
-    dropped_by = near.map { |by_instance| by_instance.fetch(instance, []).to_h { |key| [key, true] } }
-    instance.delete
-    array.each_trans do |trans|
-      key = trans.to_s
-      if dropped_by.none? { |keys| keys[key] }
-        partition_cell.insert(RBA::CellInstArray.new(cell_index, trans))
-        next
-      end
-      placements.each_with_index do |placement, index|
-        if dropped_by[index][key]
-          dropped[layer][index] += 1
-        else
-          top_cell.insert(RBA::CellInstArray.new(cell_index, placement * RBA::ICplxTrans.new(trans)))
-        end
-      end
-    end
-  end
-end
-dropped.each do |layer, by_instance|
-  counts = by_instance.sort.map { |index, count| format("%d at (%.2f, %.2f)", count, *[placements[index].disp.x, placements[index].disp.y].map { |value| value * layout.dbu }) }
-  puts "fill: partition fill on #{layer}/22 dropped at the top's shapes: #{counts.join(', ')}"
-end
-
 # DENSITY OF THE OWN AREA
 partition_area = polygon_layer
 partitions.each { |box| partition_area.insert(box) }

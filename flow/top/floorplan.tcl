@@ -194,10 +194,30 @@ foreach {y_low y_high} [list 0 $spine_bottom $spine_top $die_height] {
     [odb::dbBlockage_create $block 0 $y_low $west_x $y_high] setSoft
 }
 
-# Where the centre trunks cross the spine, the same via stacks leave little room for the
-# buses that cross them, so the placer keeps its cells out of that stretch.
-set crossing [odb::dbBlockage_create $block $channel_low $spine_bottom $east_x $spine_top]
-$crossing setSoft
+# Where the centre trunks cross the spine, rails would join them through a wall of via
+# stacks at every row, which closes Metal2 to Metal5 to the register port and test buses
+# that come down the channel. The spine's rows therefore stop at the channel's sides.
+set split 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top
+        || [$box xMin] >= $channel_low || [$box xMax] <= $east_x} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set x_low [$box xMin]
+    set x_high [$box xMax]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL \
+        [expr {($channel_low - $x_low) / $site_width}] $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL \
+        [expr {($x_high - $east_x) / $site_width}] $site_width
+    incr split
+}
+puts "spine rows split at the centre channel: $split"
 
 # PORT THROATS
 # Found from the partition's own signal pins, so a new abstract moves the regions with it.

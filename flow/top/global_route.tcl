@@ -14,9 +14,12 @@ proc middle {box} {
 }
 
 # SPARE GROUPS
-# Groups stand on a grid in rows across the spine, as far west and east as flops go.
-# Every input is tied low, a tie cell drives at most the fanout limit, and no group
-# joins a scan chain or the clock tree.
+# Spares are joined by routing, so a group reaches a flop by Manhattan distance, and the
+# groups stand on the lattice that covers a plane with such diamonds: rows one reach
+# apart, from the spine's south edge up, with groups two reaches apart in a row and every
+# other row shifted by one reach. The reach used here leaves a share for legalization.
+# Lattice places that no flop is near are left out. Every input is tied low, a tie cell
+# drives at most the fanout limit, and no group joins a scan chain or the clock tree.
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::scan_flop} {
@@ -29,17 +32,20 @@ set x_high [lindex $xs end]
 set y_low [[outline u_part0] yMax]
 set y_high [[outline u_part2] yMin]
 set reach [expr {$::spare_reach * $dbu}]
-set row_pitch [expr {($y_high - $y_low) / double($::spare_rows)}]
-set column_reach [expr {sqrt($reach * $reach - $row_pitch * $row_pitch / 4) * $::spare_slack}]
-set columns [expr {int(ceil(($x_high - $x_low) / (2 * $column_reach)))}]
-set column_pitch [expr {($x_high - $x_low) / double($columns)}]
+set step [expr {round($reach * $::spare_slack)}]
 set sites {}
-for {set row 0} {$row < $::spare_rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        lappend sites [list [expr {round($x_low + ($column + 0.5) * $column_pitch)}] \
-            [expr {round($y_low + ($row + 0.5) * $row_pitch)}]]
+for {set row 0} {$y_low + ($row - 1) * $step < $y_high} {incr row} {
+    set y [expr {min($y_low + $row * $step, $y_high)}]
+    for {set x [expr {$x_low + ($row % 2) * $step}]} {$x - $step < $x_high} {incr x [expr {2 * $step}]} {
+        foreach flop $flops {
+            if {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y) <= $step} {
+                lappend sites [list $x $y]
+                break
+            }
+        }
     }
 }
+puts "spares: [llength $sites] groups on the lattice"
 
 proc spare_group {index x y} {
     set block [ord::get_db_block]
@@ -84,22 +90,6 @@ foreach site $sites {
     lappend group_sites $site
 }
 
-# Flops that the grid leaves out of reach get a group of their own.
-foreach flop $flops {
-    lassign $flop x y
-    set near 0
-    foreach site $group_sites {
-        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $reach} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
-        lappend spare_instances {*}[spare_group [llength $group_sites] $x $y]
-        lappend group_sites $flop
-    }
-}
-
 # ANTENNA DIODES
 # The partition abstract has no antenna values, so a top net that ends on a partition
 # input, or starts from a partition output, gets a diode beside the partition pin or
@@ -135,6 +125,44 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
+
+# Legalizing moves groups off crowded spots, so reach is checked on legal places. A flop
+# beyond it gets a group of its own, the farthest first.
+proc spare_flop_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $::plain_flop} {
+            lappend places [middle [$inst getBBox]]
+        }
+    }
+    return $places
+}
+while {1} {
+    set places [spare_flop_places]
+    set farthest ""
+    set farthest_distance $reach
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::scan_flop} {
+            continue
+        }
+        lassign [middle [$inst getBBox]] x y
+        set nearest inf
+        foreach place $places {
+            set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+        }
+        if {$nearest > $farthest_distance} {
+            set farthest [list $x $y]
+            set farthest_distance $nearest
+        }
+    }
+    if {$farthest eq ""} {
+        break
+    }
+    lappend spare_instances {*}[spare_group [llength $group_sites] {*}$farthest]
+    lappend group_sites $farthest
+    puts [format "spares: a group added at a flop %.1f um from the nearest" [expr {$farthest_distance / $dbu}]]
+    detailed_placement
+}
 global_connect
 
 # DECAP
@@ -194,6 +222,7 @@ check_placement -verbose
 foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
 utl::teeStringBegin
 global_route -congestion_report_file $reports/global_route_congestion.rpt \
     -congestion_iterations $::route_iterations -verbose

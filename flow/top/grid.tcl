@@ -91,6 +91,47 @@ foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
 
+# PARTITION CORRIDORS
+# Each partition keeps its TopMetal2 fill out of rows planned for the top's pairs, so
+# every TopMetal2 strap that crosses a partition must lie inside one of those rows, in
+# the partition's own coordinates.
+source flow/common/fill_plan.tcl
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set outside {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set mirrored [expr {[$inst getOrient] eq "MX"}]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $tm2} {
+                    continue
+                }
+                if {[$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]
+                    || [$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} {
+                    continue
+                }
+                if {$mirrored} {
+                    set low [expr {([$box yMax] - [$wire yMax]) / double($dbu)}]
+                } else {
+                    set low [expr {([$wire yMin] - [$box yMin]) / double($dbu)}]
+                }
+                set high [expr {$low + [$wire getDY] / double($dbu)}]
+                set row [expr {floor(($low - $::tm2_pair_offset + 0.001) / $::tm2_pair_pitch)}]
+                set row_low [expr {$::tm2_pair_offset + $row * $::tm2_pair_pitch}]
+                if {$low < $row_low - 0.001 || $high > $row_low + $::tm2_pair_height + 0.001} {
+                    lappend outside [format "%s %s %.3f to %.3f" $name $net_name $low $high]
+                }
+            }
+        }
+    }
+}
+if {[llength $outside]} {
+    error "grid: TopMetal2 straps outside the partitions' pair rows: [lrange $outside 0 3]"
+}
+puts "grid: every TopMetal2 strap over a partition lies in its pair rows"
+
 # CHIP GRID TAPS
 # Three taps a rail on each of the north and south edges, over the three trunks, on the
 # outermost TopMetal2 strap of the rail. They are the supply pins of the block and the

@@ -56,9 +56,9 @@ set ::spine_strap_width 6.0
 set ::spine_strap_gap 4.0
 set ::spine_strap_pitch 100.0       ;# about; made to fit the trunk spacing
 set ::strap_width 10.0
-set ::strap_gap 5.0
+set ::strap_gap 3.0                 ;# leaves each partition room for TopMetal2 fill between the pairs
 set ::strap_pitch 50.0              ;# about; made to fit the die height
-set ::strap_edge 2.0
+set ::strap_edge 2.15               ;# the same at the north edge, so the pairs are symmetric
 set ::tap_length 20.0
 
 # PLACEMENT
@@ -97,8 +97,7 @@ set ::spare_cells {sg13g2_dfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg1
 set ::spare_tie sg13g2_tielo
 set ::spare_tie_fanout 8
 set ::spare_reach 150.0             ;# um, farthest flop from a group
-set ::spare_rows 3                  ;# grid rows across the spine
-set ::spare_slack 0.9               ;# share of the reach that the grid spends, for legalization
+set ::spare_slack 0.9               ;# share of the reach that the lattice spends, for legalization
 set ::antenna_diode sg13g2_antennanp
 set ::decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set ::decap_share 0.055

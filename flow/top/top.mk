@@ -123,7 +123,7 @@ $(TOP_PINS): $(TOP_DIR)/3_pins.stamp
 	  $(call layout,flow/top/pins.tcl,$(TOP_DIR)/3_pins.log)
 
 $(TOP_DIR)/4_grid.stamp: FORCE | $(TOP_PINS)
-	$(call stamp,$@,$(TOP_PINS) $(TOP_COMMON) flow/top/grid.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_PINS) $(TOP_COMMON) flow/top/grid.tcl flow/common/fill_plan.tcl,$(PNR_VERSION))
 $(TOP_GRID): $(TOP_DIR)/4_grid.stamp
 	SOURCE=$(TOP_PINS) SDC=$(TOP_SDC) RESULT=$@ \
 	  $(call layout,flow/top/grid.tcl,$(TOP_DIR)/4_grid.log)
@@ -198,8 +198,8 @@ $(TOP_MERGED_GDS): $(TOP_FINAL_DEF) $(TOP_LYT) $(PARTITION_FINAL_GDS)
 	  -rd out_file=$(notdir $@) -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 \
 	  || { tail -20 merge.log; exit 1; }
 
-# Density fill in the top's own area. The partitions come filled and are kept out; their
-# fill is trimmed where the top's wires and straps cross it.
+# Density fill in the top's own area. The partitions come filled, and are kept out and left
+# as they are.
 $(TOP_FINAL_DIR)/fill.stamp: FORCE
 	$(call stamp,$@,flow/top/fill.drc,ppc_partition)
 $(TOP_FINAL_GDS): $(TOP_MERGED_GDS) $(TOP_FINAL_DIR)/fill.stamp
