@@ -357,29 +357,7 @@ signoff:
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	exit $$status
 
-# HAND-OFF VIEWS
-# The views that chip integration takes: GDS, LEF, Liberty per corner, netlist, parasitics
-# and the constraints of both modes.
-VIEWS_DIR := $(BUILD)/views
-HANDOFF_CORNERS := slow typ fast
-TOP_VIEW_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(VIEW_DIR)/ppc_partition_slow.lib
-TOP_VIEW_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(VIEW_DIR)/ppc_partition_typ.lib
-TOP_VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(VIEW_DIR)/ppc_partition_fast.lib
-
-views:
-	$(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/nazca_ppc_$(corner).lib)
-	cp $(TOP_FINAL_GDS) $(TOP_FINAL_DIR)/nazca_ppc.v $(TOP_FINAL_DIR)/nazca_ppc.spef $(VIEWS_DIR)/
-	cp constraints/nazca_ppc_func.sdc constraints/nazca_ppc_shift.sdc $(VIEWS_DIR)/
-	test -s $(VIEWS_DIR)/nazca_ppc.lef
-
-$(VIEWS_DIR)/nazca_ppc_%.lib: $(TOP_FINAL_DEF) flow/top/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(TOP_SDC) > $(VIEWS_DIR)/views.sdc
-	SOURCE=$(TOP_DIR)/10_final.odb CORNER=$* CORNER_LIBS='$(TOP_VIEW_LIBS_$*)' SDC=$(VIEWS_DIR)/views.sdc RESULT=$@ \
-	  $(if $(filter slow,$*),LEF=$(VIEWS_DIR)/nazca_ppc.lef) \
-	  $(call layout,flow/top/views.tcl,$(VIEWS_DIR)/$*.log)
-
+include flow/views.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \

@@ -1,0 +1,169 @@
+Hand-off views and their read-back
+==================================
+
+The chip's integration owner places two nazca-ppc blocks and times, routes and checks the
+chip around them. ``make views`` writes what that takes into build/views, after ``make
+signoff``, from the signed-off databases. It rebuilds no layout. It refuses to run when
+the top's or the partition's DEF or GDS, the partition's views or the constraint files
+differ from the files whose digests the sign-off report lists, and when the databases do
+not write the signed-off DEF and final netlist again byte for byte. ``make views-check``
+then reads every view back once.
+
+The views
+---------
+
+=========================  ============  ==================================================
+file                       bytes         holds, and how it is made
+=========================  ============  ==================================================
+nazca_ppc.gds              101,278,400   the merged, filled top with its four partitions,
+                                         a copy of build/top/final/nazca_ppc.gds
+nazca_ppc.lef              681,752       outline, 495 signal pins, VDD and VSS on
+                                         TopMetal2 at the six taps each, obstructions on
+                                         Metal1 to TopMetal2 (write_abstract_lef, held to
+                                         the DEF by scripts/views_lef.py)
+nazca_ppc_slow.lib         1,598,325     timing model of the top at each corner, port
+nazca_ppc_typ.lib          1,642,908     timing from the core_clk and reg_clk pins with
+nazca_ppc_fast.lib         1,635,524     the block's insertion delay (write_timing_model,
+                                         one corner a session, sign-off parasitics)
+nazca_ppc.v                12,627,166    the top's final netlist and the partition's
+nazca_ppc_pg.v             10,477,855    the same with VDD and VSS on every instance but
+                                         the fill cells, which hold no devices
+nazca_ppc_CORNER.spef      45,732,585    the sign-off's parasitics of the top and of the
+ppc_partition_CORNER.spef  21,946,877    partition (under each ``u_part``), per corner
+nazca_ppc_func.sdc         7,352         each mode's constraints with the clock arrivals
+nazca_ppc_shift.sdc        6,433         written out per corner (scripts/views_sdc.py)
+manifest.txt                             file, size and sha256 of every view, the commit,
+                                         the state of the tree and the sign-off sources
+=========================  ============  ==================================================
+
+The SPEF files are the sign-off's own, copied. The sign-off extracts the nominal rules
+once and scales the capacitance by 1.12 and 0.88, so its three files differ only in their
+``*C_UNIT`` line. We tell them apart by the report's wire capacitance, which must fall
+from slow to fast (782.3, 698.5 and 614.7 pF at the top, 186.1, 166.1 and 146.2 pF in the
+partition).
+
+The committed constraints count the port budgets from each clock's arrival at the
+register nearest its mean arrival, through the sign-off's helper. The hand-off copies
+carry that register's early and late arrival of each corner, measured by
+flow/top/views_latency.tcl on the routed top with the full constraints of the mode and the
+sign-off's parasitics. A ``-max`` budget counts from the late arrival and a ``-min`` budget
+from the early one, for inputs and outputs alike, because that is what the sign-off's
+timer does with a reference pin. Its report of an output path shows the reference
+register at its late arrival with no pessimism credit:
+
+::
+
+   20.7966 ^ u_bridge_reg.csr_rdata[10]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   -0.2000   20.5966   clock uncertainty
+    0.0000   20.5966   clock reconvergence pessimism
+   -9.0000   11.5966   output external delay
+
+A first version took the early arrival for output setup and the late one for output hold.
+Every output then came out 0.34 ns (core_clk) and 0.08 ns (reg_clk) below the sign-off at
+the slow corner. The reader must set ``corner`` to slow, typ or fast before reading a
+hand-off constraint file.
+
+=========  ======  ======  ======  ======  ===============================
+clock      corner  early   late    mean    register nearest the mean
+=========  ======  ======  ======  ======  ===============================
+core_clk   slow    3.1361  3.4663  3.3012  u_drain.gen_fifo[0]...word[5]
+core_clk   typ     2.0205  2.2332  2.1269  u_estimator.copy_lq[12]
+core_clk   fast    1.3981  1.5453  1.4717  u_link2.part_in_data[65]
+reg_clk    slow    0.7206  0.7964  0.7586  u_bridge_reg.csr_rdata[10]
+reg_clk    typ     0.4505  0.4979  0.4742  u_reg_reset.stage2
+reg_clk    fast    0.2956  0.3267  0.3111  u_bridge_reg.data_in[22]
+=========  ======  ======  ======  ======  ===============================
+
+Both modes measure the same arrivals. The sign-off's own means are within 0.4 ps of
+these.
+
+Read-back
+---------
+
+The run was made on a copy of the build with 27 scan ports (top and partition routed and
+filled), after sign-off runs of the timing checks alone on that copy. Those runs do not
+read the GDS files, so the views were made with ``VIEWS_UNREAD=1``, and the manifest says
+so. The top's run failed slack on one path inside the top (-0.102 ns at the slow corner).
+``make views`` took 28 s and ``make -j3 views-check`` 2 minutes.
+
+In the open timer (sta 3.1.0) the netlist links with no warning and no cell without a
+Liberty view (395,584 leaf instances). Every loaded net is annotated by the top's and
+the partitions' SPEF of each corner. The 1,871 unannotated drivers are spare cell outputs
+with no load. The hand-off constraints read with no warning except on the eight lines
+that bound ``u_part*/core_rst_n``, which are hierarchical pins in this netlist. Timed flat,
+the views give the sign-off's figures:
+
+======  =======================  =======================
+corner  views, setup / hold      sign-off, setup / hold
+======  =======================  =======================
+slow    -0.1019 / +0.1957        -0.1019 / +0.1954
+typ     +2.0126 / +0.0860        +2.0122 / +0.0863
+fast    +2.4739 / +0.0194        +2.4735 / +0.0197
+======  =======================  =======================
+
+Each corner's Liberty is read in a wrapper with the block's port names under the
+functional hand-off constraints, derates included. Its port slacks are compared with the
+sign-off's at each port. The sign-off lists the worst path of each endpoint, so an input
+port's figure there is the worst of the endpoints whose worst path starts at it. Where the
+model is lower than that, the port is taken as shadowed when the flat reading of the views
+agrees with the model and the sign-off's own worst path at that endpoint starts elsewhere
+with no more slack. The asynchronous resets are bounded by ``set_max_delay`` alone and are
+not compared. Their checks are written into the model as recovery and removal.
+
+======  =====  =====  =======  ========  ==========================
+corner  side   ports  matched  shadowed  largest model - sign-off
+======  =====  =====  =======  ========  ==========================
+slow    setup  489    471      18        -0.0195 ns (csr_wdata[27])
+slow    hold   489    489      0         -0.0189 ns (in_data[19])
+typ     setup  489    473      16        -0.0167 ns (csr_wdata[27])
+typ     hold   489    489      0         +0.0157 ns (csr_wdata[27])
+fast    setup  489    473      16        -0.0145 ns (csr_wdata[27])
+fast    hold   489    489      0         +0.0125 ns (csr_wdata[27])
+======  =====  =====  =======  ========  ==========================
+
+The tolerance is 25 ps at the slow and fast corners. The differences are the same for
+every port of a clock: about 11 ps on core_clk and 20 ps on reg_clk. In the wrapper the
+driving cell of each clock port sees the model's lumped pin capacitance, where in the
+layout it drives a wired net (93 fF on reg_clk). The shadowed ports are the cluster index
+bits of ``in_data``, ``in_valid``, and at the slow corner ``in_data[16]`` and ``in_data[39]``.
+Their worst paths end at ``u_intake.in_ready``, whose worst path in the sign-off starts at
+``in_data[57]``.
+
+The LEF and the GDS agree on the outline (4,137.12 x 1,814.40 um) and on all 497 pins
+(507 shapes, the supply taps included), and the GDS holds the four partitions that the
+netlist places. The netlist with supplies holds every instance of the netlist but the fill
+cells, and every supply pin that the cells', SRAM's and partition's LEF give is on VDD or
+VSS. All 15 files match the manifest.
+
+Seen to fail
+------------
+
+- One pin moved in the LEF view (``in_valid`` up by 0.84 um): ``views-check`` failed on
+  the manifest and on ``pin in_valid: LEF alone [('Metal5', (0, 981440, 720, 981640))],
+  GDS alone [('Metal5', (0, 980600, 720, 980800))]``, and the rest of the read-back still
+  ran.
+- The same pin moved in the abstract before ``views_lef.py``: it stopped ``make views``
+  against the DEF. An abstract with VDD, VSS and the TopMetal2 obstruction taken out was
+  completed from the DEF, and the result passed the script and the read-back.
+- The setup table of ``in_data[3]`` raised by 0.1 ns in the slow Liberty: ``in_data[3]:
+  model 2.3495, flat 2.4386``, and the read-back failed.
+- The late core_clk arrival at the slow corner raised by 50 ps in the functional
+  constraints: 396 ports over the tolerance.
+- One ``.VDD(VDD)`` changed to ``.VDD(VSS)`` in the netlist with supplies: ``1 supply pins
+  not on their net, first ['hold17830/VDD']``.
+- A line appended to the top's DEF after the sign-off: ``make views`` refused with
+  ``build/top/final/nazca_ppc.def has changed since the sign-off run read it``.
+- Read-back pointed at a missing sign-off folder: the slack comparison failed on the
+  missing file.
+
+Not done or not checked
+-----------------------
+
+- The views have not been made from a whole ``make signoff`` run, and so not with the GDS
+  files held to the sign-off's digests.
+- The Liberty models are of the functional mode alone. No shift-mode model is written.
+- The netlist with supplies has not been through a chip-level LVS. Leaving out the fill
+  cells rests on their layout having no devices.
+- The hand-off constraints' bounds on ``u_part*/core_rst_n`` do nothing in flat timing of
+  the netlist. There the end-to-end 7.0 ns bound from ``core_rst_n`` holds.
+- The shift constraints are read back on the netlist but not timed against the sign-off.
