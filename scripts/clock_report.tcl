@@ -56,8 +56,10 @@ if {[catch {
 
 # CLOCK PINS
 # Register clock pins that the clock reaches: flops, clock-gated flops and the SRAMs.
+# Only spare flops, whose clocks are tied, may be left without a clock.
 set arrivals {}
 set unclocked 0
+set stray {}
 foreach pin [get_pins -hierarchical *] {
     if {![get_property $pin is_register_clock]} {
         continue
@@ -65,6 +67,9 @@ foreach pin [get_pins -hierarchical *] {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
         incr unclocked
+        if {![string match spare* [lindex [split [get_full_name $pin] /] end-1]]} {
+            lappend stray [get_full_name $pin]
+        }
         continue
     }
     if {[lsearch -exact [lmap clock $clocks {get_name $clock}] $clock_name] < 0} {
@@ -112,7 +117,11 @@ set own [lsearch -all -inline -not -regexp -index 0 $arrivals {^u_part[0-3]/}]
 set lates [lsort -real [lmap entry $own {lindex $entry 1}]]
 lappend lines [format "  top: %d pins, %.3f to %.3f ns" [llength $own] [lindex $lates 0] [lindex $lates end]]
 
-set verdict [expr {$insertion <= $max_insertion && $skew <= $max_skew ? "PASS" : "FAIL"}]
+if {[llength $stray]} {
+    lappend lines [format "%d register clock pins without a clock that are not spares, first %s" \
+        [llength $stray] [lindex $stray 0]]
+}
+set verdict [expr {$insertion <= $max_insertion && $skew <= $max_skew && ![llength $stray] ? "PASS" : "FAIL"}]
 lappend lines "CLOCK REPORT $verdict"
 foreach line $lines {
     puts $line

@@ -98,3 +98,64 @@ reason = "held stable while the request or acknowledge level that qualifies them
 workload = "+case=workload +workload"
 sources.VDD = [["TopMetal2", 15.00, 7.15], ["TopMetal2", 2053.56, 7.15], ["TopMetal2", 4092.12, 7.15], ["TopMetal2", 15.00, 1794.25], ["TopMetal2", 2053.56, 1794.25], ["TopMetal2", 4092.12, 1794.25]]
 sources.VSS = [["TopMetal2", 45.00, 20.15], ["TopMetal2", 2083.56, 20.15], ["TopMetal2", 4122.12, 20.15], ["TopMetal2", 45.00, 1807.25], ["TopMetal2", 2083.56, 1807.25], ["TopMetal2", 4122.12, 1807.25]]
+
+# FAULTS FOR THE OWN CHECKS
+# Each damages a copy of the routed build, so each is planted only at a release. The
+# clock report runs with its final DEF taken as up to date, so that make starts no layout
+# stage in the copy. It reads only the netlists and parasitics.
+[[fault]]
+name = "clock_leg_resistive"
+build = "python3 tests/faults/resistive_clock_pin.py build/top/final/nazca_ppc.spef u_part3:core_clk --ohms 5000"
+command = "make -o build/top/final/nazca_ppc.def top-clock-report"
+says = "CLOCK REPORT FAIL"
+needs = ["build/top/final/nazca_ppc.v", "build/top/final/nazca_ppc.spef", "build/partition/final/ppc_partition.v", "build/partition/final/ppc_partition.spef"]
+release = true
+
+[[fault]]
+name = "clock_pin_detached"
+build = "python3 tests/faults/detach_clock_pin.py"
+command = "make -o build/top/final/nazca_ppc.def top-clock-report"
+says = "CLOCK REPORT FAIL"
+needs = ["build/top/final/nazca_ppc.v", "build/top/final/nazca_ppc.spef", "build/partition/final/ppc_partition.v", "build/partition/final/ppc_partition.spef"]
+release = true
+
+[[fault]]
+name = "scan_inputs_crossed"
+build = "python3 tests/faults/cross_partition_scan_inputs.py"
+command = "make scan-shift"
+says = "is reached from scan_in"
+needs = ["build/top/final/nazca_ppc.v", "build/partition/final/ppc_partition.v"]
+release = true
+
+[[fault]]
+name = "spare_groups_missing"
+build = "python3 tests/faults/remove_spare_groups.py build/top/final/nazca_ppc.def"
+command = "make check-final"
+says = "FAIL  spares:reach"
+needs = ["build/top/final/nazca_ppc.def", "build/partition/final/ppc_partition.def"]
+release = true
+
+[[fault]]
+name = "core_period_cut"
+build = "python3 tests/faults/cut_core_period.py"
+command = "make flat-timing"
+says = "FLAT TIMING FAIL func slow"
+needs = ["build/top/final/nazca_ppc.v", "build/top/final/nazca_ppc.spef", "build/partition/final/ppc_partition.v", "build/partition/final/ppc_partition.spef"]
+release = true
+
+# The partition's clock arrives late inside it while its timing views stay as they were,
+# so only the flat run sees the boundary paths fail.
+[[fault]]
+name = "partition_clock_pin_resistive"
+build = "python3 tests/faults/resistive_clock_pin.py build/partition/final/ppc_partition.spef core_clk --ohms 20000"
+command = "make flat-timing"
+says = "FLAT TIMING FAIL func fast"
+needs = ["build/top/final/nazca_ppc.v", "build/top/final/nazca_ppc.spef", "build/partition/final/ppc_partition.v", "build/partition/final/ppc_partition.spef"]
+release = true
+
+[[fault]]
+name = "ir_levels_over"
+build = "python3 tests/faults/raise_ir_drops.py"
+command = "make ir-total"
+says = "FAIL  ir_total"
+release = true

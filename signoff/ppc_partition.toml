@@ -97,3 +97,13 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, released through the partition's own synchronizer"
+
+# FAULTS FOR THE OWN CHECKS
+# The partition's chains alone, on a copy of its routed netlist.
+[[fault]]
+name = "scan_link_open"
+build = "python3 tests/faults/open_scan_link.py"
+command = "make scan-shift-partition"
+says = "is open"
+needs = ["build/partition/final/ppc_partition.v"]
+release = true
