@@ -184,3 +184,168 @@ Not checked
   never exercised with more than one entry or one pending bank by any legal input of the
   block. A partition bench driving the links at full ready rate would cover them.
 * Gate-level runs and coverage were not run for this change.
+
+Second round: the survivors against legal traffic
+-------------------------------------------------
+
+We ran the partition's check again on the work tree of commit 6b9fb92, which carries the
+top's scan ports widened to 27 bits and no other change under ``rtl/`` or ``tb/``::
+
+    signoff run signoff/ppc_partition.toml --only bench,mutants -j 4 --out build/signoff/mutants_partition_work
+
+It drew the same mutants and left the same four survivors::
+
+    pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+    note: survivor 5 (all): rtl/ppc_part_link_rx.v:148: bit 0 of '(entries[WIDTH*i+KEY_LSB +: 9])
+      ^ probe_key' stuck at 0 ... in the logic of u_load_rx.g_probe[1].match
+    note: survivor 9 (all): rtl/ppc_clock_gate.v:9: u_in_rx.g_store[0].u_gate.test_enable
+      inverted at pin SCE of u_load_rx.g_store[1].u_gate.u_cell
+    note: survivor 95 (control): rtl/ppc_part_link_rx.v:71: 'write_ptr == SLOT' stuck at 1 in
+      'push & (write_ptr == SLOT)', in the logic of u_in_rx.g_store[0].u_gate.enable
+    note: survivor 103 (control): rtl/ppc_part_sequencer.v:78: 'pending == 2'b11' inverted,
+      in the logic of u_sequencer.candidate
+
+No bench case was added in this round, because no legal input reaches any of the four.
+The argument is below, with the stress runs and the probe that back it.
+
+Stress runs
+~~~~~~~~~~~
+
+We first tried the traffic that the port rules allow and that the testbench can make:
+call and drain backpressure, DMA bursts, a late DMA and intake gaps, on every case. The
+twelve runs below were made with the sign-off's own mutant build of this check, once
+with no mutant and once with each survivor switched on (``+signoff_mutant=N``), with the
+watchdog raised to 40 ms. All 60 runs passed.
+
+=====  ==============================================================================
+run    plusargs
+=====  ==============================================================================
+1      ``+case=workload +drain_stall=90 +seed=7``
+2      ``+case=workload +call_stall=90 +seed=8``
+3      ``+case=workload +dma_burst=90 +seed=9``
+4      ``+case=workload +in_gap=50 +drain_stall=60 +call_stall=60 +dma_burst=60 +seed=10``
+5      ``+case=index_errors +drain_stall=80 +call_stall=50 +dma_burst=50 +in_gap=30 +seed=11``
+6      ``+case=reset_core +drain_stall=80 +call_stall=80 +dma_burst=80 +seed=12``
+7      ``+case=apply_cancel +drain_stall=95 +seed=13``
+8      ``+case=smoke +drain_stall=95 +call_stall=95 +seed=14``
+9      ``+case=estimator +drain_stall=70 +dma_burst=70 +seed=15``
+10     ``+case=reset_reg +drain_stall=70 +call_stall=70 +in_gap=40 +seed=16``
+11     ``+case=workload +dma_delay=2000 +seed=17``
+12     ``+case=workload +drain_stall=50 +dma_burst=50 +seed=18``
+=====  ==============================================================================
+
+Probe
+~~~~~
+
+A copy of the testbench outside the repository binds a probe into every partition and
+counts, in every cycle out of reset, the condition that each mutant needs before it can
+change a value. Over the twelve sign-off runs and the twelve stress runs (96 partition
+instances), on the unchanged RTL:
+
+=================================================================  ======  =====
+condition                                                          mutant  count
+=================================================================  ======  =====
+intake FIFO holding two entries or more                            95      0
+push into the intake FIFO while an older entry stays               95      0
+record read held by a queued reload (``load_pending``)             95      0
+reload FIFO holding two entries or more                            5, 9    0
+reload entry present and not leaving at a phase-3 read decision    5       0
+reload entry present that differs from the previous pin register   9       0
+both banks pending                                                 103     0
+one bank pending and ``older`` naming the other                    103     0
+=================================================================  ======  =====
+
+The probe does count when the condition occurs. With a close written two slots into a
+batch, which the specification does not allow (Index errors, blank slots and the closing
+pass), it counted 32 cycles with both banks pending and 4,096 with ``older`` naming the
+bank that was not pending, over the four partitions.
+
+Why no legal input reaches them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots and reloads reach a partition at most once every four cycles. The top issues slots
+in expected-index order, one a cycle at most, to partition ``expected[1:0]``, and sends
+reloads in load order to partition ``load_count[1:0]``. A word that sits in the
+partition's pin register in cycle t is pushed at the end of t.
+
+* A reload is offered to the wheel through ``next_valid``, which includes the pin
+  register, so it is chosen at the first phase 2 at or after t and popped and written at
+  the phase 3 after that, by t + 4 at the latest. The next reload for the partition
+  reaches the pin register at t + 4 at the earliest, the cycle in which the first one
+  leaves. The reload FIFO therefore never holds two entries, and at a phase-3 read
+  decision, the only cycle that uses ``load_pending``, any entry present is the one
+  leaving, which the probe leaves out. Mutant 5 changes only the match of an entry that is
+  present and not leaving.
+* The top's link register for reloads loads only when its partition is addressed, so the
+  partition's ``data_q`` changes only when the next reload arrives, and by then the held
+  entry is leaving. A filled entry therefore always equals ``data_q`` of the cycle before,
+  which is what mutant 9 loads into entry 1 in every cycle.
+* A slot is chosen at the first phase 3 at or after t and popped in the next cycle, by
+  t + 4, unless ``load_pending`` holds it. Record i is sent at T, reaches the pin register
+  at T + 2 and is written by T + 6, while the top issues slot i no earlier than
+  ``SETTLE`` = 8 cycles after T, so the slot reaches its pin register at T + 10 or later.
+  The other reloads with the same bank and address belong to two batches before (written
+  before that batch's slot, hence before record i was accepted) and two batches after
+  (which wait for the drain of this address, which waits for this slot's write-back). So
+  no read is ever held, the intake FIFO never holds two entries, and a push never meets an
+  entry that stays. Mutant 95 writes entry 0 on every push, which changes only an entry
+  already consumed.
+* Mutant 103 changes the drain choice only while both banks are pending, or while one is
+  pending and ``older`` names the other. In partition p, the drain of batch m - 2 reads
+  its last address before record (m, 1020 + p) is accepted, because the top's load gate
+  sends record j of batch m only after record j of batch m - 2 has left the drain port.
+  The first slot of batch m + 1, which requests the drain of batch m, comes after slot
+  (m, 1020 + p). The drain of batch m - 1 waits only for that earlier drain and for slots
+  of its own bank, and those of batch m - 1 left the pipeline about a batch earlier while
+  those of batch m + 1 are not yet issued, so it starts in the cycle after the earlier
+  drain ends. A flush or close comes only at a batch boundary, so it acts like the start
+  of the next batch. Every request thus finds the other bank not pending and sets
+  ``older`` to its own bank. Drain backpressure narrows the margin but cannot close it,
+  because the last drain read comes before that record leaves the drain port, which comes
+  before the reload that the last slot needs. The shortest time from a drain start to the
+  next request that the probe saw was 87 cycles, in stress run 5.
+
+What the logic is for
+~~~~~~~~~~~~~~~~~~~~~
+
+* The six-entry receive FIFOs with a registered ready take a sender that fills the link as
+  fast as the ready allows, with four entries for the round trip of ready and data. The
+  top never sends that fast, so only the first entry and the pin register carry data.
+* The reload probe stops a record read while a reload of the same bank and address is
+  still queued. The top's ``SETTLE`` delay already keeps every slot eight cycles behind its
+  record.
+* The entry clock gates save the hold multiplexer of every entry bit.
+* ``older`` chooses between two pending drains. Two are pending only when a flush or close
+  comes inside a batch, which the specification rules out.
+
+A bench of the partition alone, driving the links at the rate their ready allows, would
+reach all four. The sign-off bench is the top's, and its inputs cannot.
+
+Counts
+~~~~~~
+
+Before is the previous round's run3 (``build/mutants_partition/run3``), after is this
+round's run (``build/signoff/mutants_partition_work``). No bench or case file changed in
+this round.
+
+===============  ========  ========  ====
+draw             before    after     bar
+===============  ========  ========  ====
+30, all modules  28 (93%)  28 (93%)  85%
+20, control      18 (90%)  18 (90%)  70%
+===============  ========  ========  ====
+
+The bench check at the end of the round (``--only bench -j 4 --out
+build/signoff/mutants_partition_bench``) passed::
+
+    PASS  bench        15 of 15 items passed, 78 s
+    figures: bench_clusters_per_kcycle=1000 bench_call_latency_cycles=23
+
+Not checked in this round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The argument rests on the cycle reasoning above and on the probe over 24 runs. No
+  formal proof of it was run.
+* The stress runs and the probe are outside the repository and are not part of the bench.
+* Gate-level runs and coverage were not run.
