@@ -355,6 +355,7 @@ signoff:
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
+	$(MAKE) --no-print-directory partition-xor || status=1; \
 	exit $$status
 
 include flow/views.mk

@@ -402,8 +402,9 @@ its scan size so that the top's units fill half of their regions. The die is the
 drain and call merge at the east end, and the estimator, register file and bridge in
 the middle. Pins: intensity and load on the west edge, drain and calls on the east,
 the register port, reg_clk and reg_rst_n on the north, core_clk at the southwest
-corner, core_rst_n west, test ports south. Top signals route up to TopMetal1 and cross a
-partition only north-south on TopMetal1; TopMetal2 carries power.
+corner, core_rst_n west, test ports south. Top signals route up to TopMetal1 and stay
+outside the partitions but at their pins: a partition's abstract covers every layer it
+uses, on TopMetal1 up to its fill band (Fill). TopMetal2 carries power.
 
 Clocking
 --------
@@ -437,30 +438,72 @@ Metal5 straps over the SRAMs crossing their Metal4 supply pins. Metal5 straps ov
 logic were dropped, because the grid generator cannot join Metal1 rails to parallel
 Metal5 straps. The top grid is TopMetal2 horizontal straps over the whole die, joined to
 the partitions' TopMetal1 pins, with TopMetal1 trunks of 26 um per rail in the west
-margin, the centre channel and the east margin, and TopMetal1 straps in the spine. VDD
-and VSS each enter from six TopMetal2 taps, three on the north edge and three on the
+margin, the centre channel and the east margin, and TopMetal1 straps in the spine. The
+TopMetal2 pairs are two 10 um straps 3 um apart at a 51.06 um pitch, the first 2.15 um
+above the south edge and the last 2.15 um below the north edge, so that the pairs are
+symmetric about the die's centre line and cross the R0 and MX partitions at the same
+rows of their own coordinates. The spine's rows stop at the sides of the centre channel:
+their rails would join the channel trunks through via stacks at every row, a wall on
+Metal2 to Metal5 across the way of the register port and test buses down the channel.
+VDD and VSS each enter from six TopMetal2 taps, three on the north edge and three on the
 south.
 
 Decap is at least 5% of standard-cell area at each level, inserted before detailed
-routing. Spare groups (tied-off gates and a non-scan flop, about 1% of instances) sit on
-a grid so that no flop is farther than 150 um from one.
+routing. Spare groups (tied-off gates and a non-scan flop, about 1% of instances) are
+joined by routing, so no flop may be farther than 150 um from one by Manhattan
+distance. The partition's groups sit on a grid, with a group added for each flop that
+legalization leaves out of reach. The top's groups sit on the lattice that covers the
+plane with diamonds of that reach: rows 135 um apart (90% of the reach, the rest for
+legalization) from the spine's south edge up, groups 270 um apart in a row, every other
+row shifted by 135 um. Lattice places with no flop in reach are left out, and a flop
+that legalization leaves out of reach gets a group of its own.
+
+Fill
+----
+
+Each level fills its own area, and the top takes the partitions' filled GDS as it is, so
+a partition's fill keeps clear of all that the top draws on and beside it:
+
+- Metal1 to Metal5: the top's wires end on the pins, which reach 0.80 um in from the
+  outline, and run beside the outline. The band is the pin depth, the fill-to-metal
+  spacing of 0.42 um (MnFil.c) and 0.28 um for a via pad or wire end at a pin:
+  1.5 um.
+- TopMetal1: the top's trunks and straps may run beside the outline. The band is the
+  3.0 um fill-to-metal spacing (TM1Fil.c) with the kit's 0.05 um allowance, rounded up
+  to 3.5 um. The partition's abstract covers TopMetal1 only inside this band.
+- TopMetal2: the top's pairs cross each partition at 2.15 + 51.06 k um, 23 um tall. Each
+  corridor is the pair and 3.05 um above and below (TM2Fil.c with the kit's allowance),
+  29.1 um in all, which leaves 21.96 um bands. A band takes two rows of 10 x 9.455 um
+  squares 3.05 um apart (TM2Fil.a1 allows 10 um at most), which gives 27.8% of TopMetal2
+  against the 25% of rule TM2.c. With the earlier 5 um between the straps the bands
+  were 19.96 um and the same squares reached only about 25.3%, so the gap was narrowed.
+
+The plan of these rows is one file for both levels (flow/common/fill_plan.tcl), and the
+top's grid stage stops if any TopMetal2 strap over a partition leaves its rows. The top
+fills only outside the partitions, with halos of 1.5 um (Activ) and 0.5 um (metals).
 
 Test
 ----
 
 Scan flops (``sg13g2_sdfrbpq_1``) are swapped in after the floorplan and stitched by
-location after global placement: four chains per partition, four core_clk chains and
-one reg_clk chain at the top, each in one clock domain. In test mode the reset
+location after global placement: four chains per partition, ten core_clk chains and
+one reg_clk chain at the top, each in one clock domain. The top's core_clk flops
+(8,677) would fill four chains of 2,170, two and a half times the partition chains
+(849 or 850), and the longest chain sets the shift cycles of every pattern. Ten chains
+of 867 or 868 keep the longest within a tenth of the partition chains, and a pattern
+takes 868 shift cycles instead of 2,170. In test mode the reset
 synchronizers are bypassed by the raw reset pins. No chain ends on a synchronizer's
 first stage, and spare flops are outside scan.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``99c4ea9``, the last change to rtl/ (the solver's store of
-the estimated row through a constant-index decode). The runs of the first full pass
-asked for no further RTL change: their misses were mended in the layout flow, the
-constraints and the testbench. From here on the RTL stays as it is. The layout flow
+The RTL was frozen at commit ``99c4ea9`` (the solver's store of the estimated row
+through a constant-index decode). The runs of the first full pass asked for no further
+RTL change: their misses were mended in the layout flow, the constraints and the
+testbench. One change followed: the top's scan ports were widened from 21 to 27 bits
+for ten core_clk chains (commit ``2ceb0f8``); the logic is the same, and the unused
+scan outputs are still tied low until the chains are stitched. The layout flow
 still changes where a sign-off run or an own check calls for it; each such change has a
 record in runs/ with the report lines that called for it.
 
@@ -475,4 +518,5 @@ nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
                                                             ``99020d1``
 =============  ===========================  ==============  ==============================
 
-These figures are to join the locked limits as goals of each level.
+These figures are goals of each level in its limits (die_area_um2), and the outline does
+not grow from here on.

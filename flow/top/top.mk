@@ -214,6 +214,15 @@ $(TOP_FINAL_GDS): $(TOP_MERGED_GDS) $(TOP_FINAL_DIR)/fill.stamp
 PARTITION_FINAL_NETLIST := $(PARTITION_DIR)/final/ppc_partition.v
 PARTITION_FINAL_SPEF := $(PARTITION_DIR)/final/ppc_partition.spef
 
+# The partition inside the top's GDS must be the partition's own GDS, layer by layer.
+.PHONY: partition-xor
+partition-xor:
+	test -s $(TOP_FINAL_GDS) && test -s $(PARTITION_FINAL_GDS)
+	$(KLAYOUT) -b -r scripts/partition_xor.drc -rd top_gds=$(abspath $(TOP_FINAL_GDS)) \
+	  -rd partition_gds=$(abspath $(PARTITION_FINAL_GDS)) -rd cell=ppc_partition -rd threads=$(THREADS) \
+	  > $(TOP_FINAL_DIR)/partition_xor.log 2>&1 || { tail -5 $(TOP_FINAL_DIR)/partition_xor.log; exit 1; }
+	@grep '^PARTITION XOR' $(TOP_FINAL_DIR)/partition_xor.log
+
 top-clock-report: $(TOP_FINAL_DEF)
 	TOP_NETLIST=$(TOP_FINAL_DIR)/nazca_ppc.v TOP_SPEF=$(TOP_FINAL_DIR)/nazca_ppc.spef \
 	  PARTITION_NETLIST=$(PARTITION_FINAL_NETLIST) PARTITION_SPEF=$(PARTITION_FINAL_SPEF) \
