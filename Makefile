@@ -330,6 +330,16 @@ pictures-routed: $(PARTITION_DEF) $(TOP_FINAL_DEF)
 	DEF=$(TOP_FINAL_DEF) IMAGE=$(abspath doc/images/nazca_ppc_routed.png) WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl >> $(BUILD)/pictures_routed.log 2>&1
 
+# The README's picture: the routed, filled top from its GDS, with the partitions' SRAMs,
+# the spine's cells and its Metal3 buses.
+.PHONY: picture-readme
+picture-readme:
+	test -s $(TOP_FINAL_GDS)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/render_top.py -rd gds=$(abspath $(TOP_FINAL_GDS)) \
+	  -rd image=$(abspath doc/images/nazca_ppc_top.png) -rd width=900 > $(BUILD)/picture_readme.log 2>&1 \
+	  || { tail -5 $(BUILD)/picture_readme.log; exit 1; }
+
 include flow/top/top.mk
 include tests/scan/scan.mk
 include scripts/flat_timing.mk
