@@ -352,14 +352,16 @@ include scripts/check_final.mk
 # level's sign-off extracts at each corner.
 SIGNOFF_PARASITICS = $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/nazca_ppc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
   FLAT_PARTITION_SPEF_$(corner)=$(BUILD)/signoff/ppc_partition/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+# The sign-off's own jobs; the layout's thread count stays THREADS.
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 signoff:
 	$(MAKE) --no-print-directory top-gds
 	status=0; \
-	$(SIGNOFF) run signoff/ppc_partition.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ppc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \

@@ -44,6 +44,13 @@ ef3deb7  top_signoff.rst         top        sign-off    4       +0.29    0      
 99020d1  top_signoff.rst         block      flat        4       +0.29    0      +0.05 f   n/a    n/a      4 of 4 sessions pass, sign-off RC
 ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clean clone: top built on placed views
 99020d1  clean_rebuild.rst       both       make        4       +0.29    0      +0.04 f   0      0        clean clone: same GDS; all pass but top record
+6436858  partition_fill_top.rst  both       fill        4       n/a      n/a    n/a       n/a    0        XOR 0 of 56 layers; kit deck: offgrid only
+6436858  spares_and_chains.rst   top        final       4       +0.54    0      +0.07     0      0        60 spare groups 147.5 um; chains 868
+6436858  top_signoff.rst         partition  sign-off    4       +0.56    0      +0.08 f   0      0        SIGNOFF PASS, 29 checks
+637f83f  top_signoff.rst         top        sign-off    4       +0.11    0      +0.05 f   0      0        SIGNOFF PASS, 30 checks (layout 6436858)
+6436858  own_check_faults.rst    both       own checks  4       +0.11    0      +0.01 f   n/a    n/a      flat, sign-off RC; IR sum 0.633%; 8 faults
+6436858  views.rst               top        views       4       +0.11    0      +0.05 f   n/a    n/a      views written; read-back fails at 25 ps
+370c6e4  mutants_tests.rst       both       mutants     4       n/a      n/a    n/a       n/a    n/a      12 survivors answered by argument
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

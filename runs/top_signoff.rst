@@ -91,3 +91,30 @@ levels' runs, ``make ir-total`` gives 0.669% at 1.25 times the workload power ag
 flat, one session a mode and corner) passed all four sessions: func setup +0.293 ns at
 the slow corner and hold +0.045 ns at the fast corner, shift setup +2.282 ns and hold
 +0.045 ns.
+
+Both levels on the layout of 6436858
+------------------------------------
+
+The layout changes of ``2ceb0f8`` to ``6436858`` (ten top chains, the partition's fill
+kept clear of the top, the partitions' covering abstracts, the top's TopMetal2 pairs 3 um
+apart, the spine's rows stopped at the channel, the spare lattice) were signed off
+whole, the partition on the sources of ``6436858`` and the top on ``637f83f``, whose
+later commits changed no layout input. Both ended SIGNOFF PASS with ``--record``
+(runs/signoff_ppc_partition.txt, runs/signoff_nazca_ppc.txt):
+
+=====================  ====================  ====================
+figure                 ``99020d1``            ``637f83f``
+=====================  ====================  ====================
+top setup slack        +0.294 ns             +0.114 ns
+top hold slack (fast)  +0.037 ns             +0.050 ns
+top power              140.88 mW             140.78 mW
+top IR drop            0.498%                0.469%
+top synthesis cells    23,569                23,498
+=====================  ====================  ====================
+
+The partition's figures are unchanged: +0.563 ns, +0.080 ns (fast), 25.44 mW, 0.038%.
+The top's setup slack fell by 0.18 ns with the new routing of the spine; flat timing on
+the sign-off parasitics (``make flat-timing``) gives func +0.113 ns setup at the slow
+corner and +0.013 ns hold at the fast one, shift +1.204 ns and +0.013 ns. The summed
+drop of both levels at 1.25 times the workload power (``make ir-total``) is 0.633%.
+The top's worst setup path was not looked at further, since it passes.

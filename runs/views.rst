@@ -156,11 +156,37 @@ Seen to fail
 - Read-back pointed at a missing sign-off folder: the slack comparison failed on the
   missing file.
 
+Views of the signed-off layout of 6436858
+-----------------------------------------
+
+``make views`` on the build signed off by the partition's run on ``6436858`` and the
+top's on ``637f83f`` took 26 s, with every file held to the digests in the two
+sign-off reports. ``make -j3 views-check`` (2 min) then failed its slack comparison::
+
+    corner side  ports matched shadowed worst model worst sign-off largest difference  port
+    slow   max     489     464       18      0.7589         0.7533            -0.0246  csr_wdata[10]  7 over
+                 scan_in[14]: model 2.4492, flat 2.5356 to u_part3/u_load_rx.data_q[69]$_DFF_P_/SCD, whose sign-off worst is None from None
+                 csr_wdata[0]: model 9.5876, flat 9.6156 to u_bridge_reg.data_in[0]$_DFF_P_/D, whose sign-off worst is 9.615764 from csr_wdata[0]
+    slow   min     489     483        1      0.2931         0.2821            +0.0244  csr_addr[4]  5 over
+                 scan_in[0]: model 0.8764, sign-off 0.84182
+    fast   max     489     473       16      2.3568         2.3529            -0.0234  scan_in[0]
+    fast   min     489     488        1      0.0652         0.0620            +0.0193  scan_in[0]
+    VIEWS READBACK FAIL
+
+At the slow corner 12 port checks miss the 25 ps bound: four scan inputs that end in a
+partition's first scan flop, where the sign-off (which times the partitions by their
+Liberty views) reports no path and the flat reading of the views differs from the model
+by 29 to 86 ps; the hold side of the same four, 26 to 35 ps from the sign-off; and
+``csr_wdata[0]``, 28 ps on setup and 26 ps on hold. The fast corner is within the bound.
+The offset on reg_clk ports was about 20 ps on the development build and is 26 to 28 ps
+here. The bound stays at 25 ps, since it was set before these runs; the miss stands in
+the README's open items. The netlist, LEF, GDS, supply netlist and manifest checks of
+the same run passed.
+
 Not done or not checked
 -----------------------
 
-- The views have not been made from a whole ``make signoff`` run, and so not with the GDS
-  files held to the sign-off's digests.
+- The views have not been made from a clean clone's ``make signoff``.
 - The Liberty models are of the functional mode alone. No shift-mode model is written.
 - The netlist with supplies has not been through a chip-level LVS. Leaving out the fill
   cells rests on their layout having no devices.
