@@ -54,7 +54,7 @@ DR-11 A read takes its bank from a live select     serious  Every slot carries i
       at the swap and overwrites the other                  from intake; read, write-back and sample
       bank's record.                                        use it.
 DR-12 Registered scan_en or core_rst_n breaks      minor    scan_en and test_mode buffered; a local         scan shift simulation
-      shift and the test bypass.                            reset synchronizer in each partition.           (21 of 21 chains), reset
+      shift and the test bypass.                            reset synchronizer in each partition.           (27 of 27 chains), reset
                                                                                                             runs
 DR-13 Top link registers clocked far from their    minor    Top-side link registers of each partition       flat timing at both
       partition lose 0.33 ns to derates.                    on that partition's H leg.                      corners (passes); legs
