@@ -199,5 +199,4 @@ chains     clock       registers                                 flops a chain
 
 A pattern therefore takes 868 shift cycles, set by the top's core_clk chains. The top's
 chains are stitched after placement in equal stripes from west to east, so their
-lengths follow the top's flop count. Chain 26 ends on the second stage of the reg_clk
-reset synchronizer.
+lengths follow the top's flop count. No chain ends on a synchronizer's first stage.

@@ -439,14 +439,18 @@ logic were dropped, because the grid generator cannot join Metal1 rails to paral
 Metal5 straps. The top grid is TopMetal2 horizontal straps over the whole die, joined to
 the partitions' TopMetal1 pins, with TopMetal1 trunks of 26 um per rail in the west
 margin, the centre channel and the east margin, and TopMetal1 straps in the spine. The
-TopMetal2 pairs are two 10 um straps 3 um apart at a 51.06 um pitch, the first 2.15 um
-above the south edge and the last 2.15 um below the north edge, so that the pairs are
-symmetric about the die's centre line and cross the R0 and MX partitions at the same
-rows of their own coordinates. The spine's rows stop at the sides of the centre channel:
+TopMetal2 pairs are two 9 um straps 5 um apart (the kit's spacing for wide, long
+TopMetal2, rule TM2.bR) at a 51.06 um pitch, the first 2.15 um above the south edge and
+the last 2.15 um below the north edge, so that the pairs are symmetric about the die's
+centre line and cross the R0 and MX partitions at the same rows of their own
+coordinates. The spine's rows stop at the sides of the centre channel, and none lies in it:
 their rails would join the channel trunks through via stacks at every row, a wall on
 Metal2 to Metal5 across the way of the register port and test buses down the channel.
 VDD and VSS each enter from six TopMetal2 taps, three on the north edge and three on the
-south.
+south, over the three trunks. At each edge one rail's strap is outermost (VDD on the
+south, VSS on the north). The other rail's strap is cut there for the tap and 5 um on
+each side, and a 20 um finger of the tap's rail runs from its strap to the die edge,
+so every tap meets the chip grid at the edge.
 
 Decap is at least 5% of standard-cell area at each level, inserted before detailed
 routing. Spare groups (tied-off gates and a non-scan flop, about 1% of instances) are
@@ -455,8 +459,10 @@ distance. The partition's groups sit on a grid, with a group added for each flop
 legalization leaves out of reach. The top's groups sit on the lattice that covers the
 plane with diamonds of that reach: rows 135 um apart (90% of the reach, the rest for
 legalization) from the spine's south edge up, groups 270 um apart in a row, every other
-row shifted by 135 um. Lattice places with no flop in reach are left out, and a flop
-that legalization leaves out of reach gets a group of its own.
+row shifted by 135 um. Lattice places with no flop in reach, and places in the centre
+channel, which has no rows, are left out. A group's cells stand side by side on one row.
+Reach counts to the nearest spare cell of every kind, and a flop that legalization
+leaves out of reach of any kind gets a group of its own, at both levels.
 
 Fill
 ----
@@ -470,13 +476,16 @@ a partition's fill keeps clear of all that the top draws on and beside it:
   1.5 um.
 - TopMetal1: the top's trunks and straps may run beside the outline. The band is the
   3.0 um fill-to-metal spacing (TM1Fil.c) with the kit's 0.05 um allowance, rounded up
-  to 3.5 um. The partition's abstract covers TopMetal1 only inside this band.
+  to 3.5 um. The partition's abstract covers TopMetal1 only inside this band, so that
+  the top's trunks fit beside it, and the top's routing stages block the band for
+  signals.
 - TopMetal2: the top's pairs cross each partition at 2.15 + 51.06 k um, 23 um tall. Each
   corridor is the pair and 3.05 um above and below (TM2Fil.c with the kit's allowance),
   29.1 um in all, which leaves 21.96 um bands. A band takes two rows of 10 x 9.455 um
   squares 3.05 um apart (TM2Fil.a1 allows 10 um at most), which gives 27.8% of TopMetal2
-  against the 25% of rule TM2.c. With the earlier 5 um between the straps the bands
-  were 19.96 um and the same squares reached only about 25.3%, so the gap was narrowed.
+  against the 25% of rule TM2.c. With the earlier pairs of two 10 um straps 5 um apart
+  (25 um) the bands were 19.96 um and the same squares reached only about 25.3%, so the
+  straps were narrowed to 9 um.
 
 The plan of these rows is one file for both levels (flow/common/fill_plan.tcl), and the
 top's grid stage stops if any TopMetal2 strap over a partition leaves its rows. The top

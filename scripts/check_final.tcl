@@ -261,30 +261,43 @@ set scan_spares [lmap inst $spare_flops {
 verdict [expr {![llength $used_outputs] && ![llength $scan_spares]}] spares:scan \
     "[llength $scan_spares] scan flops among the spares, [llength $used_outputs] outputs in use[first_few [concat $scan_spares $used_outputs]]"
 
-# Spares are joined by routing, so reach is the Manhattan distance between cell centres.
-# The straight distance is printed beside it.
+# Spares are joined by routing, so reach is the Manhattan distance between cell centres,
+# and every kind of spare cell must be within it: a group that legalization scattered
+# leaves flops far from some of its gates. The straight distance to the nearest spare
+# flop is printed beside it.
+set places [dict create]
+foreach inst $spare_cells {
+    dict lappend places [[$inst getMaster] getName] [centre [$inst getBBox]]
+}
 set points [lmap inst $spare_flops {centre [$inst getBBox]}]
 set farthest 0.0
 set farthest_straight 0.0
 set farthest_name ""
+set farthest_kind ""
 foreach inst $flops {
     lassign [centre [$inst getBBox]] x y
-    set nearest inf
+    dict for {kind kind_places} $places {
+        set nearest inf
+        foreach point $kind_places {
+            lassign $point px py
+            set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+            set farthest_kind $kind
+        }
+    }
     set nearest_straight inf
     foreach point $points {
         lassign $point px py
-        set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
         set nearest_straight [expr {min($nearest_straight, hypot($x - $px, $y - $py))}]
-    }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name [$inst getName]
     }
     set farthest_straight [expr {max($farthest_straight, $nearest_straight)}]
 }
 verdict [expr {[llength $flops] && [llength $points] && $farthest <= [um $target_reach]}] spares:reach \
-    [format "%d flops, farthest %s um Manhattan from a spare flop (%s um straight), %s" \
-    [llength $flops] [microns $farthest] [microns $farthest_straight] $farthest_name]
+    [format "%d flops, %d kinds of spare cell, farthest %s um Manhattan from a %s (%s um straight from a spare flop), %s" \
+    [llength $flops] [dict size $places] [microns $farthest] $farthest_kind [microns $farthest_straight] $farthest_name]
 
 # PLACEMENT AND PINS
 if {$level eq "partition"} {

@@ -2,7 +2,7 @@
 # The top's TopMetal2 pairs in partition coordinates. The pair grid is symmetric about
 # the die's centre line, so the same rows hold for the R0 and the MX placements.
 set ::tm2_pair_offset 2.15          ;# um, lower edge of the first pair
-set ::tm2_pair_height 23.0          ;# um, two 10 um straps 3 um apart
+set ::tm2_pair_height 23.0          ;# um, two 9 um straps 5 um apart
 set ::tm2_pair_pitch 51.06
 
 # PARTITION FILL KEEP-OUTS

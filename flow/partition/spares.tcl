@@ -70,11 +70,18 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flops farther than the reach from every spare flop, with that distance, by cell centers.
-proc flops_out_of_reach {spare_flops} {
+# Flops farther than the reach from the nearest spare cell of some kind, with that
+# distance, by cell centers. A group scattered by legalization shows here.
+proc flops_out_of_reach {} {
     set block [ord::get_db_block]
     set reach [expr {round($::spare_reach * [$block getDbUnitsPerMicron])}]
-    set points [lmap flop $spare_flops {inst_center $flop}]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match spare* [$inst getName]] && ![string match sg13g2_tie* $name]} {
+            dict lappend places $name [inst_center $inst]
+        }
+    }
     set far {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -83,13 +90,17 @@ proc flops_out_of_reach {spare_flops} {
             continue
         }
         lassign [inst_center $inst] x y
-        set nearest inf
-        foreach point $points {
-            lassign $point px py
-            set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+        set worst 0
+        dict for {kind points} $places {
+            set nearest inf
+            foreach point $points {
+                lassign $point px py
+                set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+            }
+            set worst [expr {max($worst, $nearest)}]
         }
-        if {$nearest > $reach} {
-            lappend far [list $inst $nearest]
+        if {$worst > $reach} {
+            lappend far [list $inst $worst]
         }
     }
     return $far
@@ -116,7 +127,7 @@ for {set row 0} {$row < $rows} {incr row} {
 # Legalizing moves a group that fell on a crowded spot, so reach is checked on legal
 # places. Flops beyond it get a group of their own, the farthest first.
 detailed_placement
-while {[llength [set far [flops_out_of_reach $spare_flops]]]} {
+while {[llength [set far [flops_out_of_reach]]]} {
     set farthest [lindex [lsort -real -decreasing -index 1 $far] 0 0]
     lassign [inst_center $farthest] x y
     lappend spare_flops [add_spare_group $index $x $y]

@@ -4,6 +4,19 @@ set final [file dirname $env(DEF)]
 set reports [file dirname $env(RESULT)]/reports
 file mkdir $final $reports
 
+# ROUTING BLOCKAGES
+# The TopMetal1 blockages of the partitions' fill bands served the routing alone.
+set blockages 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1"} {
+        odb::dbObstruction_destroy $obstruction
+        incr blockages
+    }
+}
+if {$blockages != 16} {
+    error "final: $blockages TopMetal1 blockages found, 16 expected"
+}
+
 # FILLER
 # Plain fill cells only: the decap went in before routing.
 filler_placement $::fill_cells

@@ -201,7 +201,12 @@ set split 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top
-        || [$box xMin] >= $channel_low || [$box xMax] <= $east_x} {
+        || [$box xMax] <= $channel_low || [$box xMin] >= $east_x} {
+        continue
+    }
+    if {[$box xMin] >= $channel_low && [$box xMax] <= $east_x} {
+        odb::dbRow_destroy $row
+        incr split
         continue
     }
     set name [$row getName]
@@ -211,13 +216,17 @@ foreach row [$block getRows] {
     set x_low [$box xMin]
     set x_high [$box xMax]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL \
-        [expr {($channel_low - $x_low) / $site_width}] $site_width
-    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL \
-        [expr {($x_high - $east_x) / $site_width}] $site_width
+    if {$x_low < $channel_low} {
+        odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL \
+            [expr {($channel_low - $x_low) / $site_width}] $site_width
+    }
+    if {$x_high > $east_x} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL \
+            [expr {($x_high - $east_x) / $site_width}] $site_width
+    }
     incr split
 }
-puts "spine rows split at the centre channel: $split"
+puts "spine rows cut at the centre channel: $split"
 
 # PORT THROATS
 # Found from the partition's own signal pins, so a new abstract moves the regions with it.

@@ -33,10 +33,18 @@ set y_low [[outline u_part0] yMax]
 set y_high [[outline u_part2] yMin]
 set reach [expr {$::spare_reach * $dbu}]
 set step [expr {round($reach * $::spare_slack)}]
+# The spine has no rows across the centre channel, so no group is put there; the flops
+# that such a place would have reached take groups of their own below.
+set channel_low [[outline u_part0] xMax]
+set channel_high [[outline u_part1] xMin]
+set group_half [expr {round($::spare_group_half * $dbu)}]
 set sites {}
 for {set row 0} {$y_low + ($row - 1) * $step < $y_high} {incr row} {
     set y [expr {min($y_low + $row * $step, $y_high)}]
     for {set x [expr {$x_low + ($row % 2) * $step}]} {$x - $step < $x_high} {incr x [expr {2 * $step}]} {
+        if {$x > $channel_low - $group_half && $x < $channel_high + $group_half} {
+            continue
+        }
         foreach flop $flops {
             if {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y) <= $step} {
                 lappend sites [list $x $y]
@@ -75,9 +83,18 @@ proc spare_group {index x y} {
             incr loads
         }
     }
+    # side by side on one row, so that legalization moves the group as a whole
+    set width 0
     foreach inst $cells {
-        place_near $inst $x $y
+        incr width [[$inst getMaster] getWidth]
+    }
+    set left [expr {$x - $width / 2}]
+    foreach inst $cells {
+        set master [$inst getMaster]
+        $inst setLocation $left [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
+        incr left [$master getWidth]
     }
     return $cells
 }
@@ -128,17 +145,20 @@ detailed_placement
 
 # Legalizing moves groups off crowded spots, so reach is checked on legal places. A flop
 # beyond it gets a group of its own, the farthest first.
-proc spare_flop_places {} {
-    set places {}
+# Reach counts to every kind of spare cell, so a group that legalization scattered
+# shows too.
+proc spare_places {} {
+    set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $::plain_flop} {
-            lappend places [middle [$inst getBBox]]
+        set name [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]] && $name ne $::spare_tie} {
+            dict lappend places $name [middle [$inst getBBox]]
         }
     }
     return $places
 }
 while {1} {
-    set places [spare_flop_places]
+    set places [spare_places]
     set farthest ""
     set farthest_distance $reach
     foreach inst [$block getInsts] {
@@ -146,13 +166,17 @@ while {1} {
             continue
         }
         lassign [middle [$inst getBBox]] x y
-        set nearest inf
-        foreach place $places {
-            set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+        set worst 0
+        dict for {kind points} $places {
+            set nearest inf
+            foreach place $points {
+                set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+            }
+            set worst [expr {max($worst, $nearest)}]
         }
-        if {$nearest > $farthest_distance} {
+        if {$worst > $farthest_distance} {
             set farthest [list $x $y]
-            set farthest_distance $nearest
+            set farthest_distance $worst
         }
     }
     if {$farthest eq ""} {
@@ -160,7 +184,7 @@ while {1} {
     }
     lappend spare_instances {*}[spare_group [llength $group_sites] {*}$farthest]
     lappend group_sites $farthest
-    puts [format "spares: a group added at a flop %.1f um from the nearest" [expr {$farthest_distance / $dbu}]]
+    puts [format "spares: a group added at a flop %.1f um from the nearest spare of some kind" [expr {$farthest_distance / $dbu}]]
     detailed_placement
 }
 global_connect
@@ -216,6 +240,22 @@ if {$decap_percent < $::decap_least} {
     error "decap: [format %.2f $decap_percent]% of the standard cells, the least is $::decap_least%"
 }
 check_placement -verbose
+
+# PARTITION RINGS
+# A partition's abstract leaves TopMetal1 open in its fill band for the top's trunks
+# beside it. Top signals keep out of that band, so the routing stages block it; the final
+# stage takes the blockages out again.
+source flow/common/fill_plan.tcl
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set band [expr {round($::fill_band_topmetal1 * $dbu)}]
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set box [outline $name]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach ring [list [list $x1 $y1 $x2 [expr {$y1 + $band}]] [list $x1 [expr {$y2 - $band}] $x2 $y2] \
+        [list $x1 $y1 [expr {$x1 + $band}] $y2] [list [expr {$x2 - $band}] $y1 $x2 $y2]] {
+        odb::dbObstruction_create $block $tm1 {*}$ring
+    }
+}
 
 # GLOBAL ROUTE
 # Crowded Metal2 slows detailed routing, so it keeps most of its room for pin access.

@@ -133,28 +133,83 @@ if {[llength $outside]} {
 puts "grid: every TopMetal2 strap over a partition lies in its pair rows"
 
 # CHIP GRID TAPS
-# Three taps a rail on each of the north and south edges, over the three trunks, on the
-# outermost TopMetal2 strap of the rail. They are the supply pins of the block and the
-# power sources of the drop analysis.
+# Three taps a rail on each of the north and south edges, over the three trunks. They are
+# the supply pins of the block and the power sources of the drop analysis. At each edge
+# one rail's strap is outermost; the other rail's taps lie on the inner strap, so the
+# outer strap is cut there and a finger of the inner rail runs out to the edge. Every tap
+# reaches the die edge, where the chip grid joins it.
 set tech [ord::get_db_tech]
 set top_layer [$tech findLayer $::supply_layer]
 set tap_length $::tap_length
+set clearance $::tap_clearance
+proc um_box {layer x1 y1 x2 y2} {
+    list $layer [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
+}
+# Cuts a rail's shapes on a layer out of a box: stripes keep what lies outside it, and
+# vias inside it go.
+proc cut_rail {net layer x1 y1 x2 y2} {
+    set cut 0
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire xMax] <= $x1 || [$wire xMin] >= $x2 || [$wire yMax] <= $y1 || [$wire yMin] >= $y2} {
+                continue
+            }
+            if {[$wire isVia]} {
+                odb::dbSBox_destroy $wire
+                incr cut
+                continue
+            }
+            if {[$wire getTechLayer] ne $layer} {
+                continue
+            }
+            set pieces {}
+            if {[$wire xMin] < $x1} {
+                lappend pieces [list [$wire xMin] [$wire yMin] $x1 [$wire yMax]]
+            }
+            if {[$wire xMax] > $x2} {
+                lappend pieces [list $x2 [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+            set shape_type [$wire getWireShapeType]
+            odb::dbSBox_destroy $wire
+            foreach piece $pieces {
+                odb::dbSBox_create $swire $layer {*}$piece $shape_type
+            }
+            incr cut
+        }
+    }
+    return $cut
+}
 set taps {}
-foreach net_name {VDD VSS} rail {0 1} {
+set die_top [expr {round($die_height * $dbu)}]
+foreach net_name {VDD VSS} rail {0 1} other {VSS VDD} {
     set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
     set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set south [expr {$strap_edge + $rail * ($strap_width + $strap_gap)}]
     set north [expr {$strap_edge + ($strap_count - 1) * $strap_pitch + $rail * ($strap_width + $strap_gap)}]
-    foreach y_low [list $south $north] {
+    foreach y_low [list $south $north] edge {south north} {
+        set inner [expr {($edge eq "south") == ($rail == 1)}]
         foreach trunk $trunks {
             set x [expr {$trunk + $rail * ($trunk_width + $trunk_gap) + $trunk_width / 2}]
             set y [expr {$y_low + $strap_width / 2}]
+            if {$inner} {
+                set outer_low [expr {$edge eq "south" ? $y_low - $strap_gap - $strap_width : $y_low + $strap_width + $strap_gap}]
+                lassign [um_box $top_layer [expr {$x - $tap_length / 2 - $clearance}] $outer_low \
+                    [expr {$x + $tap_length / 2 + $clearance}] [expr {$outer_low + $strap_width}]] layer x1 y1 x2 y2
+                if {![cut_rail [$block findNet $other] $layer $x1 $y1 $x2 $y2]} {
+                    error "grid: no $other strap to cut beside the $net_name tap at $x $y"
+                }
+            }
+            if {$edge eq "south"} {
+                set finger [um_box $top_layer [expr {$x - $tap_length / 2}] 0 [expr {$x + $tap_length / 2}] [expr {$y_low + $strap_width}]]
+            } else {
+                set finger [um_box $top_layer [expr {$x - $tap_length / 2}] $y_low [expr {$x + $tap_length / 2}] $die_height]
+            }
+            odb::dbSBox_create $swire {*}$finger [[lindex [$swire getWires] 0] getWireShapeType]
             set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $top_layer \
-                [expr {round(($x - $tap_length / 2) * $dbu)}] [expr {round($y_low * $dbu)}] \
-                [expr {round(($x + $tap_length / 2) * $dbu)}] [expr {round(($y_low + $strap_width) * $dbu)}]
+            odb::dbBox_create $bpin {*}$finger
             $bpin setPlacementStatus FIRM
             lappend taps [format "%s %s %.2f %.2f" $net_name $::supply_layer $x $y]
         }

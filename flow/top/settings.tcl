@@ -55,11 +55,12 @@ set ::trunk_gap 4.0
 set ::spine_strap_width 6.0
 set ::spine_strap_gap 4.0
 set ::spine_strap_pitch 100.0       ;# about; made to fit the trunk spacing
-set ::strap_width 10.0
-set ::strap_gap 3.0                 ;# leaves each partition room for TopMetal2 fill between the pairs
+set ::strap_width 9.0
+set ::strap_gap 5.0                 ;# the wide-metal spacing; a 23 um pair leaves the partitions room for fill
 set ::strap_pitch 50.0              ;# about; made to fit the die height
 set ::strap_edge 2.15               ;# the same at the north edge, so the pairs are symmetric
 set ::tap_length 20.0
+set ::tap_clearance 5.0             ;# um from a tap's finger to the cut strap of the other rail
 
 # PLACEMENT
 set ::place_density 0.60
@@ -98,6 +99,7 @@ set ::spare_tie sg13g2_tielo
 set ::spare_tie_fanout 8
 set ::spare_reach 150.0             ;# um, farthest flop from a group
 set ::spare_slack 0.9               ;# share of the reach that the lattice spends, for legalization
+set ::spare_group_half 20.0          ;# um, about half a group's row width
 set ::antenna_diode sg13g2_antennanp
 set ::decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set ::decap_share 0.055

@@ -147,7 +147,7 @@ $(TOP_REPAIRED): $(TOP_DIR)/7_repair.stamp
 	  $(call layout,flow/top/repair.tcl,$(TOP_DIR)/7_repair.log)
 
 $(TOP_DIR)/8_global_route.stamp: FORCE | $(TOP_REPAIRED)
-	$(call stamp,$@,$(TOP_REPAIRED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/global_route.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_REPAIRED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/global_route.tcl flow/common/fill_plan.tcl,$(PNR_VERSION))
 $(TOP_GLOBAL_ROUTE): $(TOP_DIR)/8_global_route.stamp
 	SOURCE=$(TOP_REPAIRED) SDC=$(TOP_SDC) RESULT=$@ $(CORNER_ENV) \
 	  $(call layout,flow/top/global_route.tcl,$(TOP_DIR)/8_global_route.log)
