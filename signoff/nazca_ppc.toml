@@ -96,8 +96,8 @@ reason = "held stable while the request or acknowledge level that qualifies them
 # POWER
 [power]
 workload = "+case=workload +workload"
-sources.VDD = [["TopMetal2", 15.00, 7.15], ["TopMetal2", 2053.56, 7.15], ["TopMetal2", 4092.12, 7.15], ["TopMetal2", 15.00, 1794.25], ["TopMetal2", 2053.56, 1794.25], ["TopMetal2", 4092.12, 1794.25]]
-sources.VSS = [["TopMetal2", 45.00, 20.15], ["TopMetal2", 2083.56, 20.15], ["TopMetal2", 4122.12, 20.15], ["TopMetal2", 45.00, 1807.25], ["TopMetal2", 2083.56, 1807.25], ["TopMetal2", 4122.12, 1807.25]]
+sources.VDD = [["TopMetal2", 15.00, 6.65], ["TopMetal2", 2053.56, 6.65], ["TopMetal2", 4092.12, 6.65], ["TopMetal2", 15.00, 1793.75], ["TopMetal2", 2053.56, 1793.75], ["TopMetal2", 4092.12, 1793.75]]
+sources.VSS = [["TopMetal2", 45.00, 20.65], ["TopMetal2", 2083.56, 20.65], ["TopMetal2", 4122.12, 20.65], ["TopMetal2", 45.00, 1807.75], ["TopMetal2", 2083.56, 1807.75], ["TopMetal2", 4122.12, 1807.75]]
 
 # FAULTS FOR THE OWN CHECKS
 # Each damages a copy of the routed build, so each is planted only at a release. The
