@@ -95,7 +95,7 @@ foreach net_name {VDD VSS} {
 
 # TAPS
 # Six supply pins a rail on TopMetal2, three on the north edge and three on the south,
-# one over each trunk zone.
+# one over each trunk zone, each reaching the die edge where the chip grid joins it.
 foreach net_name {VDD VSS} {
     set bterm [$block findBTerm $net_name]
     set north {}
@@ -113,9 +113,9 @@ foreach net_name {VDD VSS} {
                 }
                 if {[[$box getTechLayer] getName] ne $target_supply_layer || $zone eq ""} {
                     incr stray
-                } elseif {[$box yMax] - [$die yMin] < [um 30]} {
+                } elseif {[$box yMin] == [$die yMin] && [$box yMax] - [$die yMin] < [um 30]} {
                     lappend south $zone
-                } elseif {[$die yMax] - [$box yMin] < [um 30]} {
+                } elseif {[$box yMax] == [$die yMax] && [$die yMax] - [$box yMin] < [um 30]} {
                     lappend north $zone
                 } else {
                     incr stray
