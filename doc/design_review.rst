@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice against the statement of work by reviewers who had
 no part in it, working concrete cases by hand. The first review found DR-1 to
 DR-13, and the plan was fixed before any design work. The second review found
-SR-1 to SR-5; the specification settles each. Every row names the bench run
+SR-1 to SR-5; the specification settles each. A third review, of the changes made to
+close the block for hand-off (more top scan chains, the partitions' fill kept clear of
+the top, the TopMetal2 pairs, the spine's rows at the channel and the spare lattice),
+found CR-1 to CR-7. Every row names the bench run
 or flow run that covers it. Bench runs are named by their ``+case`` argument.
 
 First review
@@ -87,4 +90,32 @@ SR-5  A late repeat after the expected index       serious  The difference from 
       wraps is taken as a huge gap; tag rules               read as a signed 16-bit number, tags count
       conflict with index rules.                            on modulo 64 across cycles, and one rule
                                                             covers both.
+===== ============================================ ======== =============================================== =========================
+
+Review of the closure changes
+-----------------------------
+
+===== ============================================ ======== =============================================== =========================
+case  failing case                                 severity fix                                             covered by
+===== ============================================ ======== =============================================== =========================
+CR-1  A spare group placed on a lattice point in   serious  No group in the channel; a group's cells side   make check-final:
+      the centre channel, which has no rows, was            by side on one row; reach counts to every       ``spares:reach`` of every
+      scattered over 2,400 um: flops 186 to 209             kind of spare cell, and a flop out of reach     kind of spare cell
+      um from its buffer, inverter and mux.                 of any kind gets a group.
+CR-2  TopMetal2 straps 10 um wide, 3 um apart      serious  9 um straps 5 um apart; the 23 um pair and      sign-off drc of the top
+      break the wide-metal spacing TM2.bR                   the partitions' corridors stay.
+      (5 um).
+CR-3  The taps on the inner strap of each edge     serious  The outer strap is cut beside each such tap,    top floorplan check
+      sit behind the other rail's strap, and                and a 20 um finger of the tap's rail runs to    ``taps``: every tap
+      TopMetal2 is the top metal: the chip                  the die edge.                                   reaches the die edge;
+      grid cannot reach them.                                                                               sign-off ir and lvs
+CR-4  A top signal runs on TopMetal1 1.32 um       serious  The top's routing stages block each             make check-final:
+      inside a partition, in the band its                   partition's TopMetal1 band for signals.         ``TOP WIRES``
+      abstract leaves open for the trunks.
+CR-5  Rows lying wholly in the channel keep via    minor    Those rows are removed as well.                 top floorplan log
+      walls at both channel mouths.
+CR-6  The interface specification names a wrong    minor    Sentence corrected.                             review of the stitch log
+      end for chain 26.
+CR-7  A partition flop is 150.54 um from the       minor    Reach of every kind of spare cell, as CR-1.     make check-final
+      nearest spare nand2.
 ===== ============================================ ======== =============================================== =========================

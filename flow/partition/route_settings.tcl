@@ -29,10 +29,11 @@ set ::hold_margin 0.1               ;# hold into the SRAMs at the fast corner
 set ::shift_setup_margin 0.3        ;# raw reset to every flop in shift, which routing slows
 
 # PORT BUFFERS
-# Loads that may sit on an input port's own net: buffers, the hold repair's delay cells
-# (buffers too) and port registers. Any other load gets a port buffer ahead of the net's
-# loads.
-set ::port_safe_loads {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1|s?dfrbpq_[0-9]+)$}
+# Loads that may sit on an input port's own net: buffers and the hold repair's delay
+# cells, which are buffers too. A port register is not among them: the sign-off wants a
+# buffer between it and the port, and most ports have the hold repair's delay cell there
+# already. Any other load gets a port buffer ahead of the net's loads.
+set ::port_safe_loads {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$}
 
 # ANTENNAS
 set ::antenna_diode sg13g2_antennanp
