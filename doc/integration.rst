@@ -1,56 +1,537 @@
 Integration notes
 =================
 
-These notes are for the owner of the base-call chip who places two nazca-ppc
-blocks, one for each flow-cell surface.
+nazca-ppc is the phasing and prephasing corrector of the base-call chip. The chip
+carries two of these blocks, one for each flow-cell surface. Each block takes cluster
+intensities from the image-analysis block on its west edge, exchanges history records
+with the DMA engine across the die and sends its calls out of its east edge. These notes
+are for the chip's integration owner. Every view named here is written by ``make
+views``. Ports and registers are specified in the interface specification, and the
+floorplan and clocking in the specification.
+
+Both levels are signed off on the layout built from ``6436858``. The partition's whole
+sign-off on the sources of ``6436858`` ended SIGNOFF PASS with 29 checks, and the top's on
+``637f83f``, whose later commits changed no layout input, ended SIGNOFF PASS with 30
+checks (run record "Top sign-off, first whole runs", section Both levels on the layout of
+6436858). The own checks, flat timing, the kit's full deck and the hand-off views below
+were run on the same build. Figures below name the run they come from, and the tapeout
+checklist holds them against the limits. A review of those changes then asked for the fixes of
+``965d3f8`` and ``28d9e2d`` (design review, CR-1 to CR-7: taps that reach the die edge,
+9 um straps 5 um apart, whole spare groups, top wires kept out of the partitions' bands,
+a buffer at every input port). The sign-off of the layout with them is recorded in the
+run records after those commits; the figures here remain those of ``6436858``.
 
 Neighbours and streams
 ----------------------
 
-* The image-analysis block sits beside the west edge and drives the intensity
-  port. It numbers clusters on without restarting at a chemistry-cycle
-  boundary, so the batch tag counts on modulo 64.
-* The DMA engine drives the load port and takes the drain port. It must move
-  one record a cycle each way at full rate. Its load stream is the records of
-  every batch in index order, and it must not wait for the block's drain of a
-  batch before offering the next batch's first records: the block orders the
-  two itself.
-* The call sink on the east edge should keep ``call_ready`` high. Backpressure
-  there is allowed but slows intake.
-* At the end of a run, software writes COMMAND.close, waits for
-  STATUS.drained, and resets the core before the next run.
+* The image-analysis block drives the intensity port. It numbers clusters from 0 after
+  each core reset and does not restart at a chemistry-cycle boundary, so the batch tag
+  counts on modulo 64.
+* The DMA engine drives the load port and takes the drain port. At full rate it moves
+  one record a cycle each way. Its load stream holds the records of every batch in index
+  order, from index 0 after each core reset. It must not wait for the drain of a batch
+  before it offers the next batch's first records, because the block orders the two
+  itself.
+* The blank slots of the closing pass read and write records like any other slot, so
+  the DMA keeps loading and draining until STATUS.drained is set.
+* The call sink on the east edge should hold ``call_ready`` high. Backpressure there is
+  allowed but slows intake.
+
+Placement
+---------
+
+The block is a rectangle of 4,137.12 x 1,814.40 um (7.5064 mm2, the outline at RTL
+freeze), with its origin at the southwest corner. The four partitions sit 2 x 2 around
+a spine 400.68 um high, with 60 um margins on the west and east and a 60 um channel
+between the columns. Pins lie only where no partition is behind the edge:
+
+=====  ================================================  ==============  ===============================
+edge   ports                                             layers          stretch
+=====  ================================================  ==============  ===============================
+west   ``in_*``, ``load_*``, ``core_rst_n``              Metal3, Metal5  y = 706.86 to 1,107.54 um
+east   ``drain_*``, ``call_*``                           Metal3, Metal5  y = 706.86 to 1,107.54 um
+north  ``csr_*``, ``reg_clk``, ``reg_rst_n``             Metal2, Metal4  x = 2,038.56 to 2,098.56 um
+south  ``scan_en``, ``test_mode``, ``scan_in``,          Metal2, Metal4  x = 2,038.56 to 2,098.56 um
+       ``scan_out``
+south  ``core_clk``                                      Metal2          x = 30.24 um (southwest corner)
+=====  ================================================  ==============  ===============================
+
+The west and east stretches are the spine and the north and south stretches the centre
+channel. The LEF gives the place of every pin.
+
+Orientation
+~~~~~~~~~~~
+
+Both instances keep their west edge toward the image-analysis block, so each is placed
+R0 or MX:
+
+===========  ================  ==============  =============  ===========  ===================  ===========
+orientation  intensity, load   drain, calls    register port  test ports   ``core_clk``         use
+===========  ================  ==============  =============  ===========  ===================  ===========
+R0           west              east            north          south        southwest corner     allowed
+MX           west              east            south          north        northwest corner     allowed
+MY           east              west            north          south        southeast corner     not here
+R180         east              west            south          north        northeast corner     not here
+R90          south             north           west           east         southeast corner     not allowed
+R270         north             south           east           west         northwest corner     not allowed
+===========  ================  ==============  =============  ===========  ===================  ===========
+
+MY and R180 turn the intensity and load pins away from the image-analysis block, whose
+3.2 ns budget is set for an adjacent neighbour. A quarter turn (R90, R270 and their
+mirrors) puts the block's rows and routing directions across the chip's. Two instances
+stacked north and south, one of them in MX, face each other with either both register
+ports or both sets of test ports.
+The strap pairs of the grid are symmetric about the block's centre line, and so are the
+partitions' fill corridors, so MX changes no timing and no drop. It does swap the rails
+of the tap rows (Power).
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+The block's GDS is filled up to its outline. The top's fill grids start at the die
+origin and keep away only from the block's own shapes. We measured the filled GDS of the
+build of ``6436858`` with a KLayout script. Fill on Activ and Metal1 to Metal5 reaches
+the south edge, and on the other edges lies at the outline or at most 2.32 um inside it,
+except Activ fill on the west edge, where the margin's cells come first. The TopMetal2
+straps end on the west and east edges. A few shapes stand beyond the outline, so the
+GDS spans x = -0.24 to 4,137.36 um and y = -0.63 to 1,815.03 um:
+
+* NWell and pSD of the row ends, by up to 0.24 um, along the whole west edge and along
+  the spine on the east edge (y = 706.47 to 1,107.93 um).
+* In the west margin (x = 0 to 58.56 um), the rows on the south and north edges. Their
+  Metal1 rail stands out by half its width (0.22 um), their Activ, contacts and pSD by
+  up to 0.18 um, and the via stack that joins each rail to the margin's TopMetal1 trunk
+  (x = 32.00 to 58.00 um) by 0.10 to 0.31 um on Metal2 to Metal5 and 0.63 um on
+  TopMetal1.
+
+The chip keeps the distances below, taken from the kit's fill rules that the block's own
+fill follows. Where a shape stands beyond the outline they count from that shape:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - layer
+     - block shapes at the outline
+     - chip keeps off the outline
+   * - rows and cells
+     - rows with their Metal1 rails and NWell reach the west and east edges, and in the
+       west margin the south and north edges
+     - rows stop 1.0 um short of the west and east edges and one row (3.78 um) short of
+       the north and south edges, the halo that the top keeps around its partitions
+   * - Activ
+     - fill at the south and north edges and 2.32 um inside the east edge, NWell on the
+       west and east edges
+     - 1.0 um for fill (AFil.d from NWell, AFil.b 0.42 um from fill)
+   * - Metal1 to Metal5
+     - fill at the outline or within 1.48 um of it, the signal pins
+     - 0.42 um for fill and for wires that run along the edge (MFil.b, MFil.c), with
+       chip wires meeting the pins end-on
+   * - TopMetal1
+     - no fill; wires 2.0 um inside the west and east edges and 0.86 um inside the south
+       edge, and the west margin's via stacks across the south and north edges
+     - 3.0 um for fill (TM1Fil.c)
+   * - TopMetal2
+     - straps end on the west and east edges and lie 2.15 um inside the north and south
+       edges
+     - 3.0 um from the straps for fill (TM2Fil.c), with chip wires reaching the block
+       only at the taps
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+No layer over the block is free for the chip. The spine and margins route signals on
+Metal1 to TopMetal1, the partitions occupy Metal1 to TopMetal1 over their whole outline,
+and TopMetal2 carries the block's grid across the full width, with the partitions'
+TopMetal2 fill between the strap pairs. Chip wires go around the block and reach it
+only at its pins and taps.
+
+Fill near and over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip adds no fill inside the outline on any layer. The block was signed off with its
+own fill, and each partition inside it is the partition's signed-off GDS. The partition
+keeps its fill out of a band along its outline (1.5 um on Metal1 to Metal5, 3.5 um on
+TopMetal1) and out of corridors over the top's TopMetal2 pairs, so the top's fill leaves
+it as it is. ``make partition-xor`` found no difference on any of 56 layers between the
+partition cell in the top's filled GDS and the partition's own GDS (build of
+``6436858``, run record "Partition fill kept clear of the top"). The top's own area has
+no TopMetal1 or TopMetal2 fill, since the grid alone meets those densities. Near the
+outline the chip's fill keeps the distances of the table above.
+
+The kit's window rules (M3Fil.h, for example, asks for 25% of Metal3 in any 800 x 800 um
+window) were met on the block's die alone. The kit's full deck without its extra rules
+found no fill spacing or density fault on the merged, filled GDS of the same build. A
+window that straddles the outline also holds chip area and is left to the chip's DRC.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, fed from the chip grid on TopMetal2 and
+nowhere else. The block's grid spans the die with 36 TopMetal2 pairs at a pitch of
+51.06 um, each a 9 um VDD strap and a 9 um VSS strap 5 um apart. The first pair starts
+2.15 um from the south edge and the last ends 2.15 um from the north edge. Each rail has
+six taps, three on the south edge and three on the north, over the TopMetal1 trunks in
+the west margin, the centre channel and the east margin. A tap is a 20 um wide TopMetal2
+pin that runs from the die edge to its rail's strap. On the south edge VDD's strap is
+the outer one, and VSS's taps cross it through 30 um cuts; on the north edge the roles
+swap. Every tap therefore meets the chip grid at the block's edge. Strap centres of the
+taps, from ``build/top/power_taps.txt``:
+
+=====  ==========  ===========  ===========  =========
+net    x (um)      y (um), R0   y (um), MX   layer
+=====  ==========  ===========  ===========  =========
+VDD    15.00       6.65         1,807.75     TopMetal2
+VDD    2,053.56    6.65         1,807.75     TopMetal2
+VDD    4,092.12    6.65         1,807.75     TopMetal2
+VDD    15.00       1,793.75     20.65        TopMetal2
+VDD    2,053.56    1,793.75     20.65        TopMetal2
+VDD    4,092.12    1,793.75     20.65        TopMetal2
+VSS    45.00       20.65        1,793.75     TopMetal2
+VSS    2,083.56    20.65        1,793.75     TopMetal2
+VSS    4,122.12    20.65        1,793.75     TopMetal2
+VSS    45.00       1,807.75     6.65         TopMetal2
+VSS    2,083.56    1,807.75     6.65         TopMetal2
+VSS    4,122.12    1,807.75     6.65         TopMetal2
+=====  ==========  ===========  ===========  =========
+
+Current
+~~~~~~~
+
+The top's sign-off (``637f83f``) measured 140.8 mW for the block at the workload, which
+is full-rate streaming with a bank drain and reload running. Its power check runs at the
+typical corner (1.20 V) and counts each partition at its own run's 25.44 mW (partition
+sign-off, ``6436858``). Per block, and so per rail:
+
+===========================  ========  ============
+power                        mW        mA per rail
+===========================  ========  ============
+workload                     140.8     117.3
+1.25 times the workload      176.0     146.6
+===========================  ========  ============
+
+The chip carries two blocks, so its grid feeds twice this. How the current of a rail
+divides among its six taps was not recorded.
+
+IR drop
+~~~~~~~
+
+The block's limit is 2% per rail at 1.25 times the workload power. Static drop scales
+with current, so the levels share 1.6% at the workload power:
+
+===========================================  ========  ==========  ===========================
+share                                        limit     measured    run
+===========================================  ========  ==========  ===========================
+top: taps to partition pins and top cells,   1.3%      0.469%      top sign-off, ``637f83f``
+at the workload
+partition: its pins to its cells, at the     0.3%      0.038%      partition sign-off,
+workload                                                           ``6436858``
+block: both levels summed, at 1.25 times     2%        0.633%      ``make ir-total`` on the
+the workload                                                       two runs
+===========================================  ========  ==========  ===========================
+
+The top's figure is that of VDD, and VSS drops 0.455%. The top's run fed the taps of the
+table above, and the partition's run its own TopMetal1 supply pins.
+
+The analysis holds every tap at the full supply, so the block's 2% starts at the taps.
+The chip grid must bring the supply to all six taps of a rail at one potential. Its own
+drop up to the taps is the chip's budget and is not part of the block's 2%.
 
 Clocks
 ------
 
-Port budgets count from the mean arrival of ``core_clk`` at the block's port
-registers, not from the clock pin. The neighbours must therefore be timed to a
-clock that arrives at that mean latency. In the build of commit ``ef3deb7`` the
-registers' and SRAMs' clocks arrive between 2.92 and 3.54 ns after the core_clk pin at
-the slow corner, with derates (``make top-clock-report``), and the top's own registers
-between 3.14 and 3.33 ns; the plan's budget is 4.6 ns (3.0 ns top trunk and 1.6 ns partition
-tree). Figures per corner follow with the release views.
+``core_clk`` enters on the south edge at x = 30.24 um, in the west margin (the
+southwest corner). Its trunk runs north in the west margin to the spine, east along the
+spine to the centre and through a balanced H to the partitions' clock pins
+(specification, Clocking). The chip's tree takes the pin as a sink with the block's
+insertion delay behind it. Arrivals after the ``core_clk`` pin:
 
-The raw ``core_rst_n`` must reach every flop within 7.0 ns of the port in shift mode,
-where the test bypass passes it straight on. The block takes 3.0 ns of that to each
-partition's pin and 4.0 ns inside the partition; ``make flat-timing`` times it end to
-end.
+=======  ====================================================  ============  =======================================
+corner   measure                                               ns            run
+=======  ====================================================  ============  =======================================
+slow     every flop and SRAM clock pin, flat, earliest to      2.92 to 3.53  ``make top-clock-report``, build of
+         latest (insertion 3.532 ns, skew 0.617 ns)                          ``6436858``
+slow     the partitions' flops and SRAMs                       2.92 to 3.53  same
+slow     the top's own registers                               3.09 to 3.29  same
+slow     mean arrival at the top's registers                   3.200         top sign-off, ``637f83f``
+typical  mean arrival at the top's registers                   2.069         same
+fast     mean arrival at the top's registers                   1.442         same
+slow     latest, partitions timed through their views          3.53          flow of the build of ``6436858``
+                                                                             (``build/top/10_final.log``)
+fast     earliest, partitions timed through their views        1.18          same
+=======  ====================================================  ============  =======================================
 
-The constraints of the hand-off (``make views``) source the sign-off's helper for the
-mean clock arrival, which an integration flow must provide or replace by the published
-latency.
+The limits are 5.1 ns of insertion and 0.8 ns of skew. The earliest pin is the clock of
+an SRAM in ``u_part2``, because each SRAM clock leads its capture flops, by 0.522 to
+0.557 ns at the slow corner in the flow of the same build. The report finds 60 register
+clock pins that no clock reaches. These are the top's spare flops, whose clocks are
+tied. The partitions' spare flops are on the clock tree and counted. ``make views``
+measures the early and late arrival of each clock at its reference register for every
+corner on the routed top and writes them into the stand-alone constraints (Views).
 
-``reg_clk`` is asynchronous to ``core_clk``. The register port is timed
-against ``reg_clk`` with a 9 ns budget each way.
+Port budgets count from the mean arrival of ``core_clk`` at the top's own registers,
+taken at the register nearest that mean, not from the clock pin. The sign-off checks
+that the port registers lie near it. The neighbours must therefore be timed to a clock
+that arrives at that latency. Their port registers are balanced with the block's as if
+the block's insertion were part of the chip's tree. In the top's sign-off that is
+3.200 ns after the pin at the slow corner, 2.069 ns at the typical and 1.442 ns at the
+fast corner. The block's Liberty views carry the insertion inside their arcs, so a chip
+flow that times against them sees it directly. The budgets are
+external delays at the block's pins, maximum as given and minimum 0 ns:
+
+=================  ===========================  =====  ==================================  ==========
+interface          ports                        edge   budget                              clock
+=================  ===========================  =====  ==================================  ==========
+intensity in       ``in_*``                     west   3.2 ns                              core_clk
+history load       ``load_*``                   west   3.6 ns                              core_clk
+history drain      ``drain_*``                  east   3.6 ns                              core_clk
+call out           ``call_*``                   east   3.2 ns                              core_clk
+register port      ``csr_*``                    north  9.0 ns                              reg_clk
+scan, shift mode   ``scan_in``, ``scan_out``    south  10.0 ns                             both
+scan, functional   ``scan_in``, ``scan_out``    south  1.8 ns (0 to 25), 5.0 ns (26)       per chain
+=================  ===========================  =====  ==================================  ==========
+
+The constraints also give 0.2 ns of setup and 0.05 ns of hold uncertainty, 5% OCV, a
+``sg13g2_buf_4`` driver on every input and 20 fF on every output.
+
+``reg_clk`` (50 MHz) is asynchronous to ``core_clk``. The block crosses between the two
+inside its register-port bridge, so the chip times no path between them at this block.
+The register port is timed against the mean arrival of ``reg_clk`` at its registers,
+which the top's sign-off puts at 0.748 ns (slow), 0.467 ns (typical) and 0.311 ns
+(fast) after the pin. In the flow of the same build their clocks arrive between 0.29 ns
+and 0.75 ns after the pin (``build/top/10_final.log``).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain, and each partition has a synchronizer of its own on
+``core_rst_n``. The interface specification (Resets) states their behaviour in full.
+In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - alone
+   * - ``core_rst_n``
+     - 100 ns, 14 core_clk periods
+     - Every core register returns to its reset value (coefficients, configuration,
+       status, counters, pointers, expected index 0), slots in flight are lost, and both
+       banks count as empty although the SRAMs keep their contents. ``in_ready``,
+       ``load_ready``, ``drain_valid`` and ``call_valid`` stay low until the synchronizer
+       releases. A register access not yet acknowledged is held and performed once after
+       the reset, on the reset values.
+   * - ``reg_rst_n``
+     - 100 ns, 5 reg_clk periods
+     - The register-port front end returns to idle with ``csr_ack`` low. Core registers
+       keep their values and streaming goes on. An access in flight is performed whole
+       or not at all, and a read-back shows which.
+
+The clocks must run during the minimum length, since the synchronizers must see the
+reset. At power-up we hold both resets low until both clocks run and for 100 ns after.
+They may be released in either order: a register request raised while the core is
+still in reset waits without an acknowledge and is performed when the core leaves reset.
+``in_ready`` can rise two ``core_clk`` edges after ``core_rst_n`` rises, once the first
+record has loaded.
+
+In test mode the synchronizers are bypassed and the raw pins reset the flops. The raw
+``core_rst_n`` then has 7.0 ns from the pin to every flop, 3.0 ns to each partition's
+pin and 4.0 ns inside it, which ``make flat-timing`` checks end to end.
+
+Running the block
+-----------------
+
+A run is a sequence of chemistry cycles of ``N`` batches of 1,024 clusters each. The
+register addresses are those of the interface specification (Registers).
+
+1. Reset both domains (Resets). The block then holds the identity matrix, a row and lead
+   of zero, CYCLE_BATCHES = 2, CONTROL.intake_enable = 1 and CONTROL.est_enable = 0.
+2. If the streams may start before step 5, write CONTROL (0x01) = 0, which holds
+   ``in_ready`` low.
+3. Write CYCLE_BATCHES (0x03) = ``N``, from 2 to 64. Write DET_THRESHOLD (0x04) and
+   RATE_MAX (0x05) if their reset values (1 and 102) do not suit.
+4. Write the coefficient set: XTALK at 0x10 + 4r + c (M[r][c], 256 is 1.0), ROW at
+   0x20 to 0x20 + W - 1 (0x23 at W = 4) and LEAD at 0x26. Then write COMMAND (0x02) = 1
+   (apply). The broadcast takes 16 + W + 1 core cycles (21 at W = 4), after which the
+   set is pending and commits with the first slot of the next chemistry cycle.
+   STATUS.apply_pending (bit 8) reads 1 until the commit. Our testbench waits 64 core
+   cycles after an apply before the first cluster.
+5. Write CONTROL = 3 to open intake with the estimator on, or 1 with it off. The first
+   chemistry cycle starts with the first slot and uses the pending set.
+6. Stream. The first pass over a cluster emits no call, and each call is for the
+   previous chemistry cycle, so calls start in the run's second cycle. With the estimator
+   on, the block solves each cycle's sums while the next streams and writes the new row
+   and lead itself, so the estimate from cycle t is used in cycle t + 2. EST_RESULT
+   (0x0A) holds the last accepted p and q, CYCLE_COUNT (0x09) counts cycles and accepted
+   solves, and STATUS bits 2 to 4 give the reason for a rejected solve.
+7. A new set from software during the run is written whole and then applied once, as in
+   step 4. A write to XTALK, ROW or LEAD while a set is broadcasting or pending cancels
+   that set, the estimator's included, and sets STATUS.apply_cancelled (bit 5). Software
+   then applies again.
+8. At the end of the run, at a batch boundary, write COMMAND = 4 (close) once. The
+   closing pass issues ``N`` x 1,024 blank slots so that the last chemistry cycle is
+   called, then drains the last bank. STATUS.closing (bit 10) and intake_closed (bit 12)
+   are set meanwhile. Poll STATUS until drained (bit 11) is set. COMMAND = 2 (flush)
+   drains without the closing pass, and the last cycle is then not called.
+9. Read STATUS, DROP_COUNT (0x07) and SKIP_COUNT (0x08) for the run's index errors.
+10. For the next run, hold ``core_rst_n`` low for at least 100 ns and start again at
+    step 2. Intake stays closed until that reset. ``reg_rst_n`` need not be pulsed.
 
 Test
 ----
 
-Scan runs at 25 MHz on both clock ports with ``scan_en`` and ``test_mode``
-high. The 21 chains are listed in the interface specification.
+In functional mode the chip holds ``scan_en`` and ``test_mode`` low. In shift mode both
+clock pins run at 25 MHz (40 ns) from the tester with ``scan_en`` and ``test_mode`` high.
+Each ``scan_out[n]`` follows ``scan_in[n]`` through one chain in one clock domain
+(interface specification, Test):
+
+==========  ==========  ======================================  ==============
+chains      clock       registers                               flops a chain
+==========  ==========  ======================================  ==============
+0 to 15     core_clk    ``u_partN`` holds chains 4N to 4N+3     849 or 850
+16 to 25    core_clk    the top's own core_clk registers        867 or 868
+26          reg_clk     the top's reg_clk registers             126
+==========  ==========  ======================================  ==============
+
+A pattern takes 868 shift cycles, 34.72 us at 25 MHz, where the earlier stitch of 21
+chains took 2,170. The spare flops are outside the chains, and so are the SRAMs. The
+SRAM wrapper ties the macros' test inputs off, and the block gives no memory test at its
+ports.
+
+===========================================  ======================================  =====================================
+check                                        result                                  run
+===========================================  ======================================  =====================================
+every chain traced in the routed netlists    27 of 27 chains, 22,391 flops, longest  ``make scan-shift``, build of
+and shifted in the simulator                 868; the partition alone 4 of 4,        ``6436858``
+                                             longest 850
+shift-mode timing, flat, sign-off            setup +1.204 ns (slow), hold +0.013 ns  ``make flat-timing`` on the
+parasitics                                   (fast)                                  parasitics of both sign-off runs
+shift-mode timing, partitions through        setup +1.204 ns (slow), hold +0.050 ns  top sign-off, ``637f83f``
+their views                                  (fast)
+four-state simulation, no control output     pass                                    ``make xcheck``, ``f690ffa``
+unknown after reset
+===========================================  ======================================  =====================================
 
 Views
 -----
 
-``make views`` writes the hand-off views of the top: GDS, LEF, Liberty per
-corner, netlist, SPEF and SDC, into build/views/.
+``make views`` writes the hand-off set into build/views/ from the signed-off databases,
+once both levels' sign-off has run. It rebuilds no layout, and it refuses a layout, view
+or constraint file that differs from the one that the sign-off read. The present set was
+written from the partition's run on ``6436858`` and the top's on ``637f83f`` (run record
+"Hand-off views and their read-back", section Views of the signed-off layout of
+6436858):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 20 42
+
+   * - view
+     - files
+     - corners
+     - contents
+   * - GDS
+     - ``nazca_ppc.gds``
+     - one for all
+     - the filled top that the sign-off read, with its four partitions and the kit's
+       cells and SRAMs merged in
+   * - LEF
+     - ``nazca_ppc.lef``
+     - one for all
+     - the outline, every pin on its layer and edge, the supply pins at the twelve taps,
+       and obstructions over the outline on every layer that the block uses
+   * - Liberty
+     - ``nazca_ppc_slow.lib``, ``nazca_ppc_typ.lib``, ``nazca_ppc_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C, with the
+       kit's SRAM model at -55 C)
+     - timing models of the routed top in functional mode with its clocks propagated,
+       the partitions timed by their own views of the same corner and the wires by the
+       sign-off's extraction of that corner. Arcs count from the clock pins. The reset
+       pins carry recovery and removal checks.
+   * - Verilog
+     - ``nazca_ppc.v``, ``nazca_ppc_pg.v``
+     - one for all
+     - the routed netlists of the top and the partition in one file, and a variant with
+       every instance but the fill cells and each supply pin on VDD or VSS
+   * - SPEF
+     - ``nazca_ppc_<corner>.spef``, ``ppc_partition_<corner>.spef``
+     - slow with maximum RC, typical, fast with minimum RC
+     - the sign-off's extraction of each level. The partition's file is read under each
+       ``u_part`` instance. The kit's extraction rules are nominal, so maximum and
+       minimum RC scale the capacitance by 1.12 and 0.88.
+   * - SDC
+     - ``nazca_ppc_func.sdc``, ``nazca_ppc_shift.sdc``
+     - the three corners in each file
+     - stand-alone constraints that source no other file. A table gives the early and
+       late arrival of ``core_clk`` and ``reg_clk`` at their reference registers, and
+       each port budget is written as an explicit input or output delay on it, with the
+       clocks propagated. The Tcl variable ``corner`` (slow, typ or fast) must be set
+       before the file is read.
+   * - manifest
+     - ``manifest.txt``
+     - one for all
+     - the commit and the state of the tree, the digest of every source that the
+       sign-off read, and the size and digest of every view
+
+The hand-off constraints of this set carry these arrivals, in ns after the clock pin. A
+``-max`` budget counts from the late arrival and a ``-min`` budget from the early one,
+for inputs and outputs alike:
+
+=========  =======  ======  ======  ======
+clock      corner   early   late    mean
+=========  =======  ======  ======  ======
+core_clk   slow     3.040   3.360   3.200
+core_clk   typical  1.965   2.172   2.069
+core_clk   fast     1.370   1.514   1.442
+reg_clk    slow     0.711   0.785   0.748
+reg_clk    typical  0.444   0.490   0.467
+reg_clk    fast     0.295   0.327   0.311
+=========  =======  ======  ======  ======
+
+``make views-check`` reads the set back as it lies. The open timer takes the netlist
+with each corner's parasitics and the functional constraints, the netlist with the shift
+constraints, and each Liberty view in a wrapper, whose port slacks must lie within
+0.025 ns of the sign-off's at the slow and fast corners. The LEF is then compared with
+the GDS, the netlist with supplies with the plain netlist, and the files with the
+manifest. On the present set the read-back fails at the slow corner, where 12 port
+checks of the Liberty models miss the 0.025 ns bound (Known limitations). The fast
+corner is within it, and the netlist, LEF, GDS, supply netlist and manifest checks
+pass.
+
+Known limitations
+-----------------
+
+* The views' read-back fails at the slow corner on 12 port checks of the Liberty
+  models. Against the sign-off they differ by up to 35 ps (hold of ``scan_in[0]``,
+  ``scan_in[7]``, ``scan_in[14]``, ``scan_in[17]`` and ``csr_wdata[0]``, setup of
+  ``csr_wdata[0]``). Against the flat reading of the views they differ by up to 86 ps for
+  the scan inputs that end in a partition's first scan flop, where the sign-off, which
+  times the partitions by their Liberty views, reports no path.
+* ``make signoff`` has not been run from a clean clone of ``637f83f`` or later, and no
+  sign-off run with ``--release`` has planted the own checks' faults.
+* The kit's DRC deck with its extra rules has run only in each level's sign-off, which
+  reads the partitions in the top as black boxes. The full deck without them on the
+  merged, filled top of ``6436858`` left only ``metal1_pin_Offgrid``, 16,384 markers from
+  one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
+  ``RM_IHPSG13_1P_BLDRV``. The deck stops at that count, so whether it holds them all was
+  not checked. No LVS of the merged GDS with the partitions' contents has been run.
+* The partition's Activ density is 35.23% against a 35% minimum.
+* The top's setup slack in the sign-off is +0.114 ns, and flat hold at the fast corner
+  +0.013 ns.
+* Mutants survive at each level that no legal input reaches, 4 in the partition's draw
+  and 8 in the top's: a second entry in a partition's receive FIFOs, both banks pending
+  at once, a reserved record bit, the SRAM clock's edge in a simulation without delays
+  and the timing of a drain start. Each is answered by argument in the records "Mutant
+  survivors of the partition" and "Tests for the mutant survivors", so that logic is
+  untested.
+* The scan shift simulation runs without delays, so hold on the chain links rests on the
+  shift-mode timing. No capture cycle and no test pattern has been run.
+* Flat timing of both levels covers the slow and fast corners on the sign-off's
+  parasitics, not the typical corner. Every extraction leaves the fill out.
+* The simulator exits 0 on a failing bench, so every make rule that runs it judges the
+  last line of its log.
+* The block's fill reaches its outline, and a few of its shapes stand up to 0.63 um
+  beyond it (Placement).

@@ -18,9 +18,11 @@ GDS, layer for layer, and the kit's full deck on the merged, filled top finds no
 density fault. The own checks pass on the same build: flat clock insertion and skew,
 flat setup and hold of both levels in both modes on the sign-off's parasitics, the scan
 shift through all 27 chains, the final checks and the summed IR drop. The RTL is frozen
-(doc/specification.rst, RTL freeze); its one change since is the wider scan port. No
-clean clone of these commits has been run through `make signoff` yet, and release 1.0
-has not been made (Open items).
+(doc/specification.rst, RTL freeze); its one change since is the wider scan port. A review of the
+closure changes then asked for the fixes of `965d3f8` and `28d9e2d` (doc/design_review.rst,
+CR-1 to CR-7); the figures below are those of `6436858`, and the sign-off of the fixed
+layout is recorded in runs/ after those commits. Release 1.0 has not been made yet
+(Open items).
 
 ## Targets and results
 
@@ -109,6 +111,25 @@ Weaknesses found and not yet mended:
   timing the sign-off's corner parasitics instead.
 - The simulator exits 0 on a failing bench, so every make rule that runs it judges the
   last line of its log.
+
+## Release 1.0
+
+Release 1.0 is the commit that the annotated tag `v1.0` marks, once a clean clone of it
+has passed `make signoff`, `make views` and `signoff run --release` at both levels; the
+record of those runs is runs/clean_rebuild.rst. It holds:
+- the RTL (one module a file, SRAMs, clock gates and synchronizers behind wrappers),
+  the reference model and the self-checking testbench with its cases;
+- the constraints of both modes, and the sign-off configuration of each level with the
+  locked limits and the planted faults of the own checks;
+- the synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill and
+  GDS scripts of both levels, and the partition pin order;
+- the own checks: floorplan and final checks, flat clock report, flat timing, scan
+  shift, four-state check, summed IR drop and the partition XOR;
+- the hand-off views' scripts (`make views`, `make views-check`);
+- doc/: specification, interface, integration notes, tapeout checklists and design
+  review; runs/: the run table and records.
+No built file is committed: every view and result is rebuilt by `make signoff` and
+`make views` from the checkout and the installed tools.
 
 ## Building and testing
 
