@@ -122,3 +122,13 @@ Not checked
   extra rules on each level as it reads it (the top with the partitions as black boxes).
 - LVS of the merged GDS with the partitions' contents; the sign-off's LVS of the top
   reads the partitions as black boxes.
+
+After the review fixes
+----------------------
+
+The same deck on the merged, filled top of the build of ``28d9e2d`` (9 um straps 5 um
+apart, taps with fingers to the edge, record "Fixes from the review of the closure
+changes"), 37 min 27 s, again reported only ``metal1_pin_Offgrid`` (16,384). Densities:
+Activ 35.99%, GatPoly 23.82%, Metal1 36.12%, Metal2 36.73%, Metal3 37.60%, Metal4 44.70%,
+Metal5 44.83%, TopMetal1 34.64%, TopMetal2 56.41%. ``make partition-xor`` on that build:
+0 of 56 layers differ.
