@@ -9,17 +9,23 @@ are for the chip's integration owner. Every view named here is written by ``make
 views``. Ports and registers are specified in the interface specification, and the
 floorplan and clocking in the specification.
 
-Both levels are signed off on the layout built from ``6436858``. The partition's whole
-sign-off on the sources of ``6436858`` ended SIGNOFF PASS with 29 checks, and the top's on
-``637f83f``, whose later commits changed no layout input, ended SIGNOFF PASS with 30
-checks (run record "Top sign-off, first whole runs", section Both levels on the layout of
-6436858). The own checks, flat timing, the kit's full deck and the hand-off views below
-were run on the same build. Figures below name the run they come from, and the tapeout
-checklist holds them against the limits. A review of those changes then asked for the fixes of
-``965d3f8`` and ``28d9e2d`` (design review, CR-1 to CR-7: taps that reach the die edge,
-9 um straps 5 um apart, whole spare groups, top wires kept out of the partitions' bands,
-a buffer at every input port). The sign-off of the layout with them is recorded in the
-run records after those commits; the figures here remain those of ``6436858``.
+The layout is built from ``0121975``. It carries the fixes that a review of the closure
+changes asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
+``0121975``: 9 um TopMetal2 straps 5 um apart, taps whose fingers reach the die edge,
+whole spare groups within reach of every kind of spare cell, top wires kept out of the
+partitions' TopMetal1 bands with a check of their own, and a buffer at every input port.
+The top's floorplan check now lets a unit's registers centre 850 um from its place (run
+record "Fixes from the review of the closure changes"). The partition's whole sign-off
+on that build ended SIGNOFF PASS with 29 checks. The top's whole run on the same build
+has not passed. Its LVS stopped with an error, because the partition's run, started with
+it, had not ended when LVS asked for the partition's result, and its DRC was still
+running when these notes were revised. The top is therefore signed off only on the
+layout of ``6436858`` (SIGNOFF PASS with 30 checks on ``637f83f``, run record "Top
+sign-off, first whole runs"), and the top's sign-off figures below are from that run.
+The own checks, flat timing on the sign-off's parasitics and the kit's full deck were
+run on the build of ``0121975``. The summed IR drop and the hand-off views have not been
+made again and are those of ``6436858``. Figures below name the run they come from, and
+the tapeout checklist holds them against the limits.
 
 Neighbours and streams
 ----------------------
@@ -89,12 +95,14 @@ Keep-outs and halos
 ~~~~~~~~~~~~~~~~~~~
 
 The block's GDS is filled up to its outline. The top's fill grids start at the die
-origin and keep away only from the block's own shapes. We measured the filled GDS of the
-build of ``6436858`` with a KLayout script. Fill on Activ and Metal1 to Metal5 reaches
-the south edge, and on the other edges lies at the outline or at most 2.32 um inside it,
-except Activ fill on the west edge, where the margin's cells come first. The TopMetal2
-straps end on the west and east edges. A few shapes stand beyond the outline, so the
-GDS spans x = -0.24 to 4,137.36 um and y = -0.63 to 1,815.03 um:
+origin and keep away only from the block's own shapes. We measured the filled GDS with a
+KLayout script on the build of ``6436858`` and took the extent of every layer again on
+the build of ``0121975``, which gave the same figures. Fill on Activ and Metal1 to
+Metal5 reaches the south edge, and on the other edges lies at the outline or at most
+2.32 um inside it, except Activ fill on the west edge, where the margin's cells come
+first. The TopMetal2 straps end on the west and east edges, and the twelve tap pins
+reach the north and south edges. A few shapes stand beyond the outline, so the GDS spans
+x = -0.24 to 4,137.36 um and y = -0.63 to 1,815.03 um:
 
 * NWell and pSD of the row ends, by up to 0.24 um, along the whole west edge and along
   the spine on the east edge (y = 706.47 to 1,107.93 um).
@@ -133,9 +141,9 @@ fill follows. Where a shape stands beyond the outline they count from that shape
      - 3.0 um for fill (TM1Fil.c)
    * - TopMetal2
      - straps end on the west and east edges and lie 2.15 um inside the north and south
-       edges
-     - 3.0 um from the straps for fill (TM2Fil.c), with chip wires reaching the block
-       only at the taps
+       edges, where the tap pins (20 um wide) reach the edge
+     - 3.0 um from the straps and taps for fill (TM2Fil.c), with chip wires reaching the
+       block only at the taps
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -149,19 +157,19 @@ only at its pins and taps.
 Fill near and over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip adds no fill inside the outline on any layer. The block was signed off with its
-own fill, and each partition inside it is the partition's signed-off GDS. The partition
-keeps its fill out of a band along its outline (1.5 um on Metal1 to Metal5, 3.5 um on
-TopMetal1) and out of corridors over the top's TopMetal2 pairs, so the top's fill leaves
-it as it is. ``make partition-xor`` found no difference on any of 56 layers between the
-partition cell in the top's filled GDS and the partition's own GDS (build of
-``6436858``, run record "Partition fill kept clear of the top"). The top's own area has
-no TopMetal1 or TopMetal2 fill, since the grid alone meets those densities. Near the
-outline the chip's fill keeps the distances of the table above.
+The chip adds no fill inside the outline on any layer. The block's sign-off reads it
+with its own fill, and each partition inside it is the partition's signed-off GDS. The
+partition keeps its fill out of a band along its outline (1.5 um on Metal1 to Metal5,
+3.5 um on TopMetal1) and out of corridors over the top's TopMetal2 pairs, so the top's
+fill leaves it as it is. ``make partition-xor`` found no difference on any of 56 layers
+between the partition cell in the top's filled GDS and the partition's own GDS (build of
+``0121975``, run record "Fixes from the review of the closure changes"). The top's own
+area has no TopMetal1 or TopMetal2 fill, since the grid alone meets those densities.
+Near the outline the chip's fill keeps the distances of the table above.
 
 The kit's window rules (M3Fil.h, for example, asks for 25% of Metal3 in any 800 x 800 um
-window) were met on the block's die alone. The kit's full deck without its extra rules
-found no fill spacing or density fault on the merged, filled GDS of the same build. A
+window) were met on the block's die alone. On the merged, filled GDS of ``0121975`` the
+kit's full deck without its extra rules found no fill spacing or density fault. A
 window that straddles the outline also holds chip area and is left to the chip's DRC.
 
 Power
@@ -201,7 +209,9 @@ Current
 The top's sign-off (``637f83f``) measured 140.8 mW for the block at the workload, which
 is full-rate streaming with a bank drain and reload running. Its power check runs at the
 typical corner (1.20 V) and counts each partition at its own run's 25.44 mW (partition
-sign-off, ``6436858``). Per block, and so per rail:
+sign-off, ``6436858``). The partition's sign-off on ``0121975`` measured 25.66 mW, and the
+top's run on that build has given no figure yet. Per block, and so per rail, from the
+top's run on ``637f83f``:
 
 ===========================  ========  ============
 power                        mW        mA per rail
@@ -224,14 +234,16 @@ share                                        limit     measured    run
 ===========================================  ========  ==========  ===========================
 top: taps to partition pins and top cells,   1.3%      0.469%      top sign-off, ``637f83f``
 at the workload
-partition: its pins to its cells, at the     0.3%      0.038%      partition sign-off,
-workload                                                           ``6436858``
+partition: its pins to its cells, at the     0.3%      0.044%      partition sign-off,
+workload                                                           ``0121975``
 block: both levels summed, at 1.25 times     2%        0.633%      ``make ir-total`` on the
-the workload                                                       two runs
+the workload                                                       runs of ``637f83f`` and
+                                                                   ``6436858``
 ===========================================  ========  ==========  ===========================
 
 The top's figure is that of VDD, and VSS drops 0.455%. The top's run fed the taps of the
-table above, and the partition's run its own TopMetal1 supply pins.
+earlier grid, at the same x and 0.5 um from the strap centres of the table above, and
+the partition's run its own TopMetal1 supply pins. The partition's VSS drops 0.030%.
 
 The analysis holds every tap at the full supply, so the block's 2% starts at the taps.
 The chip grid must bring the supply to all six taps of a rail at one potential. Its own
@@ -249,23 +261,24 @@ insertion delay behind it. Arrivals after the ``core_clk`` pin:
 =======  ====================================================  ============  =======================================
 corner   measure                                               ns            run
 =======  ====================================================  ============  =======================================
-slow     every flop and SRAM clock pin, flat, earliest to      2.92 to 3.53  ``make top-clock-report``, build of
-         latest (insertion 3.532 ns, skew 0.617 ns)                          ``6436858``
-slow     the partitions' flops and SRAMs                       2.92 to 3.53  same
-slow     the top's own registers                               3.09 to 3.29  same
+slow     every flop and SRAM clock pin, flat, earliest to      2.87 to 3.60  ``make top-clock-report``, build of
+         latest (insertion 3.602 ns, skew 0.728 ns)                          ``0121975``
+slow     the partitions' flops and SRAMs                       2.87 to 3.60  same
+slow     the top's own registers                               3.07 to 3.26  same
 slow     mean arrival at the top's registers                   3.200         top sign-off, ``637f83f``
 typical  mean arrival at the top's registers                   2.069         same
 fast     mean arrival at the top's registers                   1.442         same
-slow     latest, partitions timed through their views          3.53          flow of the build of ``6436858``
+slow     latest, partitions timed through their views          3.55          flow of the build of ``0121975``
                                                                              (``build/top/10_final.log``)
-fast     earliest, partitions timed through their views        1.18          same
+fast     earliest, partitions timed through their views        1.17          same
 =======  ====================================================  ============  =======================================
 
 The limits are 5.1 ns of insertion and 0.8 ns of skew. The earliest pin is the clock of
-an SRAM in ``u_part2``, because each SRAM clock leads its capture flops, by 0.522 to
-0.557 ns at the slow corner in the flow of the same build. The report finds 60 register
-clock pins that no clock reaches. These are the top's spare flops, whose clocks are
-tied. The partitions' spare flops are on the clock tree and counted. ``make views``
+an SRAM in ``u_part1``, because each SRAM clock leads its capture flops, by 0.550 to
+0.574 ns at the slow corner in the partition's flow of the same build
+(``build/partition/9_final.log``). The report finds 59 register clock pins that no clock
+reaches. These are the top's spare flops, whose clocks are tied. The partitions' spare
+flops are on the clock tree and counted. ``make views``
 measures the early and late arrival of each clock at its reference register for every
 corner on the routed top and writes them into the stand-alone constraints (Views).
 
@@ -273,11 +286,11 @@ Port budgets count from the mean arrival of ``core_clk`` at the top's own regist
 taken at the register nearest that mean, not from the clock pin. The sign-off checks
 that the port registers lie near it. The neighbours must therefore be timed to a clock
 that arrives at that latency. Their port registers are balanced with the block's as if
-the block's insertion were part of the chip's tree. In the top's sign-off that is
-3.200 ns after the pin at the slow corner, 2.069 ns at the typical and 1.442 ns at the
-fast corner. The block's Liberty views carry the insertion inside their arcs, so a chip
-flow that times against them sees it directly. The budgets are
-external delays at the block's pins, maximum as given and minimum 0 ns:
+the block's insertion were part of the chip's tree. In the top's sign-off of ``637f83f``
+that is 3.200 ns after the pin at the slow corner, 2.069 ns at the typical and 1.442 ns
+at the fast corner. The block's Liberty views carry the insertion inside their arcs, so
+a chip flow that times against them sees it directly. The budgets are external delays at
+the block's pins, maximum as given and minimum 0 ns:
 
 =================  ===========================  =====  ==================================  ==========
 interface          ports                        edge   budget                              clock
@@ -297,9 +310,9 @@ The constraints also give 0.2 ns of setup and 0.05 ns of hold uncertainty, 5% OC
 ``reg_clk`` (50 MHz) is asynchronous to ``core_clk``. The block crosses between the two
 inside its register-port bridge, so the chip times no path between them at this block.
 The register port is timed against the mean arrival of ``reg_clk`` at its registers,
-which the top's sign-off puts at 0.748 ns (slow), 0.467 ns (typical) and 0.311 ns
-(fast) after the pin. In the flow of the same build their clocks arrive between 0.29 ns
-and 0.75 ns after the pin (``build/top/10_final.log``).
+which the top's sign-off of ``637f83f`` puts at 0.748 ns (slow), 0.467 ns (typical) and
+0.311 ns (fast) after the pin. In the flow of the build of ``0121975`` their clocks
+arrive between 0.28 ns and 0.72 ns after the pin (``build/top/10_final.log``).
 
 Resets
 ------
@@ -405,10 +418,10 @@ ports.
 check                                        result                                  run
 ===========================================  ======================================  =====================================
 every chain traced in the routed netlists    27 of 27 chains, 22,391 flops, longest  ``make scan-shift``, build of
-and shifted in the simulator                 868; the partition alone 4 of 4,        ``6436858``
+and shifted in the simulator                 868; the partition alone 4 of 4,        ``0121975``
                                              longest 850
-shift-mode timing, flat, sign-off            setup +1.204 ns (slow), hold +0.013 ns  ``make flat-timing`` on the
-parasitics                                   (fast)                                  parasitics of both sign-off runs
+shift-mode timing, flat, sign-off            setup +1.232 ns (slow), hold +0.044 ns  ``make flat-timing`` on the
+parasitics                                   (fast)                                  sign-off parasitics of ``0121975``
 shift-mode timing, partitions through        setup +1.204 ns (slow), hold +0.050 ns  top sign-off, ``637f83f``
 their views                                  (fast)
 four-state simulation, no control output     pass                                    ``make xcheck``, ``f690ffa``
@@ -423,7 +436,8 @@ once both levels' sign-off has run. It rebuilds no layout, and it refuses a layo
 or constraint file that differs from the one that the sign-off read. The present set was
 written from the partition's run on ``6436858`` and the top's on ``637f83f`` (run record
 "Hand-off views and their read-back", section Views of the signed-off layout of
-6436858):
+6436858). It has not been written from the build of ``0121975``, so it holds the layout
+before the review's fixes and must be written again from passing runs on that build:
 
 .. list-table::
    :header-rows: 1
@@ -504,23 +518,27 @@ pass.
 Known limitations
 -----------------
 
-* The views' read-back fails at the slow corner on 12 port checks of the Liberty
-  models. Against the sign-off they differ by up to 35 ps (hold of ``scan_in[0]``,
-  ``scan_in[7]``, ``scan_in[14]``, ``scan_in[17]`` and ``csr_wdata[0]``, setup of
-  ``csr_wdata[0]``). Against the flat reading of the views they differ by up to 86 ps for
-  the scan inputs that end in a partition's first scan flop, where the sign-off, which
-  times the partitions by their Liberty views, reports no path.
-* ``make signoff`` has not been run from a clean clone of ``637f83f`` or later, and no
+* The top has not passed its sign-off on the build of ``0121975`` (its LVS stopped with
+  an error while the partition's run was unfinished), so the top's sign-off figures, the
+  summed IR drop and the hand-off views are still those of ``6436858``.
+* The views' read-back on the set of ``6436858`` fails at the slow corner on 12 port
+  checks of the Liberty models. Against the sign-off they differ by up to 35 ps (hold of
+  ``scan_in[0]``, ``scan_in[7]``, ``scan_in[14]``, ``scan_in[17]`` and ``csr_wdata[0]``,
+  setup of ``csr_wdata[0]``). Against the flat reading of the views they differ by up to
+  86 ps for the scan inputs that end in a partition's first scan flop, where the
+  sign-off, which times the partitions by their Liberty views, reports no path.
+* ``make signoff`` has not been run from a clean clone of ``0121975`` or later, and no
   sign-off run with ``--release`` has planted the own checks' faults.
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
-  merged, filled top of ``6436858`` left only ``metal1_pin_Offgrid``, 16,384 markers from
+  merged, filled top of ``0121975`` left only ``metal1_pin_Offgrid``, 16,384 markers from
   one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
   ``RM_IHPSG13_1P_BLDRV``. The deck stops at that count, so whether it holds them all was
   not checked. No LVS of the merged GDS with the partitions' contents has been run.
-* The partition's Activ density is 35.23% against a 35% minimum.
-* The top's setup slack in the sign-off is +0.114 ns, and flat hold at the fast corner
-  +0.013 ns.
+* The partition's Activ density is 35.21% against a 35% minimum.
+* The top's setup slack in its sign-off of ``637f83f`` is +0.114 ns. Flat timing of the
+  build of ``0121975`` gives +0.357 ns of setup at the slow corner and +0.044 ns of hold
+  at the fast corner.
 * Mutants survive at each level that no legal input reaches, 4 in the partition's draw
   and 8 in the top's: a second entry in a partition's receive FIFOs, both banks pending
   at once, a reserved record bit, the SRAM clock's edge in a simulation without delays

@@ -6,15 +6,20 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-Both levels passed their whole sign-off (SIGNOFF PASS) on the layout built from
-``6436858``: the partition on the sources of ``6436858`` with 29 checks, and the top on
-``637f83f``, whose later commits changed no layout input, with 30 checks. The own
-checks, flat timing, the kit's full deck and the hand-off views were run on the same
-build. A review of those changes then asked for the fixes of
-``965d3f8`` and ``28d9e2d`` (design review, CR-1 to CR-7: taps that reach the die edge,
-9 um straps 5 um apart, whole spare groups, top wires kept out of the partitions' bands,
-a buffer at every input port). The sign-off of the layout with them is recorded in the
-run records after those commits; the figures here remain those of ``6436858``.
+The layout is built from ``0121975``, with the fixes that a review of the closure changes
+asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
+``0121975``: 9 um TopMetal2 straps 5 um apart, taps whose fingers reach the die edge,
+whole spare groups within reach of every kind of spare cell, top wires kept out of the
+partitions' TopMetal1 bands with a new check, a buffer at every input port, and a unit
+reach of 850 um in the top's floorplan check (run record "Fixes from the review of the
+closure changes"). The partition passed its whole sign-off on that build (SIGNOFF PASS,
+29 checks). The top's whole run on the same build has not passed. Every check of it that
+had ended passed but LVS, which stopped with an error because the partition's run,
+started with it, had not ended when LVS asked for the partition's result, and its DRC
+was still running when these tables were revised. The top rows of its sign-off are
+therefore still those of the layout of ``6436858``, signed off on ``637f83f`` with 30
+checks (run record "Top sign-off, first whole runs"). The own checks, flat timing and the
+kit's full deck were run on the build of ``0121975``.
 
 Runs
 ----
@@ -22,22 +27,29 @@ Runs
 =====  ==========================================================  =========  ==============================================
 key    run                                                         commit     run record
 =====  ==========================================================  =========  ==============================================
-PS     partition sign-off, SIGNOFF PASS, 29 checks                 6436858    Top sign-off, first whole runs
+PS     partition sign-off, SIGNOFF PASS, 29 checks                 0121975    Fixes from the review of the closure changes
 TS     top sign-off, SIGNOFF PASS, 30 checks, on the layout of     637f83f    Top sign-off, first whole runs
        ``6436858``
-OC     ``make check-final``, ``top-clock-report``, ``scan-shift``  6436858    Top spares by Manhattan reach and balanced top
-       and ``partition-xor`` on the build that PS and TS took                 chains; Partition fill kept clear of the top
-FT     ``make flat-timing`` on the parasitics that PS and TS       6436858    Top sign-off, first whole runs
-       extracted, and ``make ir-total`` on their drops
-FD     the kit's full deck without its extra rules on the merged,  6436858    Partition fill kept clear of the top
-       filled top GDS, and its density deck on the partition GDS
-VW     ``make views`` and ``make views-check`` on PS and TS        6436858    Hand-off views and their read-back
+OC     ``make check-final``, ``top-clock-report``, ``scan-shift``  0121975    Fixes from the review of the closure changes
+       ``partition-xor`` and ``check-top-floorplan`` on the build
+       that PS took
+FT     ``make flat-timing`` on the parasitics that PS and the      0121975    ``build/top/reports/flat_timing.txt``
+       top's run on the same build extracted
+IR     ``make ir-total`` on TS and the partition's run of          6436858    Top sign-off, first whole runs
+       ``6436858``
+FD     the kit's full deck without its extra rules on the merged,  0121975    Partition fill kept clear of the top, section
+       filled top GDS of the build that PS took                               After the review fixes
+VW     ``make views`` and ``make views-check`` on TS and the       6436858    Hand-off views and their read-back
+       partition's run of ``6436858``
 XC     ``make xcheck``, the four-state simulation of the block     f690ffa    Top placement timing
 MR     bench and mutants alone on the sources with the 27-bit      after      Mutant survivors of the partition;
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
-CB     the flow's logs of the build that PS and TS took            6436858    ``build/top/10_final.log``,
+CB     the flow's logs of the build that PS took                   0121975    ``build/top/10_final.log``,
                                                                               ``build/partition/9_final.log``
 =====  ==========================================================  =========  ==============================================
+
+The layout inputs of ``0121975`` are those of ``28d9e2d``, so records that name the build
+of ``28d9e2d`` describe the same layout.
 
 Partition
 ---------
@@ -62,20 +74,25 @@ Partition
      - every density rule of the kit's deck on the filled GDS: 35% global on Activ and
        Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, and the minimums in any
        800 x 800 um window
-     - drc with the density deck, 3 of 3 items. The density deck alone: Activ 35.23%,
-       GatPoly 24.31%, Metal1 35.91%, Metal2 35.54%, Metal3 37.88%, Metal4 43.76%,
-       Metal5 46.75%, TopMetal1 37.95%, TopMetal2 27.82%.
-     - PS, FD
+     - drc with the density deck, 3 of 3 items. The density deck's figures in that run:
+       Activ 35.21%, GatPoly 24.31%, Metal1 35.89%, Metal2 35.52%, Metal3 37.93%,
+       Metal4 43.83%, Metal5 46.42%, TopMetal1 37.95%, TopMetal2 27.82%.
+     - PS
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.50%, 21,789 um2 on 396,187 um2
+     - 5.50%, 21,764 um2 on 395,670 um2
      - OC
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        one
-     - 61 groups, 1.42% of 21,496 instances (fill and decap aside), farthest flop
-       139.80 um Manhattan (110.04 um straight), every input tied, the 61 spare flops
-       clocked by the tree, none on a chain
+     - 62 groups, 310 spare cells and 124 ties, 1.44% of 21,460 instances (fill and
+       decap aside); every flop within 139.08 um Manhattan of a spare cell of each of the
+       5 kinds, farthest from a ``sg13g2_nor2_2`` (110.22 um straight from a spare flop);
+       every input tied, the 62 spare flops clocked by the tree, none on a chain
+     - OC
+   * - port register band behind the throat
+     - at most 65% local density
+     - 62.6%, 1,374 cells
      - OC
    * - DRC
      - clean on the filled GDS, no waiver
@@ -83,39 +100,39 @@ Partition
      - PS
    * - LVS
      - clean on the filled GDS
-     - lvs 10 of 10 items; 70,928 instances, 21,754 nets and 442 ports compared
+     - lvs 10 of 10 items; 71,192 instances, 21,718 nets and 442 ports compared
      - PS
    * - static IR drop
      - 0.3% at the workload power, the partition's share of 2% at 1.25 times it
-     - 0.038% (VDD), 0.032% (VSS) at 25.44 mW
+     - 0.044% (VDD), 0.030% (VSS) at 25.66 mW
      - PS
    * - setup and hold per mode and corner
      - not negative in func and shift at the slow (maximum RC), typical and fast
        (minimum RC) corners, with 5% OCV and 0.2 ns of setup and 0.05 ns of hold
        uncertainty
-     - slack 39 of 39 items. Slow, typical and fast: func setup +0.563, +3.004 and
-       +3.797 ns, hold +0.223, +0.141 and +0.080 ns; shift setup +1.031, +2.182 and
-       +2.841 ns, hold +0.223, +0.141 and +0.080 ns.
+     - slack 39 of 39 items. Slow, typical and fast: func setup +0.530, +3.001 and
+       +3.754 ns, hold +0.220, +0.136 and +0.074 ns; shift setup +0.918, +2.088 and
+       +2.753 ns, hold +0.220, +0.136 and +0.074 ns.
      - PS
    * - port budgets
      - 2.5 ns each side of every link port and 10 ns for scan in shift. This is the
        project's split of the link between spine and throat, since the specification
        sets budgets at the block's ports only.
      - sdc 22 of 22, constrained 19 of 19, slack 39 of 39 items; port registers within
-       0.058 ns of their mean clock arrival (0.5 ns allowed)
+       0.073 ns of their mean clock arrival (0.5 ns allowed)
      - PS
    * - slew, capacitance and fanout
      - Liberty's limits, fanout 8, clock slew at most 150 ps at the typical corner, a
        buffer at every port
-     - electrical 19 of 19 items; worst slew 0.246 ns against 0.595 ns (an SRAM's
-       A_MEN, slow), capacitance 5.7 fF against 64 fF, fanout 8, clock slew 61.5 ps,
+     - electrical 19 of 19 items; worst slew 0.255 ns against 0.595 ns (an SRAM's
+       A_MEN, slow), capacitance 5.7 fF against 64 fF, fanout 8, clock slew 53.4 ps,
        0 ports without a buffer
      - PS
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat; each SRAM clock 0.5 to 0.6 ns ahead of its capture flops (slow)
-     - flat 3.532 ns and 0.617 ns, the partitions' pins 2.915 to 3.532 ns; SRAM leads
-       0.522 to 0.557 ns (CB); the partition alone 1.269 ns mean arrival and 0.128 ns
+     - flat 3.602 ns and 0.728 ns, the partitions' pins 2.874 to 3.602 ns; SRAM leads
+       0.550 to 0.574 ns (CB); the partition alone 1.371 ns mean arrival and 0.134 ns
        skew (slow), clocks 10 of 10 items
      - OC, CB, PS
    * - crossings
@@ -167,47 +184,62 @@ Top
      - TS, CB
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
-     - drc with the density deck, 3 of 3 items. FD: no fill spacing or density fault;
-       Activ 36.00%, GatPoly 23.82%, Metal1 36.14%, Metal2 36.65%, Metal3 37.51%,
-       Metal4 44.72%, Metal5 45.04%, TopMetal1 34.68%, TopMetal2 60.37%. The partitions
+     - TS: drc with the density deck, 3 of 3 items. FD: no fill spacing or density
+       fault; Activ 35.99%, GatPoly 23.82%, Metal1 36.12%, Metal2 36.73%, Metal3 37.60%,
+       Metal4 44.70%, Metal5 44.83%, TopMetal1 34.64%, TopMetal2 56.41%. The partitions
        in the top's GDS are the signed-off partition GDS: 0 of 56 layers differ (OC).
      - TS, FD, OC
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.48%, 46,409 um2 on 846,439 um2
+     - 5.48%, 46,260 um2 on 844,307 um2
      - OC
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        one
-     - 60 groups, 420 spare cells and 120 ties, 1.16% of 36,299 instances (fill and
-       decap aside), farthest flop 147.54 um Manhattan (132.39 um straight), every input
-       tied, the 60 spare flops' clocks tied, none on a chain
+     - 59 groups, 413 spare cells and 118 ties, 1.15% of 36,002 instances (fill and
+       decap aside); every flop within 148.86 um Manhattan of a spare cell of each of the
+       7 kinds, farthest from a ``sg13g2_a21oi_1`` (132.33 um straight from a spare
+       flop); every input tied, the 59 spare flops' clocks tied, none on a chain
+     - OC
+   * - supply taps
+     - VDD and VSS each from six taps on TopMetal2, three on the north edge and three on
+       the south
+     - six a rail, over the west, centre and east trunks on each edge, each tap pin
+       20 um wide and reaching the die edge (``build/top/power_taps.txt``)
+     - OC
+   * - top wires over the partitions
+     - top signals cross a partition only on TopMetal1 and keep out of its TopMetal1
+       band; the project's check allows 1.0 um inside a partition
+     - deepest 0.52 um inside a partition, a Metal4 wire at a pin of ``u_part2``
+       (TOP WIRES, 351,125 segments)
      - OC
    * - DRC
      - clean on the filled GDS, no waiver
-     - drc 3 of 3 items, each partition taken as a hardened block that passed its own
-       run (levels 1 of 1); FD leaves ``metal1_pin_Offgrid`` alone, 16,384 markers from
-       the kit's SRAM cell, in the partitions
+     - TS: drc 3 of 3 items, each partition taken as a hardened block that passed its
+       own run (levels 1 of 1). The top's run on ``0121975`` had not finished its DRC.
+       FD leaves ``metal1_pin_Offgrid`` alone, 16,384 markers from the kit's SRAM cell,
+       in the partitions.
      - TS, FD
    * - LVS
      - clean on the filled GDS
-     - lvs 10 of 10 items; 115,558 instances, 35,637 nets and 497 ports compared, 0
-       faults at the partitions' edges
+     - TS: lvs 10 of 10 items; 115,558 instances, 35,637 nets and 497 ports compared, 0
+       faults at the partitions' edges. The top's run on ``0121975``: error, 10 of 11
+       items, because the partition's run had not ended when LVS asked for its result.
      - TS
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
-     - 0.469% (VDD) and 0.455% (VSS) at 140.8 mW, fed at the taps of y = 7.15, 20.15,
-       1,794.25 and 1,807.25 um; 0.633% summed
-     - TS, FT
+     - 0.469% (VDD) and 0.455% (VSS) at 140.8 mW, fed at the taps of the earlier grid
+       (y = 7.15, 20.15, 1,794.25 and 1,807.25 um); 0.633% summed
+     - TS, IR
    * - setup and hold per mode and corner
      - as for the partition
      - slack 45 of 45 items. Slow, typical and fast: func setup +0.114, +1.821 and
        +2.353 ns, hold +0.279, +0.139 and +0.050 ns; shift setup +1.204, +3.454 and
        +4.598 ns, hold +0.279, +0.139 and +0.050 ns. Flat, both levels: func setup
-       +0.113 ns (slow) and +2.295 ns (fast), hold +0.103 ns (slow) and +0.013 ns
-       (fast); shift setup +1.204 ns (slow) and +4.603 ns (fast), hold +0.103 ns (slow)
-       and +0.013 ns (fast).
+       +0.357 ns (slow) and +2.237 ns (fast), hold +0.122 ns (slow) and +0.044 ns
+       (fast); shift setup +1.232 ns (slow) and +4.627 ns (fast), hold +0.122 ns (slow)
+       and +0.044 ns (fast), 53,501 endpoints timed in each session, none unconstrained.
      - TS, FT
    * - port budgets
      - ``in_*`` 3.2 ns, ``load_*`` and ``drain_*`` 3.6 ns, ``call_*`` 3.2 ns,
@@ -226,10 +258,10 @@ Top
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat
-     - flat 3.532 ns and 0.617 ns, the top's registers 3.092 to 3.287 ns, 60 unclocked
+     - flat 3.602 ns and 0.728 ns, the top's registers 3.067 to 3.259 ns, 59 unclocked
        pins, all of them spare flops; the sign-off's own measure at the top's flops
-       3.200 ns mean arrival and 0.216 ns of skew (slow). CB through the partitions'
-       views: earliest 1.18 ns (fast), latest 3.53 ns (slow).
+       3.200 ns mean arrival and 0.216 ns of skew (slow, TS). CB through the partitions'
+       views: earliest 1.17 ns (fast), latest 3.55 ns (slow).
      - OC, TS, CB
    * - crossings
      - every crossing has a listed scheme with its structure
@@ -259,15 +291,19 @@ Top
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
-     - every view written; the read-back fails at the slow corner on 12 port checks, by
-       up to 35 ps against the sign-off and 86 ps against the flat reading of the
-       views. The fast corner and the netlist, LEF, GDS and manifest checks pass.
+     - every view written from TS and the partition's run of ``6436858``; the read-back
+       fails at the slow corner on 12 port checks, by up to 35 ps against the sign-off
+       and 86 ps against the flat reading of the views. The fast corner and the netlist,
+       LEF, GDS and manifest checks pass. No view has been written from the build of
+       ``0121975``.
      - VW
 
 Not run
 -------
 
-* ``make signoff`` from a clean clone of ``637f83f`` or later, and a sign-off run with
+* A whole top sign-off that passes on the build of ``0121975``, the summed IR drop of
+  that run and the partition's, and the hand-off views from them.
+* ``make signoff`` from a clean clone of ``0121975`` or later, and a sign-off run with
   ``--release``, which alone plants the own checks' faults.
 * The kit's DRC deck with its extra rules on the merged GDS, and LVS of the merged GDS
   with the partitions' contents. The top's sign-off runs both with the partitions as

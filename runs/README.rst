@@ -51,6 +51,10 @@ ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    
 6436858  own_check_faults.rst    both       own checks  4       +0.11    0      +0.01 f   n/a    n/a      flat, sign-off RC; IR sum 0.633%; 8 faults
 6436858  views.rst               top        views       4       +0.11    0      +0.05 f   n/a    n/a      views written; read-back fails at 25 ps
 370c6e4  mutants_tests.rst       both       mutants     4       n/a      n/a    n/a       n/a    n/a      12 survivors answered by argument
+0121975  review_fixes.rst        partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 29 checks
+0121975  review_fixes.rst        top        sign-off    4       n/a      n/a    n/a       n/a    n/a      run beside the partition's: lvs error
+0121975  review_fixes.rst        both       own checks  4       +0.36    0      +0.04 f   n/a    0        flat; skew 0.728 ns; reach 148.9 um
+3bf16ef  own_check_faults.rst    both       release     4       +0.11    0      +0.05 f   0      0        trial --release: 31 and 32 checks pass
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

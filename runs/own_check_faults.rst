@@ -159,3 +159,16 @@ Not run
   then fails. This was not seen either way.
 - The flat timing entries ran on the flow's nominal parasitics, since the sign-off's
   corner parasitics of this build did not exist yet.
+
+Planted by the sign-off at a release
+------------------------------------
+
+A trial ``signoff run --release`` of each level on the build of ``3bf16ef`` (the layout
+of ``6436858``), each with its own output folder, planted every entry::
+
+    PASS  faults       1 of 1 items passed, 11 s        (ppc_partition)
+    SIGNOFF PASS ppc_partition: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       7 of 7 items passed, 72 s        (nazca_ppc)
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+These were trials from the development tree, not the release's clean clone.

@@ -72,12 +72,12 @@ top wire deepest in a partition  1.32 um, TopMetal1        0.52 um, Metal4 at a 
 taps reaching the die edge       6 of 12                   12 of 12
 input port buffers, partition    2                         4
 port register band               62.5%                     62.6%
-flat clock skew                  0.617 ns                  0.720 ns (limit 0.8)
+flat clock skew                  0.617 ns                  0.728 ns (limit 0.8)
 partition XOR                    0 of 56 layers            0 of 56 layers
 ===============================  ========================  ========================
 
 The flat skew rose because the partition's SRAM clocks now lead their capture flops by
-0.556 to 0.577 ns (0.522 to 0.557 ns before), inside the 0.5 to 0.6 ns window. The lattice
+0.550 to 0.574 ns (0.522 to 0.557 ns before), inside the 0.5 to 0.6 ns window. The lattice
 left out two places in the channel, and the flow added a group at each of two flops
 (264 and 252 um from the nearest spare of some kind before). The top's detailed route
 ends with 12 markers, each a ring of wire through a Metal1 pin (neither open nor short),
@@ -86,3 +86,17 @@ which the stage allows; the final stage's check finds no marker.
 The east unit's registers now centre 803 um from the east edge, beyond the 800 um of the
 top's floorplan check, which was widened to 850 um (``0121975``); that reach is a
 heuristic of the check, not a limit of the specification.
+
+Sign-off of the fixed layout
+----------------------------
+
+On the build of ``0121975`` the partition's whole run ended SIGNOFF PASS (29 checks;
+setup +0.530 ns, hold +0.074 ns at the fast corner, 25.66 mW). The top's run was started
+beside it to save time, and its LVS ran before the partition's report existed::
+
+    error inside/ppc_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The same run's power and drop checks also ran without the partition's report, so that
+run was stopped and is not used; the top's run was started again after the partition's
+had passed. ``make flat-timing`` on the two levels' sign-off parasitics of this layout:
+func +0.357 ns setup (slow) and +0.044 ns hold (fast), shift +1.232 ns and +0.044 ns.

@@ -16,16 +16,16 @@ nazca_ppc,timed_endpoints,40118
 nazca_ppc,wire_length_um,4.04674e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
-ppc_partition,cell_area_um2,396187
+ppc_partition,cell_area_um2,395670
 ppc_partition,core_area_um2,1.37689e+06
 ppc_partition,die_area_um2,1.39856e+06
 ppc_partition,excepted_endpoints,1456
 ppc_partition,exceptions,8
-ppc_partition,hold_slack_ns,0.079994
+ppc_partition,hold_slack_ns,0.073685
 ppc_partition,max_delays_ns,4
 ppc_partition,period_ns,7.14
-ppc_partition,power_mw,25.4365
-ppc_partition,setup_slack_ns,0.563461
+ppc_partition,power_mw,25.6617
+ppc_partition,setup_slack_ns,0.530077
 ppc_partition,synth_cells,16369
 ppc_partition,timed_endpoints,16105
-ppc_partition,wire_length_um,1.19262e+06
+ppc_partition,wire_length_um,1.19668e+06

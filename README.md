@@ -10,40 +10,40 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Routed top: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-**Status.** Both levels pass their whole sign-off runs on the layout built from commit
-`6436858`: the partition SIGNOFF PASS (29 checks, sources of `6436858`) and the top
-SIGNOFF PASS (30 checks, sources of `637f83f`, which changed no layout input), with the
-locked die-area goals. The partition inside the top's GDS is the signed-off partition
-GDS, layer for layer, and the kit's full deck on the merged, filled top finds no fill or
-density fault. The own checks pass on the same build: flat clock insertion and skew,
-flat setup and hold of both levels in both modes on the sign-off's parasitics, the scan
-shift through all 27 chains, the final checks and the summed IR drop. The RTL is frozen
-(doc/specification.rst, RTL freeze); its one change since is the wider scan port. A review of the
-closure changes then asked for the fixes of `965d3f8` and `28d9e2d` (doc/design_review.rst,
-CR-1 to CR-7); the figures below are those of `6436858`, and the sign-off of the fixed
-layout is recorded in runs/ after those commits. Release 1.0 has not been made yet
-(Open items).
+**Status.** Both levels passed their whole sign-off runs on the layout built from
+commit `6436858` (partition 29 checks, top 30 checks on the sources of `637f83f`), with
+the locked die-area goals, the signed-off partition GDS unchanged inside the top's GDS,
+and no fill or density fault from the kit's full deck on the merged top. A review of
+those changes (doc/design_review.rst, CR-1 to CR-7) asked for fixes, made in `965d3f8`,
+`28d9e2d` and `0121975`. On that layout the partition passes its whole sign-off again
+(SIGNOFF PASS, 29 checks, `0121975`) and every own check passes: flat clock insertion
+and skew, flat setup and hold in both modes on the sign-off's parasitics, the scan shift
+through all 27 chains, the final checks with the new top-wire and spare-reach checks,
+the partition XOR and the kit's full deck. The top's whole sign-off of that layout has
+not passed yet: its first run there ran beside the partition's and read no partition
+report, so its LVS stopped with an error (runs/review_fixes.rst); it is being run again.
+Release 1.0 has not been made (Open items).
 
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
 run it comes from; the run records are in runs/. Sign-off figures come from the
-partition's run on the sources of `6436858` and the top's on `637f83f`; the own checks'
-figures from the same build.
+partition's run on the sources of `6436858` and the top's on `637f83f`, and the own
+checks' figures from the same build, unless a row names the layout of `0121975`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
 | intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`6436858`) | runs/signoff_ppc_partition.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`637f83f`) | runs/signoff_nazca_ppc.txt |
-| partition setup and hold, extracted | not negative | +0.563 ns, +0.080 ns (fast) | partition sign-off |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`6436858`, and again on `0121975`) | runs/signoff_ppc_partition.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`637f83f`); on `0121975` not passed yet | runs/signoff_nazca_ppc.txt |
+| partition setup and hold, extracted | not negative | +0.563 ns, +0.080 ns (fast); +0.530 ns, +0.074 ns on `0121975` | partition sign-off |
 | top setup and hold, extracted | not negative | +0.114 ns, +0.050 ns (fast) | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.113 ns, +0.013 ns (fast) | make flat-timing on the sign-off parasitics (runs/top_signoff.rst) |
-| flat setup and hold, both levels, shift | not negative | +1.204 ns, +0.013 ns (fast) | make flat-timing on the sign-off parasitics |
-| core_clk insertion, flat | at most 5.1 ns | 3.532 ns | make top-clock-report |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.617 ns | make top-clock-report |
+| flat setup and hold, both levels, func | not negative | +0.113 ns, +0.013 ns (fast); +0.357 ns, +0.044 ns on `0121975` | make flat-timing on the sign-off parasitics (runs/top_signoff.rst) |
+| flat setup and hold, both levels, shift | not negative | +1.204 ns, +0.013 ns (fast); +1.232 ns, +0.044 ns on `0121975` | make flat-timing on the sign-off parasitics |
+| core_clk insertion, flat | at most 5.1 ns | 3.532 ns; 3.602 ns on `0121975` | make top-clock-report |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.617 ns; 0.728 ns on `0121975` | make top-clock-report (runs/review_fixes.rst) |
 | SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.522 to 0.557 ns | partition final stage |
 | scan chains shifted, routed netlists | every chain | 27 of 27 | make scan-shift (runs/spares_and_chains.rst) |
 | longest top chain against the partition chains | within 10% | 868 against 850 (+2.1%); 868 shift cycles a pattern, was 2,170 | make check-top-floorplan, scan-shift |
@@ -59,7 +59,7 @@ figures from the same build.
 | static IR drop, both levels at 1.25 times the workload power | 2% | 0.633% | make ir-total |
 | power at the workload | estimate 160 mW | 140.8 mW top, 25.4 mW a partition | both sign-offs |
 | decap share of standard-cell area | at least 5% | 5.50% partition, 5.48% top | make check-final |
-| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | 1.42% and 139.8 um partition; 1.16% and 147.5 um top | make check-final (runs/spares_and_chains.rst) |
+| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | on `0121975`, to the nearest spare of every kind: 1.44% and 139.1 um partition; 1.15% and 148.9 um top | make check-final (runs/review_fixes.rst) |
 | antennas | zero | zero at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor (runs/partition_fill_top.rst) |
@@ -75,9 +75,14 @@ figures from the same build.
 ## Open items
 
 signoff/pending is empty: both levels pass their whole sign-off runs. Still open:
+- The top's whole sign-off on the layout of `0121975` has not passed yet (Status).
 - No clean clone of `637f83f` or later has been run through `make signoff`, `make views`
-  and `signoff run --release`, so release 1.0 is not made and not tagged. The planted
-  faults of the own checks run only at a release, so sign-off has not planted them yet.
+  and `signoff run --release`, so release 1.0 is not made and not tagged. A trial
+  `signoff run --release` of both levels on the build of `3bf16ef` (layout of `6436858`)
+  passed: partition 31 checks, top 32 checks, with every planted fault of the own checks
+  caught (runs/own_check_faults.rst).
+- The views in build/views were written from the runs of `6436858`; they have not been
+  written again for `0121975`.
 - The views' read-back (`make views-check`) fails at the slow corner on 12 port checks
   of the Liberty model against its 25 ps bound: by up to 35 ps against the sign-off
   (hold of `scan_in[0]`, `scan_in[7]`, `scan_in[14]`, `scan_in[17]` and `csr_wdata[0]`,
