@@ -100,3 +100,6 @@ The same run's power and drop checks also ran without the partition's report, so
 run was stopped and is not used; the top's run was started again after the partition's
 had passed. ``make flat-timing`` on the two levels' sign-off parasitics of this layout:
 func +0.357 ns setup (slow) and +0.044 ns hold (fast), shift +1.232 ns and +0.044 ns.
+
+The second top run (``-j 14``) passed every check it had reached after 844 s, LVS with
+10 of 10 items among them, with its DRC still running; its verdict is not recorded here.

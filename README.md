@@ -21,7 +21,7 @@ and skew, flat setup and hold in both modes on the sign-off's parasitics, the sc
 through all 27 chains, the final checks with the new top-wire and spare-reach checks,
 the partition XOR and the kit's full deck. The top's whole sign-off of that layout has
 not passed yet: its first run there ran beside the partition's and read no partition
-report, so its LVS stopped with an error (runs/review_fixes.rst); it is being run again.
+report, so its LVS stopped with an error (runs/review_fixes.rst). The second run, started after the partition's had passed, had passed every check but DRC, LVS included, when this was written; its DRC had not ended.
 Release 1.0 has not been made (Open items).
 
 ## Targets and results
