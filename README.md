@@ -74,7 +74,7 @@ checks' figures from the same build, unless a row names the layout of `0121975`.
 
 ## Open items
 
-signoff/pending is empty: both levels pass their whole sign-off runs. Still open:
+signoff/pending lists three own rows: the views' read-back miss, the top's unfinished sign-off of the layout of `0121975`, and release 1.0. Still open:
 - The top's whole sign-off on the layout of `0121975` has not passed yet (Status).
 - No clean clone of `637f83f` or later has been run through `make signoff`, `make views`
   and `signoff run --release`, so release 1.0 is not made and not tagged. A trial
