@@ -10,19 +10,19 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Routed top: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-**Status.** Both levels passed their whole sign-off runs on the layout built from
-commit `6436858` (partition 29 checks, top 30 checks on the sources of `637f83f`), with
-the locked die-area goals, the signed-off partition GDS unchanged inside the top's GDS,
-and no fill or density fault from the kit's full deck on the merged top. A review of
-those changes (doc/design_review.rst, CR-1 to CR-7) asked for fixes, made in `965d3f8`,
-`28d9e2d` and `0121975`. On that layout the partition passes its whole sign-off again
-(SIGNOFF PASS, 29 checks, `0121975`) and every own check passes: flat clock insertion
+**Status.** Both levels pass their whole sign-off runs on the layout built from commit
+`0121975`, which carries the fixes of a review of the closure changes
+(doc/design_review.rst, CR-1 to CR-7): the partition with 29 checks on the sources of
+`0121975`, the top with 30 checks on the sources of `0150563` (SIGNOFF PASS, setup
++0.359 ns, hold +0.060 ns, 141.25 mW), with the locked die-area goals, the signed-off
+partition GDS unchanged inside the top's GDS, and no fill or density fault from the kit's
+full deck on the merged top. Every own check passes on that layout: flat clock insertion
 and skew, flat setup and hold in both modes on the sign-off's parasitics, the scan shift
-through all 27 chains, the final checks with the new top-wire and spare-reach checks,
-the partition XOR and the kit's full deck. The top's whole sign-off of that layout has
-not passed yet: its first run there ran beside the partition's and read no partition
-report, so its LVS stopped with an error (runs/review_fixes.rst). The second run, started after the partition's had passed, had passed every check but DRC, LVS included, when this was written; its DRC had not ended.
-Release 1.0 has not been made (Open items).
+through all 27 chains, the final checks, the summed IR drop, the partition XOR. The
+hand-off views are written from those runs; their read-back misses its 25 ps bound on
+one port at the slow corner (Open items). Release 1.0 is made only once a clean clone of
+its commit has passed `make signoff`, `make views` and `signoff run --release` at both
+levels (Release 1.0).
 
 ## Targets and results
 
