@@ -15,17 +15,14 @@ changes asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`
 whole spare groups within reach of every kind of spare cell, top wires kept out of the
 partitions' TopMetal1 bands with a check of their own, and a buffer at every input port.
 The top's floorplan check now lets a unit's registers centre 850 um from its place (run
-record "Fixes from the review of the closure changes"). The partition's whole sign-off
-on that build ended SIGNOFF PASS with 29 checks. The top's whole run on the same build
-has not passed. Its LVS stopped with an error, because the partition's run, started with
-it, had not ended when LVS asked for the partition's result, and its DRC was still
-running when these notes were revised. The top is therefore signed off only on the
-layout of ``6436858`` (SIGNOFF PASS with 30 checks on ``637f83f``, run record "Top
-sign-off, first whole runs"), and the top's sign-off figures below are from that run.
-The own checks, flat timing on the sign-off's parasitics and the kit's full deck were
-run on the build of ``0121975``. The summed IR drop and the hand-off views have not been
-made again and are those of ``6436858``. Figures below name the run they come from, and
-the tapeout checklist holds them against the limits.
+record "Fixes from the review of the closure changes"). Both levels passed their whole
+sign-off on that layout: the partition with 29 checks on the sources of ``0121975``, and
+the top with 30 checks, run from the sources of ``0150563`` (SIGNOFF PASS, log excerpt
+``runs/signoff_nazca_ppc.txt``). The top's sign-off figures below are from that run. The
+own checks, flat timing on the sign-off's parasitics and the kit's full deck were run on
+the build of ``0121975``, and the summed IR drop and the hand-off views were made from
+the two sign-offs of that build. Figures below name the run they come from, and the
+tapeout checklist holds them against the limits.
 
 Neighbours and streams
 ----------------------
@@ -206,18 +203,17 @@ VSS    4,122.12    1,807.75     6.65         TopMetal2
 Current
 ~~~~~~~
 
-The top's sign-off (``637f83f``) measured 140.8 mW for the block at the workload, which
+The top's sign-off (``0150563``) measured 141.25 mW for the block at the workload, which
 is full-rate streaming with a bank drain and reload running. Its power check runs at the
-typical corner (1.20 V) and counts each partition at its own run's 25.44 mW (partition
-sign-off, ``6436858``). The partition's sign-off on ``0121975`` measured 25.66 mW, and the
-top's run on that build has given no figure yet. Per block, and so per rail, from the
-top's run on ``637f83f``:
+typical corner (1.20 V) and counts each partition at its own run's 25.66 mW (partition
+sign-off, ``0121975``), 102.65 mW for the four. Per block, and so per rail, from the
+top's run on ``0150563``:
 
 ===========================  ========  ============
 power                        mW        mA per rail
 ===========================  ========  ============
-workload                     140.8     117.3
-1.25 times the workload      176.0     146.6
+workload                     141.25    117.7
+1.25 times the workload      176.6     147.1
 ===========================  ========  ============
 
 The chip carries two blocks, so its grid feeds twice this. How the current of a rail
@@ -232,18 +228,19 @@ with current, so the levels share 1.6% at the workload power:
 ===========================================  ========  ==========  ===========================
 share                                        limit     measured    run
 ===========================================  ========  ==========  ===========================
-top: taps to partition pins and top cells,   1.3%      0.469%      top sign-off, ``637f83f``
+top: taps to partition pins and top cells,   1.3%      0.502%      top sign-off, ``0150563``
 at the workload
 partition: its pins to its cells, at the     0.3%      0.044%      partition sign-off,
 workload                                                           ``0121975``
-block: both levels summed, at 1.25 times     2%        0.633%      ``make ir-total`` on the
-the workload                                                       runs of ``637f83f`` and
-                                                                   ``6436858``
+block: both levels summed, at 1.25 times     2%        0.682%      ``make ir-total`` on the
+the workload                                                       runs of ``0150563`` and
+                                                                   ``0121975``
 ===========================================  ========  ==========  ===========================
 
-The top's figure is that of VDD, and VSS drops 0.455%. The top's run fed the taps of the
-earlier grid, at the same x and 0.5 um from the strap centres of the table above, and
-the partition's run its own TopMetal1 supply pins. The partition's VSS drops 0.030%.
+The top's figure is that of VDD (6.02 mV); its VSS drops 0.490% (5.88 mV). The top's
+run fed the twelve taps at the strap centres of the table above, and the partition's
+run its own TopMetal1 supply pins. The partition's VSS drops 0.030%. Summed at the
+workload power, the two levels drop 0.546%.
 
 The analysis holds every tap at the full supply, so the block's 2% starts at the taps.
 The chip grid must bring the supply to all six taps of a rail at one potential. Its own
@@ -265,9 +262,9 @@ slow     every flop and SRAM clock pin, flat, earliest to      2.87 to 3.60  ``m
          latest (insertion 3.602 ns, skew 0.728 ns)                          ``0121975``
 slow     the partitions' flops and SRAMs                       2.87 to 3.60  same
 slow     the top's own registers                               3.07 to 3.26  same
-slow     mean arrival at the top's registers                   3.200         top sign-off, ``637f83f``
-typical  mean arrival at the top's registers                   2.069         same
-fast     mean arrival at the top's registers                   1.442         same
+slow     mean arrival at the top's registers                   3.188         top sign-off, ``0150563``
+typical  mean arrival at the top's registers                   2.061         same
+fast     mean arrival at the top's registers                   1.436         same
 slow     latest, partitions timed through their views          3.55          flow of the build of ``0121975``
                                                                              (``build/top/10_final.log``)
 fast     earliest, partitions timed through their views        1.17          same
@@ -286,8 +283,8 @@ Port budgets count from the mean arrival of ``core_clk`` at the top's own regist
 taken at the register nearest that mean, not from the clock pin. The sign-off checks
 that the port registers lie near it. The neighbours must therefore be timed to a clock
 that arrives at that latency. Their port registers are balanced with the block's as if
-the block's insertion were part of the chip's tree. In the top's sign-off of ``637f83f``
-that is 3.200 ns after the pin at the slow corner, 2.069 ns at the typical and 1.442 ns
+the block's insertion were part of the chip's tree. In the top's sign-off of ``0150563``
+that is 3.188 ns after the pin at the slow corner, 2.061 ns at the typical and 1.436 ns
 at the fast corner. The block's Liberty views carry the insertion inside their arcs, so
 a chip flow that times against them sees it directly. The budgets are external delays at
 the block's pins, maximum as given and minimum 0 ns:
@@ -310,8 +307,8 @@ The constraints also give 0.2 ns of setup and 0.05 ns of hold uncertainty, 5% OC
 ``reg_clk`` (50 MHz) is asynchronous to ``core_clk``. The block crosses between the two
 inside its register-port bridge, so the chip times no path between them at this block.
 The register port is timed against the mean arrival of ``reg_clk`` at its registers,
-which the top's sign-off of ``637f83f`` puts at 0.748 ns (slow), 0.467 ns (typical) and
-0.311 ns (fast) after the pin. In the flow of the build of ``0121975`` their clocks
+which the top's sign-off of ``0150563`` puts at 0.714 ns (slow), 0.450 ns (typical) and
+0.297 ns (fast) after the pin. In the flow of the build of ``0121975`` their clocks
 arrive between 0.28 ns and 0.72 ns after the pin (``build/top/10_final.log``).
 
 Resets
@@ -422,7 +419,7 @@ and shifted in the simulator                 868; the partition alone 4 of 4,   
                                              longest 850
 shift-mode timing, flat, sign-off            setup +1.232 ns (slow), hold +0.044 ns  ``make flat-timing`` on the
 parasitics                                   (fast)                                  sign-off parasitics of ``0121975``
-shift-mode timing, partitions through        setup +1.204 ns (slow), hold +0.050 ns  top sign-off, ``637f83f``
+shift-mode timing, partitions through        setup +1.234 ns (slow), hold +0.060 ns  top sign-off, ``0150563``
 their views                                  (fast)
 four-state simulation, no control output     pass                                    ``make xcheck``, ``f690ffa``
 unknown after reset
@@ -434,10 +431,9 @@ Views
 ``make views`` writes the hand-off set into build/views/ from the signed-off databases,
 once both levels' sign-off has run. It rebuilds no layout, and it refuses a layout, view
 or constraint file that differs from the one that the sign-off read. The present set was
-written from the partition's run on ``6436858`` and the top's on ``637f83f`` (run record
-"Hand-off views and their read-back", section Views of the signed-off layout of
-6436858). It has not been written from the build of ``0121975``, so it holds the layout
-before the review's fixes and must be written again from passing runs on that build:
+written from the build of ``0121975`` after its two passing sign-offs, the partition's on
+``0121975`` and the top's on ``0150563``, with every file held to the digests of those
+runs (run record "Hand-off views and their read-back"):
 
 .. list-table::
    :header-rows: 1
@@ -497,12 +493,12 @@ for inputs and outputs alike:
 =========  =======  ======  ======  ======
 clock      corner   early   late    mean
 =========  =======  ======  ======  ======
-core_clk   slow     3.040   3.360   3.200
-core_clk   typical  1.965   2.172   2.069
-core_clk   fast     1.370   1.514   1.442
-reg_clk    slow     0.711   0.785   0.748
-reg_clk    typical  0.444   0.490   0.467
-reg_clk    fast     0.295   0.327   0.311
+core_clk   slow     3.0292  3.3481  3.1886
+core_clk   typical  1.9578  2.1639  2.0608
+core_clk   fast     1.3644  1.5080  1.4362
+reg_clk    slow     0.6785  0.7499  0.7142
+reg_clk    typical  0.4273  0.4723  0.4498
+reg_clk    fast     0.2823  0.3120  0.2972
 =========  =======  ======  ======  ======
 
 ``make views-check`` reads the set back as it lies. The open timer takes the netlist
@@ -510,23 +506,29 @@ with each corner's parasitics and the functional constraints, the netlist with t
 constraints, and each Liberty view in a wrapper, whose port slacks must lie within
 0.025 ns of the sign-off's at the slow and fast corners. The LEF is then compared with
 the GDS, the netlist with supplies with the plain netlist, and the files with the
-manifest. On the present set the read-back fails at the slow corner, where 12 port
-checks of the Liberty models miss the 0.025 ns bound (Known limitations). The fast
-corner is within it, and the netlist, LEF, GDS, supply netlist and manifest checks
-pass.
+manifest. On the present set the read-back fails at the slow corner on one port,
+``scan_in[9]``, whose Liberty model misses the 0.025 ns bound (Known limitations). Every
+other port lies within it at the slow corner (largest 24.4 ps, setup of
+``csr_wdata[3]``), and every port at the fast corner (largest 20.1 ps). The typical
+corner, which is not judged, lies within 24.4 ps. Flat timing of the views equals the
+sign-off's setup at every corner and its hold at the fast corner within 0.3 ps. Its hold
+at the slow and typical corners (+0.244 and +0.151 ns) is lower than the sign-off's,
+because the flat reading also times the partitions' own paths and its worst hold path
+there lies outside the top's run. That path was not traced. The netlist links (399,911
+leaf instances), every loaded net has parasitics, the LEF and GDS agree on the outline
+and 497 pins, every pin of the supply netlist is on VDD or VSS, and the files match the
+manifest.
 
 Known limitations
 -----------------
 
-* The top has not passed its sign-off on the build of ``0121975`` (its LVS stopped with
-  an error while the partition's run was unfinished), so the top's sign-off figures, the
-  summed IR drop and the hand-off views are still those of ``6436858``.
-* The views' read-back on the set of ``6436858`` fails at the slow corner on 12 port
-  checks of the Liberty models. Against the sign-off they differ by up to 35 ps (hold of
-  ``scan_in[0]``, ``scan_in[7]``, ``scan_in[14]``, ``scan_in[17]`` and ``csr_wdata[0]``,
-  setup of ``csr_wdata[0]``). Against the flat reading of the views they differ by up to
-  86 ps for the scan inputs that end in a partition's first scan flop, where the
-  sign-off, which times the partitions by their Liberty views, reports no path.
+* The views' read-back on the set of ``0121975`` fails at the slow corner on one port,
+  ``scan_in[9]``, the scan input of a chain in ``u_part2``. Its Liberty model's hold
+  slack lies 26.7 ps from the sign-off's (2.0823 ns against 2.0556 ns), and its setup
+  slack 73 ps from the flat reading of the views (1.7263 ns against 1.7994 ns), where
+  the functional sign-off, which times the partitions by their Liberty views, times no
+  path from that port. On the set of ``6436858`` 12 port checks were over at the slow
+  corner.
 * ``make signoff`` has not been run from a clean clone of ``0121975`` or later, and no
   sign-off run with ``--release`` has planted the own checks' faults.
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
@@ -536,9 +538,9 @@ Known limitations
   ``RM_IHPSG13_1P_BLDRV``. The deck stops at that count, so whether it holds them all was
   not checked. No LVS of the merged GDS with the partitions' contents has been run.
 * The partition's Activ density is 35.21% against a 35% minimum.
-* The top's setup slack in its sign-off of ``637f83f`` is +0.114 ns. Flat timing of the
-  build of ``0121975`` gives +0.357 ns of setup at the slow corner and +0.044 ns of hold
-  at the fast corner.
+* Hold at the fast corner has the least margin. The top's sign-off of ``0150563`` gives
+  +0.060 ns and flat timing of the build of ``0121975`` +0.044 ns, against +0.359 ns and
+  +0.357 ns of setup at the slow corner.
 * Mutants survive at each level that no legal input reaches, 4 in the partition's draw
   and 8 in the top's: a second entry in a partition's receive FIFOs, both banks pending
   at once, a reserved record bit, the SRAM clock's edge in a simulation without delays

@@ -12,14 +12,11 @@ asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
 whole spare groups within reach of every kind of spare cell, top wires kept out of the
 partitions' TopMetal1 bands with a new check, a buffer at every input port, and a unit
 reach of 850 um in the top's floorplan check (run record "Fixes from the review of the
-closure changes"). The partition passed its whole sign-off on that build (SIGNOFF PASS,
-29 checks). The top's whole run on the same build has not passed. Every check of it that
-had ended passed but LVS, which stopped with an error because the partition's run,
-started with it, had not ended when LVS asked for the partition's result, and its DRC
-was still running when these tables were revised. The top rows of its sign-off are
-therefore still those of the layout of ``6436858``, signed off on ``637f83f`` with 30
-checks (run record "Top sign-off, first whole runs"). The own checks, flat timing and the
-kit's full deck were run on the build of ``0121975``.
+closure changes"). Both levels passed their whole sign-off on that layout: the partition
+on the sources of ``0121975`` (SIGNOFF PASS, 29 checks), and the top on the sources of
+``0150563`` (SIGNOFF PASS, 30 checks). The own checks, flat timing and the kit's full
+deck were run on the build of ``0121975``, and the summed IR drop and the hand-off views
+were made from the two sign-offs of that build.
 
 Runs
 ----
@@ -28,19 +25,18 @@ Runs
 key    run                                                         commit     run record
 =====  ==========================================================  =========  ==============================================
 PS     partition sign-off, SIGNOFF PASS, 29 checks                 0121975    Fixes from the review of the closure changes
-TS     top sign-off, SIGNOFF PASS, 30 checks, on the layout of     637f83f    Top sign-off, first whole runs
-       ``6436858``
+TS     top sign-off, SIGNOFF PASS, 30 checks, on the layout of     0150563    Fixes from the review of the closure changes;
+       ``0121975``                                                            log excerpt ``runs/signoff_nazca_ppc.txt``
 OC     ``make check-final``, ``top-clock-report``, ``scan-shift``  0121975    Fixes from the review of the closure changes
        ``partition-xor`` and ``check-top-floorplan`` on the build
        that PS took
 FT     ``make flat-timing`` on the parasitics that PS and the      0121975    ``build/top/reports/flat_timing.txt``
        top's run on the same build extracted
-IR     ``make ir-total`` on TS and the partition's run of          6436858    Top sign-off, first whole runs
-       ``6436858``
+IR     ``make ir-total`` on the reports of TS and PS               0121975    Fixes from the review of the closure changes
 FD     the kit's full deck without its extra rules on the merged,  0121975    Partition fill kept clear of the top, section
        filled top GDS of the build that PS took                               After the review fixes
-VW     ``make views`` and ``make views-check`` on TS and the       6436858    Hand-off views and their read-back
-       partition's run of ``6436858``
+VW     ``make views`` and ``make views-check`` on the build of     0121975    Hand-off views and their read-back
+       ``0121975``, from TS and PS
 XC     ``make xcheck``, the four-state simulation of the block     f690ffa    Top placement timing
 MR     bench and mutants alone on the sources with the 27-bit      after      Mutant survivors of the partition;
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
@@ -216,27 +212,26 @@ Top
    * - DRC
      - clean on the filled GDS, no waiver
      - TS: drc 3 of 3 items, each partition taken as a hardened block that passed its
-       own run (levels 1 of 1). The top's run on ``0121975`` had not finished its DRC.
-       FD leaves ``metal1_pin_Offgrid`` alone, 16,384 markers from the kit's SRAM cell,
-       in the partitions.
+       own run (levels 1 of 1), and 0 router violations. FD leaves ``metal1_pin_Offgrid``
+       alone, 16,384 markers from the kit's SRAM cell, in the partitions.
      - TS, FD
    * - LVS
      - clean on the filled GDS
-     - TS: lvs 10 of 10 items; 115,558 instances, 35,637 nets and 497 ports compared, 0
-       faults at the partitions' edges. The top's run on ``0121975``: error, 10 of 11
-       items, because the partition's run had not ended when LVS asked for its result.
+     - TS: lvs 10 of 10 items, 0 faults at the partitions' edges, 115,147 instances,
+       35,341 nets and 497 ports compared.
      - TS
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
-     - 0.469% (VDD) and 0.455% (VSS) at 140.8 mW, fed at the taps of the earlier grid
-       (y = 7.15, 20.15, 1,794.25 and 1,807.25 um); 0.633% summed
+     - 0.502% (VDD, 6.02 mV) and 0.490% (VSS, 5.88 mV) at 141.25 mW, ir 2 of 2 items,
+       fed at the strap centres of the twelve taps (``build/top/power_taps.txt``). Both
+       levels summed: 0.546% at the workload and 0.682% at 1.25 times it.
      - TS, IR
    * - setup and hold per mode and corner
      - as for the partition
-     - slack 45 of 45 items. Slow, typical and fast: func setup +0.114, +1.821 and
-       +2.353 ns, hold +0.279, +0.139 and +0.050 ns; shift setup +1.204, +3.454 and
-       +4.598 ns, hold +0.279, +0.139 and +0.050 ns. Flat, both levels: func setup
+     - slack 45 of 45 items. Slow, typical and fast: func setup +0.359, +1.741 and
+       +2.306 ns, hold +0.308, +0.160 and +0.060 ns; shift setup +1.234, +3.477 and
+       +4.627 ns, hold +0.308, +0.160 and +0.060 ns. Flat, both levels: func setup
        +0.357 ns (slow) and +2.237 ns (fast), hold +0.122 ns (slow) and +0.044 ns
        (fast); shift setup +1.232 ns (slow) and +4.627 ns (fast), hold +0.122 ns (slow)
        and +0.044 ns (fast), 53,501 endpoints timed in each session, none unconstrained.
@@ -246,21 +241,21 @@ Top
        ``csr_*`` 9.0 ns in func, ``scan_*`` 10.0 ns in shift, counted from the mean
        clock arrival at the top's registers, with a ``sg13g2_buf_4`` driver and 20 fF
      - sdc 23 of 23, constrained 19 of 19, slack 45 of 45 items; clocks 16 of 16 items,
-       the port registers within 0.115 ns (core_clk, 0.5 ns allowed) and 0.003 ns
-       (reg_clk, 0.6 ns allowed) of their mean arrival
+       the core_clk port registers within 0.099 ns of their mean arrival (0.5 ns
+       allowed), the reg_clk ones within 0.006 ns (0.6 ns allowed)
      - TS
    * - slew, capacitance and fanout
      - as for the partition
-     - electrical 19 of 19 items; worst slew 1.967 ns against 2.507 ns (a clock gate's
-       SCE, slow), capacitance 224.8 fF against 300 fF, fanout 8, clock slew 59.7 ps,
-       0 ports without a buffer
+     - electrical 19 of 19 items, fanout 8, clock slew 67 ps, 0 ports without a buffer,
+       worst slew 2.45 ns against 2.507 ns (``u_link3.part_in_valid`` SCE, slow), worst
+       capacitance 239.7 fF against 300 fF.
      - TS
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat
      - flat 3.602 ns and 0.728 ns, the top's registers 3.067 to 3.259 ns, 59 unclocked
        pins, all of them spare flops; the sign-off's own measure at the top's flops
-       3.200 ns mean arrival and 0.216 ns of skew (slow, TS). CB through the partitions'
+       3.188 ns mean arrival and 0.217 ns of skew (slow, TS). CB through the partitions'
        views: earliest 1.17 ns (fast), latest 3.55 ns (slow).
      - OC, TS, CB
    * - crossings
@@ -291,18 +286,19 @@ Top
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
-     - every view written from TS and the partition's run of ``6436858``; the read-back
-       fails at the slow corner on 12 port checks, by up to 35 ps against the sign-off
-       and 86 ps against the flat reading of the views. The fast corner and the netlist,
-       LEF, GDS and manifest checks pass. No view has been written from the build of
-       ``0121975``.
+     - all 15 views and the manifest written from TS and PS, each file held to their
+       digests. The read-back fails at the slow corner on one port, ``scan_in[9]``, by
+       26.7 ps on hold against the sign-off and 73 ps on setup against the flat reading
+       of the views, where the functional sign-off times no path from it. Every other
+       port lies within 25 ps (largest 24.4 ps, ``csr_wdata[3]``, slow), the fast corner
+       within 20.1 ps. Flat timing of the views equals the sign-off's setup and fast hold
+       within 0.3 ps. The netlist, parasitics, LEF, GDS, supply netlist and manifest
+       checks pass. The views of ``6436858`` had 12 port checks over at the slow corner.
      - VW
 
 Not run
 -------
 
-* A whole top sign-off that passes on the build of ``0121975``, the summed IR drop of
-  that run and the partition's, and the hand-off views from them.
 * ``make signoff`` from a clean clone of ``0121975`` or later, and a sign-off run with
   ``--release``, which alone plants the own checks' faults.
 * The kit's DRC deck with its extra rules on the merged GDS, and LVS of the merged GDS

@@ -55,6 +55,9 @@ ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    
 0121975  review_fixes.rst        top        sign-off    4       n/a      n/a    n/a       n/a    n/a      run beside the partition's: lvs error
 0121975  review_fixes.rst        both       own checks  4       +0.36    0      +0.04 f   n/a    0        flat; skew 0.728 ns; reach 148.9 um
 3bf16ef  own_check_faults.rst    both       release     4       +0.11    0      +0.05 f   0      0        trial --release: 31 and 32 checks pass
+0150563  review_fixes.rst        top        sign-off    4       +0.36    0      +0.06 f   0      0        SIGNOFF PASS, 30 checks (layout 0121975)
+0150563  review_fixes.rst        both       own checks  4       +0.36    0      +0.06 f   n/a    n/a      IR sum 0.546%, 0.682% at 1.25 times
+0150563  views.rst               top        views       4       +0.36    0      +0.06 f   n/a    n/a      views written; read-back: scan_in[9] over 25 ps
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

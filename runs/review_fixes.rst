@@ -102,4 +102,27 @@ had passed. ``make flat-timing`` on the two levels' sign-off parasitics of this 
 func +0.357 ns setup (slow) and +0.044 ns hold (fast), shift +1.232 ns and +0.044 ns.
 
 The second top run (``-j 14``) passed every check it had reached after 844 s, LVS with
-10 of 10 items among them, with its DRC still running; its verdict is not recorded here.
+10 of 10 items among them, and was stopped with its DRC still running when the working
+session ended. A third run, alone on the machine, on the sources of ``0150563`` (records
+and documents only beyond ``0121975``) with ``--record`` and ``-j 14``, took 46 minutes::
+
+    PASS  lvs          10 of 10 items passed, 801 s
+    PASS  drc          3 of 3 items passed, 2778 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS nazca_ppc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+========================  ======================  ======================
+top sign-off              ``637f83f``             ``0150563``
+                          (layout ``6436858``)    (layout ``0121975``)
+========================  ======================  ======================
+setup, func slow          +0.114 ns               +0.359 ns
+hold, func fast           +0.050 ns               +0.060 ns
+power at the workload     140.78 mW               141.25 mW
+static IR drop            0.469%                  0.502%
+wire length               4.047e6 um              4.073e6 um
+cell area                 846,439 um2             844,307 um2
+========================  ======================  ======================
+
+``make ir-total`` on this run and the partition's of ``0121975`` gives 0.502% (top) and
+0.044% (partition), 0.546% at the workload and 0.682% at 1.25 times its power, against
+2%.

@@ -183,6 +183,68 @@ here. The bound stays at 25 ps, since it was set before these runs; the miss sta
 the README's open items. The netlist, LEF, GDS, supply netlist and manifest checks of
 the same run passed.
 
+Views of the signed-off layout of 0121975
+-----------------------------------------
+
+``make views`` on the build of ``0121975``, after the partition's sign-off on ``0121975``
+and the top's on ``0150563`` (both SIGNOFF PASS), took 35 s with every file held to the
+digests in the two reports. The measured arrivals of the functional mode:
+
+=========  ======  ======  ======  ======  ==========================================
+clock      corner  early   late    mean    register nearest the mean
+=========  ======  ======  ======  ======  ==========================================
+core_clk   slow    3.0292  3.3481  3.1886  u_estimator.u_sum_lq.total[16]
+core_clk   typ     1.9578  2.1639  2.0608  u_call.gen_fifo[1]...word[19]
+core_clk   fast    1.3644  1.5080  1.4362  u_call.gen_fifo[1]...word[4]
+reg_clk    slow    0.6785  0.7499  0.7142  u_bridge_reg.csr_rdata[28]
+reg_clk    typ     0.4273  0.4723  0.4498  u_bridge_reg.data_in[2]
+reg_clk    fast    0.2823  0.3120  0.2972  u_bridge_reg.csr_rdata[14]
+=========  ======  ======  ======  ======  ==========================================
+
+``make -j3 views-check`` (2 min 27 s) passed the manifest, netlist, parasitics, LEF
+against GDS and supply netlist checks, and failed the slack comparison on one port::
+
+    corner side  ports matched shadowed worst model worst sign-off largest difference  port
+    slow   max     489     471       17      0.7477         0.7422            -0.0244  csr_wdata[3]  1 over
+                 scan_in[9]: model 1.7263, flat 1.7994 to u_part2/u_in_rx.data_q[1]$_DFF_P_/SCD, whose sign-off worst is None from None
+    slow   min     489     488        0      0.3045         0.3109            +0.0229  csr_wdata[3]  1 over
+                 scan_in[9]: model 2.0823, sign-off 2.055639
+    typ    max     489     473       16      1.7455         1.7408            -0.0244  scan_in[9]
+    typ    min     489     489        0      0.1562         0.1618            +0.0220  scan_in[9]
+    fast   max     489     473       16      2.3102         2.3059            -0.0201  scan_in[9]
+    fast   min     489     489        0      0.0692         0.0735            +0.0168  scan_in[9]
+    VIEWS READBACK FAIL
+
+On the views of ``6436858`` 12 port checks were over; here it is the hold and setup of
+``scan_in[9]`` at the slow corner, by 26.7 ps against the sign-off and 73 ps against the
+flat reading. Flat timing of the views gave setup +0.3588, +1.7410 and +2.3061 ns and
+hold +0.2440, +0.1512 and +0.0605 ns at the slow, typical and fast corners. Setup at every
+corner and hold at the fast corner equal the top's sign-off within 0.3 ps. The flat
+reading also holds the partitions' own paths, and where its hold figure differs from the
+top's run the worst path was not traced.
+
+To find the cause we read the paths of ``scan_in[9]`` and ``csr_wdata[3]`` in the open
+timer, in the wrapper and on the top's netlist with the partition's Liberty view and the
+sign-off's slow parasitics:
+
+===================================  =========  ==============  ==========
+slow corner                          model      top's netlist   difference
+===================================  =========  ==============  ==========
+scan_in[9], port driver (hold)       0.1940 ns  0.2085 ns       -14.5 ps
+scan_in[9], hold slack               2.0823 ns  2.0562 ns       +26.1 ps
+scan_in[9], setup slack              1.7263 ns  1.7550 ns       -28.7 ps
+csr_wdata[3], port driver (hold)     0.1762 ns  0.1911 ns       -14.9 ps
+===================================  =========  ==============  ==========
+
+These two ports carry the largest input capacitance of the model, 200.3 and 180.2 fF
+(the median input is 3.6 fF and 73 inputs are over 50 fF). The port's wire runs to its
+first buffer far inside the block (``scan_in[9]`` reaches ``u_part2`` through three
+buffers), and the model carries that wire as a lumped pin capacitance, so the driving
+cell's delay and the arc behind the pin both shift. The sign-off lists no setup path from
+``scan_in[9]`` in the functional mode, while our own reading above finds one. A buffer
+at each of these pins should shrink the lumped load. It was not tried, since it changes
+the top's layout, and the miss stays listed. The bound stays at 25 ps.
+
 Not done or not checked
 -----------------------
 

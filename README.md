@@ -27,69 +27,64 @@ levels (Release 1.0).
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
-run it comes from; the run records are in runs/. Sign-off figures come from the
-partition's run on the sources of `6436858` and the top's on `637f83f`, and the own
-checks' figures from the same build, unless a row names the layout of `0121975`.
+run it comes from; the run records are in runs/. They come from the layout built from
+`0121975`: the partition's sign-off on its sources, the top's on the sources of `0150563`
+(records and documents only beyond `0121975`), and the own checks of that build. Where a
+row also gives the figure of the earlier layout of `6436858` (partition run on `6436858`,
+top on `637f83f`), it says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
 | intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`6436858`, and again on `0121975`) | runs/signoff_ppc_partition.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`637f83f`); on `0121975` not passed yet | runs/signoff_nazca_ppc.txt |
-| partition setup and hold, extracted | not negative | +0.563 ns, +0.080 ns (fast); +0.530 ns, +0.074 ns on `0121975` | partition sign-off |
-| top setup and hold, extracted | not negative | +0.114 ns, +0.050 ns (fast) | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.113 ns, +0.013 ns (fast); +0.357 ns, +0.044 ns on `0121975` | make flat-timing on the sign-off parasitics (runs/top_signoff.rst) |
-| flat setup and hold, both levels, shift | not negative | +1.204 ns, +0.013 ns (fast); +1.232 ns, +0.044 ns on `0121975` | make flat-timing on the sign-off parasitics |
-| core_clk insertion, flat | at most 5.1 ns | 3.532 ns; 3.602 ns on `0121975` | make top-clock-report |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.617 ns; 0.728 ns on `0121975` | make top-clock-report (runs/review_fixes.rst) |
-| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.522 to 0.557 ns | partition final stage |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`0121975`; also on `6436858`) | runs/signoff_ppc_partition.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`0150563`; also on `637f83f`, layout of `6436858`) | runs/signoff_nazca_ppc.txt, runs/review_fixes.rst |
+| partition setup and hold, extracted | not negative | +0.530 ns, +0.074 ns (fast); +0.563 ns, +0.080 ns on `6436858` | partition sign-off |
+| top setup and hold, extracted | not negative | +0.359 ns, +0.060 ns (fast); +0.114 ns, +0.050 ns on `6436858` | top sign-off |
+| flat setup and hold, both levels, func | not negative | +0.357 ns, +0.044 ns (fast); +0.113 ns, +0.013 ns on `6436858` | make flat-timing on the sign-off parasitics (runs/review_fixes.rst) |
+| flat setup and hold, both levels, shift | not negative | +1.232 ns, +0.044 ns (fast); +1.204 ns, +0.013 ns on `6436858` | make flat-timing on the sign-off parasitics |
+| core_clk insertion, flat | at most 5.1 ns | 3.602 ns; 3.532 ns on `6436858` | make top-clock-report |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.728 ns; 0.617 ns on `6436858` | make top-clock-report (runs/review_fixes.rst) |
+| SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.550 to 0.574 ns | partition final stage |
 | scan chains shifted, routed netlists | every chain | 27 of 27 | make scan-shift (runs/spares_and_chains.rst) |
 | longest top chain against the partition chains | within 10% | 868 against 850 (+2.1%); 868 shift cycles a pattern, was 2,170 | make check-top-floorplan, scan-shift |
 | partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
 | top's own cells (synthesis) | planned 12,000, check 36,000 | 23,498 | top sign-off |
 | partition start utilization | 52% | 52% at the floorplan, 57.4% routed with decap | make check-final |
-| port register band behind the throat | at most 65% | 62.5% | make check-final |
+| port register band behind the throat | at most 65% | 62.6% | make check-final |
 | channel between partitions | at most 60 um | 60 um | make check-final |
 | partition outline, goal | at most 1,399,000 um2 | 1,978.56 x 706.86 um, 1.3986e6 um2 | partition sign-off |
 | die, goal | at most 7,507,000 um2 | 4,137.12 x 1,814.40 um, 7.5064e6 um2 | top sign-off |
-| static IR drop, partition | 0.3% | 0.038% | partition sign-off |
-| static IR drop, top | 1.3% | 0.469% | top sign-off |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.633% | make ir-total |
-| power at the workload | estimate 160 mW | 140.8 mW top, 25.4 mW a partition | both sign-offs |
+| static IR drop, partition | 0.3% | 0.044% | partition sign-off |
+| static IR drop, top | 1.3% | 0.502% | top sign-off |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.682% (0.546% at the workload) | make ir-total |
+| power at the workload | estimate 160 mW | 141.3 mW top, 25.7 mW a partition | both sign-offs |
 | decap share of standard-cell area | at least 5% | 5.50% partition, 5.48% top | make check-final |
-| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | on `0121975`, to the nearest spare of every kind: 1.44% and 139.1 um partition; 1.15% and 148.9 um top | make check-final (runs/review_fixes.rst) |
+| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | to the nearest spare of every kind: 1.44% and 139.1 um partition; 1.15% and 148.9 um top | make check-final (runs/review_fixes.rst) |
 | antennas | zero | zero at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor (runs/partition_fill_top.rst) |
 | kit's full deck on the merged, filled top | no fill or density fault | none; `metal1_pin_Offgrid` 16,384 from the kit's SRAM | runs/partition_fill_top.rst |
-| partition density, every layer | the kit's rules | Activ 35.23% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | runs/partition_fill_top.rst |
+| partition density, every layer | the kit's rules | met in the sign-off of `0121975`; per-layer figures measured on `6436858`: Activ 35.23% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, runs/partition_fill_top.rst |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
 | own checks, each caught by a planted fault | every check | 8 faults, each seen caught by hand; planted by sign-off only with `--release`, not run yet | runs/own_check_faults.rst |
-| hand-off views | every view, read back | all written; read-back misses its 25 ps bound on 12 port checks at the slow corner (Open items) | make views, views-check (runs/views.rst) |
+| hand-off views | every view, read back | all written; read-back misses its 25 ps bound on one port, `scan_in[9]`, at the slow corner (Open items) | make views, views-check (runs/views.rst) |
 | `make signoff` from a clean clone | rebuilds and signs off | last run on a clone of `99020d1` (runs/clean_rebuild.rst); none of these commits yet | runs/clean_rebuild.rst |
 
 ## Open items
 
-signoff/pending lists three own rows: the views' read-back miss, the top's unfinished sign-off of the layout of `0121975`, and release 1.0. Still open:
-- The top's whole sign-off on the layout of `0121975` has not passed yet (Status).
-- No clean clone of `637f83f` or later has been run through `make signoff`, `make views`
-  and `signoff run --release`, so release 1.0 is not made and not tagged. A trial
-  `signoff run --release` of both levels on the build of `3bf16ef` (layout of `6436858`)
-  passed: partition 31 checks, top 32 checks, with every planted fault of the own checks
-  caught (runs/own_check_faults.rst).
-- The views in build/views were written from the runs of `6436858`; they have not been
-  written again for `0121975`.
-- The views' read-back (`make views-check`) fails at the slow corner on 12 port checks
-  of the Liberty model against its 25 ps bound: by up to 35 ps against the sign-off
-  (hold of `scan_in[0]`, `scan_in[7]`, `scan_in[14]`, `scan_in[17]` and `csr_wdata[0]`,
-  setup of `csr_wdata[0]`), and by up to 86 ps against the flat reading of the views for
-  scan inputs into the partitions, where the sign-off reports no path. The fast corner
-  is within the bound. The bound was set before these runs and is kept
-  (runs/views.rst).
+signoff/pending lists one own row, the views' read-back miss. Still open:
+- The views' read-back (`make views-check`) misses its 25 ps bound at the slow corner on
+  one port of the Liberty model, `scan_in[9]`: its hold slack lies 26.7 ps from the
+  sign-off's, and its setup slack 73 ps from the flat reading of the views, where the
+  functional sign-off times no path from it. Every other port, and every port at the
+  typical and fast corners, is within the bound. On the views of `6436858` 12 port checks
+  missed. The bound was set before these runs and is kept (runs/views.rst).
+- Release 1.0 (next section) is made only once a clean clone of its commit has passed
+  `make signoff`, `make views` and `signoff run --release` at both levels.
 
 Weaknesses found and not yet mended:
 - The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
@@ -99,8 +94,12 @@ Weaknesses found and not yet mended:
   checked.
 - The partition's Activ density is 35.23% against a 35% minimum; its margin and halos
   are full, so a change that takes rows from fill cells can bring it back under.
-- The top's setup slack is +0.114 ns and flat hold at the fast corner +0.013 ns, thinner
-  than on `99020d1` (+0.294 and +0.045 ns).
+- 73 of the top's 271 inputs load their pin with more than 50 fF (up to 200 fF on
+  `scan_in[9]`, median 3.6 fF), because the port's wire runs far into the block to its
+  first buffer. The chip's drivers must carry that load, and the Liberty model carries
+  the wire as a lumped capacitance. The two ports nearest to or over the read-back's bound
+  (`scan_in[9]`, `csr_wdata[3]`) are the two largest loads (runs/views.rst).
+  A buffer at each such pin was not tried, since it changes the top's layout.
 - Four mutants of each level and draw survive that no legal input reaches (a second
   entry in a partition's receive FIFOs, both banks pending at once, a reserved record
   bit, the SRAM clock's edge in a zero-delay simulation, and the drain start's timing).
