@@ -535,8 +535,8 @@ Known limitations
   reads the partitions in the top as black boxes. The full deck without them on the
   merged, filled top of ``0121975`` left only ``metal1_pin_Offgrid``, 16,384 markers from
   one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
-  ``RM_IHPSG13_1P_BLDRV``. The deck stops at that count, so whether it holds them all was
-  not checked. No LVS of the merged GDS with the partitions' contents has been run.
+  ``RM_IHPSG13_1P_BLDRV``, 1,024 in each SRAM. With that cell's shapes cleared in a copy,
+  the deck reported no offgrid marker, so the count holds them all. No LVS of the merged GDS with the partitions' contents has been run.
 * The partition's Activ density is 35.21% against a 35% minimum.
 * Hold at the fast corner has the least margin. The top's sign-off of ``0150563`` gives
   +0.060 ns and flat timing of the build of ``0121975`` +0.044 ns, against +0.359 ns and

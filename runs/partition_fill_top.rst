@@ -112,8 +112,8 @@ metal1_pin_Offgrid               16,384                    16,384
 Global densities of the filled top from the same run: Activ 36.00%, GatPoly 23.82%,
 Metal1 36.14%, Metal2 36.65%, Metal3 37.51%, Metal4 44.72%, Metal5 45.04%, TopMetal1
 34.68%, TopMetal2 60.37%. The offgrid markers are the kit SRAM's Metal1 pin at
-x = 0.001 um (record "Top density fill"); the deck stops at 16,384 of them, so whether
-that is all of them was not checked.
+x = 0.001 um (record "Top density fill"); the section Offgrid markers counted below
+shows that the 16,384 are all of them.
 
 Not checked
 -----------
@@ -132,3 +132,22 @@ changes"), 37 min 27 s, again reported only ``metal1_pin_Offgrid`` (16,384). Den
 Activ 35.99%, GatPoly 23.82%, Metal1 36.12%, Metal2 36.73%, Metal3 37.60%, Metal4 44.70%,
 Metal5 44.83%, TopMetal1 34.64%, TopMetal2 56.41%. ``make partition-xor`` on that build:
 0 of 56 layers differ.
+
+Offgrid markers counted
+-----------------------
+
+The kit's deck, with its offgrid table alone (``--no_feol --no_beol --no_density
+--disable_extra_rules``), gave 1,024 ``metal1_pin_Offgrid`` markers on the kit's SRAM GDS
+alone (20 s), so the 16 SRAMs of the top account for 16 x 1,024 = 16,384. The same deck
+then ran on a copy of the filled top GDS of ``0121975`` in which a KLayout script had
+cleared the shapes of ``RM_IHPSG13_1P_BLDRV`` (22 min 27 s, 4 parts). It reported no
+offgrid marker at all::
+
+    run_top/top_without_bldrv_nazca_ppc_full.lyrdb 8 [("'Pin.f_M2'", 8)]
+
+The eight ``Pin.f_M2`` markers lie in ``RM_IHPSG13_1P_COLCTRL2``, whose Metal2 pins lost
+their enclosing metal with the cleared cell, and belong to the edited copy. Every one of
+the 16,384 offgrid markers on the merged top therefore lies in that kit cell, and the
+deck's count is complete rather than capped. The copy and the script stayed outside the
+repository.
+

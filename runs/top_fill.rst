@@ -102,8 +102,8 @@ one such shape in one cell, ``RM_IHPSG13_1P_BLDRV``: a rectangle from x = 0.001 
 0.601 um inside the kit's SRAM. That cell is placed 256 times in each SRAM, and the top
 holds 16 SRAMs. The kit's standard-cell GDS has none, and no cell of the project's own
 layout has one. The markers therefore come from the kit's SRAM layout, which the
-project takes as it is. Whether the deck's 16,384 markers are all of them was not
-checked, since the deck stops at that count.
+project takes as it is. A later count (record "Partition fill kept clear of the top", section
+Offgrid markers counted) showed that the 16,384 markers are all of them.
 
 Not checked
 -----------

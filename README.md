@@ -66,7 +66,7 @@ top on `637f83f`), it says so.
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor (runs/partition_fill_top.rst) |
 | kit's full deck on the merged, filled top | no fill or density fault | none; `metal1_pin_Offgrid` 16,384 from the kit's SRAM | runs/partition_fill_top.rst |
-| partition density, every layer | the kit's rules | met in the sign-off of `0121975`; per-layer figures measured on `6436858`: Activ 35.23% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, runs/partition_fill_top.rst |
+| partition density, every layer | the kit's rules | Activ 35.21% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, the kit's density deck on the GDS of `0121975` (doc/tapeout_checklist.rst) |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
@@ -88,11 +88,11 @@ signoff/pending lists one own row, the views' read-back miss. Still open:
 
 Weaknesses found and not yet mended:
 - The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
-  Their source is one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
-  `RM_IHPSG13_1P_BLDRV`, placed 256 times in each SRAM (runs/top_fill.rst); no cell of
-  the project's layout has one. Whether the deck's capped count holds them all was not
-  checked.
-- The partition's Activ density is 35.23% against a 35% minimum; its margin and halos
+  All of them lie in the kit's SRAM cell `RM_IHPSG13_1P_BLDRV` (a Metal1 pin rectangle at
+  x = 0.001 um, 1,024 markers a SRAM): with that cell's shapes cleared in a copy, the
+  deck reported no offgrid marker (runs/partition_fill_top.rst). No cell of the
+  project's layout has one; the kit's SRAM layout is taken as it is.
+- The partition's Activ density is 35.21% against a 35% minimum; its margin and halos
   are full, so a change that takes rows from fill cells can bring it back under.
 - 73 of the top's 271 inputs load their pin with more than 50 fF (up to 200 fF on
   `scan_in[9]`, median 3.6 fF), because the port's wire runs far into the block to its
