@@ -9,11 +9,19 @@ are for the chip's integration owner. Every view named here is written by ``make
 views``. Ports and registers are specified in the interface specification, and the
 floorplan and clocking in the specification.
 
+Release 1.0 is commit ``1718dcc`` (tag ``v1.0``). A clean clone of it rebuilt the same
+layout and passed ``make signoff``, ``make views`` and the sign-off's release runs at both
+levels, with every planted fault of the own checks caught (run record "make signoff from
+a clean clone", section Release 1.0). The views' read-back misses on one port, as listed
+at the end of these notes, so the block is not signed off for hand-off until that miss
+is met.
+
 The layout is built from ``0121975``. It carries the fixes that a review of the closure
 changes asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
 ``0121975``: 9 um TopMetal2 straps 5 um apart, taps whose fingers reach the die edge,
 whole spare groups within reach of every kind of spare cell, top wires kept out of the
-partitions' TopMetal1 bands with a check of their own, and a buffer at every input port.
+partitions' TopMetal1 bands with a check of their own, and a buffer at every input port
+of the partition.
 The top's floorplan check now lets a unit's registers centre 850 um from its place (run
 record "Fixes from the review of the closure changes"). Both levels passed their whole
 sign-off on that layout: the partition with 29 checks on the sources of ``0121975``, and
@@ -529,8 +537,6 @@ Known limitations
   the functional sign-off, which times the partitions by their Liberty views, times no
   path from that port. On the set of ``6436858`` 12 port checks were over at the slow
   corner.
-* ``make signoff`` has not been run from a clean clone of ``0121975`` or later, and no
-  sign-off run with ``--release`` has planted the own checks' faults.
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
   merged, filled top of ``0121975`` left only ``metal1_pin_Offgrid``, 16,384 markers from

@@ -10,7 +10,8 @@ The layout is built from ``0121975``, with the fixes that a review of the closur
 asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
 ``0121975``: 9 um TopMetal2 straps 5 um apart, taps whose fingers reach the die edge,
 whole spare groups within reach of every kind of spare cell, top wires kept out of the
-partitions' TopMetal1 bands with a new check, a buffer at every input port, and a unit
+partitions' TopMetal1 bands with a new check, a buffer at every input port of the
+partition, and a unit
 reach of 850 um in the top's floorplan check (run record "Fixes from the review of the
 closure changes"). Both levels passed their whole sign-off on that layout: the partition
 on the sources of ``0121975`` (SIGNOFF PASS, 29 checks), and the top on the sources of
@@ -42,10 +43,16 @@ MR     bench and mutants alone on the sources with the 27-bit      after      Mu
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
 CB     the flow's logs of the build that PS took                   0121975    ``build/top/10_final.log``,
                                                                               ``build/partition/9_final.log``
+RC     ``make signoff`` and ``make views`` in a clean clone, with  1718dcc    make signoff from a clean clone, section
+       both sign-offs and every own check of ``make signoff``                 Release 1.0
+RL     ``signoff run --release`` of both levels in that clone,     1718dcc    make signoff from a clean clone, section
+       planting the own checks' faults (1 and 7, all caught)                  Release 1.0
 =====  ==========================================================  =========  ==============================================
 
 The layout inputs of ``0121975`` are those of ``28d9e2d``, so records that name the build
-of ``28d9e2d`` describe the same layout.
+of ``28d9e2d`` describe the same layout. RC rebuilt that layout byte for byte and repeated the
+figures of PS, TS, OC, FT and IR, so every row below holds for release 1.0 (``1718dcc``,
+tag ``v1.0``), where RL passed with 31 and 32 checks.
 
 Partition
 ---------
@@ -299,8 +306,6 @@ Top
 Not run
 -------
 
-* ``make signoff`` from a clean clone of ``0121975`` or later, and a sign-off run with
-  ``--release``, which alone plants the own checks' faults.
 * The kit's DRC deck with its extra rules on the merged GDS, and LVS of the merged GDS
   with the partitions' contents. The top's sign-off runs both with the partitions as
   black boxes.

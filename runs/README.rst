@@ -58,6 +58,8 @@ ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    
 0150563  review_fixes.rst        top        sign-off    4       +0.36    0      +0.06 f   0      0        SIGNOFF PASS, 30 checks (layout 0121975)
 0150563  review_fixes.rst        both       own checks  4       +0.36    0      +0.06 f   n/a    n/a      IR sum 0.546%, 0.682% at 1.25 times
 0150563  views.rst               top        views       4       +0.36    0      +0.06 f   n/a    n/a      views written; read-back: scan_in[9] over 25 ps
+1718dcc  clean_rebuild.rst       both       make        4       +0.36    0      +0.06 f   0      0        clean clone: same GDS; both pass, own checks pass
+1718dcc  clean_rebuild.rst       both       release     4       +0.36    0      +0.06 f   0      0        --release: 31 and 32 checks pass, 8 faults caught; v1.0
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

@@ -82,3 +82,63 @@ the final checks (0 faults at each level), flat timing in all four sessions on t
 sign-off's parasitics, and ``ir-total`` (0.669%). ``make signoff`` exited non-zero
 because of the top's record check alone. A clean clone taken after ``930f006`` was not
 run through ``make signoff`` again: it takes about two hours here.
+
+Release 1.0, clean clone of 1718dcc
+-----------------------------------
+
+A clean clone of ``1718dcc``, whose run table held both levels' rows of the layout built
+from ``0121975``, ran with an empty build folder::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=12     75 min 48 s
+    make views THREADS=4                       31 s
+    make -j3 views-check                       2 min 17 s
+    signoff run signoff/ppc_partition.toml --release -j 4 --out build/signoff/release_partition   16 min 19 s
+    signoff run signoff/nazca_ppc.toml --release -j 12 --out build/signoff/release_top            24 min 43 s
+
+The partition's release run went on beside the top's sign-off inside ``make signoff``,
+and the top's release run started after ``make signoff`` had ended. Both levels' final
+DEFs and filled GDS files, the partition's timing views and every hand-off view but the
+SPEF files came out with the same SHA-256 as in the working tree (partition GDS
+``70804de7...``, top GDS ``0115d6d3...``). The SPEF files differ in their ``*DATE`` line
+alone. ``make signoff`` exited 0::
+
+    SIGNOFF PASS ppc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS nazca_ppc: 31 passed; not applicable: frozen, rebuilt, faults
+    CLOCK REPORT PASS
+    SCAN SHIFT PASS: 4 chains of ppc_partition, 1362 shift cycles
+    SCAN SHIFT PASS: 27 chains of nazca_ppc, 1380 shift cycles
+    FLAT TIMING PASS func slow
+    FLAT TIMING PASS func fast
+    FLAT TIMING PASS shift slow
+    FLAT TIMING PASS shift fast
+    PASS  ir_total 0.682% at 1.25 times the workload power, limit 2.0%
+    PARTITION XOR PASS: 0 of 56 layers differ
+
+The record check of each sign-off compared 17 figures with the committed rows and passed.
+The final checks passed at both levels with the figures of the working tree (reach
+139.08 um and 148.86 um, decap 5.50% and 5.48%, top wires at most 0.52 um inside a
+partition). Flat timing gave setup +0.357 ns and hold +0.044 ns (func, fast hold), and
+the clock report 3.602 ns of insertion and 0.728 ns of skew.
+
+The release runs (log excerpts ``runs/release_ppc_partition.txt`` and
+``runs/release_nazca_ppc.txt``)::
+
+    PASS  faults       1 of 1 items passed, 6 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ppc_partition: 31 passed; not applicable: frozen, rebuilt, levels
+
+    PASS  faults       7 of 7 items passed, 56 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+Every planted fault of the own checks was caught: an open scan link in the partition,
+and at the top a resistive and a detached clock pin, crossed scan inputs, missing spare
+groups, a cut clock period, a resistive partition clock pin and raised drops.
+
+``make views-check`` on the clone's views gave the same result as in the working tree,
+the miss on ``scan_in[9]`` at the slow corner (record "Hand-off views and their
+read-back"), and passed its other checks. The manifest names ``1718dcc`` with a clean
+tree.
+
+``1718dcc`` carries the annotated tag ``v1.0``. The commits after it change records and
+documents alone.

@@ -172,3 +172,17 @@ of ``6436858``), each with its own output folder, planted every entry::
     SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
 
 These were trials from the development tree, not the release's clean clone.
+
+The release's clean clone of ``1718dcc`` then planted every entry again in its
+``signoff run --release`` of both levels (record "make signoff from a clean clone",
+section Release 1.0)::
+
+    PASS  faults       1 of 1 items passed, 6 s         (ppc_partition)
+    SIGNOFF PASS ppc_partition: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       7 of 7 items passed, 56 s        (nazca_ppc)
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+The top's release run wrote to its own output folder, so the reports of both levels
+from ``make signoff`` stood in place while ``ir_levels_over`` was planted, and the entry
+passed. The concern above about a whole run that empties the top's folder first was not
+tested.

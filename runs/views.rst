@@ -245,10 +245,14 @@ cell's delay and the arc behind the pin both shift. The sign-off lists no setup 
 at each of these pins should shrink the lumped load. It was not tried, since it changes
 the top's layout, and the miss stays listed. The bound stays at 25 ps.
 
+A clean clone of ``1718dcc`` wrote the same views after its own ``make signoff``
+(record "make signoff from a clean clone", section Release 1.0). Every file but the SPEF
+files had the same SHA-256 as here, and those differ in their ``*DATE`` line alone. Its
+read-back gave the same miss on ``scan_in[9]``.
+
 Not done or not checked
 -----------------------
 
-- The views have not been made from a clean clone's ``make signoff``.
 - The Liberty models are of the functional mode alone. No shift-mode model is written.
 - The netlist with supplies has not been through a chip-level LVS. Leaving out the fill
   cells rests on their layout having no devices.

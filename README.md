@@ -10,19 +10,19 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Routed top: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-**Status.** Both levels pass their whole sign-off runs on the layout built from commit
-`0121975`, which carries the fixes of a review of the closure changes
-(doc/design_review.rst, CR-1 to CR-7): the partition with 29 checks on the sources of
-`0121975`, the top with 30 checks on the sources of `0150563` (SIGNOFF PASS, setup
-+0.359 ns, hold +0.060 ns, 141.25 mW), with the locked die-area goals, the signed-off
-partition GDS unchanged inside the top's GDS, and no fill or density fault from the kit's
-full deck on the merged top. Every own check passes on that layout: flat clock insertion
-and skew, flat setup and hold in both modes on the sign-off's parasitics, the scan shift
-through all 27 chains, the final checks, the summed IR drop, the partition XOR. The
-hand-off views are written from those runs; their read-back misses its 25 ps bound on
-one port at the slow corner (Open items). Release 1.0 is made only once a clean clone of
-its commit has passed `make signoff`, `make views` and `signoff run --release` at both
-levels (Release 1.0).
+**Status.** Release 1.0 is commit `1718dcc`, tagged `v1.0`. A clean clone of it rebuilt
+both levels to the same GDS files as the working tree's signed-off build and passed
+`make signoff` (partition SIGNOFF PASS with 30 checks, top with 31, and every own check
+that `make signoff` runs), `make views`, and `signoff run --release` at both levels
+(partition 31 checks, top 32, every planted fault of the own checks caught). The record
+is runs/clean_rebuild.rst. The layout is built from `0121975`, with the fixes of a review
+of the closure changes (doc/design_review.rst, CR-1 to CR-7). It meets the locked
+die-area goals, the signed-off partition GDS stands unchanged inside the top's GDS, and
+the kit's full deck finds no fill or density fault on the merged top. One own check
+misses, the views' read-back on one port at the slow corner, and stands in
+signoff/pending (Open items). Each level's sign-off ends SIGNOFF PASS, but until that
+miss is met the block is not signed off for hand-off. The commits after `1718dcc` change
+records and documents alone.
 
 ## Targets and results
 
@@ -31,7 +31,8 @@ run it comes from; the run records are in runs/. They come from the layout built
 `0121975`: the partition's sign-off on its sources, the top's on the sources of `0150563`
 (records and documents only beyond `0121975`), and the own checks of that build. Where a
 row also gives the figure of the earlier layout of `6436858` (partition run on `6436858`,
-top on `637f83f`), it says so.
+top on `637f83f`), it says so. The clean clone of the release commit `1718dcc` gave the
+same layout and the same sign-off figures (runs/clean_rebuild.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,21 +71,21 @@ top on `637f83f`), it says so.
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
-| own checks, each caught by a planted fault | every check | 8 faults, each seen caught by hand; planted by sign-off only with `--release`, not run yet | runs/own_check_faults.rst |
+| own checks, each caught by a planted fault | every check | 8 of 8 faults caught: partition 1 of 1, top 7 of 7 | `signoff run --release` of `1718dcc` (runs/clean_rebuild.rst, runs/own_check_faults.rst) |
 | hand-off views | every view, read back | all written; read-back misses its 25 ps bound on one port, `scan_in[9]`, at the slow corner (Open items) | make views, views-check (runs/views.rst) |
-| `make signoff` from a clean clone | rebuilds and signs off | last run on a clone of `99020d1` (runs/clean_rebuild.rst); none of these commits yet | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | clone of `1718dcc`: same GDS, both levels SIGNOFF PASS, every own check of `make signoff` passes, 75 min 48 s | runs/clean_rebuild.rst |
+| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 31 checks, top 32 checks (`1718dcc`) | runs/release_ppc_partition.txt, runs/release_nazca_ppc.txt |
 
 ## Open items
 
-signoff/pending lists one own row, the views' read-back miss. Still open:
+signoff/pending lists one own row, the views' read-back miss, so the block is not signed
+off for hand-off until it is met. Still open:
 - The views' read-back (`make views-check`) misses its 25 ps bound at the slow corner on
   one port of the Liberty model, `scan_in[9]`: its hold slack lies 26.7 ps from the
   sign-off's, and its setup slack 73 ps from the flat reading of the views, where the
   functional sign-off times no path from it. Every other port, and every port at the
   typical and fast corners, is within the bound. On the views of `6436858` 12 port checks
   missed. The bound was set before these runs and is kept (runs/views.rst).
-- Release 1.0 (next section) is made only once a clean clone of its commit has passed
-  `make signoff`, `make views` and `signoff run --release` at both levels.
 
 Weaknesses found and not yet mended:
 - The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
@@ -118,9 +119,10 @@ Weaknesses found and not yet mended:
 
 ## Release 1.0
 
-Release 1.0 is the commit that the annotated tag `v1.0` marks, once a clean clone of it
-has passed `make signoff`, `make views` and `signoff run --release` at both levels; the
-record of those runs is runs/clean_rebuild.rst. It holds:
+Release 1.0 is commit `1718dcc`, which the annotated tag `v1.0` marks. A clean clone of
+it passed `make signoff`, `make views` and `signoff run --release` at both levels, and
+`make views-check` there gave the one miss listed under Open items; the record of those
+runs is runs/clean_rebuild.rst. It holds:
 - the RTL (one module a file, SRAMs, clock gates and synchronizers behind wrappers),
   the reference model and the self-checking testbench with its cases;
 - the constraints of both modes, and the sign-off configuration of each level with the
