@@ -241,9 +241,13 @@ These two ports carry the largest input capacitance of the model, 200.3 and 180.
 first buffer far inside the block (``scan_in[9]`` reaches ``u_part2`` through three
 buffers), and the model carries that wire as a lumped pin capacitance, so the driving
 cell's delay and the arc behind the pin both shift. The sign-off lists no setup path from
-``scan_in[9]`` in the functional mode, while our own reading above finds one. A buffer
-at each of these pins should shrink the lumped load. It was not tried, since it changes
-the top's layout, and the miss stays listed. The bound stays at 25 ps.
+``scan_in[9]`` in the functional mode, while our own reading above finds one. The setup
+miss is judged against the flat reading (1.7994 ns), which times the partition through
+its netlist. Our reading with the partition's Liberty view gives 1.7550 ns, so 44 ps of
+the 73 ps lie between the partition's own view and its netlist, on an input that the top
+drives with a 0.46 ns slew. A buffer at each of the top's long input pins should shrink
+the lumped load, but would leave that part. Neither was tried, since both change a
+signed-off layout, and the miss stays listed. The bound stays at 25 ps.
 
 A clean clone of ``1718dcc`` wrote the same views after its own ``make signoff``
 (record "make signoff from a clean clone", section Release 1.0). Every file but the SPEF

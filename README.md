@@ -100,7 +100,9 @@ Weaknesses found and not yet mended:
   first buffer. The chip's drivers must carry that load, and the Liberty model carries
   the wire as a lumped capacitance. The two ports nearest to or over the read-back's bound
   (`scan_in[9]`, `csr_wdata[3]`) are the two largest loads (runs/views.rst).
-  A buffer at each such pin was not tried, since it changes the top's layout.
+  A buffer at each such pin was not tried, since it changes the top's layout. It would
+  not close the setup side of the miss on `scan_in[9]` alone: 44 ps of its 73 ps lie
+  between the partition's Liberty view and its netlist.
 - Four mutants of each level and draw survive that no legal input reaches (a second
   entry in a partition's receive FIFOs, both banks pending at once, a reserved record
   bit, the SRAM clock's edge in a zero-delay simulation, and the drain start's timing).
