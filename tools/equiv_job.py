@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--reset-cycles", default="4")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hints", default="")
-    parser.add_argument("--wall", default="1800")
+    parser.add_argument("--wall", default=os.environ.get("EQUIV_WALL_S", "1800"))
     parser.add_argument("--control-rule", default="on")
     args = parser.parse_args()
 
