@@ -344,12 +344,14 @@ include flow/top/top.mk
 include tests/scan/scan.mk
 include scripts/flat_timing.mk
 include scripts/check_final.mk
+include scripts/equiv_units.mk
 
 # SIGN-OFF
 # Every level from the sources to its filled GDS, the sign-off of each level, and the
-# project's own checks of what the sign-off does not measure. Every step runs; the target
-# fails at the end if any of them failed. Flat timing reads the parasitics that each
-# level's sign-off extracts at each corner.
+# project's own checks of what the sign-off does not measure, among them the proof of each
+# synthesized netlist against the RTL. Every step runs; the target fails at the end if any
+# of them failed. Flat timing reads the parasitics that each level's sign-off extracts at
+# each corner.
 SIGNOFF_PARASITICS = $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/nazca_ppc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
   FLAT_PARTITION_SPEF_$(corner)=$(BUILD)/signoff/ppc_partition/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 # The sign-off's own jobs; the layout's thread count stays THREADS.
@@ -368,6 +370,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	$(MAKE) --no-print-directory partition-xor || status=1; \
+	$(MAKE) --no-print-directory equiv-units || status=1; \
 	exit $$status
 
 include flow/views.mk

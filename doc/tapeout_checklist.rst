@@ -144,9 +144,14 @@ Partition
        synchronizer
      - PS
    * - equivalence
-     - final netlist proved equal to the synthesized netlist and to the RTL
-     - equiv 6 of 6, rtl 7 of 7 items
-     - PS
+     - final netlist proved equal to the synthesized netlist, and that to the RTL
+     - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
+       one. rtl 7 of 7 items, not a full proof: 409 of 11,522 compare points (registers
+       of ``u_crosstalk``, ``u_phasing`` and ``u_basecall``) rest on 64 random runs of
+       20,000 cycles. ``make equiv-units`` proves the same synthesized netlist equal to
+       the RTL at all 203 outputs and 1,128 SRAM pins, from reset with ``scan_en`` at 0
+       and registers not paired (run record "Equivalence of the synthesized netlists").
+     - PS, own proof
    * - scan chains and shift
      - four chains, each in one clock domain, none ending on a synchronizer's first
        stage, shifted at 25 MHz
@@ -271,9 +276,14 @@ Top
        synchronizers, its held data, both resets and the partitions' reset pins
      - TS
    * - equivalence
-     - final netlist proved equal to the synthesized netlist and to the RTL
-     - equiv 6 of 6, rtl 7 of 7 items
-     - TS
+     - final netlist proved equal to the synthesized netlist, and that to the RTL
+     - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
+       one. rtl 7 of 7 items, not a full proof: 64 of 27,538 compare points (the
+       ``u_estimator`` product registers) rest on 64 random runs of 20,000 cycles.
+       ``make equiv-units`` proves the same synthesized netlist equal to the RTL at all
+       197 outputs and 932 partition pins, from reset with ``scan_en`` at 0 and
+       registers not paired (run record "Equivalence of the synthesized netlists").
+     - TS, own proof
    * - scan chains and shift
      - each chain in one clock domain, none ending on a synchronizer's first stage,
        shifted at 25 MHz

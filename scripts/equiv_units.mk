@@ -1,0 +1,38 @@
+# SYNTHESIZED NETLISTS AGAINST THE RTL
+# The sign-off's RTL check leaves registers of the partition's crosstalk, phasing and
+# base-call units and of the top's estimator products undecided. Each level's synthesized
+# netlist, which the sign-off proves equal to the routed one, is proved here against the
+# RTL in functional mode. The netlists are flat and keep names only on registers, so no
+# unit has a boundary in them, and each proof takes the whole level.
+#
+# The rules read the netlists as they stand and start no synthesis, so run them after
+# synth. Another netlist, such as a damaged copy, can be given in their place.
+.PHONY: equiv-units equiv-units-partition equiv-units-top
+
+UNITS_DIR ?= $(BUILD)/equiv_units
+UNITS_PARTITION_NETLIST ?= $(PARTITION_NETLIST)
+UNITS_TOP_NETLIST ?= $(TOP_NETLIST)
+
+# Both proofs take seconds. A proof still open after five minutes fails.
+equiv-units-partition equiv-units-top: export EQUIV_WALL_S := 300
+
+equiv-units: equiv-units-partition equiv-units-top
+
+equiv-units-partition:
+	@test -s $(UNITS_PARTITION_NETLIST) || { echo "EQUIV UNITS FAIL: no netlist $(UNITS_PARTITION_NETLIST)"; exit 1; }
+	rm -rf $(UNITS_DIR)/partition
+	mkdir -p $(UNITS_DIR)/partition/reference
+	@sha256sum $(UNITS_PARTITION_NETLIST)
+	$(call write_reference,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(PARTITION_RTL),,scan_out)
+	$(call prove_equal,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(UNITS_PARTITION_NETLIST),\
+	  $(UNITS_DIR)/partition/job/job.yaml,core_clk,scan_en=0,core_rst_n=0,scan_out,$(SYNTH_DIR)/partition/stages)
+
+# The partitions are boxes in the top's netlist and are compared at their pins.
+equiv-units-top:
+	@test -s $(UNITS_TOP_NETLIST) || { echo "EQUIV UNITS FAIL: no netlist $(UNITS_TOP_NETLIST)"; exit 1; }
+	rm -rf $(UNITS_DIR)/top
+	mkdir -p $(UNITS_DIR)/top/reference
+	@sha256sum $(UNITS_TOP_NETLIST)
+	$(call write_reference,nazca_ppc,$(UNITS_DIR)/top/reference/nazca_ppc.v,$(TOP_RTL),ppc_partition,scan_out)
+	$(call prove_equal,nazca_ppc,$(UNITS_DIR)/top/reference/nazca_ppc.v,$(UNITS_TOP_NETLIST),\
+	  $(UNITS_DIR)/top/job/job.yaml,core_clk reg_clk,scan_en=0,core_rst_n=0 reg_rst_n=0,scan_out,$(SYNTH_DIR)/top/stages)
