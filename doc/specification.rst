@@ -406,6 +406,42 @@ corner, core_rst_n west, test ports south. Top signals route up to TopMetal1 and
 outside the partitions but at their pins: a partition's abstract covers every layer it
 uses, on TopMetal1 up to its fill band (Fill). TopMetal2 carries power.
 
+Pin buffers
+-----------
+
+Every signal pin of the top has a buffer beside it. An input pin drives one
+``sg13g2_buf_4`` and nothing else, and every output pin is driven by one
+``sg13g2_buf_4`` and nothing else: the streams, the register port, the scan and test
+ports and both resets. The clock pins drive their tree's root buffer
+(``sg13g2_buf_16``) instead, also beside the pin. The buffers are placed and fixed ahead
+of global placement, no repair resizes or removes them, and nothing is inserted between
+a pin and its buffer. The register port and test pins sit in the centre channel, which
+has no rows beside the partitions, so the channel keeps eight rows at the north and
+south die edges for their buffers. Those rows join the centre trunks through one via
+stack a rail as narrow as a spine strap's, and the pins keep clear of those stacks.
+
+The bounds follow from the neighbours' driver, which the constraints take as a
+``sg13g2_buf_4``. Its delay at the slow corner grows by about 1.3 ps for each femtofarad
+of load, so a pin of 10 fF adds at most 13 ps to a neighbour's path, against 3.2 to 9 ns
+of port budget. An input's load is its buffer's input (3.5 fF at the slow corner) and
+the stub of wire from the pin, which leaves the stub 6.5 fF, about 35 um of signal wire.
+
+=========================================  ==========================================
+bound                                      value
+=========================================  ==========================================
+input pin capacitance, slow corner         at most 10 fF (Liberty view)
+pin to its buffer, centre to centre        at most 25 um, Manhattan
+routed wire from a pin to its buffer       at most 40 um
+input and output buffer                    ``sg13g2_buf_4``, fixed
+clock pin                                  drives only its root ``sg13g2_buf_16``,
+                                           within 25 um
+=========================================  ==========================================
+
+The floorplan check holds the cells, their placement status and the reach on the
+placed top, and the final check holds them again with the routed wire on the final
+layout. The read-back of the hand-off views holds each input's capacitance and the
+antenna figures of every pin.
+
 Clocking
 --------
 

@@ -54,6 +54,12 @@ set target_pin_layers {Metal2 Metal4}
 set target_supply_layer TopMetal1
 set target_orientations {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX}
 set target_corners {u_part0 {south west} u_part1 {south east} u_part2 {north west} u_part3 {north east}}
+# Top pin buffers: the cell, the reach and the longest routed wire from a pin to its buffer,
+# a stub whose capacitance keeps the input pin under the specification's 10 fF.
+set target_pin_buffer sg13g2_buf_4
+set target_pin_reach 25.0
+set target_pin_stub 40.0
+set target_clock_pins {core_clk reg_clk}
 
 # CELL CLASSES
 # Flops by their pins, so that the check needs no Liberty. Clock gates have GCLK and
@@ -320,6 +326,7 @@ if {$level eq "partition"} {
     }
     check_throats $partitions $die $target_orientations
     check_top_pins $block $die $partitions
+    check_pin_buffers $block $target_pin_buffer $target_pin_reach $target_clock_pins $target_pin_stub
 }
 
 puts "check_final: $level $faults faults"

@@ -21,6 +21,10 @@ set target_top_layer TopMetal1
 set target_supply_layer TopMetal2
 set target_orientations {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX}
 set target_corners {u_part0 {south west} u_part1 {south east} u_part2 {north west} u_part3 {north east}}
+# Pin buffers: the neighbours' assumed driver, and the reach of a short stub.
+set target_pin_buffer sg13g2_buf_4
+set target_pin_reach 25.0
+set target_clock_pins {core_clk reg_clk}
 # A unit's registers must centre within this reach of its place, about a fifth of the
 # die's width. The east unit holds the four merge stages, 161 bits each, which the placer
 # spreads toward the south and north link units of the east partitions: they centred
@@ -36,6 +40,8 @@ verdict [expr {$::max_routing_layer eq $target_top_layer && $::supply_layer eq $
     settings:layers "signals to $::max_routing_layer, supply on $::supply_layer"
 verdict [expr {$::trunk_width >= $target_trunk}] settings:trunk "$::trunk_width um a rail"
 verdict [expr {$planned eq $target_orientations}] settings:orientations "$planned"
+verdict [expr {$::pin_buffer eq $target_pin_buffer && $::pin_buffer_reach <= $target_pin_reach}] settings:pin_buffers \
+    "$::pin_buffer within $::pin_buffer_reach um"
 
 # PARTITIONS
 set die [$block getDieArea]
@@ -263,6 +269,9 @@ if {$off_rows} {
 } else {
     verdict [expr {!$on_partition}] placement:partitions "$on_partition cells over a partition"
 }
+
+# PIN BUFFERS
+check_pin_buffers $block $target_pin_buffer $target_pin_reach $target_clock_pins
 
 puts "faults: $faults"
 if {$faults} {

@@ -244,6 +244,103 @@ proc check_top_pins {block die partitions} {
     verdict [expr {![llength $unsided]}] pins:sides "[llength $unsided] ports with no side [lrange $unsided 0 2]"
 }
 
+# Length of a routed wire in database units, from its path points.
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous ""
+    for {set step 0} {$step < 1000000} {incr step} {
+        set op [$decoder next]
+        if {$op == 12} {
+            return $length
+        }
+        if {$op <= 3} {
+            set previous ""
+        } elseif {$op == 4 || $op == 5} {
+            set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$previous ne ""} {
+                incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+            }
+            set previous $point
+        }
+    }
+    error "wire_length: no end of the wire after $step steps"
+}
+
+# PIN BUFFERS
+# Every signal input's only load and every signal output's only driver is a fixed buffer
+# of the given cell within reach of the pin, by Manhattan distance from the pin's centre
+# to the cell's. A clock pin's only load is its tree's root buffer, in the same reach.
+# Given a stub limit, each pin's routed wire must be no longer.
+proc check_pin_buffers {block cell reach clock_pins {stub_limit ""}} {
+    set counts [dict create input 0 output 0 clock 0]
+    set wrong [dict create input {} output {} clock {}]
+    set farthest [dict create input 0 output 0 clock 0]
+    set longest 0
+    set longest_pin ""
+    set unrouted {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set kind [expr {$name in $clock_pins ? "clock" : [string tolower [$bterm getIoType]]}]
+        dict incr counts $kind
+        set net [$bterm getNet]
+        set box [pin_box $bterm]
+        if {$net eq "NULL" || $box eq "" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+            dict lappend wrong $kind "$name (not a single buffer)"
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set direction_ok [expr {$kind eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+        if {$kind ne "clock" && $master ne $cell || ![string match sg13g2_buf_* $master] || !$direction_ok} {
+            dict lappend wrong $kind "$name ($master)"
+            continue
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            dict lappend wrong $kind "$name ([$inst getName] not fixed)"
+            continue
+        }
+        lassign [centre $box] px py
+        lassign [centre [$inst getBBox]] bx by
+        set distance [expr {abs($px - $bx) + abs($py - $by)}]
+        if {$distance > [dict get $farthest $kind]} {
+            dict set farthest $kind $distance
+        }
+        if {$distance > [um $reach]} {
+            dict lappend wrong $kind [format "%s (%.2f um)" $name [microns $distance]]
+        }
+        if {$kind eq "clock"} {
+            note pins:clock:$name [format "root %s %s at %.2f %.2f um, %.2f um from its pin" \
+                [$inst getName] $master [microns $bx] [microns $by] [microns $distance]]
+        }
+        if {$stub_limit ne ""} {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} {
+                lappend unrouted $name
+            } elseif {[wire_length $wire] > $longest} {
+                set longest [wire_length $wire]
+                set longest_pin $name
+            }
+        }
+    }
+    foreach kind {input output clock} {
+        set faults [dict get $wrong $kind]
+        verdict [expr {[dict get $counts $kind] > 0 && ![llength $faults]}] pins:buffers:$kind \
+            [format "%d pins, farthest buffer %.2f um, at most %.1f um; %d wrong %s" [dict get $counts $kind] \
+                [microns [dict get $farthest $kind]] $reach [llength $faults] [lrange $faults 0 2]]
+    }
+    if {$stub_limit ne ""} {
+        verdict [expr {![llength $unrouted] && $longest <= [um $stub_limit]}] pins:stubs \
+            [format "longest routed pin wire %.2f um (%s), at most %.1f um; %d unrouted %s" \
+                [microns $longest] $longest_pin $stub_limit [llength $unrouted] [lrange $unrouted 0 2]]
+    }
+}
+
 # SCAN CHAINS
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]

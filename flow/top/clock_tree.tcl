@@ -77,12 +77,24 @@ proc chain {name input points} {
     return $net
 }
 
+# Each clock pin drives only its root buffer beside the pin; the tree hangs from its output.
+proc root_net {port} {
+    set root [$::block findInst clock_root_$port]
+    if {$root eq "NULL"} {
+        error "clock tree: $port has no root buffer at its pin"
+    }
+    [$root findITerm X] getNet
+}
+
 # SINKS
 # The link registers of a partition and their clock gates go on the leg that feeds the
 # partition, the other registers of the top on the leg of their quarter of the spine.
-set clock_net [[$block findBTerm $::clock_pin] getNet]
+set clock_net [root_net $::clock_pin]
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
     set inst [$iterm getInst]
     set name [string map {\\ ""} [$inst getName]]
     set leg ""
@@ -157,7 +169,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $gated_nets]"
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::leaf_cluster
-clock_tree_synthesis -clk_nets [concat $leg_nets [list [[[$block findBTerm reg_clk] getNet] getName]]] \
+clock_tree_synthesis -clk_nets [concat $leg_nets [list [[root_net reg_clk] getName]]] \
     -sink_clustering_size $::leaf_cluster -max_skew $::leaf_max_skew
 
 # LEG BALANCE

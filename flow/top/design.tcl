@@ -61,3 +61,19 @@ proc corner_slack {corner kind} {
     }
     get_property [lindex $paths 0] slack
 }
+
+# Straps and pitches go on a 10 nm grid, a multiple of the manufacturing grid.
+proc on_grid {value} { expr {round($value * 100) / 100.0} }
+
+# The TopMetal1 trunk pairs in the west margin, the centre channel and the east margin:
+# their centres, the pitch between them and each pair's west edge, in um.
+proc trunk_plan {} {
+    set die_width [microns [[$::block getDieArea] xMax]]
+    set pair [expr {2 * $::trunk_width + $::trunk_gap}]
+    set west_centre [expr {[microns [[outline u_part0] xMin]] / 2}]
+    set east_centre [expr {([microns [[outline u_part1] xMax]] + $die_width) / 2}]
+    set spacing [on_grid [expr {($east_centre - $west_centre) / 2}]]
+    set centres [list $west_centre [expr {$west_centre + $spacing}] $east_centre]
+    set lefts [lmap centre $centres {on_grid [expr {$centre - $pair / 2}]}]
+    list $centres $spacing $lefts
+}

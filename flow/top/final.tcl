@@ -66,6 +66,8 @@ write_def $env(DEF)
 write_verilog $final/nazca_ppc.v
 
 # TIMING AT BOTH CORNERS
+source flow/common/parasitics.tcl
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$::extraction_rules
 write_spef $final/nazca_ppc.spef
 read_spef $final/nazca_ppc.spef

@@ -174,14 +174,19 @@ cut_rows -halo_width_x 1.0 -halo_width_y [microns $row_height]
 # The centre channel and the east margin beside the partitions keep no rows. Their Metal1
 # rails would join the supply trunks through via stacks at every row, which close Metal2 to
 # Metal5 across the trunks, and the register port and test signals run north and south
-# through the channel. The west margin keeps its rows for the clock trunk.
+# through the channel. The west margin keeps its rows for the clock trunk. The channel
+# keeps a few rows at the north and south edges for the port buffers of the register port
+# and test pins; the grid joins those rows to the trunks through narrow stacks alone.
 set channel_low [expr {$west_x + $partition_width}]
 set east_margin [expr {$east_x + $partition_width}]
+set island [expr {$::island_rows * $row_height}]
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    set in_channel [expr {[$box xMin] >= $channel_low && [$box xMax] <= $east_x}]
+    set at_edge [expr {[$box yMax] <= $island || [$box yMin] >= $die_height - $island}]
     if {([$box yMin] < $spine_bottom || [$box yMax] > $spine_top)
-        && ([$box xMin] >= $channel_low && [$box xMax] <= $east_x || [$box xMin] >= $east_margin)} {
+        && ($in_channel && !$at_edge || [$box xMin] >= $east_margin)} {
         odb::dbRow_destroy $row
         incr removed
     }

@@ -17,12 +17,27 @@ global_placement -timing_driven -incremental -density $::place_density
 
 source flow/top/scan_stitch.tcl
 
-# REPAIR
-# Every port that switches gets a buffer of its own, which later repairs keep. The scan
-# ports, scan_en and the reset get their buffer trees here, which are then placed among
-# the cells without moving these far.
+# PIN BUFFERS KEPT
+# Once the chains are stitched, the pin buffers and their stubs are left alone by every
+# repair: none is resized or removed, and nothing is inserted between a pin and its buffer.
 keep_port_buffers
-buffer_ports
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::pin_buffer} {
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+
+# REPAIR
+# The scan ports, scan_en and the resets get their buffer trees behind their pin buffers
+# here, which are then placed among the cells without moving these far.
 estimate_parasitics -placement
 repair_design
 global_placement -incremental -density $::place_density

@@ -1,8 +1,5 @@
 source flow/top/design.tcl
 
-# Straps and pitches go on a 10 nm grid, a multiple of the manufacturing grid.
-proc on_grid {value} { expr {round($value * 100) / 100.0} }
-
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -20,18 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set trunk_width $::trunk_width
 set trunk_gap $::trunk_gap
 set trunk_pair [expr {2 * $trunk_width + $trunk_gap}]
-set west_gap [microns [[outline u_part0] xMin]]
 set channel_low [microns [[outline u_part0] xMax]]
 set channel_high [microns [[outline u_part1] xMin]]
-set east_low [microns [[outline u_part1] xMax]]
-set west_centre [expr {$west_gap / 2}]
-set east_centre [expr {($east_low + $die_width) / 2}]
-set trunk_spacing [on_grid [expr {($east_centre - $west_centre) / 2}]]
-set trunk_centres [list $west_centre [expr {$west_centre + $trunk_spacing}] $east_centre]
-set trunks {}
-foreach centre $trunk_centres {
-    lappend trunks [on_grid [expr {$centre - $trunk_pair / 2}]]
-}
+lassign [trunk_plan] trunk_centres trunk_spacing trunks
 if {[lindex $trunks 1] < $channel_low || [lindex $trunks 1] + $trunk_pair > $channel_high} {
     error "the centre trunks do not fit the channel from $channel_low to $channel_high um"
 }
@@ -89,6 +77,86 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
 pdngen -dont_add_pins
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
+}
+
+# NARROW STACKS BESIDE THE PINS
+# The port buffers' rows at the ends of the centre channel run under both centre trunks,
+# and the spine's rows at the west and east edges under the outer trunk of each margin. A
+# stack as wide as the trunk at every rail would close Metal2 to Metal5 between a pin and
+# its buffer, and in the channel to the wires that run down it. There each becomes a stack
+# as narrow as a spine strap's: at the trunk's centre line in the channel, where the pins
+# keep clear of it, and at the trunk's inner edge in the margins, away from the pins.
+set strap [expr {round($::spine_strap_width * $dbu)}]
+set trunk_dbu [expr {round($trunk_width * $dbu)}]
+set die_box [$block getDieArea]
+set island [expr {$::island_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set channel_low_dbu [[outline u_part0] xMax]
+set channel_high_dbu [[outline u_part1] xMin]
+set spine_low_dbu [[outline u_part0] yMax]
+set spine_high_dbu [[outline u_part2] yMin]
+set west_trunk [expr {round([lindex $trunks 0] * $dbu)}]
+set east_trunk [expr {round(([lindex $trunks 2] + $trunk_width + $trunk_gap) * $dbu)}]
+# zones {x1 y1 x2 y2 centre}, where centre is the x of the narrow stack, or "" for the
+# middle of the stack it replaces
+set zones [list \
+    [list $channel_low_dbu [$die_box yMin] $channel_high_dbu [expr {[$die_box yMin] + $island}] ""] \
+    [list $channel_low_dbu [expr {[$die_box yMax] - $island}] $channel_high_dbu [$die_box yMax] ""] \
+    [list $west_trunk $spine_low_dbu [expr {$west_trunk + $trunk_dbu}] $spine_high_dbu \
+        [expr {$west_trunk + $trunk_dbu - $strap / 2}]] \
+    [list $east_trunk $spine_low_dbu [expr {$east_trunk + $trunk_dbu}] $spine_high_dbu \
+        [expr {$east_trunk + $strap / 2}]]]
+set narrow_vias [dict create]
+foreach candidate [$block getVias] {
+    if {[regexp "^(via\\d+_\\d+)_${strap}_440_" [$candidate getName] -> pair]} {
+        dict set narrow_vias $pair $candidate
+    }
+}
+set narrowed [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                continue
+            }
+            set via [$wire getBlockVia]
+            if {$via eq "NULL" || ![regexp {^(via\d+_\d+)_(\d+)_440_} [$via getName] -> pair width] || $width <= $strap} {
+                continue
+            }
+            set zone ""
+            set middle_y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            foreach candidate $zones {
+                lassign $candidate x1 y1 x2 y2
+                if {[$wire xMin] >= $x1 && [$wire xMax] <= $x2 && $middle_y >= $y1 && $middle_y <= $y2} {
+                    set zone $candidate
+                }
+            }
+            if {$zone eq ""} {
+                continue
+            }
+            if {![dict exists $narrow_vias $pair]} {
+                error "grid: no $pair via of the spine straps' width to narrow the stacks beside the pins"
+            }
+            set narrow [dict get $narrow_vias $pair]
+            set x [expr {[lindex $zone 4] eq "" ? ([$wire xMin] + [$wire xMax]) / 2 : [lindex $zone 4]}]
+            set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            set shape_type [$wire getWireShapeType]
+            odb::dbSBox_destroy $wire
+            set placed [odb::dbSBox_create $swire $narrow $x $y $shape_type]
+            set dx [expr {$x - ([$placed xMin] + [$placed xMax]) / 2}]
+            set dy [expr {$y - ([$placed yMin] + [$placed yMax]) / 2}]
+            if {$dx || $dy} {
+                odb::dbSBox_destroy $placed
+                odb::dbSBox_create $swire $narrow [expr {$x + $dx}] [expr {$y + $dy}] $shape_type
+            }
+            dict incr narrowed [lsearch -exact $zones $zone]
+        }
+    }
+}
+foreach index {0 1 2 3} place {"south channel" "north channel" "west margin" "east margin"} {
+    if {![dict exists $narrowed $index]} {
+        error "grid: no via stack found to narrow in the $place"
+    }
+    puts "grid: [dict get $narrowed $index] vias narrowed in the $place"
 }
 
 # PARTITION CORRIDORS

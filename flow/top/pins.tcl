@@ -27,10 +27,25 @@ foreach {side patterns} $::pin_sides {
 }
 
 # The buses keep their bit order along the edge, so the spine registers line up with them.
-foreach bus {in_data load_data drain_data call_data csr_wdata csr_rdata csr_addr} {
+# The register port's buses are left unordered: the channel's stretch between the via
+# stacks below would not take one of them whole.
+foreach bus {in_data load_data drain_data call_data} {
     set_io_pin_constraint -pin_names [get_ports $bus\[*\]] -group -order
 }
 
-place_pins -hor_layers $::pin_hor_layers -ver_layers $::pin_ver_layers -corner_avoidance 20
+# The port buffers' rows at the channel's ends join each centre trunk through one narrow
+# via stack a rail, whose pads reach the die edge on the outermost rails. Pins keep clear
+# of those stacks.
+lassign [trunk_plan] centres spacing lefts
+set excluded {}
+foreach rail {0 1} {
+    set centre [expr {[lindex $lefts 0] + $spacing + $rail * ($::trunk_width + $::trunk_gap) + $::trunk_width / 2}]
+    set low [expr {$centre - $::spine_strap_width / 2 - $::pin_stack_clearance}]
+    set high [expr {$centre + $::spine_strap_width / 2 + $::pin_stack_clearance}]
+    foreach side {top bottom} {
+        lappend excluded -exclude [format "%s:%.2f-%.2f" $side $low $high]
+    }
+}
+place_pins -hor_layers $::pin_hor_layers -ver_layers $::pin_ver_layers -corner_avoidance 20 {*}$excluded
 
 write_db $env(RESULT)

@@ -63,14 +63,13 @@ proc net_of {iterm name} {
     return $net
 }
 
-proc add_port_buffer {name input output location} {
-    set master [[ord::get_db] findMaster $::port_buffer]
-    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    return $buffer
+# The net behind the buffer at an input pin, which is the pin's only load.
+proc pin_buffer_net {bterm} {
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $::pin_buffer} {
+        error "scan stitch: [$bterm getName] has no pin buffer of its own"
+    }
+    [[[lindex $loads 0] getInst] findITerm X] getNet
 }
 
 set domains [dict create]
@@ -100,44 +99,28 @@ proc stitch {chain ordered} {
         }
     }
 
-    # scan input through a buffer at the pin
+    # scan input from the buffer at the pin
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in_$chain"]
-        $in_port connect $in_net
-    }
-    set chain_in [odb::dbNet_create $block "scan_chain${chain}_in"]
-    set pin_box [$in_port getBBox]
-    add_port_buffer "scan_in${chain}_buffer" $in_net $chain_in \
-        [list [$pin_box xMin] [expr {[$pin_box yMin] + 5 * $dbu}]]
-    set previous $chain_in
+    set previous [pin_buffer_net $in_port]
     foreach inst $ordered {
         [$inst findITerm SCD] connect $previous
         set previous [net_of [$inst findITerm Q] "scan_chain${chain}_[$inst getName]"]
     }
 
-    # scan output: the tie from the RTL gives way to the last flop
-    set out_net [$out_port getNet]
+    # scan output: the buffer at the pin takes the last flop in place of the RTL's tie
     set driver ""
-    foreach iterm [$out_net getITerms] {
+    foreach iterm [[$out_port getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         }
     }
-    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        set buffer [$driver getInst]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $previous
-    } else {
-        if {$driver ne ""} {
-            $driver disconnect
-        }
-        set pin_box [$out_port getBBox]
-        add_port_buffer "scan_out${chain}_buffer" $previous $out_net \
-            [list [$pin_box xMin] [expr {[$pin_box yMin] + 5 * $dbu}]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::pin_buffer} {
+        error "scan stitch: scan_out\[$chain\] is not driven by a pin buffer"
     }
+    set buffer [$driver getInst]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
     puts "scan stitch: chain $chain holds [llength $ordered] flops, [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }
 

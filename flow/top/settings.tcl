@@ -43,6 +43,17 @@ set ::pin_sides {
 }
 set ::clock_pin core_clk
 
+# PORT BUFFERS
+# Every signal pin has a buffer beside it, placed and fixed ahead of global placement: an
+# input's only load, an output's only driver. A clock pin drives its tree's root buffer
+# there instead. The register port and test pins in the centre channel get rows of their
+# own at the die's north and south edges.
+set ::pin_buffer sg13g2_buf_4
+set ::clock_root_buffer sg13g2_buf_16
+set ::island_rows 8
+set ::pin_stack_clearance 1.0       ;# um from a pin to a channel rail's via stack
+set ::pin_buffer_reach 25.0        ;# um, pin centre to buffer centre, the specification's bound
+
 # ROUTING
 set ::min_routing_layer Metal1
 set ::max_routing_layer TopMetal1
@@ -116,6 +127,9 @@ set ::route_time_limit 3600         ;# s, after which routing stops with markers
 set ::trim_tolerance 0.01           ;# ns between partition clock pins left untrimmed
 set ::trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# sizes a branch's last delay cell may take
 set ::extraction_rules IHP_rcx_patterns.rules
+
+# ECO ON THE ROUTED WIRES
+set ::eco_setup_margin 0.1          ;# ns, on the sign-off's corner scaling of the extraction
 
 # FILL
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -78,28 +78,32 @@ TOP_FLOORPLAN := $(TOP_DIR)/1_floorplan.odb
 TOP_SCAN := $(TOP_DIR)/2_scan.odb
 TOP_PINS := $(TOP_DIR)/3_pins.odb
 TOP_GRID := $(TOP_DIR)/4_grid.odb
-TOP_PLACED := $(TOP_DIR)/5_global_place.odb
-TOP_PLACED_DEF := $(TOP_DIR)/5_global_place.def
-TOP_CLOCK_TREE := $(TOP_DIR)/6_clock_tree.odb
-TOP_REPAIRED := $(TOP_DIR)/7_repair.odb
-TOP_GLOBAL_ROUTE := $(TOP_DIR)/8_global_route.odb
-TOP_ROUTED := $(TOP_DIR)/9_detail_route.odb
+TOP_PORT_BUFFERS := $(TOP_DIR)/5_port_buffers.odb
+TOP_PLACED := $(TOP_DIR)/6_global_place.odb
+TOP_PLACED_DEF := $(TOP_DIR)/6_global_place.def
+TOP_CLOCK_TREE := $(TOP_DIR)/7_clock_tree.odb
+TOP_REPAIRED := $(TOP_DIR)/8_repair.odb
+TOP_GLOBAL_ROUTE := $(TOP_DIR)/9_global_route.odb
+TOP_ROUTED := $(TOP_DIR)/10_detail_route.odb
+TOP_ECO := $(TOP_DIR)/11_eco.odb
 TOP_FINAL_DIR := $(TOP_DIR)/final
 TOP_FINAL_DEF := $(TOP_FINAL_DIR)/nazca_ppc.def
 TOP_FINAL_GDS := $(TOP_FINAL_DIR)/nazca_ppc.gds
 CORNER_ENV := CLOCK_TREE_BUILT=1 FAST_LIBS='$(CORNER_LIBS_fast) $(PARTITION_LIB_FAST)'
 
-.PHONY: top-scan top-clock-tree top-repair top-global-route top-route top-final top-gds top-clock-report
+.PHONY: top-scan top-port-buffers top-clock-tree top-repair top-global-route top-route top-eco top-final top-gds top-clock-report
 
 top-floorplan: $(TOP_FLOORPLAN)
 top-scan: $(TOP_SCAN)
 top-pins: $(TOP_PINS)
 top-grid: $(TOP_GRID)
+top-port-buffers: $(TOP_PORT_BUFFERS)
 top-place: $(TOP_PLACED)
 top-clock-tree: $(TOP_CLOCK_TREE)
 top-repair: $(TOP_REPAIRED)
 top-global-route: $(TOP_GLOBAL_ROUTE)
 top-route: $(TOP_ROUTED)
+top-eco: $(TOP_ECO)
 top-final: $(TOP_FINAL_DEF)
 
 # Every corner's view is brought up to date ahead of the first stage, since the later
@@ -128,42 +132,56 @@ $(TOP_GRID): $(TOP_DIR)/4_grid.stamp
 	SOURCE=$(TOP_PINS) SDC=$(TOP_SDC) RESULT=$@ \
 	  $(call layout,flow/top/grid.tcl,$(TOP_DIR)/4_grid.log)
 
-$(TOP_DIR)/5_global_place.stamp: FORCE | $(TOP_GRID)
-	$(call stamp,$@,$(TOP_GRID) $(TOP_COMMON) flow/top/global_place.tcl flow/top/scan_stitch.tcl,$(PNR_VERSION))
-$(TOP_PLACED): $(TOP_DIR)/5_global_place.stamp
+$(TOP_DIR)/5_port_buffers.stamp: FORCE | $(TOP_GRID)
+	$(call stamp,$@,$(TOP_GRID) $(TOP_COMMON) flow/top/port_buffers.tcl,$(PNR_VERSION))
+$(TOP_PORT_BUFFERS): $(TOP_DIR)/5_port_buffers.stamp
 	SOURCE=$(TOP_GRID) SDC=$(TOP_SDC) RESULT=$@ \
-	  $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/5_global_place.log)
+	  $(call layout,flow/top/port_buffers.tcl,$(TOP_DIR)/5_port_buffers.log)
 
-$(TOP_DIR)/6_clock_tree.stamp: FORCE | $(TOP_PLACED)
+$(TOP_DIR)/6_global_place.stamp: FORCE | $(TOP_PORT_BUFFERS)
+	$(call stamp,$@,$(TOP_PORT_BUFFERS) $(TOP_COMMON) flow/top/global_place.tcl flow/top/scan_stitch.tcl,$(PNR_VERSION))
+$(TOP_PLACED): $(TOP_DIR)/6_global_place.stamp
+	SOURCE=$(TOP_PORT_BUFFERS) SDC=$(TOP_SDC) RESULT=$@ \
+	  $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/6_global_place.log)
+
+$(TOP_DIR)/7_clock_tree.stamp: FORCE | $(TOP_PLACED)
 	$(call stamp,$@,$(TOP_PLACED) $(TOP_COMMON) flow/top/clock_tree.tcl,$(PNR_VERSION))
-$(TOP_CLOCK_TREE): $(TOP_DIR)/6_clock_tree.stamp
+$(TOP_CLOCK_TREE): $(TOP_DIR)/7_clock_tree.stamp
 	SOURCE=$(TOP_PLACED) SDC=$(TOP_SDC) RESULT=$@ \
-	  $(call layout,flow/top/clock_tree.tcl,$(TOP_DIR)/6_clock_tree.log)
+	  $(call layout,flow/top/clock_tree.tcl,$(TOP_DIR)/7_clock_tree.log)
 
-$(TOP_DIR)/7_repair.stamp: FORCE | $(TOP_CLOCK_TREE)
+$(TOP_DIR)/8_repair.stamp: FORCE | $(TOP_CLOCK_TREE)
 	$(call stamp,$@,$(TOP_CLOCK_TREE) $(PARTITION_LIB_FAST) $(TOP_SHIFT_SDC) $(TOP_COMMON) flow/top/repair.tcl,$(PNR_VERSION))
-$(TOP_REPAIRED): $(TOP_DIR)/7_repair.stamp
+$(TOP_REPAIRED): $(TOP_DIR)/8_repair.stamp
 	SOURCE=$(TOP_CLOCK_TREE) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RESULT=$@ $(CORNER_ENV) \
-	  $(call layout,flow/top/repair.tcl,$(TOP_DIR)/7_repair.log)
+	  $(call layout,flow/top/repair.tcl,$(TOP_DIR)/8_repair.log)
 
-$(TOP_DIR)/8_global_route.stamp: FORCE | $(TOP_REPAIRED)
+$(TOP_DIR)/9_global_route.stamp: FORCE | $(TOP_REPAIRED)
 	$(call stamp,$@,$(TOP_REPAIRED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/global_route.tcl flow/common/fill_plan.tcl,$(PNR_VERSION))
-$(TOP_GLOBAL_ROUTE): $(TOP_DIR)/8_global_route.stamp
+$(TOP_GLOBAL_ROUTE): $(TOP_DIR)/9_global_route.stamp
 	SOURCE=$(TOP_REPAIRED) SDC=$(TOP_SDC) RESULT=$@ $(CORNER_ENV) \
-	  $(call layout,flow/top/global_route.tcl,$(TOP_DIR)/8_global_route.log)
+	  $(call layout,flow/top/global_route.tcl,$(TOP_DIR)/9_global_route.log)
 
-$(TOP_DIR)/9_detail_route.stamp: FORCE | $(TOP_GLOBAL_ROUTE)
+$(TOP_DIR)/10_detail_route.stamp: FORCE | $(TOP_GLOBAL_ROUTE)
 	$(call stamp,$@,$(TOP_GLOBAL_ROUTE) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/detail_route.tcl,$(PNR_VERSION))
-$(TOP_ROUTED): $(TOP_DIR)/9_detail_route.stamp
+$(TOP_ROUTED): $(TOP_DIR)/10_detail_route.stamp
 	SOURCE=$(TOP_GLOBAL_ROUTE) SDC=$(TOP_SDC) RESULT=$@ $(CORNER_ENV) \
-	  $(call layout,flow/top/detail_route.tcl,$(TOP_DIR)/9_detail_route.log)
+	  $(call layout,flow/top/detail_route.tcl,$(TOP_DIR)/10_detail_route.log)
 
-$(TOP_DIR)/10_final.stamp: FORCE | $(TOP_ROUTED)
-	$(call stamp,$@,$(TOP_ROUTED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/top/final.tcl,$(PNR_VERSION))
-$(TOP_FINAL_DEF): $(TOP_DIR)/10_final.stamp
+$(TOP_DIR)/11_eco.stamp: FORCE | $(TOP_ROUTED)
+	$(call stamp,$@,$(TOP_ROUTED) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/common/parasitics.tcl flow/top/eco_parasitics.tcl flow/top/eco.tcl,$(PNR_VERSION))
+$(TOP_ECO): $(TOP_DIR)/11_eco.stamp
+	SOURCE=$(TOP_ROUTED) SDC=$(TOP_SDC) PARASITICS=$(TOP_DIR)/11_eco_routed $(CORNER_ENV) \
+	  $(call layout,flow/top/eco_parasitics.tcl,$(TOP_DIR)/11_eco_parasitics.log)
+	SOURCE=$(TOP_ROUTED) SDC=$(TOP_SDC) PARASITICS=$(TOP_DIR)/11_eco_routed RESULT=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/eco.tcl,$(TOP_DIR)/11_eco.log)
+
+$(TOP_DIR)/12_final.stamp: FORCE | $(TOP_ECO)
+	$(call stamp,$@,$(TOP_ECO) $(PARTITION_LIB_FAST) $(TOP_COMMON) flow/common/parasitics.tcl flow/top/final.tcl,$(PNR_VERSION))
+$(TOP_FINAL_DEF): $(TOP_DIR)/12_final.stamp
 	mkdir -p $(TOP_FINAL_DIR)
-	SOURCE=$(TOP_ROUTED) SDC=$(TOP_SDC) RESULT=$(TOP_DIR)/10_final.odb DEF=$@ $(CORNER_ENV) \
-	  $(call layout,flow/top/final.tcl,$(TOP_DIR)/10_final.log)
+	SOURCE=$(TOP_ECO) SDC=$(TOP_SDC) RESULT=$(TOP_DIR)/12_final.odb DEF=$@ $(CORNER_ENV) \
+	  $(call layout,flow/top/final.tcl,$(TOP_DIR)/12_final.log)
 
 # GDS
 # The top's DEF with the kit's cells and the routed partition's GDS, merged in KLayout from

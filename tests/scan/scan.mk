@@ -6,7 +6,7 @@
 SCAN_DIR = $(BUILD)/scan_shift
 SCAN_TOP_NETLIST = $(TOP_FINAL_DIR)/nazca_ppc.v
 SCAN_PARTITION_NETLIST = $(PARTITION_DIR)/final/ppc_partition.v
-SCAN_TOP_STITCH_LOG = $(TOP_DIR)/5_global_place.log
+SCAN_TOP_STITCH_LOG = $(TOP_DIR)/6_global_place.log
 SCAN_PARTITION_STITCH_LOG = $(PARTITION_DIR)/4_global_place.log
 SCAN_TRACE = python3 tests/scan/scan_chains.py --cells $(SIM_MODELS)
 
@@ -38,4 +38,4 @@ scan-shift-top:
 .PHONY: ci-scan
 ci-scan: ci-flow ci-top
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD)/scan_shift_placed \
-	  SCAN_TOP_NETLIST=$(TOP_DIR)/5_global_place.v SCAN_PARTITION_NETLIST=$(PARTITION_DIR)/4_global_place.v
+	  SCAN_TOP_NETLIST=$(TOP_DIR)/6_global_place.v SCAN_PARTITION_NETLIST=$(PARTITION_DIR)/4_global_place.v
