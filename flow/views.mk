@@ -10,7 +10,7 @@ VIEWS_MODES := func shift
 VIEWS_SIGNOFF_TOP ?= $(BUILD)/signoff/nazca_ppc
 VIEWS_SIGNOFF_PARTITION ?= $(BUILD)/signoff/ppc_partition
 SIGNOFF_CORNER_typ := typ_1p20V_25C
-TOP_FINAL_ODB := $(TOP_DIR)/10_final.odb
+TOP_FINAL_ODB := $(TOP_DIR)/12_final.odb
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/nazca_ppc.v
 TOP_TAPS := $(TOP_DIR)/power_taps.txt
 PYTHON ?= python3
@@ -189,11 +189,22 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS) FORCE
 # functional constraints, the netlist with the shift constraints, and each corner's
 # Liberty in a wrapper under the functional constraints. The model's port slacks must lie
 # within VIEWS_SLACK_TOLERANCE ns of the sign-off's at the slow and fast corners. Then the
-# LEF against the GDS, the netlist with supplies against the netlist, and the files against
-# the manifest. Every step runs; the target fails at the end if any of them failed.
+# LEF against the GDS, each LEF pin against its port buffer in the netlist, the netlist
+# with supplies against the netlist, and the files against the manifest. Every step runs;
+# the target fails at the end if any of them failed.
 VIEWS_READBACK := $(VIEWS_WORK)/readback
 VIEWS_SLACK_TOLERANCE := 0.025
 STA := sta
+
+# Every signal pin has one buffer beside it, and a clock pin its tree's root buffer. The
+# stub is the wire from the pin to that buffer's pin, at most 40 um by the specification,
+# taken here at the pin layer's minimum width. Every signal input of the slow Liberty
+# view must stay within the specification's 10 fF.
+VIEWS_PIN_BUFFER := sg13g2_buf_4
+VIEWS_CLOCK_PIN_BUFFER := sg13g2_buf_16
+VIEWS_CLOCK_PINS := core_clk reg_clk
+VIEWS_PIN_STUB_UM := 40
+VIEWS_INPUT_CAP_LIMIT := 0.010
 
 # $(call views_timer,ENVIRONMENT,LOG): one session of the open timer on the views
 define views_timer
@@ -236,6 +247,11 @@ views-check:
 	$(PYTHON) scripts/views_readback.py layout --lef $(VIEWS_DIR)/nazca_ppc.lef --gds $(VIEWS_DIR)/nazca_ppc.gds \
 	  --macro nazca_ppc --layer-map $(PLATFORM_DIR)/sg13g2.map --netlist $(VIEWS_DIR)/nazca_ppc.v \
 	  --block ppc_partition || status=1; \
+	$(PYTHON) scripts/views_pins.py --lef $(VIEWS_DIR)/nazca_ppc.lef --netlist $(VIEWS_DIR)/nazca_ppc.v \
+	  --top nazca_ppc --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) \
+	  --buffer $(VIEWS_PIN_BUFFER) --clock-buffer $(VIEWS_CLOCK_PIN_BUFFER) --clocks $(VIEWS_CLOCK_PINS) \
+	  --stub-um $(VIEWS_PIN_STUB_UM) --liberty $(VIEWS_DIR)/nazca_ppc_slow.lib \
+	  --input-cap-limit $(VIEWS_INPUT_CAP_LIMIT) || status=1; \
 	$(PYTHON) scripts/views_netlist.py supplies --netlist $(VIEWS_DIR)/nazca_ppc_pg.v \
 	  --reference $(VIEWS_DIR)/nazca_ppc.v --lefs $(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) \
 	  --left-out 'sg13g2_fill_\d+' || status=1; \
