@@ -232,7 +232,7 @@ $(PARTITION_VIEW_DIR)/views.sdc: $(PARTITION_SDC)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(PARTITION_VIEW_DIR)/ppc_partition_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_DIR)/views.sdc flow/partition/views.tcl flow/common/fill_plan.tcl
+$(PARTITION_VIEW_DIR)/ppc_partition_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_DIR)/views.sdc flow/partition/views.tcl flow/common/fill_plan.tcl flow/common/parasitics.tcl
 	SOURCE=$(PARTITION_FINAL) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*)' SDC=$(PARTITION_VIEW_DIR)/views.sdc RESULT=$@ \
 	  $(if $(filter slow,$*),LEF=$(PARTITION_VIEW_DIR)/ppc_partition.lef) \
 	  $(call layout,flow/partition/views.tcl,$(PARTITION_VIEW_DIR)/$*.log)
@@ -371,9 +371,11 @@ signoff:
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	$(MAKE) --no-print-directory partition-xor || status=1; \
 	$(MAKE) --no-print-directory equiv-units || status=1; \
+	$(MAKE) --no-print-directory partition-view-check || status=1; \
 	exit $$status
 
 include flow/views.mk
+include scripts/partition_view.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \

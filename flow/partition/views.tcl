@@ -13,7 +13,16 @@ read_db $::env(SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_layout_rc
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+
+# CORNER PARASITICS
+# Each view is written at the parasitics that sign-off times its corner with, the kit's
+# cut resistance and the corner's capacitance scale. Each session extracts into a folder
+# of its own, so that corners run side by side never share a file.
+source flow/common/parasitics.tcl
+set parasitics [file dirname $::env(RESULT)]/parasitics_$::env(CORNER)
+file mkdir $parasitics
+write_corner_spef $parasitics/ppc_partition $::env(CORNER)
+read_spef $parasitics/ppc_partition_$::env(CORNER).spef
 
 # VIEWS
 write_timing_model -library_name ppc_partition_$::env(CORNER) -cell_name ppc_partition $::env(RESULT)
