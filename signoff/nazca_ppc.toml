@@ -136,6 +136,14 @@ needs = ["build/top/final/nazca_ppc.def", "build/partition/final/ppc_partition.d
 release = true
 
 [[fault]]
+name = "pin_buffer_moved"
+build = "python3 tests/faults/move_pin_buffer.py build/top/final/nazca_ppc.def"
+command = "make check-final"
+says = "FAIL  pins:buffers:input"
+needs = ["build/top/final/nazca_ppc.def", "build/partition/final/ppc_partition.def"]
+release = true
+
+[[fault]]
 name = "core_period_cut"
 build = "python3 tests/faults/cut_core_period.py"
 command = "make flat-timing"
