@@ -34,13 +34,9 @@ set taken [dict create]
 proc take {row_index low high} {
     dict lappend ::taken $row_index [list $low $high]
 }
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} {
-        continue
-    }
-    set box [$inst getBBox]
+proc take_box {box} {
     set index 0
-    foreach entry $rows {
+    foreach entry $::rows {
         lassign $entry row x0 y0 x1 y1
         if {[$box yMin] < $y1 && [$box yMax] > $y0} {
             take $index [$box xMin] [$box xMax]
@@ -48,18 +44,14 @@ foreach inst [$block getInsts] {
         incr index
     }
 }
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        continue
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+        take_box [$inst getBBox]
     }
-    set box [$blockage getBBox]
-    set index 0
-    foreach entry $rows {
-        lassign $entry row x0 y0 x1 y1
-        if {[$box yMin] < $y1 && [$box yMax] > $y0} {
-            take $index [$box xMin] [$box xMax]
-        }
-        incr index
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        take_box [$blockage getBBox]
     }
 }
 
