@@ -1,19 +1,19 @@
 name,figure,value
 nazca_ppc,bench_call_latency_cycles,23
 nazca_ppc,bench_clusters_per_kcycle,1000
-nazca_ppc,cell_area_um2,844307
+nazca_ppc,cell_area_um2,857745
 nazca_ppc,core_area_um2,7.50639e+06
 nazca_ppc,die_area_um2,7.50639e+06
 nazca_ppc,excepted_endpoints,4030
 nazca_ppc,exceptions,20
-nazca_ppc,hold_slack_ns,0.060454
+nazca_ppc,hold_slack_ns,0.101454
 nazca_ppc,max_delays_ns,10
 nazca_ppc,period_ns,7.14
-nazca_ppc,power_mw,141.254
-nazca_ppc,setup_slack_ns,0.358828
+nazca_ppc,power_mw,141.686
+nazca_ppc,setup_slack_ns,0.166108
 nazca_ppc,synth_cells,23498
 nazca_ppc,timed_endpoints,40118
-nazca_ppc,wire_length_um,4.07302e+06
+nazca_ppc,wire_length_um,4.08132e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
 ppc_partition,cell_area_um2,395670
