@@ -140,5 +140,15 @@ the miss on ``scan_in[9]`` at the slow corner (record "Hand-off views and their
 read-back"), and passed its other checks. The manifest names ``1718dcc`` with a clean
 tree.
 
-``1718dcc`` carries the annotated tag ``v1.0``. The commits after it change records and
-documents alone.
+The commits after ``1718dcc`` up to the work of release 1.1 change records and documents
+alone. A tag made in the working copy then did not reach the landed repository, so
+releases are named by their commit in the release list (doc/releases.rst).
+
+Release 1.0 rebuilt again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the day of release 1.1, a clean clone of ``1718dcc`` with an empty build folder ran
+``make top-gds THREADS=4`` in 20 min 16 s (8.7 GB at most). Its filled GDS files came out
+with the SHA-256 recorded above (top ``0115d6d3...``, partition ``70804de7...``), so
+release 1.0 still builds from its commit with the installed tools. No sign-off was run on
+that clone.

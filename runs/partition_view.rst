@@ -161,9 +161,11 @@ Seen to fail
 Not done or not checked
 -----------------------
 
-- The views in build/partition/views were not rewritten, and no sign-off ran on mended
-  views. The figures above come from views written into a separate folder by the same
-  script.
+- The figures above come from views written into a separate folder by the same script.
+  The real views were then rewritten by ``make partition-final`` (the same files, byte
+  for byte), the top was laid out on them, and the top's sign-off of ``059e54a`` passed on
+  them (record "Buffers at the top's pins"). ``make partition-view-check`` on the real
+  views passed in 3 min 11 s.
 - The typical view and the shift mode are not compared.
 - The partition's other extractions (detailed routing, the SRAM clock step and the final
   stage) and the top's detailed routing still run after ``set_layout_rc`` with the same

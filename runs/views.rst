@@ -254,6 +254,55 @@ A clean clone of ``1718dcc`` wrote the same views after its own ``make signoff``
 files had the same SHA-256 as here, and those differ in their ``*DATE`` line alone. Its
 read-back gave the same miss on ``scan_in[9]``.
 
+Views of the layout with pin buffers
+------------------------------------
+
+``make views`` on the build that the top's sign-off of ``059e54a`` and the partition's
+of ``53d73d5`` read (both SIGNOFF PASS; layout with a buffer at every top pin, record
+"Buffers at the top's pins", and partition views written from the sign-off's corner
+parasitics, record "Partition timing views against the partition netlist") took 33 s,
+with every file held to the digests in the two reports. The measured arrivals of the
+functional mode:
+
+=========  ======  ======  ======  ======  ==============================================
+clock      corner  early   late    mean    register nearest the mean
+=========  ======  ======  ======  ======  ==============================================
+core_clk   slow    3.1950  3.5313  3.3632  u_drain.drain_data[84]
+core_clk   typ     2.0668  2.2844  2.1756  u_estimator.u_sum_ly.total[10]
+core_clk   fast    1.4427  1.5946  1.5187  u_drain.gen_stage[3].u_stage.data[120]
+reg_clk    slow    0.4799  0.5304  0.5051  u_bridge_reg.state[0]
+reg_clk    typ     0.3155  0.3487  0.3320  u_bridge_reg.csr_rdata[1]
+reg_clk    fast    0.2232  0.2467  0.2345  u_bridge_reg.csr_rdata[6]
+=========  ======  ======  ======  ======  ==============================================
+
+``make -j3 views-check`` (2 min 24 s) passed every step, the slack comparison with its
+25 ps bound unchanged among them::
+
+    corner side  ports matched shadowed worst model worst sign-off largest difference  port
+    slow   max     489     462       27      0.5466         0.5448            -0.0086  drain_data[118]
+    slow   min     489     488        1      0.3479         0.3497            -0.0055  in_data[54]
+    typ    max     489     473       16      1.6576         1.6569            -0.0066  scan_out[3]
+    typ    min     489     488        1      0.1928         0.1941            -0.0037  in_data[54]
+    fast   max     489     473       16      2.2513         2.2508            -0.0029  scan_out[15]
+    fast   min     489     488        1      0.1007         0.1016            -0.0032  load_data[103]
+    readback: the model's port slacks lie within 0.025 ns of the sign-off's at slow and fast
+    views_pins: largest signal input capacitance 8.25 fF (csr_wdata[30]) in build/views/nazca_ppc_slow.lib, bound 10 fF
+    readback: every signal pin of the LEF sits on a sg13g2_buf_4 (sg13g2_buf_16 at core_clk reg_clk) with its antenna area and a stub within 40 um, and every signal input within 10 fF
+    VIEWS READBACK PASS
+
+The largest difference fell from 26.7 ps at ``scan_in[9]`` to 8.6 ps, and ``scan_in[9]``
+itself is matched. The flat reading of the views gave setup +0.1661 ns and hold
++0.2439 ns at the slow corner and +2.2511 ns and +0.0831 ns at the fast corner, setup
+equal to the top's sign-off within 0.1 ps. The 27 shadowed ports at the slow corner are
+all ``in_data`` bits, the cluster index bits (48 to 63) among them; a shadowed port is
+one whose sign-off worst path at its endpoint starts at another port with no more slack
+(section Read-back), and the reasons of each were not traced further here.
+
+The pin check (scripts/views_pins.py) reads each LEF pin's antenna figures against the
+netlist. The LEF's partial metal area is that of the stub beyond the pin shape, and 27
+pins have none because their net leaves the pin shape through a via. On the views of
+release 1.0 the same check found 778 misses.
+
 Not done or not checked
 -----------------------
 
