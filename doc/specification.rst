@@ -496,7 +496,7 @@ legalization leaves out of reach. The top's groups sit on the lattice that cover
 plane with diamonds of that reach: rows 135 um apart (90% of the reach, the rest for
 legalization) from the spine's south edge up, groups 270 um apart in a row, every other
 row shifted by 135 um. Lattice places with no flop in reach, and places in the centre
-channel, which has no rows, are left out. A group's cells stand side by side on one row.
+channel, which has no rows but the pin buffers' at its ends, are left out. A group's cells stand side by side on one row.
 Reach counts to the nearest spare cell of every kind, and a flop that legalization
 leaves out of reach of any kind gets a group of its own, at both levels.
 
