@@ -9,28 +9,28 @@ are for the chip's integration owner. Every view named here is written by ``make
 views``. Ports and registers are specified in the interface specification, and the
 floorplan and clocking in the specification.
 
-Release 1.0 is commit ``1718dcc`` (tag ``v1.0``). A clean clone of it rebuilt the same
-layout and passed ``make signoff``, ``make views`` and the sign-off's release runs at both
-levels, with every planted fault of the own checks caught (run record "make signoff from
-a clean clone", section Release 1.0). The views' read-back misses on one port, as listed
-at the end of these notes, so the block is not signed off for hand-off until that miss
-is met.
+Releases are named by their commit in the release list (Releases), with what changed
+and what is open. These notes describe release 1.1, commit ``2aee65c``. Its clean-clone
+runs are recorded in run record "make signoff from a clean clone", section Release 1.1.
 
-The layout is built from ``0121975``. It carries the fixes that a review of the closure
-changes asked for (design review, CR-1 to CR-7), made in ``965d3f8``, ``28d9e2d`` and
-``0121975``: 9 um TopMetal2 straps 5 um apart, taps whose fingers reach the die edge,
-whole spare groups within reach of every kind of spare cell, top wires kept out of the
-partitions' TopMetal1 bands with a check of their own, and a buffer at every input port
-of the partition.
-The top's floorplan check now lets a unit's registers centre 850 um from its place (run
-record "Fixes from the review of the closure changes"). Both levels passed their whole
-sign-off on that layout: the partition with 29 checks on the sources of ``0121975``, and
-the top with 30 checks, run from the sources of ``0150563`` (SIGNOFF PASS, log excerpt
-``runs/signoff_nazca_ppc.txt``). The top's sign-off figures below are from that run. The
-own checks, flat timing on the sign-off's parasitics and the kit's full deck were run on
-the build of ``0121975``, and the summed IR drop and the hand-off views were made from
-the two sign-offs of that build. Figures below name the run they come from, and the
-tapeout checklist holds them against the limits.
+Release 1.1 keeps the RTL and the partition's layout of release 1.0 and changes the
+top's pins. Every signal pin has a fixed ``sg13g2_buf_4`` beside it, as an input's only
+load or an output's only driver, and each clock pin drives its tree's root buffer beside
+the pin (Pin data). The partition's timing views are now written from the sign-off's
+parasitics of their corner (run record "Partition timing views against the partition
+netlist").
+
+Both levels passed their whole sign-off on the layout of release 1.1. The partition
+passed with 29 checks on the sources of ``53d73d5``, whose partition sources and layout
+are those of ``0121975``, and its recorded figures are those of release 1.0. The top
+passed with 30 checks on the sources of ``059e54a``, on a layout built from those
+sources (SIGNOFF PASS, log excerpt ``runs/signoff_nazca_ppc.txt``, run record "Buffers
+at the top's pins"). The top's sign-off figures below are from that run. The own checks,
+flat timing on the sign-off's parasitics and the kit's full deck were run on the build
+that both sign-offs took (working tree at ``25aae47``, which builds the same layout), and
+the summed IR drop and the hand-off views were made from the two sign-offs. The views'
+read-back now passes. Figures below name the run they come from, and the tapeout
+checklist holds them against the limits.
 
 Neighbours and streams
 ----------------------
@@ -102,12 +102,14 @@ Keep-outs and halos
 The block's GDS is filled up to its outline. The top's fill grids start at the die
 origin and keep away only from the block's own shapes. We measured the filled GDS with a
 KLayout script on the build of ``6436858`` and took the extent of every layer again on
-the build of ``0121975``, which gave the same figures. Fill on Activ and Metal1 to
-Metal5 reaches the south edge, and on the other edges lies at the outline or at most
-2.32 um inside it, except Activ fill on the west edge, where the margin's cells come
-first. The TopMetal2 straps end on the west and east edges, and the twelve tap pins
-reach the north and south edges. A few shapes stand beyond the outline, so the GDS spans
-x = -0.24 to 4,137.36 um and y = -0.63 to 1,815.03 um:
+the builds of ``0121975`` and ``25aae47``, which gave the same overall extent. On the
+build of ``25aae47`` the centre channel's pin buffer rows also stand out at the south
+and north edges. Fill on Activ and Metal1 to Metal5 reaches the south edge, and on the
+other edges lies at the outline or at most 2.32 um inside it, except Activ fill on the
+west edge, where the margin's cells come first. The TopMetal2 straps end on the west and
+east edges, and the twelve tap pins reach the north and south edges. A few shapes stand
+beyond the outline, so the GDS spans x = -0.24 to 4,137.36 um and y = -0.63 to
+1,815.03 um:
 
 * NWell and pSD of the row ends, by up to 0.24 um, along the whole west edge and along
   the spine on the east edge (y = 706.47 to 1,107.93 um).
@@ -116,6 +118,10 @@ x = -0.24 to 4,137.36 um and y = -0.63 to 1,815.03 um:
   up to 0.18 um, and the via stack that joins each rail to the margin's TopMetal1 trunk
   (x = 32.00 to 58.00 um) by 0.10 to 0.31 um on Metal2 to Metal5 and 0.63 um on
   TopMetal1.
+* In the centre channel (x = 2,040.00 to 2,097.12 um), the pin buffers' rows on the
+  south and north edges, by the same amounts, with their via stacks 6 um wide at the
+  trunk's centre line (x = 2,080.56 to 2,086.56 um at the south edge) and the channel's
+  TopMetal1 trunk (x = 2,070.56 to 2,096.56 um) by 0.63 um.
 
 The chip keeps the distances below, taken from the kit's fill rules that the block's own
 fill follows. Where a shape stands beyond the outline they count from that shape:
@@ -129,7 +135,7 @@ fill follows. Where a shape stands beyond the outline they count from that shape
      - chip keeps off the outline
    * - rows and cells
      - rows with their Metal1 rails and NWell reach the west and east edges, and in the
-       west margin the south and north edges
+       west margin and the centre channel the south and north edges
      - rows stop 1.0 um short of the west and east edges and one row (3.78 um) short of
        the north and south edges, the halo that the top keeps around its partitions
    * - Activ
@@ -142,7 +148,8 @@ fill follows. Where a shape stands beyond the outline they count from that shape
        chip wires meeting the pins end-on
    * - TopMetal1
      - no fill; wires 2.0 um inside the west and east edges and 0.86 um inside the south
-       edge, and the west margin's via stacks across the south and north edges
+       edge, and the via stacks of the west margin and the centre channel across the
+       south and north edges
      - 3.0 um for fill (TM1Fil.c)
    * - TopMetal2
      - straps end on the west and east edges and lie 2.15 um inside the north and south
@@ -168,14 +175,15 @@ partition keeps its fill out of a band along its outline (1.5 um on Metal1 to Me
 3.5 um on TopMetal1) and out of corridors over the top's TopMetal2 pairs, so the top's
 fill leaves it as it is. ``make partition-xor`` found no difference on any of 56 layers
 between the partition cell in the top's filled GDS and the partition's own GDS (build of
-``0121975``, run record "Fixes from the review of the closure changes"). The top's own
-area has no TopMetal1 or TopMetal2 fill, since the grid alone meets those densities.
-Near the outline the chip's fill keeps the distances of the table above.
+``25aae47``). The top's own area has no TopMetal1 or TopMetal2 fill, since the grid
+alone meets those densities. Near the outline the chip's fill keeps the distances of the
+table above.
 
 The kit's window rules (M3Fil.h, for example, asks for 25% of Metal3 in any 800 x 800 um
-window) were met on the block's die alone. On the merged, filled GDS of ``0121975`` the
-kit's full deck without its extra rules found no fill spacing or density fault. A
-window that straddles the outline also holds chip area and is left to the chip's DRC.
+window) were met on the block's die alone. On the merged, filled GDS of the build of
+``25aae47`` the kit's full deck without its extra rules found no fill spacing or density
+fault. A window that straddles the outline also holds chip area and is left to the
+chip's DRC.
 
 Power
 -----
@@ -211,17 +219,17 @@ VSS    4,122.12    1,807.75     6.65         TopMetal2
 Current
 ~~~~~~~
 
-The top's sign-off (``0150563``) measured 141.25 mW for the block at the workload, which
+The top's sign-off (``059e54a``) measured 141.69 mW for the block at the workload, which
 is full-rate streaming with a bank drain and reload running. Its power check runs at the
 typical corner (1.20 V) and counts each partition at its own run's 25.66 mW (partition
-sign-off, ``0121975``), 102.65 mW for the four. Per block, and so per rail, from the
-top's run on ``0150563``:
+sign-off, ``53d73d5``), 102.65 mW for the four. Per block, and so per rail, from the
+top's run on ``059e54a``:
 
 ===========================  ========  ============
 power                        mW        mA per rail
 ===========================  ========  ============
-workload                     141.25    117.7
-1.25 times the workload      176.6     147.1
+workload                     141.69    118.1
+1.25 times the workload      177.1     147.6
 ===========================  ========  ============
 
 The chip carries two blocks, so its grid feeds twice this. How the current of a rail
@@ -236,19 +244,20 @@ with current, so the levels share 1.6% at the workload power:
 ===========================================  ========  ==========  ===========================
 share                                        limit     measured    run
 ===========================================  ========  ==========  ===========================
-top: taps to partition pins and top cells,   1.3%      0.502%      top sign-off, ``0150563``
+top: taps to partition pins and top cells,   1.3%      0.500%      top sign-off, ``059e54a``
 at the workload
 partition: its pins to its cells, at the     0.3%      0.044%      partition sign-off,
-workload                                                           ``0121975``
-block: both levels summed, at 1.25 times     2%        0.682%      ``make ir-total`` on the
-the workload                                                       runs of ``0150563`` and
-                                                                   ``0121975``
+workload                                                           ``53d73d5``
+block: both levels summed, at 1.25 times     2%        0.680%      ``make ir-total`` on the
+the workload                                                       runs of ``059e54a`` and
+                                                                   ``53d73d5``
 ===========================================  ========  ==========  ===========================
 
-The top's figure is that of VDD (6.02 mV); its VSS drops 0.490% (5.88 mV). The top's
+The top's figure is that of VDD (6.00 mV), and its VSS drops 0.451% (5.41 mV). The top's
 run fed the twelve taps at the strap centres of the table above, and the partition's
-run its own TopMetal1 supply pins. The partition's VSS drops 0.030%. Summed at the
-workload power, the two levels drop 0.546%.
+run its own TopMetal1 supply pins. The partition's VSS dropped 0.030% in the partition's
+sign-off of release 1.0, on the same layout. Summed at the workload power, the two
+levels drop 0.544%.
 
 The analysis holds every tap at the full supply, so the block's 2% starts at the taps.
 The chip grid must bring the supply to all six taps of a rail at one potential. Its own
@@ -263,37 +272,39 @@ spine to the centre and through a balanced H to the partitions' clock pins
 (specification, Clocking). The chip's tree takes the pin as a sink with the block's
 insertion delay behind it. Arrivals after the ``core_clk`` pin:
 
-=======  ====================================================  ============  =======================================
-corner   measure                                               ns            run
-=======  ====================================================  ============  =======================================
-slow     every flop and SRAM clock pin, flat, earliest to      2.87 to 3.60  ``make top-clock-report``, build of
-         latest (insertion 3.602 ns, skew 0.728 ns)                          ``0121975``
-slow     the partitions' flops and SRAMs                       2.87 to 3.60  same
-slow     the top's own registers                               3.07 to 3.26  same
-slow     mean arrival at the top's registers                   3.188         top sign-off, ``0150563``
-typical  mean arrival at the top's registers                   2.061         same
-fast     mean arrival at the top's registers                   1.436         same
-slow     latest, partitions timed through their views          3.55          flow of the build of ``0121975``
-                                                                             (``build/top/10_final.log``)
-fast     earliest, partitions timed through their views        1.17          same
-=======  ====================================================  ============  =======================================
+=======  ====================================================  ==============  =======================================
+corner   measure                                               ns              run
+=======  ====================================================  ==============  =======================================
+slow     every flop and SRAM clock pin, flat, earliest to      3.031 to 3.749  ``make top-clock-report``, build of
+         latest (insertion 3.749 ns, skew 0.719 ns)                            ``25aae47``
+slow     the partitions' flops and SRAMs                       3.031 to 3.749  same
+slow     the top's own registers                               3.331 to 3.596  same
+slow     mean arrival at the top's registers                   3.363           top sign-off, ``059e54a``
+typical  mean arrival at the top's registers                   2.176           same
+fast     mean arrival at the top's registers                   1.519           same
+=======  ====================================================  ==============  =======================================
 
-The limits are 5.1 ns of insertion and 0.8 ns of skew. The earliest pin is the clock of
-an SRAM in ``u_part1``, because each SRAM clock leads its capture flops, by 0.550 to
-0.574 ns at the slow corner in the partition's flow of the same build
-(``build/partition/9_final.log``). The report finds 59 register clock pins that no clock
-reaches. These are the top's spare flops, whose clocks are tied. The partitions' spare
-flops are on the clock tree and counted. ``make views``
-measures the early and late arrival of each clock at its reference register for every
-corner on the routed top and writes them into the stand-alone constraints (Views).
+The limits are 5.1 ns of insertion and 0.8 ns of skew. The latest pin is a flop of
+``u_part1`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
+``u_part2``, because each SRAM clock leads its capture flops. The lead was 0.550 to
+0.574 ns at the slow corner in the partition's flow of release 1.0
+(``build/partition/9_final.log``), whose layout the partition keeps. The report counts
+22,529 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 60
+that no clock reaches. These are the top's spare flops, whose clocks are tied. The
+partitions' spare flops are on the clock tree and counted. The top's sign-off puts the
+skew at its own registers at 0.263 ns and the worst clock slew at 55.5 ps (limit
+150 ps). ``make views`` measures the early and late arrival of each clock at its
+reference register for every corner on the routed top and writes them into the
+stand-alone constraints (Views).
 
 Port budgets count from the mean arrival of ``core_clk`` at the top's own registers,
 taken at the register nearest that mean, not from the clock pin. The sign-off checks
 that the port registers lie near it. The neighbours must therefore be timed to a clock
 that arrives at that latency. Their port registers are balanced with the block's as if
-the block's insertion were part of the chip's tree. In the top's sign-off of ``0150563``
-that is 3.188 ns after the pin at the slow corner, 2.061 ns at the typical and 1.436 ns
-at the fast corner. The block's Liberty views carry the insertion inside their arcs, so
+the block's insertion were part of the chip's tree. In the top's sign-off of ``059e54a``
+that is 3.363 ns after the pin at the slow corner, 2.176 ns at the typical and 1.519 ns
+at the fast corner. The port registers of ``core_clk`` lie within 0.123 ns of that mean
+(0.5 ns allowed). The block's Liberty views carry the insertion inside their arcs, so
 a chip flow that times against them sees it directly. The budgets are external delays at
 the block's pins, maximum as given and minimum 0 ns:
 
@@ -315,9 +326,99 @@ The constraints also give 0.2 ns of setup and 0.05 ns of hold uncertainty, 5% OC
 ``reg_clk`` (50 MHz) is asynchronous to ``core_clk``. The block crosses between the two
 inside its register-port bridge, so the chip times no path between them at this block.
 The register port is timed against the mean arrival of ``reg_clk`` at its registers,
-which the top's sign-off of ``0150563`` puts at 0.714 ns (slow), 0.450 ns (typical) and
-0.297 ns (fast) after the pin. In the flow of the build of ``0121975`` their clocks
-arrive between 0.28 ns and 0.72 ns after the pin (``build/top/10_final.log``).
+which the top's sign-off of ``059e54a`` puts at 0.505 ns (slow), 0.332 ns (typical) and
+0.234 ns (fast) after the pin. Its port registers lie within 0.0066 ns of that mean
+(0.6 ns allowed).
+
+Pin data
+--------
+
+Every signal pin of the block has one ``sg13g2_buf_4`` beside it, placed and fixed ahead
+of global placement (specification, Pin buffers). An input pin drives that buffer and
+nothing else, and an output pin is driven by its buffer alone. A chip wire that reaches
+an input therefore meets the buffer's input and the short stub of wire from the pin, and
+one that reaches an output is driven by a ``sg13g2_buf_4`` through its stub. On the
+build of ``25aae47`` the farthest buffer lies 20.97 um from its pin, centre to centre
+(at most 25 um), and the longest routed stub is 22.74 um (at most 40 um), both from
+``make check-final``. The largest signal input in the slow Liberty view is 8.25 fF
+(``csr_wdata[30]``), against a bound of 10 fF (``make views-check``).
+
+Each clock pin drives only the root buffer of its tree, a ``sg13g2_buf_16`` beside the
+pin. Its place is that of the final layout of the build of ``25aae47``, and the pin
+capacitance is that of the Liberty views:
+
+=========  =======================  ====================  ============  ========================
+clock pin  root buffer              place, x and y (um)   from the pin  load, slow / typ / fast
+=========  =======================  ====================  ============  ========================
+core_clk   ``clock_root_core_clk``  30.48, 1.89           1.77 um       16.90 / 17.92 / 19.15 fF
+reg_clk    ``clock_root_reg_clk``   2,060.88, 1,812.51    1.77 um       17.70 / 18.63 / 19.80 fF
+=========  =======================  ====================  ============  ========================
+
+The tables below are written by ``scripts/port_report.py`` with its ``--section`` option,
+which reads the hand-off views of the build of ``25aae47`` (``make views``, from the two
+sign-offs) and the top's sign-off of ``059e54a``::
+
+    python3 scripts/port_report.py --views build/views --signoff build/signoff/nazca_ppc \
+      --kit slow=<kit cell Liberty> typ=<kit cell Liberty> fast=<kit cell Liberty> \
+      --rst <report> --csv <table> --section <file>
+
+Every input pin of the block drives ``sg13g2_buf_4`` (269) or ``sg13g2_buf_16`` (2), and
+every output is driven by ``sg13g2_buf_4`` (224). Pin capacitance is the largest of each
+group in the Liberty model of each corner, which lumps the wire from the pin to its first
+cell into the pin.
+
+=============  =========  ============  =========  ==============
+port group     slow (fF)  typical (fF)  fast (fF)  largest at
+=============  =========  ============  =========  ==============
+intensity in   7.2        7.1           6.9        in_data[34]
+history load   8.0        7.8           7.6        load_data[112]
+history drain  7.0        6.9           6.7        drain_ready
+call out       4.2        4.4           4.6        call_ready
+register port  8.2        8.0           7.7        csr_wdata[30]
+scan           7.1        7.0           6.8        scan_in[16]
+test controls  6.4        6.4           6.3        test_mode
+resets         7.3        7.1           7.0        reg_rst_n
+clocks         17.7       18.6          19.8       reg_clk
+=============  =========  ============  =========  ==============
+
+The chip may load each output up to the max_capacitance of its driver in the kit's
+Liberty. The model's output transition is given at 20 fF, the load of the block's own
+constraints, and its drive as the slope of delay against load there.
+
+=============  ==================  ==================  =====================  ==================
+port group     driver              max load (fF)       transition (ns)        drive (kohm)
+=============  ==================  ==================  =====================  ==================
+intensity in   sg13g2_buf_4 x 1    1200 / 1200 / 1200  0.058 / 0.038 / 0.025  1.29 / 0.84 / 0.56
+history load   sg13g2_buf_4 x 1    1200 / 1200 / 1200  0.058 / 0.037 / 0.025  1.29 / 0.84 / 0.56
+history drain  sg13g2_buf_4 x 129  1200 / 1200 / 1200  0.097 / 0.058 / 0.037  1.60 / 0.98 / 0.64
+call out       sg13g2_buf_4 x 33   1200 / 1200 / 1200  0.071 / 0.045 / 0.029  1.37 / 0.88 / 0.58
+register port  sg13g2_buf_4 x 33   1200 / 1200 / 1200  0.106 / 0.064 / 0.040  1.70 / 1.03 / 0.66
+scan           sg13g2_buf_4 x 27   1200 / 1200 / 1200  0.102 / 0.061 / 0.038  1.65 / 1.00 / 0.65
+=============  ==================  ==================  =====================  ==================
+
+Load, transition and drive are given at the slow, typical and fast corners in that order.
+
+A chip wire that reaches a pin is judged with the pin's antenna figures in the LEF. For
+each layer from the pin's own upward, the partial metal area is the block's metal on that
+layer that joins the pin through that layer or lower ones, without the pin shape. The
+chip's ratio on a layer is its own wire's area plus that figure, over the gate area. The
+table gives the worst pin of each group: the least gate and diffusion area, the largest
+partial metal area of a pin summed over its layers, and the largest cumulative area ratio
+inside the block.
+
+=============  ==========  ===============  ===================  =================
+port group     gate (um2)  diffusion (um2)  partial metal (um2)  ANTENNAMAXAREACAR
+=============  ==========  ===============  ===================  =================
+intensity in   0.3146      1.4136           3.838                14.5
+history load   0.3146      1.4136           3.910                14.9
+history drain  0.3146      1.4136           4.013                10.1
+call out       0.3146      1.4136           3.437                5.2
+register port  0.3146      1.4136           4.382                15.3
+scan           0.3146      1.4136           4.382                15.3
+test controls  0.3146      --               3.350                11.5
+resets         0.3146      --               4.085                14.5
+clocks         1.4508      --               1.117                1.3
+=============  ==========  ===============  ===================  =================
 
 Resets
 ------
@@ -422,12 +523,12 @@ ports.
 ===========================================  ======================================  =====================================
 check                                        result                                  run
 ===========================================  ======================================  =====================================
-every chain traced in the routed netlists    27 of 27 chains, 22,391 flops, longest  ``make scan-shift``, build of
-and shifted in the simulator                 868; the partition alone 4 of 4,        ``0121975``
-                                             longest 850
-shift-mode timing, flat, sign-off            setup +1.232 ns (slow), hold +0.044 ns  ``make flat-timing`` on the
-parasitics                                   (fast)                                  sign-off parasitics of ``0121975``
-shift-mode timing, partitions through        setup +1.234 ns (slow), hold +0.060 ns  top sign-off, ``0150563``
+every chain traced in the routed netlists    27 of 27 chains, longest 868, 1,380     ``make scan-shift``, build of
+and shifted in the simulator                 shift cycles; the partition alone 4 of  ``25aae47``
+                                             4, longest 850, 1,362 shift cycles
+shift-mode timing, flat, sign-off            setup +1.033 ns (slow), hold +0.014 ns  ``make flat-timing`` on the
+parasitics                                   (fast)                                  sign-off parasitics of both levels
+shift-mode timing, partitions through        setup +1.034 ns (slow), hold +0.101 ns  top sign-off, ``059e54a``
 their views                                  (fast)
 four-state simulation, no control output     pass                                    ``make xcheck``, ``f690ffa``
 unknown after reset
@@ -439,9 +540,10 @@ Views
 ``make views`` writes the hand-off set into build/views/ from the signed-off databases,
 once both levels' sign-off has run. It rebuilds no layout, and it refuses a layout, view
 or constraint file that differs from the one that the sign-off read. The present set was
-written from the build of ``0121975`` after its two passing sign-offs, the partition's on
-``0121975`` and the top's on ``0150563``, with every file held to the digests of those
-runs (run record "Hand-off views and their read-back"):
+written from the build of ``25aae47`` after its two passing sign-offs, the partition's on
+the sources of ``53d73d5`` and the top's on those of ``059e54a``, with every file held to
+the digests of those runs. ``make views`` took 33 s (run record "Hand-off views and their
+read-back" describes the set and its read-back):
 
 .. list-table::
    :header-rows: 1
@@ -501,52 +603,72 @@ for inputs and outputs alike:
 =========  =======  ======  ======  ======
 clock      corner   early   late    mean
 =========  =======  ======  ======  ======
-core_clk   slow     3.0292  3.3481  3.1886
-core_clk   typical  1.9578  2.1639  2.0608
-core_clk   fast     1.3644  1.5080  1.4362
-reg_clk    slow     0.6785  0.7499  0.7142
-reg_clk    typical  0.4273  0.4723  0.4498
-reg_clk    fast     0.2823  0.3120  0.2972
+core_clk   slow     3.1950  3.5313  3.3632
+core_clk   typical  2.0668  2.2844  2.1756
+core_clk   fast     1.4427  1.5946  1.5187
+reg_clk    slow     0.4799  0.5304  0.5051
+reg_clk    typical  0.3155  0.3487  0.3320
+reg_clk    fast     0.2232  0.2467  0.2345
 =========  =======  ======  ======  ======
 
 ``make views-check`` reads the set back as it lies. The open timer takes the netlist
 with each corner's parasitics and the functional constraints, the netlist with the shift
 constraints, and each Liberty view in a wrapper, whose port slacks must lie within
-0.025 ns of the sign-off's at the slow and fast corners. The LEF is then compared with
-the GDS, the netlist with supplies with the plain netlist, and the files with the
-manifest. On the present set the read-back fails at the slow corner on one port,
-``scan_in[9]``, whose Liberty model misses the 0.025 ns bound (Known limitations). Every
-other port lies within it at the slow corner (largest 24.4 ps, setup of
-``csr_wdata[3]``), and every port at the fast corner (largest 20.1 ps). The typical
-corner, which is not judged, lies within 24.4 ps. Flat timing of the views equals the
-sign-off's setup at every corner and its hold at the fast corner within 0.3 ps. Its hold
-at the slow and typical corners (+0.244 and +0.151 ns) is lower than the sign-off's,
-because the flat reading also times the partitions' own paths and its worst hold path
-there lies outside the top's run. That path was not traced. The netlist links (399,911
-leaf instances), every loaded net has parasitics, the LEF and GDS agree on the outline
-and 497 pins, every pin of the supply netlist is on VDD or VSS, and the files match the
-manifest.
+0.025 ns of the sign-off's at the slow and fast corners. Every LEF pin is held to its
+buffer in the netlist (one buffer pin on the net, that buffer's gate or diffusion area in
+the LEF, a stub within 40 um), and every signal input of the slow Liberty view to 10 fF.
+The LEF is then compared with the GDS, the netlist with supplies with the plain netlist,
+and the files with the manifest.
+
+On the present set ``make -j3 views-check`` took 2 min 24 s and passed (VIEWS READBACK
+PASS). The model's port slacks against the sign-off's, with the largest difference of
+each row in ns:
+
+======  =====  =====  =======  ========  ==========  ===================
+corner  side   ports  matched  shadowed  largest     at
+======  =====  =====  =======  ========  ==========  ===================
+slow    max    489    462      27        -0.0086     ``drain_data[118]``
+slow    min    489    488      1         -0.0055     ``in_data[54]``
+typ     max    489    473      16        -0.0066     ``scan_out[3]``
+typ     min    489    488      1         -0.0037     ``in_data[54]``
+fast    max    489    473      16        -0.0029     ``scan_out[15]``
+fast    min    489    488      1         -0.0032     ``load_data[103]``
+======  =====  =====  =======  ========  ==========  ===================
+
+The typical corner is shown but not judged. Flat timing of the views gives setup
++0.1661 ns at the slow corner and +2.2511 ns at the fast corner, the sign-off's figures.
+Its hold (+0.2439 ns slow, +0.0831 ns fast) is lower than the sign-off's (+0.289 and
++0.101 ns), and the flat reading also times the partitions' own paths. Those hold paths
+were not traced. The pin
+check found 271 inputs and 224 outputs, every signal pin on one ``sg13g2_buf_4`` and
+each clock pin on its ``sg13g2_buf_16``, and the LEF and GDS agree on the outline and
+497 pins (507 shapes).
+
+The partition's Liberty views, which time the partitions in the top's sign-off and in
+the top's own views, are held to the partition's netlist by ``make partition-view-check``
+(run record "Partition timing views against the partition netlist"). Over the slews and
+loads that the top presents at the partition pins, no view's slack may lie more than
+25 ps above the netlist's with the sign-off's parasitics. On the build of ``25aae47`` it
+passed in 3 min 11 s, the most optimistic cases being +12.4 ps (slow, setup) and
++19.6 ps (slow, hold).
 
 Known limitations
 -----------------
 
-* The views' read-back on the set of ``0121975`` fails at the slow corner on one port,
-  ``scan_in[9]``, the scan input of a chain in ``u_part2``. Its Liberty model's hold
-  slack lies 26.7 ps from the sign-off's (2.0823 ns against 2.0556 ns), and its setup
-  slack 73 ps from the flat reading of the views (1.7263 ns against 1.7994 ns), where
-  the functional sign-off, which times the partitions by their Liberty views, times no
-  path from that port. On the set of ``6436858`` 12 port checks were over at the slow
-  corner.
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
-  merged, filled top of ``0121975`` left only ``metal1_pin_Offgrid``, 16,384 markers from
-  one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
-  ``RM_IHPSG13_1P_BLDRV``, 1,024 in each SRAM. With that cell's shapes cleared in a copy,
-  the deck reported no offgrid marker, so the count holds them all. No LVS of the merged GDS with the partitions' contents has been run.
-* The partition's Activ density is 35.21% against a 35% minimum.
-* Hold at the fast corner has the least margin. The top's sign-off of ``0150563`` gives
-  +0.060 ns and flat timing of the build of ``0121975`` +0.044 ns, against +0.359 ns and
-  +0.357 ns of setup at the slow corner.
+  merged, filled top of the build of ``25aae47`` left only ``metal1_pin_Offgrid``,
+  16,384 markers from one Metal1 pin rectangle at x = 0.001 um in the kit's SRAM cell
+  ``RM_IHPSG13_1P_BLDRV``, 1,024 in each SRAM. With that cell's shapes cleared in a copy
+  of the merged GDS of release 1.0, whose partitions are the same, the deck reported no
+  offgrid marker, so the count holds them all. No LVS of the merged GDS with the
+  partitions' contents has been run.
+* The partition's Activ density is 35.21% against a 35% minimum (the kit's density deck
+  on the partition's GDS of ``0121975``, which release 1.1 keeps).
+* Hold at the fast corner has the least margin. The top's sign-off of ``059e54a`` gives
+  +0.101 ns and flat timing of the build of ``25aae47`` +0.014 ns, against +0.166 ns and
+  +0.167 ns of setup at the slow corner. The flat figure is the output ``call_data[30]``,
+  timed against its reference register's flat arrival.
 * Mutants survive at each level that no legal input reaches, 4 in the partition's draw
   and 8 in the top's: a second entry in a partition's receive FIFOs, both banks pending
   at once, a reserved record bit, the SRAM clock's edge in a simulation without delays
