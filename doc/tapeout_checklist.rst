@@ -61,9 +61,10 @@ RL     ``signoff run --release`` of both levels in that clone      2aee65c    sa
 PS read the partition sources and layout that P0 read and recorded the same figures
 (setup +0.530 ns, hold +0.074 ns at the fast corner, 25.66 mW, 0.044% IR drop, 16,369
 synthesized cells, 1.3986e6 um2 of die). Rows that name P0, O0 or CB give figures of
-release 1.0's build of that partition layout, which PS passed again. The results of RC
-and RL are recorded in run record "make signoff from a clean clone", section Release 1.1,
-and are not repeated here.
+release 1.0's build of that partition layout, which PS passed again. RC rebuilt the same
+GDS files and views and passed both sign-offs (30 and 31 checks) and every own check,
+and RL passed with 31 and 32 checks, every planted fault caught (1 and 8), so every row
+below holds for release 1.1.
 
 Partition
 ---------

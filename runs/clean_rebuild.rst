@@ -152,3 +152,64 @@ On the day of release 1.1, a clean clone of ``1718dcc`` with an empty build fold
 with the SHA-256 recorded above (top ``0115d6d3...``, partition ``70804de7...``), so
 release 1.0 still builds from its commit with the installed tools. No sign-off was run on
 that clone.
+
+Release 1.1, clean clone of 2aee65c
+-----------------------------------
+
+A clean clone of ``2aee65c``, whose run table held both levels' rows of the buffered
+layout, ran with an empty build folder::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=12     83 min 56 s, 10.0 GB at most
+    make views THREADS=4
+    make -j3 views-check THREADS=4
+    signoff run signoff/ppc_partition.toml --release -j 4 --out build/signoff/release_partition   15 min 51 s
+    signoff run signoff/nazca_ppc.toml --release -j 12 --out build/signoff/release_top            28 min 9 s
+
+The partition's release run went on beside the top's sign-off inside ``make signoff``,
+and the top's release run started after ``make signoff`` had ended. The top's final DEF
+(``d00d0a70...``), both filled GDS files (top ``020ed6259f1c...``, and partition
+``70804de7...`` as in release 1.0), the partition's timing views and the
+hand-off views we compared (GDS, LEF, slow Liberty, netlist, functional constraints)
+came out with the same SHA-256 as in the working tree. ``make signoff`` exited 0::
+
+    SIGNOFF PASS ppc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS nazca_ppc: 31 passed; not applicable: frozen, rebuilt, faults
+    CLOCK REPORT PASS
+    SCAN SHIFT PASS: 4 chains of ppc_partition, 1362 shift cycles
+    SCAN SHIFT PASS: 27 chains of nazca_ppc, 1380 shift cycles
+    check_final: partition 0 faults
+    check_final: top 0 faults
+    FLAT TIMING PASS func slow
+    FLAT TIMING PASS func fast
+    FLAT TIMING PASS shift slow
+    FLAT TIMING PASS shift fast
+    PASS  ir_total 0.680% at 1.25 times the workload power, limit 2.0%
+    PARTITION XOR PASS: 0 of 56 layers differ
+    Verdict: EQUIVALENT (exit 0) ... (partition, then top)
+    PARTITION VIEW PASS: no view's slack lies more than 0.025 ns above the netlist's
+
+Each sign-off's record check compared its figures with the committed rows and passed.
+The own checks gave the figures of the working tree: insertion 3.749 ns and skew
+0.719 ns, flat setup +0.167 ns and hold +0.014 ns (func, fast hold), pin buffers within
+20.97 um and stubs within 22.74 um.
+
+``make views`` wrote the views with a manifest that names ``2aee65c`` with a clean tree,
+and ``make -j3 views-check`` passed, with the same largest difference as in the working
+tree (8.6 ps, ``drain_data[118]``, slow setup) and the largest signal input at 8.25 fF::
+
+    VIEWS READBACK PASS
+
+The release runs (log excerpts ``runs/release_ppc_partition.txt`` and
+``runs/release_nazca_ppc.txt``)::
+
+    PASS  faults       1 of 1 items passed, 7 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ppc_partition: 31 passed; not applicable: frozen, rebuilt, levels
+
+    PASS  faults       8 of 8 items passed, 85 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+Every planted fault of the own checks was caught: the open scan link in the partition,
+and at the top the seven of release 1.0 and the pin buffer moved 300 um into the spine
+(``make check-final``). Release 1.1 is signed off for hand-off from its commit.

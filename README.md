@@ -16,7 +16,7 @@ are written from the sign-off's corner parasitics. Both levels passed their whol
 sign-off with `--record` on the layout of that commit: the partition with 29 checks and
 the top with 30 (SIGNOFF PASS). Every own check of `make signoff` passed on that build,
 the hand-off views were written and read back within their 25 ps bound, and
-signoff/pending is empty. The release runs from a clean clone of `2aee65c` (`make signoff`, `make views`, `make views-check`, `signoff run --release`) are not yet recorded. The commits after `2aee65c` change records
+signoff/pending is empty. A clean clone of `2aee65c` rebuilt the same GDS and views, and passed `make signoff`, `make views`, `make views-check` and `signoff run --release` at both levels (31 and 32 checks, 9 of 9 planted faults caught; runs/clean_rebuild.rst). The commits after `2aee65c` change records
 and documents alone.
 
 ## Targets and results
@@ -71,14 +71,14 @@ also gives release 1.0's figure (`1718dcc`), it says so.
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
-| own checks, each caught by a planted fault | every check | 9 faults planted at a release (partition 1, top 8); 8 of 8 caught at `1718dcc` | `signoff run --release` of the clean clone (runs/clean_rebuild.rst, runs/own_check_faults.rst) |
+| own checks, each caught by a planted fault | every check | 9 of 9 faults caught: partition 1 of 1, top 8 of 8 | `signoff run --release` of the clean clone (runs/clean_rebuild.rst, runs/own_check_faults.rst) |
 | hand-off views | every view, read back within 25 ps | read back within 8.6 ps at every corner; 26.7 ps on `scan_in[9]` in 1.0 | make views, views-check (runs/views.rst) |
-| `make signoff` from a clean clone | rebuilds and signs off | not yet recorded for `2aee65c`; clone of `1718dcc`: same GDS, both levels SIGNOFF PASS, 75 min 48 s | runs/clean_rebuild.rst |
-| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | not yet recorded for `2aee65c`; `1718dcc`: partition 31, top 32 checks | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | clone of `2aee65c`: same GDS and views, both levels SIGNOFF PASS, every own check of `make signoff` passes, 83 min 56 s | runs/clean_rebuild.rst |
+| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 31 checks, top 32 checks (`2aee65c`) | runs/clean_rebuild.rst |
 
 ## Open items
 
-signoff/pending is empty: no own check and no sign-off check misses. Both levels passed their whole sign-off and every own check on the layout of release 1.1, so the block is signed off for hand-off at 1.1 on the working build; its clean-clone release runs are recorded in runs/clean_rebuild.rst once they have run.
+signoff/pending is empty: no own check and no sign-off check misses. Both levels passed their whole sign-off and every own check on the layout of release 1.1, in the working build and again in a clean clone of its commit, so the block is signed off for hand-off at release 1.1.
 
 Weaknesses found and not yet mended:
 - The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
