@@ -71,6 +71,8 @@ af322d1  top_pin_buffers.rst     top        final       4       +0.46    0      
 25aae47  top_pin_buffers.rst     both       own checks  4       +0.17    0      +0.01 f   n/a    0        flat; skew 0.719 ns; IR sum 0.680%; deck offgrid only
 25aae47  views.rst               top        views       4       +0.17    0      +0.10 f   n/a    n/a      read-back passes, 8.6 ps at most; inputs 8.25 fF
 1718dcc  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clone rebuilt today: same GDS as release 1.0
+2aee65c  clean_rebuild.rst       both       make        4       +0.17    0      +0.10 f   0      0        clean clone: same GDS and views; all pass
+2aee65c  clean_rebuild.rst       both       release     4       +0.17    0      +0.10 f   0      0        --release: 31 and 32 checks, 9 faults caught
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

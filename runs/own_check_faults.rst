@@ -186,3 +186,20 @@ The top's release run wrote to its own output folder, so the reports of both lev
 from ``make signoff`` stood in place while ``ir_levels_over`` was planted, and the entry
 passed. The concern above about a whole run that empties the top's folder first was not
 tested.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a ninth fault, ``pin_buffer_moved``: tests/faults/move_pin_buffer.py
+moves the pin buffer of ``scan_in[9]`` 300 um north in a copy of the top's final DEF, and
+``make check-final`` must say ``FAIL  pins:buffers:input``. In the release runs of a
+clean clone of ``2aee65c`` every fault was caught::
+
+    PASS  faults       1 of 1 items passed, 7 s         (ppc_partition)
+    PASS  faults       8 of 8 items passed, 85 s        (nazca_ppc)
+
+The own checks that release 1.1 adds were each seen to fail by hand, not by a planted
+fault of the sign-off: the proofs of the synthesized netlists on a swapped gate (record
+"Equivalence of the synthesized netlists"), the partition view check on a view with
+lowered tables (record "Partition timing views against the partition netlist"), and the
+views' pin check on the views of release 1.0 (record "Buffers at the top's pins").
