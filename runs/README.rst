@@ -59,7 +59,7 @@ ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    
 0150563  review_fixes.rst        both       own checks  4       +0.36    0      +0.06 f   n/a    n/a      IR sum 0.546%, 0.682% at 1.25 times
 0150563  views.rst               top        views       4       +0.36    0      +0.06 f   n/a    n/a      views written; read-back: scan_in[9] over 25 ps
 1718dcc  clean_rebuild.rst       both       make        4       +0.36    0      +0.06 f   0      0        clean clone: same GDS; both pass, own checks pass
-1718dcc  clean_rebuild.rst       both       release     4       +0.36    0      +0.06 f   0      0        --release: 31 and 32 checks pass, 8 faults caught; v1.0
+1718dcc  clean_rebuild.rst       both       release     4       +0.36    0      +0.06 f   0      0        --release: 31 and 32 checks pass, 8 faults caught; release 1.0
 0121975  partition_fill_top.rst  both       kit deck    4       n/a      n/a    n/a       n/a    0        offgrid 1,024 a SRAM; 0 with the kit cell cleared
 0121975  tapeout_checklist       partition  density     4       n/a      n/a    n/a       n/a    n/a      kit density deck: Activ 35.21%, all layers met
 53d73d5  equivalence_units.rst   both       equivalence 4       n/a      n/a    n/a       n/a    n/a      synthesized netlists proved at both levels
