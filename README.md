@@ -16,8 +16,11 @@ are written from the sign-off's corner parasitics. Both levels passed their whol
 sign-off with `--record` on the layout of that commit: the partition with 29 checks and
 the top with 30 (SIGNOFF PASS). Every own check of `make signoff` passed on that build,
 the hand-off views were written and read back within their 25 ps bound, and
-signoff/pending is empty. A clean clone of `2aee65c` rebuilt the same GDS and views, and passed `make signoff`, `make views`, `make views-check` and `signoff run --release` at both levels (31 and 32 checks, 9 of 9 planted faults caught; runs/clean_rebuild.rst). The commits after `2aee65c` change records
-and documents alone.
+signoff/pending is empty. A clean clone of `2aee65c` rebuilt the same GDS and views,
+and passed `make signoff`, `make views`, `make views-check` and `signoff run --release`
+at both levels (31 and 32 checks, 9 of 9 planted faults caught; runs/clean_rebuild.rst).
+The block is signed off for hand-off at release 1.1. The commits after `2aee65c` change
+records and documents alone.
 
 ## Targets and results
 
