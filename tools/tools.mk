@@ -87,3 +87,6 @@ TOOLS_PRESENT := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 # LAYOUT HOOKS
 # Commands of the layout tool beyond OpenROAD's, which the flow scripts call by these names.
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# The checker's verdict line for a proved difference, which an expected disproof looks for.
+EQUIV_DISPROVED := Verdict: NOT-EQUIVALENT
