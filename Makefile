@@ -297,6 +297,9 @@ model-test:
 ci-bench:
 	$(SIGNOFF) run signoff/nazca_ppc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/ppc_partition.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_partition
+	$(MAKE) --no-print-directory eco-src eco-model-test eco-bench-old-check
+	$(SIGNOFF) run signoff/ppc_partition_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_partition_eco
+	$(SIGNOFF) run signoff/nazca_ppc_eco.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco
 
 # OWN SIMULATIONS
 # The four-state check that no control output is unknown after reset, and the bench's
@@ -347,13 +350,12 @@ include scripts/check_final.mk
 include scripts/equiv_units.mk
 
 # SIGN-OFF
-# Every level from the sources to its filled GDS, the sign-off of each level, and the
-# project's own checks of what the sign-off does not measure, among them the proof of each
-# synthesized netlist against the RTL. Every step runs; the target fails at the end if any
-# of them failed. Flat timing reads the parasitics that each level's sign-off extracts at
-# each corner.
-SIGNOFF_PARASITICS = $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/nazca_ppc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-  FLAT_PARTITION_SPEF_$(corner)=$(BUILD)/signoff/ppc_partition/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+# Release 1.1 from the sources to its filled GDS, its digests against the released ones,
+# the metal-only ECO of release 1.2 on its final databases, the sign-off of each level of
+# 1.2, and the project's own checks of what the sign-off does not measure, among them the
+# proofs of the netlists against the patched RTL. The ECO steps stop the target; after
+# them every step runs, and the target fails at the end if any of them failed. Flat
+# timing reads the parasitics that each level's sign-off extracts at each corner.
 # The sign-off's own jobs; the layout's thread count stays THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -361,19 +363,25 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 signoff:
 	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory eco-src eco-gds eco-top eco-synth
 	status=0; \
-	$(SIGNOFF) run signoff/ppc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory top-clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_PARASITICS) || status=1; \
-	$(MAKE) --no-print-directory ir-total || status=1; \
-	$(MAKE) --no-print-directory partition-xor || status=1; \
-	$(MAKE) --no-print-directory equiv-units || status=1; \
-	$(MAKE) --no-print-directory partition-view-check || status=1; \
+	$(SIGNOFF) run signoff/ppc_partition_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/nazca_ppc_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory top-clock-report-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
+	$(MAKE) --no-print-directory check-final-eco || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory ir-total-eco || status=1; \
+	$(MAKE) --no-print-directory partition-xor-eco || status=1; \
+	$(MAKE) --no-print-directory eco-xor || status=1; \
+	$(MAKE) --no-print-directory equiv-units-eco || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-old || status=1; \
+	$(MAKE) --no-print-directory eco-bench-old-check || status=1; \
+	$(MAKE) --no-print-directory partition-view-check-eco || status=1; \
 	exit $$status
 
+include eco/src.mk
+include eco/eco.mk
 include flow/views.mk
 include scripts/partition_view.mk
 

@@ -201,12 +201,6 @@ foreach inst $spares {
         }
     }
 }
-set share [expr {100.0 * [llength $spare_cells] / $counted}]
-lassign $target_spare_share low high
-verdict [expr {[llength $spare_flops] && $share >= $low && $share <= $high}] spares:share \
-    [format "%d groups, %d spare cells and %d ties, %.2f%% of %d instances (fill and decap aside)" \
-    [llength $spare_flops] [llength $spare_cells] [llength $spare_ties] $share $counted]
-
 # Every input of a spare gate comes from a tie cell. A spare flop's clock may stay on
 # the clock tree, which keeps it usable without a new clock branch.
 proc driven {net} {
@@ -226,6 +220,46 @@ proc tie_driven {net} {
     }
     return 0
 }
+# A spare that an ECO has joined to the logic, through an input or its output, is in use.
+# The checks below count only the unused ones.
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 1
+        }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ![tie_driven $net]} {
+            return 1
+        }
+    }
+    return 0
+}
+set used_spares {}
+set unused {}
+foreach inst $spare_cells {
+    if {[in_use $inst]} {
+        lappend used_spares [$inst getName]
+    } else {
+        lappend unused $inst
+    }
+}
+set spare_kinds [lsort -unique [lmap inst $spare_cells {[$inst getMaster] getName}]]
+set spare_cells $unused
+set spare_flops [lmap inst $spare_flops {
+    if {$inst ni $unused} continue
+    set inst
+}]
+note spares:used "[llength $used_spares] spare cells in use, not counted below[first_few $used_spares]"
+
+set share [expr {100.0 * [llength $spare_cells] / $counted}]
+lassign $target_spare_share low high
+verdict [expr {[llength $spare_flops] && $share >= $low && $share <= $high}] spares:share \
+    [format "%d groups with an unused flop, %d unused spare cells and %d ties, %.2f%% of %d instances (fill and decap aside)" \
+    [llength $spare_flops] [llength $spare_cells] [llength $spare_ties] $share $counted]
+
 set loose {}
 set clocked 0
 foreach inst $spare_cells {
@@ -271,7 +305,11 @@ verdict [expr {![llength $used_outputs] && ![llength $scan_spares]}] spares:scan
 # and every kind of spare cell must be within it: a group that legalization scattered
 # leaves flops far from some of its gates. The straight distance to the nearest spare
 # flop is printed beside it.
+# A kind whose every spare is in use leaves every flop out of reach.
 set places [dict create]
+foreach kind $spare_kinds {
+    dict set places $kind {}
+}
 foreach inst $spare_cells {
     dict lappend places [[$inst getMaster] getName] [centre [$inst getBBox]]
 }
