@@ -7,12 +7,22 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
-VIEWS_SIGNOFF_TOP ?= $(BUILD)/signoff/nazca_ppc
-VIEWS_SIGNOFF_PARTITION ?= $(BUILD)/signoff/ppc_partition
+VIEWS_SIGNOFF_TOP ?= $(BUILD)/signoff/nazca_ppc_eco
+VIEWS_SIGNOFF_PARTITION ?= $(BUILD)/signoff/ppc_partition_eco
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 TOP_FINAL_ODB := $(TOP_DIR)/12_final.odb
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/nazca_ppc.v
 TOP_TAPS := $(TOP_DIR)/power_taps.txt
+# Release 1.2 is release 1.1's final top with the partition of the metal-only ECO.
+VIEWS_TOP_DEF = $(ECO_TOP_DEF)
+VIEWS_TOP_GDS = $(ECO_TOP_GDS)
+VIEWS_TOP_NETLIST = $(ECO_TOP_FINAL_NETLIST)
+VIEWS_PARTITION_DEF = $(ECO_PARTITION_DEF)
+VIEWS_PARTITION_GDS = $(ECO_PARTITION_GDS)
+VIEWS_PARTITION_ODB = $(ECO_PARTITION_FINAL)
+VIEWS_PARTITION_NETLIST = $(ECO_PARTITION_FINAL_NETLIST)
+VIEWS_PARTITION_LEF = $(ECO_PARTITION_LEF)
+VIEWS_PARTITION_VIEWS = $(ECO_VIEW_DIR)
 PYTHON ?= python3
 
 .PHONY: views views-check
@@ -37,10 +47,10 @@ views: $(VIEWS_DIR)/manifest.txt
 VIEWS_SPEF_TOP = $(VIEWS_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$1).spef
 VIEWS_SPEF_PARTITION = $(VIEWS_SIGNOFF_PARTITION)/parasitics/$(SIGNOFF_CORNER_$1).spef
 VIEWS_PORT_SLACKS = $(VIEWS_SIGNOFF_TOP)/timing/func/$(SIGNOFF_CORNER_$1)/sta.tsv
-VIEWS_PARTITION_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEW_DIR)/ppc_partition_$(corner).lib)
-VIEWS_TOP_READ := $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(PARTITION_LEF) $(VIEWS_PARTITION_LIBS) \
+VIEWS_PARTITION_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARTITION_VIEWS)/ppc_partition_$(corner).lib)
+VIEWS_TOP_READ := $(VIEWS_TOP_DEF) $(VIEWS_TOP_GDS) $(VIEWS_PARTITION_LEF) $(VIEWS_PARTITION_LIBS) \
   $(foreach mode,$(VIEWS_MODES),constraints/nazca_ppc_$(mode).sdc)
-VIEWS_PARTITION_READ := $(PARTITION_DEF) $(PARTITION_GDS)
+VIEWS_PARTITION_READ := $(VIEWS_PARTITION_DEF) $(VIEWS_PARTITION_GDS)
 VIEWS_SOURCES := $(VIEWS_SIGNOFF_TOP)/report.json $(VIEWS_SIGNOFF_PARTITION)/report.json \
   $(VIEWS_TOP_READ) $(VIEWS_PARTITION_READ) \
   $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF_TOP,$(corner)) $(call VIEWS_SPEF_PARTITION,$(corner)) \
@@ -51,8 +61,8 @@ $(VIEWS_WORK)/sources.stamp: FORCE
 	  $(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_CORNER_$(corner))))
 $(VIEWS_WORK)/sources.txt: $(VIEWS_WORK)/sources.stamp
 	$(PYTHON) scripts/views_sources.py $(if $(VIEWS_UNREAD),--unread) \
-	  --level nazca_ppc $(VIEWS_SIGNOFF_TOP)/report.json $(VIEWS_TOP_READ) \
-	  --level ppc_partition $(VIEWS_SIGNOFF_PARTITION)/report.json $(VIEWS_PARTITION_READ) \
+	  --level nazca_ppc_eco $(VIEWS_SIGNOFF_TOP)/report.json $(VIEWS_TOP_READ) \
+	  --level ppc_partition_eco $(VIEWS_SIGNOFF_PARTITION)/report.json $(VIEWS_PARTITION_READ) \
 	  --corners $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) > $@.new
 	echo "inputs $$(cut -d" " -f1 $<)" >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -63,24 +73,24 @@ $(VIEWS_WORK)/sources.txt: $(VIEWS_WORK)/sources.stamp
 VIEWS_PHYSICAL := flow/top/views_physical.tcl flow/top/settings.tcl flow/partition/route_settings.tcl
 
 $(VIEWS_WORK)/physical.stamp: FORCE
-	$(call views_stamp,$@,$(TOP_FINAL_ODB) $(PARTITION_FINAL) $(VIEWS_PHYSICAL),$(PNR_VERSION))
+	$(call views_stamp,$@,$(TOP_FINAL_ODB) $(VIEWS_PARTITION_ODB) $(VIEWS_PHYSICAL),$(PNR_VERSION))
 $(VIEWS_WORK)/databases.txt: $(VIEWS_WORK)/physical.stamp $(VIEWS_WORK)/sources.txt
 	SETTINGS=flow/top/settings.tcl SOURCE=$(TOP_FINAL_ODB) DEF=$(VIEWS_WORK)/nazca_ppc.def \
 	  PLAIN_NETLIST=$(VIEWS_WORK)/nazca_ppc.v LEF=$(VIEWS_WORK)/abstract.lef NETLIST=$(VIEWS_WORK)/nazca_ppc_pg.v \
 	  $(call layout,flow/top/views_physical.tcl,$(VIEWS_WORK)/physical_top.log)
-	SETTINGS=flow/partition/route_settings.tcl SOURCE=$(PARTITION_FINAL) DEF=$(VIEWS_WORK)/ppc_partition.def \
+	SETTINGS=flow/partition/route_settings.tcl SOURCE=$(VIEWS_PARTITION_ODB) DEF=$(VIEWS_WORK)/ppc_partition.def \
 	  PLAIN_NETLIST=$(VIEWS_WORK)/ppc_partition.v NETLIST=$(VIEWS_WORK)/ppc_partition_pg.v \
 	  $(call layout,flow/top/views_physical.tcl,$(VIEWS_WORK)/physical_partition.log)
-	cmp $(VIEWS_WORK)/nazca_ppc.def $(TOP_FINAL_DEF)
-	cmp $(VIEWS_WORK)/nazca_ppc.v $(TOP_FINAL_NETLIST)
-	cmp $(VIEWS_WORK)/ppc_partition.def $(PARTITION_DEF)
-	cmp $(VIEWS_WORK)/ppc_partition.v $(PARTITION_FINAL_NETLIST)
-	sha256sum $(TOP_FINAL_ODB) $(PARTITION_FINAL) > $@
+	cmp $(VIEWS_WORK)/nazca_ppc.def $(VIEWS_TOP_DEF)
+	cmp $(VIEWS_WORK)/nazca_ppc.v $(VIEWS_TOP_NETLIST)
+	cmp $(VIEWS_WORK)/ppc_partition.def $(VIEWS_PARTITION_DEF)
+	cmp $(VIEWS_WORK)/ppc_partition.v $(VIEWS_PARTITION_NETLIST)
+	sha256sum $(TOP_FINAL_ODB) $(VIEWS_PARTITION_ODB) > $@
 
 # GDS
 $(VIEWS_DIR)/nazca_ppc.gds: $(VIEWS_WORK)/sources.txt
 	mkdir -p $(dir $@)
-	cp $(TOP_FINAL_GDS) $@
+	cp $(VIEWS_TOP_GDS) $@
 
 # SPEF
 # The sign-off extracts the nominal rules once and scales them per corner: slow has the
@@ -97,21 +107,21 @@ $(VIEWS_DIR)/ppc_partition_%.spef: $(VIEWS_WORK)/sources.txt
 # The abstract is held to the DEF: outline, every pin on its layer and edge, the supply
 # pins at the taps, and obstructions on every layer that the block uses.
 $(VIEWS_WORK)/lef.stamp: FORCE
-	$(call views_stamp,$@,$(TOP_TAPS) $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF) scripts/views_lef.py)
+	$(call views_stamp,$@,$(TOP_TAPS) $(TECH_LEF) $(CELL_LEF) $(VIEWS_PARTITION_LEF) scripts/views_lef.py)
 $(VIEWS_DIR)/nazca_ppc.lef: $(VIEWS_WORK)/databases.txt $(VIEWS_WORK)/lef.stamp
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/views_lef.py --abstract $(VIEWS_WORK)/abstract.lef --def $(TOP_FINAL_DEF) --taps $(TOP_TAPS) \
-	  --tech-lef $(TECH_LEF) --macro-lefs $(CELL_LEF) $(PARTITION_LEF) --output $@.new \
+	$(PYTHON) scripts/views_lef.py --abstract $(VIEWS_WORK)/abstract.lef --def $(VIEWS_TOP_DEF) --taps $(TOP_TAPS) \
+	  --tech-lef $(TECH_LEF) --macro-lefs $(CELL_LEF) $(VIEWS_PARTITION_LEF) --output $@.new \
 	  > $(VIEWS_WORK)/lef.log || { cat $(VIEWS_WORK)/lef.log; exit 1; }
 	mv $@.new $@
 
 # NETLISTS
 $(VIEWS_WORK)/netlist.stamp: FORCE
-	$(call views_stamp,$@,$(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) scripts/views_netlist.py)
+	$(call views_stamp,$@,$(CELL_LEF) $(SRAM_LEF) $(VIEWS_PARTITION_LEF) scripts/views_netlist.py)
 $(VIEWS_DIR)/nazca_ppc.v: $(VIEWS_WORK)/databases.txt $(VIEWS_WORK)/netlist.stamp
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/views_netlist.py combine --top nazca_ppc --output $@.new \
-	  $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST)
+	  $(VIEWS_TOP_NETLIST) $(VIEWS_PARTITION_NETLIST)
 	mv $@.new $@
 
 # Every instance but the fill cells, with each supply pin that its LEF gives on VDD or VSS.
@@ -119,7 +129,7 @@ $(VIEWS_DIR)/nazca_ppc_pg.v: $(VIEWS_DIR)/nazca_ppc.v $(VIEWS_WORK)/databases.tx
 	$(PYTHON) scripts/views_netlist.py combine --top nazca_ppc --output $@.new \
 	  $(VIEWS_WORK)/nazca_ppc_pg.v $(VIEWS_WORK)/ppc_partition_pg.v
 	$(PYTHON) scripts/views_netlist.py supplies --netlist $@.new --reference $(VIEWS_DIR)/nazca_ppc.v \
-	  --lefs $(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) --left-out 'sg13g2_fill_\d+'
+	  --lefs $(CELL_LEF) $(SRAM_LEF) $(VIEWS_PARTITION_LEF) --left-out 'sg13g2_fill_\d+'
 	mv $@.new $@
 
 # LIBERTY
@@ -141,7 +151,7 @@ $(VIEWS_WORK)/model_%.stamp: FORCE
 	$(call views_stamp,$@,$(CORNER_LIBS_$*) $(VIEWS_SESSION) flow/top/views.tcl,$(PNR_VERSION) $(VIEWS_RESET_PINS))
 $(VIEWS_DIR)/nazca_ppc_%.lib: $(VIEWS_WORK)/model_%.stamp $(VIEWS_MODEL_SDC) $(VIEWS_WORK)/databases.txt
 	mkdir -p $(dir $@)
-	SOURCE=$(TOP_FINAL_ODB) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*) $(VIEW_DIR)/ppc_partition_$*.lib' \
+	SOURCE=$(TOP_FINAL_ODB) CORNER=$* CORNER_LIBS='$(CORNER_LIBS_$*) $(VIEWS_PARTITION_VIEWS)/ppc_partition_$*.lib' \
 	  SPEF=$(call VIEWS_SPEF_TOP,$*) SDC=$(VIEWS_MODEL_SDC) RESULT=$@.new RESET_PINS='$(VIEWS_RESET_PINS)' \
 	  $(call layout,flow/top/views.tcl,$(VIEWS_WORK)/model_$*.log)
 	mv $@.new $@
@@ -154,7 +164,7 @@ define views_arrival
 $(VIEWS_WORK)/arrival_$1_$2.stamp: FORCE
 	$$(call views_stamp,$$@,$$(CORNER_LIBS_$2) $$(VIEWS_SESSION) flow/top/views_latency.tcl,$$(PNR_VERSION))
 $(VIEWS_WORK)/arrival_$1_$2.tsv: $(VIEWS_WORK)/arrival_$1_$2.stamp $(VIEWS_WORK)/databases.txt
-	SOURCE=$$(TOP_FINAL_ODB) MODE=$1 CORNER=$2 CORNER_LIBS='$$(CORNER_LIBS_$2) $$(VIEW_DIR)/ppc_partition_$2.lib' \
+	SOURCE=$$(TOP_FINAL_ODB) MODE=$1 CORNER=$2 CORNER_LIBS='$$(CORNER_LIBS_$2) $$(VIEWS_PARTITION_VIEWS)/ppc_partition_$2.lib' \
 	  SPEF=$$(call VIEWS_SPEF_TOP,$2) SDC=constraints/nazca_ppc_$1.sdc RESULT=$$@.new \
 	  $$(call layout,flow/top/views_latency.tcl,$(VIEWS_WORK)/arrival_$1_$2.log)
 	mv $$@.new $$@
@@ -248,12 +258,12 @@ views-check:
 	  --macro nazca_ppc --layer-map $(PLATFORM_DIR)/sg13g2.map --netlist $(VIEWS_DIR)/nazca_ppc.v \
 	  --block ppc_partition || status=1; \
 	$(PYTHON) scripts/views_pins.py --lef $(VIEWS_DIR)/nazca_ppc.lef --netlist $(VIEWS_DIR)/nazca_ppc.v \
-	  --top nazca_ppc --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) \
+	  --top nazca_ppc --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEF) $(SRAM_LEF) $(VIEWS_PARTITION_LEF) \
 	  --buffer $(VIEWS_PIN_BUFFER) --clock-buffer $(VIEWS_CLOCK_PIN_BUFFER) --clocks $(VIEWS_CLOCK_PINS) \
 	  --stub-um $(VIEWS_PIN_STUB_UM) --liberty $(VIEWS_DIR)/nazca_ppc_slow.lib \
 	  --input-cap-limit $(VIEWS_INPUT_CAP_LIMIT) || status=1; \
 	$(PYTHON) scripts/views_netlist.py supplies --netlist $(VIEWS_DIR)/nazca_ppc_pg.v \
-	  --reference $(VIEWS_DIR)/nazca_ppc.v --lefs $(CELL_LEF) $(SRAM_LEF) $(PARTITION_LEF) \
+	  --reference $(VIEWS_DIR)/nazca_ppc.v --lefs $(CELL_LEF) $(SRAM_LEF) $(VIEWS_PARTITION_LEF) \
 	  --left-out 'sg13g2_fill_\d+' || status=1; \
 	if [ $$status = 0 ]; then echo "VIEWS READBACK PASS"; else echo "VIEWS READBACK FAIL"; fi; \
 	exit $$status

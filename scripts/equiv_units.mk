@@ -12,6 +12,10 @@
 UNITS_DIR ?= $(BUILD)/equiv_units
 UNITS_PARTITION_NETLIST ?= $(PARTITION_NETLIST)
 UNITS_TOP_NETLIST ?= $(TOP_NETLIST)
+UNITS_PARTITION_RTL ?= $(PARTITION_RTL)
+UNITS_TOP_RTL ?= $(TOP_RTL)
+UNITS_PARTITION_HINTS ?= $(SYNTH_DIR)/partition/stages
+UNITS_TOP_HINTS ?= $(SYNTH_DIR)/top/stages
 
 # Both proofs take seconds. A proof still open after five minutes fails.
 equiv-units-partition equiv-units-top: export EQUIV_WALL_S := 300
@@ -23,9 +27,9 @@ equiv-units-partition:
 	rm -rf $(UNITS_DIR)/partition
 	mkdir -p $(UNITS_DIR)/partition/reference
 	@sha256sum $(UNITS_PARTITION_NETLIST)
-	$(call write_reference,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(PARTITION_RTL),,scan_out)
+	$(call write_reference,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(UNITS_PARTITION_RTL),,scan_out)
 	$(call prove_equal,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(UNITS_PARTITION_NETLIST),\
-	  $(UNITS_DIR)/partition/job/job.yaml,core_clk,scan_en=0,core_rst_n=0,scan_out,$(SYNTH_DIR)/partition/stages)
+	  $(UNITS_DIR)/partition/job/job.yaml,core_clk,scan_en=0,core_rst_n=0,scan_out,$(UNITS_PARTITION_HINTS))
 
 # The partitions are boxes in the top's netlist and are compared at their pins.
 equiv-units-top:
@@ -33,6 +37,6 @@ equiv-units-top:
 	rm -rf $(UNITS_DIR)/top
 	mkdir -p $(UNITS_DIR)/top/reference
 	@sha256sum $(UNITS_TOP_NETLIST)
-	$(call write_reference,nazca_ppc,$(UNITS_DIR)/top/reference/nazca_ppc.v,$(TOP_RTL),ppc_partition,scan_out)
+	$(call write_reference,nazca_ppc,$(UNITS_DIR)/top/reference/nazca_ppc.v,$(UNITS_TOP_RTL),ppc_partition,scan_out)
 	$(call prove_equal,nazca_ppc,$(UNITS_DIR)/top/reference/nazca_ppc.v,$(UNITS_TOP_NETLIST),\
-	  $(UNITS_DIR)/top/job/job.yaml,core_clk reg_clk,scan_en=0,core_rst_n=0 reg_rst_n=0,scan_out,$(SYNTH_DIR)/top/stages)
+	  $(UNITS_DIR)/top/job/job.yaml,core_clk reg_clk,scan_en=0,core_rst_n=0 reg_rst_n=0,scan_out,$(UNITS_TOP_HINTS))

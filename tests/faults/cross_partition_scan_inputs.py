@@ -5,7 +5,7 @@ import sys
 
 # Two scan inputs of one partition swapped in the copy's routed top netlist, so that the
 # top's links into that partition cross between two of its chains.
-NETLIST = "build/top/final/nazca_ppc.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/top/final/nazca_ppc.v"
 PARTITION = "u_part1"
 
 text = open(NETLIST).read()

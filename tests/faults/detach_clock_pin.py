@@ -6,7 +6,7 @@ import sys
 # The clock pin of one working flop moved onto an undriven net in the copy's routed top
 # netlist, as a clock connection lost in an edit would leave it. The first scan flop that
 # is not a spare is taken.
-NETLIST = "build/top/final/nazca_ppc.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/top/final/nazca_ppc.v"
 NET = "fault_open_clock"
 
 text = open(NETLIST).read()

@@ -5,7 +5,7 @@ import sys
 
 # The scan input of one chain flop left open in the copy's routed partition netlist, as a
 # link lost in an edit would leave it. The first scan flop that is not a spare is taken.
-NETLIST = "build/partition/final/ppc_partition.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/partition/final/ppc_partition.v"
 
 text = open(NETLIST).read()
 flop = re.search(r"\n\s*sg13g2_sdfrbpq_\w+\s+((?!spare)\S+)\s+\([^;]*?(\.SCD\(([^()]*)\))", text)

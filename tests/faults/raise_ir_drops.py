@@ -8,8 +8,11 @@ import tomllib
 # partition's by 0.01 point more. Each level then holds about its share, yet the two
 # together at 1.25 times the workload power come to just over 2%, which only a check that
 # adds both levels and scales them finds.
-LEVELS = [("build/signoff/nazca_ppc/report.json", "signoff/nazca_ppc.limits.toml", 0.0),
-          ("build/signoff/ppc_partition/report.json", "signoff/ppc_partition.limits.toml", 0.01)]
+# The reports may be named: the top's, then the partition's.
+REPORTS = sys.argv[1:3] if len(sys.argv) == 3 else ["build/signoff/nazca_ppc/report.json",
+                                                    "build/signoff/ppc_partition/report.json"]
+LEVELS = [(REPORTS[0], "signoff/nazca_ppc.limits.toml", 0.0),
+          (REPORTS[1], "signoff/ppc_partition.limits.toml", 0.01)]
 FIGURE = "ir_drop_pct"
 
 for report_path, limits_path, excess in LEVELS:
