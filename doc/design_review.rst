@@ -7,7 +7,8 @@ DR-13, and the plan was fixed before any design work. The second review found
 SR-1 to SR-5; the specification settles each. A third review, of the changes made to
 close the block for hand-off (more top scan chains, the partitions' fill kept clear of
 the top, the TopMetal2 pairs, the spine's rows at the channel and the spare lattice),
-found CR-1 to CR-7. Every row names the bench run
+found CR-1 to CR-7. The cases that the metal-only ECO of release 1.2 raises
+(specification, Release 1.2) are ER-1 to ER-4. Every row names the bench run
 or flow run that covers it. Bench runs are named by their ``+case`` argument.
 
 First review
@@ -118,4 +119,32 @@ CR-6  The interface specification names a wrong    minor    Sentence corrected. 
       end for chain 26.
 CR-7  A partition flop is 150.54 um from the       minor    Reach of every kind of spare cell, as CR-1.     make check-final
       nearest spare nand2.
+===== ============================================ ======== =============================================== =========================
+
+Release 1.2 ECO
+---------------
+
+===== ============================================ ======== =============================================== =========================
+case  failing case                                 severity fix                                             covered by
+===== ============================================ ======== =============================================== =========================
+ER-1  A rebuild of release 1.1 that differs from   serious  make eco-base checks the committed SHA-256 of   planted fault
+      the released GDS still takes the ECO, so the          both 1.1 GDS files (eco/release_1_1.sha256)     ``base_changed``:
+      1.2 layout no longer stands on the taped-out          before the ECO and stops it on a difference.    ``make eco-base-check``
+      base layers.                                                                                          says "ECO BASE FAIL"
+ER-2  A spare flop in the change would add clock   serious  The change uses no flop. The call word register the [frozen]
+      sinks against the clock tree that the ECO             takes q and a0 in the same cycle, so q's inputs ``clock_tree`` keep of
+      keeps.                                                are gated combinationally.                      both ECO sign-off
+                                                                                                            configurations
+ER-3  The spares that the ECO uses can leave a     serious  Groups chosen by a reach test for each kind.    planted fault
+      flop beyond the 150 um reach of an unused             make check-final counts only unused spares, and ``spares_used``: with 31
+      spare of some kind.                                   a miss would stand pending with its figure.     NAND2 spares joined to a
+                                                                                                            signal net,
+                                                                                                            ``make check-final-eco``
+                                                                                                            fails ``spares:reach`` at
+                                                                                                            251.82 um. Reach after
+                                                                                                            the ECO: 145.86 um
+ER-4  The merged top's DRC deck and LVS read the   serious  make merged-drc and make merged-lvs read        the run record of those
+      GDS of release 1.1 instead of that of 1.2.            build/eco/top/final/nazca_ppc.gds by default    runs
+                                                            and print the SHA-256 of the GDS that they
+                                                            read.
 ===== ============================================ ======== =============================================== =========================

@@ -10,8 +10,9 @@ views``. Ports and registers are specified in the interface specification, and t
 floorplan and clocking in the specification.
 
 Releases are named by their commit in the release list (Releases), with what changed
-and what is open. These notes describe release 1.1, commit ``2aee65c``. Its clean-clone
-runs are recorded in run record "make signoff from a clean clone", section Release 1.1.
+and what is open. These notes describe release 1.1, commit ``2aee65c``, whose
+clean-clone runs are recorded in run record "make signoff from a clean clone", section
+Release 1.1. The section Release 1.2 below gives what changes at release 1.2.
 
 Release 1.1 keeps the RTL and the partition's layout of release 1.0 and changes the
 top's pins. Every signal pin has a fixed ``sg13g2_buf_4`` beside it, as an input's only
@@ -31,6 +32,30 @@ that both sign-offs took (working tree at ``25aae47``, which builds the same lay
 the summed IR drop and the hand-off views were made from the two sign-offs. The views'
 read-back now passes. Figures below name the run they come from, and the tapeout
 checklist holds them against the limits.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of the partition on the layout of release 1.1. For the
+integrator it changes the following:
+
+* Function. A call whose intensity field is 0 carries quality 0 (interface
+  specification, Call word). In release 1.1 such a call with 0 < ``x1`` < 16 could
+  carry any quality. Every other call is as before, and so are the other fields, the
+  call word's format, the latency and the throughput.
+* GDS. The partition's GDS differs from that of release 1.1 on metal and via layers
+  only (Metal1 and above). Every layer below Metal1 is as taped out. The top's own
+  layout is that of release 1.1, with the new partition cell in it.
+* LEF and pins. The partition's abstract is byte-identical to that of release 1.1, and
+  the top's outline, pins and taps are unchanged.
+* Timing views. The Liberty, SPEF and netlist views are written again from the ECO
+  partition and the sign-off runs of release 1.2. Only the rewired nets inside the
+  partition differ, so the views are essentially those of release 1.1. The figures of release 1.2 are stated
+  in the README and the run table, and the tables of these notes are those of
+  release 1.1.
+
+The hand-off set of release 1.2 comes from build/views as before, written by ``make
+views`` from the ECO sign-off of each level.
 
 Neighbours and streams
 ----------------------

@@ -63,6 +63,33 @@ The block's outputs do the same, and never drop ``*_valid`` before a transfer.
 * Call out: emitted calls in slot order. A call is emitted for every slot whose
   record was valid, so each cluster's first pass emits none.
 
+Call word
+---------
+
+``call_data`` carries one call. ``x1`` is the brightest phasing-corrected intensity
+and ``x2`` the largest of the other three channels (specification, Datapath of one
+slot).
+
+======= ===== ==============================================================
+bits    field meaning
+======= ===== ==============================================================
+[31:16] index cluster index
+[15:14] b0    base, 0 = A, 1 = C, 2 = G, 3 = T
+[13:8]  q     quality
+[7:0]   a0    intensity, 0 for ``x1 <= 0``, otherwise min(255, ``x1 >> 4``)
+======= ===== ==============================================================
+
+From release 1.2 the quality is::
+
+    if missing:      q = 0
+    elif a0 == 0:    q = 0
+    elif x2 <= 0:    q = 63
+    else:            q = min(63, floor(16 * (x1 - x2) / x2))
+
+where ``missing`` is the record's flag for a cycle in which the cluster was missing. A
+call with intensity 0 therefore always has quality 0. Release 1.1 had ``x1 <= 0`` in
+the second rule and could give a call with 0 < ``x1`` < 16 a quality up to 63.
+
 Ordering where requests meet
 ----------------------------
 

@@ -108,13 +108,16 @@ Phasing, for each channel ``c``::
 
 Base call. ``b0`` is the channel with the largest ``x``; on a tie the lowest
 channel wins. ``x1 = x[b0]`` and ``x2`` is the largest ``x`` of the other
-three channels::
+three channels. From release 1.2 the call is::
 
+    a0 = 0 if x1 <= 0 else min(255, x1 >> 4)
     if missing:      q = 0
-    elif x1 <= 0:    q = 0
+    elif a0 == 0:    q = 0
     elif x2 <= 0:    q = 63
     else:            q = min(63, floor(16 * (x1 - x2) / x2))
-    a0 = 0 if x1 <= 0 else min(255, x1 >> 4)
+
+``a0 == 0`` holds exactly when ``x1 < 16``. Up to release 1.1 the second rule was
+``x1 <= 0``, so only calls with 0 < ``x1`` < 16 differ (Release 1.2).
 
 Call emission. A call is emitted if and only if ``valid`` is set; it is the call
 for the chemistry cycle of ``raw_prev``. The call word is ``{index[15:0],
@@ -550,7 +553,8 @@ testbench. One change followed: the top's scan ports were widened from 21 to 27 
 for ten core_clk chains (commit ``2ceb0f8``); the logic is the same, and the unused
 scan outputs are still tied low until the chains are stitched. The layout flow
 still changes where a sign-off run or an own check calls for it; each such change has a
-record in runs/ with the report lines that called for it.
+record in runs/ with the report lines that called for it. The functional change of
+release 1.2 leaves the frozen sources as they are (Release 1.2).
 
 The outline at freeze follows from the 52% start utilization (Floorplan):
 
@@ -565,3 +569,99 @@ nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
 
 These figures are goals of each level in its limits (die_area_um2), and the outline does
 not grow from here on.
+
+Release 1.2: quality of a call without intensity
+------------------------------------------------
+
+Release 1.2 changes one rule of the base call (Datapath of one slot). A call whose
+intensity field ``a0`` is 0 gets quality 0, where release 1.1 gave quality 0 only for
+``x1 <= 0``. The calls with 0 < ``x1`` < 16 are the only ones that change. Their ``a0 =
+x1 >> 4`` is 0, so they add nothing to later lag terms, yet their quality claimed a
+confidence that the record does not carry. ``a0``, ``b0``, the record update, the
+estimator sample, the format of the call word and the latency are those of release 1.1.
+
+Release 1.1 (commit ``2aee65c``) was taped out in its base layers, so release 1.2 is a
+metal-only ECO of the partition on its spare cells. No cell is added, removed, moved or
+resized, and every layer below Metal1, Cont included, is as released. The top's layout
+is not run again: the 1.2 top is the final 1.1 top database, and its GDS is the 1.1 GDS
+with the partition cell replaced by the ECO partition's GDS. The partition's LEF
+abstract is byte-identical to that of release 1.1.
+
+We keep the frozen design as follows:
+
+* rtl/, tb/, model/, tests/cases/, the constraints and the layout scripts stay as they
+  were at release 1.1, so make rebuilds the 1.1 databases byte for byte.
+  ``make eco-base`` holds both 1.1 GDS files to their committed SHA-256
+  (eco/release_1_1.sha256) before the ECO runs, and stops the ECO on a difference.
+* The RTL, model and testbench changes of 1.2 are patches (eco/rtl.patch,
+  eco/bench.patch). ``make eco-src`` applies them without fuzz to a copy under
+  build/eco/src, and every 1.2 simulation and synthesis reads that copy.
+* The ECO stage is eco/partition_eco.tcl on the final 1.1 partition database, and
+  eco/eco.mk holds its make rules. Each level has an ECO sign-off configuration with the
+  locked limits and a [frozen] table. Both keep the base layers, pins, pin order,
+  outline and clock tree, and the top also keeps its netlist and placement.
+
+RTL form
+~~~~~~~~
+
+In ``ppc_part_record`` the call word register takes ``call_quality = (intensity != 0) ?
+quality : 0`` in place of ``quality``. ``intensity`` is ``a0`` and reaches the same
+register in the same cycle, so the gating is combinational and no register is added. A
+fresh synthesis of the patched partition has the 3,397 registers of release 1.1.
+
+Netlist form
+~~~~~~~~~~~~
+
+The six quality bits of the call word already share one kill term, ``missing`` OR
+``force_zero``, built by an or2 cell. The ECO widens it to ``missing`` OR ``force_zero``
+OR (``a0 == 0``). A zero detect on the eight bits of ``a0`` and the OR with
+``force_zero`` take 9 spare gates from 3 spare groups, and the or2's ``force_zero`` input
+is moved to the new term. The mux2 cells serve as OR gates, with one data input on their
+group's tie-high net. The ECO rewires 24 nets: the new nets, the eight nets of ``a0``,
+``force_zero`` and the tie nets.
+
+=====  ==========================
+group  spare cells used
+=====  ==========================
+39     nor2, mux2, nand2, inv
+29     nor2, mux2, nand2
+28     nor2, mux2
+=====  ==========================
+
+The groups were chosen by a reach test for each kind of spare cell. Starting from the
+groups nearest the intensity register, a group is taken only if, with its cells in use,
+every flop still lies within 150 um (Manhattan, cell centres) of an unused spare of each
+kind. Five nearer groups failed it (group 54, for example, left a flop 167.28 um
+from an unused spare). No spare flop is used, because it would add a sink to the clock
+tree that the ECO keeps. Reach to the nearest unused spare, before and after the ECO:
+
+=====  ===========  ==========
+kind   before (um)  after (um)
+=====  ===========  ==========
+nand2  136.74       145.86
+nor2   139.08       144.66
+inv    137.16       137.16
+mux2   135.48       144.30
+flop   136.92       136.92
+=====  ===========  ==========
+
+Verification
+~~~~~~~~~~~~
+
+* The smoke case and its W = 5 and W = 6 forms end with a segment of 144 directed calls:
+
+  * ``x1`` from 1 to 15, each with ``x2`` = 0, with ``x2`` < 0 and with every
+    0 < ``x2`` < ``x1`` (135 calls)
+  * ``x1`` = 16 with ``x2`` of 0, -3, 1, 2, 4, 8 and 15
+  * two missing records
+
+  On the 1.1 RTL the testbench reports 135 call errors, one for each directed call with
+  ``x1`` < 16, for example::
+
+    call entry 994: expected 0000c000 (... quality 0 intensity 0), got 0000ff00 (... quality 63 intensity 0)
+
+* Equivalence in functional mode proves the routed ECO netlist and a fresh synthesis of
+  the patched RTL equal to the patched RTL. The routed ECO netlist is proved different
+  from the 1.1 RTL, at ``call_data[10]``.
+* ``make eco-xor`` compares the 1.2 GDS files with those of release 1.1 and fails on a
+  difference below Metal1, or at the top on one outside the partitions.
