@@ -374,6 +374,7 @@ signoff:
 	$(MAKE) --no-print-directory ir-total-eco || status=1; \
 	$(MAKE) --no-print-directory partition-xor-eco || status=1; \
 	$(MAKE) --no-print-directory eco-xor || status=1; \
+	$(MAKE) --no-print-directory eco-top-frozen || status=1; \
 	$(MAKE) --no-print-directory equiv-units-eco || status=1; \
 	$(MAKE) --no-print-directory eco-equiv-old || status=1; \
 	$(MAKE) --no-print-directory eco-bench-old-check || status=1; \
@@ -384,6 +385,7 @@ include eco/src.mk
 include eco/eco.mk
 include flow/views.mk
 include scripts/partition_view.mk
+include scripts/merged_checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \

@@ -151,7 +151,7 @@ ECO_SIGNOFF_PARTITION := $(BUILD)/signoff/ppc_partition_eco
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
 .PHONY: check-final-eco scan-shift-eco scan-shift-partition-eco flat-timing-eco top-clock-report-eco \
-  ir-total-eco partition-xor-eco equiv-units-eco partition-view-check-eco eco-bench-old-check
+  ir-total-eco partition-xor-eco equiv-units-eco partition-view-check-eco eco-bench-old-check eco-top-frozen
 
 check-final-eco:
 	$(MAKE) --no-print-directory check-final FINAL_PARTITION_DEF=$(ECO_PARTITION_DEF) FINAL_TOP_DEF=$(ECO_TOP_DEF) \
@@ -223,3 +223,15 @@ eco-bench-old-check:
 	@grep -q "^BENCH FAIL" $(ECO_CHECK_DIR)/bench_old.log \
 	  || { tail -5 $(ECO_CHECK_DIR)/bench_old.log; echo "ECO BENCH OLD FAIL: no bench failure on the 1.1 RTL"; exit 1; }
 	@echo "ECO BENCH OLD PASS: $$(grep -c '^ERROR' $(ECO_CHECK_DIR)/bench_old.log) call errors on the 1.1 RTL, $$(grep '^BENCH FAIL' $(ECO_CHECK_DIR)/bench_old.log)"
+
+# The 1.2 top's own layout files against release 1.1's final ones, byte for byte. The
+# sign-off's frozen check refuses a start that equals the final layout, which the 1.2
+# top's is by design, so this comparison and eco-xor stand in for it at the top.
+eco-top-frozen: $(ECO_TOP_DEF) $(ECO_TOP_FINAL_NETLIST) $(ECO_TOP_SPEF)
+	@status=0; \
+	for file in nazca_ppc.def nazca_ppc.v nazca_ppc.spef; do \
+	  cmp $(TOP_FINAL_DIR)/$$file $(ECO_TOP_FINAL_DIR)/$$file || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "ECO TOP FROZEN PASS: the 1.2 top's DEF, netlist and parasitics equal release 1.1's"; \
+	else echo "ECO TOP FROZEN FAIL: the 1.2 top's layout files differ from release 1.1's"; fi; \
+	exit $$status

@@ -14,6 +14,21 @@ nazca_ppc,setup_slack_ns,0.166108
 nazca_ppc,synth_cells,23498
 nazca_ppc,timed_endpoints,40118
 nazca_ppc,wire_length_um,4.08132e+06
+nazca_ppc_eco,bench_call_latency_cycles,23
+nazca_ppc_eco,bench_clusters_per_kcycle,1000
+nazca_ppc_eco,cell_area_um2,857745
+nazca_ppc_eco,core_area_um2,7.50639e+06
+nazca_ppc_eco,die_area_um2,7.50639e+06
+nazca_ppc_eco,excepted_endpoints,4030
+nazca_ppc_eco,exceptions,20
+nazca_ppc_eco,hold_slack_ns,0.101454
+nazca_ppc_eco,max_delays_ns,10
+nazca_ppc_eco,period_ns,7.14
+nazca_ppc_eco,power_mw,141.695
+nazca_ppc_eco,setup_slack_ns,0.166108
+nazca_ppc_eco,synth_cells,23498
+nazca_ppc_eco,timed_endpoints,40118
+nazca_ppc_eco,wire_length_um,4.08132e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
 ppc_partition,cell_area_um2,395670
@@ -29,3 +44,18 @@ ppc_partition,setup_slack_ns,0.530077
 ppc_partition,synth_cells,16369
 ppc_partition,timed_endpoints,16105
 ppc_partition,wire_length_um,1.19668e+06
+ppc_partition_eco,bench_call_latency_cycles,23
+ppc_partition_eco,bench_clusters_per_kcycle,1000
+ppc_partition_eco,cell_area_um2,395670
+ppc_partition_eco,core_area_um2,1.37689e+06
+ppc_partition_eco,die_area_um2,1.39856e+06
+ppc_partition_eco,excepted_endpoints,1456
+ppc_partition_eco,exceptions,8
+ppc_partition_eco,hold_slack_ns,0.073767
+ppc_partition_eco,max_delays_ns,4
+ppc_partition_eco,period_ns,7.14
+ppc_partition_eco,power_mw,25.664
+ppc_partition_eco,setup_slack_ns,0.530465
+ppc_partition_eco,synth_cells,16387
+ppc_partition_eco,timed_endpoints,16105
+ppc_partition_eco,wire_length_um,1.19844e+06

@@ -10,44 +10,57 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Routed top: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-**Status.** Release 1.1 is commit `2aee65c` (release list: doc/releases.rst). Every
-signal pin of the top now has a fixed buffer beside it, and the partition's timing views
-are written from the sign-off's corner parasitics. Both levels passed their whole
-sign-off with `--record` on the layout of that commit: the partition with 29 checks and
-the top with 30 (SIGNOFF PASS). Every own check of `make signoff` passed on that build,
-the hand-off views were written and read back within their 25 ps bound, and
-signoff/pending is empty. A clean clone of `2aee65c` rebuilt the same GDS and views,
-and passed `make signoff`, `make views`, `make views-check` and `signoff run --release`
-at both levels (31 and 32 checks, 9 of 9 planted faults caught; runs/clean_rebuild.rst).
-The block is signed off for hand-off at release 1.1. The commits after `2aee65c` change
-records and documents alone.
+**Status.** Release 1.2 changes one rule of the base call: a call whose intensity
+field is 0 (0 < x1 < 16) now carries quality 0 (specification, Release 1.2). It is a
+metal-only ECO of release 1.1 (`2aee65c`), whose base layers are taped out: `make
+signoff` rebuilds 1.1 from its unchanged sources, stops unless both GDS files equal the
+released ones (eco/release_1_1.sha256), and then joins nine spare gates of the partition
+to the call word's quality by wires alone (eco/partition_eco.tcl). No cell is added,
+removed, moved or resized, no layer below Metal1 differs from 1.1, and the top's layout
+is 1.1's. The partition passed its whole 1.2 sign-off with `--record` and `[frozen]`
+(SIGNOFF PASS, 30 checks). The top's 1.2 sign-off passed every
+check that ran (29) and ends SIGNOFF OPEN on one item of the sign-off command: its frozen
+check refuses a start that equals the final layout byte for byte, which the 1.2 top's
+DEF is by design, so the top's frozen figures and their goals stand in signoff/pending
+as `tool:` rows, and `make eco-top-frozen` and `make eco-xor` stand in for them. Until
+that item is settled the block is not signed off for hand-off at release 1.2 by the
+sign-off command's own verdict; release 1.1 stays signed off. Figures below are of
+release 1.2 (build of `b0950e2`, sign-off of the ECO configurations) unless a row says
+otherwise.
 
 ## Targets and results
 
 Figures are at W = 4, the slow corner (1.08 V, 125 C) unless stated. Each row names the
-run it comes from; the run records are in runs/. The top's figures come from its
-sign-off on the sources of `059e54a` and the own checks of that build (record
-"Buffers at the top's pins"); the partition's layout is that of `0121975`, and its
-sign-off on the sources of `53d73d5` gave the figures of release 1.0 again. Where a row
-also gives release 1.0's figure (`1718dcc`), it says so.
+run it comes from; the run records are in runs/. Release 1.2's figures come from the
+build of `b0950e2`: the ECO stage, the sign-off of each level on its ECO configuration
+(runs/signoff_ppc_partition_eco.txt, runs/signoff_nazca_ppc_eco.txt) and the own checks
+of that build (record "Release 1.2: metal-only ECO of the partition"). The top's layout
+and its own figures are release 1.1's (sign-off of `059e54a`). Where a row gives an
+older release's figure, it says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | sign-off bench, both levels |
 | intensity in to call out | at most 24 cycles | 23 | sign-off bench `workload` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--record` (`53d73d5`; figures as in 1.0) | runs/signoff_ppc_partition.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--record` (`059e54a`) | runs/signoff_nazca_ppc.txt, runs/top_pin_buffers.rst |
+| partition sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--record`, `[frozen]` on the 1.1 final DEF | runs/signoff_ppc_partition_eco.txt |
+| top sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `--record`; frozen and its goals open on a `tool:` row (signoff/pending); 30 checks passed at 1.1 (`059e54a`) | runs/signoff_nazca_ppc_eco.txt |
+| release 1.1 base rebuilt | both GDS files equal 1.1's | equal (SHA-256 of eco/release_1_1.sha256); a changed byte stops the ECO | make eco-base (runs/eco_release_1_2.rst) |
+| ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (partition, `[frozen]` with base layers, pins, pin order, outline, clock tree) | partition sign-off |
+| ECO: nets rerouted | stated; 0 at the top | 27 in the partition (24 rewired, 3 moved beside them); the top's DEF, netlist and parasitics equal 1.1's | partition sign-off, make eco-top-frozen |
+| ECO: layers below Metal1 against 1.1 | no difference | none; 14 metal, via and metal-fill layers differ, at the top only inside the partitions | make eco-xor |
+| ECO: routed netlist against the 1.2 RTL and the 1.1 RTL | equal, and not equal | proved equal; proved different at `call_data[10]` | make equiv-units-eco, eco-equiv-old |
+| new bench cases on the 1.1 RTL | fail | 135 call errors, one for each directed call with x1 < 16; pass on the 1.2 RTL and both netlists | make eco-bench-old-check, partition sign-off |
 | partition setup and hold, extracted | not negative | +0.530 ns, +0.074 ns (fast) | partition sign-off |
 | top setup and hold, extracted | not negative | +0.166 ns, +0.101 ns (fast); +0.359 ns, +0.060 ns in 1.0 | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.167 ns, +0.014 ns (fast); +0.357 ns, +0.044 ns in 1.0 | make flat-timing on the sign-off parasitics |
-| flat setup and hold, both levels, shift | not negative | +1.033 ns, +0.014 ns (fast) | make flat-timing on the sign-off parasitics |
-| core_clk insertion, flat | at most 5.1 ns | 3.749 ns; 3.602 ns in 1.0 | make top-clock-report |
-| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.719 ns; 0.728 ns in 1.0 | make top-clock-report |
+| flat setup and hold, both levels, func | not negative | +0.167 ns, +0.043 ns (fast); +0.167 ns, +0.014 ns in 1.1 | make flat-timing-eco on the sign-off parasitics |
+| flat setup and hold, both levels, shift | not negative | +1.033 ns, +0.043 ns (fast) | make flat-timing-eco on the sign-off parasitics |
+| core_clk insertion, flat | at most 5.1 ns | 3.750 ns; 3.749 ns in 1.1 | make top-clock-report-eco |
+| core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.719 ns, as in 1.1 | make top-clock-report-eco |
 | SRAM clock ahead of its capture flops | 0.5 to 0.6 ns | 0.550 to 0.574 ns | partition final stage |
-| scan chains shifted, routed netlists | every chain | 27 of 27 | make scan-shift (runs/spares_and_chains.rst) |
+| scan chains shifted, routed netlists | every chain | 27 of 27 | make scan-shift-eco |
 | longest top chain against the partition chains | within 10% | 868 against 850 (+2.1%); 868 shift cycles a pattern, was 2,170 | make check-top-floorplan, scan-shift |
-| partition cells (synthesis) | planned 16,000, check 48,000 | 16,369 | partition sign-off |
+| partition cells (synthesis) | planned 16,000, check 48,000 | 16,387, fresh synthesis of the 1.2 RTL (the layout keeps 1.1's 16,369) | partition sign-off |
 | top's own cells (synthesis) | planned 12,000, check 36,000 | 23,498 | top sign-off |
 | partition start utilization | 52% | 52% at the floorplan, 57.4% routed with decap | make check-final |
 | port register band behind the throat | at most 65% | 62.6% | make check-final |
@@ -56,26 +69,26 @@ also gives release 1.0's figure (`1718dcc`), it says so.
 | die, goal | at most 7,507,000 um2 | 4,137.12 x 1,814.40 um, 7.5064e6 um2 | top sign-off |
 | static IR drop, partition | 0.3% | 0.044% | partition sign-off |
 | static IR drop, top | 1.3% | 0.500% | top sign-off |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.680% (0.544% at the workload) | make ir-total |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.680% (0.544% at the workload) | make ir-total-eco |
 | power at the workload | estimate 160 mW | 141.7 mW top, 25.7 mW a partition | both sign-offs |
 | decap share of standard-cell area | at least 5% | 5.50% partition, 5.43% top | make check-final |
-| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | to the nearest spare of every kind: 1.44% and 139.1 um partition; 1.12% and 147.9 um top | make check-final |
+| spare groups, farthest flop by Manhattan distance | about 1%, 150 um | to the nearest unused spare of every kind: 1.40% and 145.9 um partition after the ECO (1.44% and 139.1 um in 1.1); 1.12% and 147.9 um top | make check-final-eco |
 | top input pin capacitance, slow | at most 10 fF | 8.25 fF (`csr_wdata[30]`); 200.3 fF (`scan_in[9]`) in 1.0 | views-check (runs/top_pin_buffers.rst) |
 | top pin to its buffer, centre to centre | at most 25 um | 20.97 um; clock roots 1.77 um | make check-final, check-top-floorplan |
 | top routed wire from a pin to its buffer | at most 40 um | 22.74 um | make check-final |
 | top pin buffer cell, every signal pin | `sg13g2_buf_4`, fixed | 269 inputs, 224 outputs; LEF antenna data the buffer's | make check-final, views-check |
-| partition views against the netlist | view slack at most 25 ps above | 19.6 ps at most; 197 ps in 1.0's views | make partition-view-check (runs/partition_view.rst) |
+| partition views against the netlist | view slack at most 25 ps above | 19.4 ps at most (19.6 ps in 1.1) | make partition-view-check-eco |
 | equivalence, synthesized netlist against the RTL | proved | proved at both levels; the sign-off's `rtl` check left 409 and 64 points to simulation | make equiv-units (runs/equivalence_units.rst) |
 | antennas | zero | zero at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
-| partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
+| partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor-eco |
 | kit's full deck on the merged, filled top | no fill or density fault | none; `metal1_pin_Offgrid` 16,384 from the kit's SRAM | runs/top_pin_buffers.rst |
 | partition density, every layer | the kit's rules | Activ 35.21% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, the kit's density deck on the GDS of `0121975` (doc/tapeout_checklist.rst) |
-| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches | top sign-off |
+| RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches (top); 100% and 96.2% (partition, with the 1.2 branch's both arms) | both sign-offs |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
 | own checks, each caught by a planted fault | every check | 9 of 9 faults caught: partition 1 of 1, top 8 of 8 | `signoff run --release` of the clean clone (runs/clean_rebuild.rst, runs/own_check_faults.rst) |
-| hand-off views | every view, read back within 25 ps | read back within 8.6 ps at every corner; 26.7 ps on `scan_in[9]` in 1.0 | make views, views-check (runs/views.rst) |
+| hand-off views | every view, read back within 25 ps | release 1.2: read back within 8.6 ps at every corner, from the ECO sign-offs | make views, views-check (runs/eco_release_1_2.rst) |
 | `make signoff` from a clean clone | rebuilds and signs off | clone of `2aee65c`: same GDS and views, both levels SIGNOFF PASS, every own check of `make signoff` passes, 83 min 56 s | runs/clean_rebuild.rst |
 | `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 31 checks, top 32 checks (`2aee65c`) | runs/clean_rebuild.rst |
 
