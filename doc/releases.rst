@@ -10,9 +10,38 @@ by its commit alone.
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
+1.2      RELEASE12    run record "make signoff from a clean clone", section Release 1.2
 1.1      ``2aee65c``  run record "make signoff from a clean clone", section Release 1.1
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================
+
+Release 1.2
+-----------
+
+What changed against release 1.1:
+
+* A call whose intensity field is 0 (0 < ``x1`` < 16) carries quality 0 (specification,
+  Release 1.2; interface specification, Call word). Nothing else in the function, the
+  call word's format or the latency changes.
+* The change is a metal-only ECO of release 1.1's final partition database on nine
+  spare gates (eco/partition_eco.tcl): no cell is added, removed, moved or resized, and
+  no layer below Metal1 differs from 1.1 in either level's GDS. The top's layout is
+  1.1's, with the ECO partition in its GDS; the partition's abstract is unchanged.
+* The sources of 1.1 are unchanged. The RTL, model and bench changes are patches in
+  eco/, which make applies to a copy; ``make signoff`` rebuilds 1.1, checks its GDS
+  files against eco/release_1_1.sha256 and only then runs the ECO.
+* Each level has an ECO sign-off configuration (signoff/ppc_partition_eco.toml,
+  signoff/nazca_ppc_eco.toml) with the locked limits, a ``[frozen]`` table and goals of
+  no cell change.
+* ``make merged-drc`` and ``make merged-lvs`` run the kit's full deck with its extra
+  rules and an LVS with the partitions' contents on the merged, filled top.
+
+Open at release 1.2: the top's frozen check and the goals that read its figures, on
+``tool:`` rows of signoff/pending (the check refuses a start equal to the final layout,
+which the 1.2 top's is by design); ``make eco-top-frozen`` and ``make eco-xor`` stand in.
+The top's verdict is therefore SIGNOFF OPEN, and release 1.2 is not signed off for
+hand-off by the sign-off command. The weaknesses that stay listed are in the README
+(Open items).
 
 Release 1.1
 -----------

@@ -73,6 +73,14 @@ af322d1  top_pin_buffers.rst     top        final       4       +0.46    0      
 1718dcc  clean_rebuild.rst       both       make        4       n/a      n/a    n/a       n/a    n/a      clone rebuilt today: same GDS as release 1.0
 2aee65c  clean_rebuild.rst       both       make        4       +0.17    0      +0.10 f   0      0        clean clone: same GDS and views; all pass
 2aee65c  clean_rebuild.rst       both       release     4       +0.17    0      +0.10 f   0      0        --release: 31 and 32 checks, 9 faults caught
+b0950e2  eco_release_1_2.rst     partition  ECO         4       +0.63    0      +0.07 f   0      0        9 spares, 24 nets rewired; reach 145.86 um
+b0950e2  eco_release_1_2.rst     partition  sign-off    4       +0.53    0      +0.07 f   0      0        fail goals: formula named as a figure
+b0950e2  eco_release_1_2.rst     top        sign-off    4       +0.17    0      +0.10 f   0      0        beside the partition's: errors; frozen
+b0950e2  signoff_ppc_partition_  partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, [frozen], --record
+         eco
+b0950e2  signoff_nazca_ppc_eco   top        sign-off    4       +0.17    0      +0.10 f   0      0        OPEN: 29 pass; frozen refuses equal start
+b0950e2  eco_release_1_2.rst     both       own checks  4       +0.17    0      +0.04 f   n/a    0        flat; skew 0.719 ns; IR sum 0.680%; XOR pass
+b0950e2  eco_release_1_2.rst     top        views       4       +0.17    0      +0.10 f   n/a    n/a      read-back passes, 8.6 ps at most
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

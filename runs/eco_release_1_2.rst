@@ -144,6 +144,54 @@ equal to the patched RTL (functional mode, scan held off). ``make eco-equiv-old`
 the routed ECO netlist different from the 1.1 RTL: ``Found difference for PO:
 call_data[10]``, with the ECO's new nets named as the suspects.
 
+Sign-off runs
+-------------
+
+The first partition run failed only its goals: ``nets_rerouted is already a figure;
+give the formula another name``, where the configuration recorded the figure with a
+formula of its own name. The figure was 27, and the goal now states it as a maximum.
+The first top run went on beside that partition run, whose folder it emptied, so drc,
+lvs, power, ir and levels found no partition report; the top was run again after the
+partition's passed. Both then ran with ``--record``::
+
+    SIGNOFF PASS ppc_partition_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN nazca_ppc_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+
+The top's frozen check did not run: ``frozen.start is the final layout itself``. The
+check compares the two files byte for byte and refuses equal ones, and the 1.2 top's
+DEF is release 1.1's final DEF, since no top layout stage runs again. Its goals on
+``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized`` and
+``nets_rerouted`` read figures of that check and found none. These items stand in
+signoff/pending as ``tool:`` rows. ``make eco-top-frozen`` stands in: the 1.2 top's DEF,
+netlist and parasitics equal 1.1's byte for byte, and a DEF with one changed byte made
+it fail (``ECO TOP FROZEN FAIL``); ``make eco-xor`` holds the top GDS to metal changes
+inside the partitions. Every other check of both levels passed; the top's slack, power
+and IR drop are those of 1.1 (setup +0.166 ns, hold +0.101 ns, 141.7 mW, 0.500%).
+
+Own checks of the build::
+
+    check_final: partition 0 faults          (reach 145.86 um, 9 spares in use)
+    check_final: top 0 faults
+    SCAN SHIFT PASS: 27 chains of nazca_ppc, 1380 shift cycles
+    FLAT TIMING PASS func slow / func fast / shift slow / shift fast
+    CLOCK REPORT PASS                         (insertion 3.750 ns, skew 0.719 ns)
+    PASS  ir_total 0.680% at 1.25 times the workload power, limit 2.0%
+    PARTITION XOR PASS: 0 of 56 layers differ
+    PARTITION VIEW PASS: no view's slack lies more than 0.025 ns above the netlist's
+    ECO EQUIV OLD PASS: the ECO netlist differs from the 1.1 RTL
+    ECO BENCH OLD PASS: 135 call errors on the 1.1 RTL, BENCH FAIL (135 errors)
+    ECO TOP FROZEN PASS: the 1.2 top's DEF, netlist and parasitics equal release 1.1's
+    VIEWS READBACK PASS                       (largest difference 8.6 ps, drain_data[118], slow setup)
+
+Flat fast hold at the top's outputs reads +0.043 ns on the 1.2 sign-off parasitics,
+where 1.1 read +0.014 ns (``call_data[30]`` both times). Read again on this build with
+1.1's netlists and sign-off parasitics, it gave +0.014 ns. On the same path the arrival
+(1.644 ns) and the reference clock's arrival (1.642 ns) are equal in both readings; the
+clock reconvergence credit differs (0.090 ns against 0.062 ns), because the timer takes
+another register with the same clock arrival as the output budget's reference pin
+(``u_part1/u_banks.capture0[92]`` in 1.2, a top drain register in 1.1). The path itself
+did not change, so 1.1's +0.014 ns stays the figure to plan with.
+
 Not done or not checked
 -----------------------
 

@@ -53,7 +53,7 @@ older release's figure, it says so.
 | new bench cases on the 1.1 RTL | fail | 135 call errors, one for each directed call with x1 < 16; pass on the 1.2 RTL and both netlists | make eco-bench-old-check, partition sign-off |
 | partition setup and hold, extracted | not negative | +0.530 ns, +0.074 ns (fast) | partition sign-off |
 | top setup and hold, extracted | not negative | +0.166 ns, +0.101 ns (fast); +0.359 ns, +0.060 ns in 1.0 | top sign-off |
-| flat setup and hold, both levels, func | not negative | +0.167 ns, +0.043 ns (fast); +0.167 ns, +0.014 ns in 1.1 | make flat-timing-eco on the sign-off parasitics |
+| flat setup and hold, both levels, func | not negative | +0.167 ns, +0.043 ns (fast); +0.014 ns in 1.1 on the same path, which differs only by the reconvergence credit (runs/eco_release_1_2.rst) | make flat-timing-eco on the sign-off parasitics |
 | flat setup and hold, both levels, shift | not negative | +1.033 ns, +0.043 ns (fast) | make flat-timing-eco on the sign-off parasitics |
 | core_clk insertion, flat | at most 5.1 ns | 3.750 ns; 3.749 ns in 1.1 | make top-clock-report-eco |
 | core_clk skew, flat, every flop and SRAM clock pin | at most 0.8 ns | 0.719 ns, as in 1.1 | make top-clock-report-eco |
@@ -94,7 +94,16 @@ older release's figure, it says so.
 
 ## Open items
 
-signoff/pending is empty: no own check and no sign-off check misses. Both levels passed their whole sign-off and every own check on the layout of release 1.1, in the working build and again in a clean clone of its commit, so the block is signed off for hand-off at release 1.1.
+signoff/pending holds three `tool:` rows of the top's 1.2 sign-off, all from one
+cause. The sign-off command's frozen check refuses to compare a start layout that equals
+the final one byte for byte, and the 1.2 top's DEF is release 1.1's final DEF by design,
+since no top layout stage runs again. The check and the goals that read its figures
+(cells added, removed, moved and resized, nets rerouted) therefore did not run at the
+top. `make eco-top-frozen` stands in (the top's DEF, netlist and parasitics equal 1.1's
+byte for byte), with `make eco-xor` (the top's GDS differs from 1.1's only on metal and
+via layers inside the four partitions). Every other check of both levels and every own
+check passed. The top's verdict is SIGNOFF OPEN, so the block is not signed off for
+hand-off at release 1.2 by the sign-off command; release 1.1 stays signed off.
 
 Weaknesses found and not yet mended:
 - The kit's full deck reports `metal1_pin_Offgrid` 16,384 times inside the partitions.
@@ -124,9 +133,11 @@ Weaknesses found and not yet mended:
   Each has its argument in the mutant records; the partition's link FIFOs at full depth
   could only be reached by a bench of the partition alone, which the project does not
   have.
-- The kit's deck was run on the merged top without its extra rules, and no LVS of the
-  merged GDS with the partitions' contents was made; the top's sign-off reads the
-  partitions as black boxes.
+- MERGED_CHECKS_LINE
+- After the ECO the farthest flop is 145.86 um from an unused spare NAND2, against the
+  150 um target; a second ECO near the base-call unit has little reach left.
+- The paths through the ECO's nets are reported on their own in functional mode only;
+  shift mode is judged by the sign-off's worst path into the same register pins.
 - The scan shift simulation has no delays: hold on the chain links rests on the
   sign-off's shift-mode timing.
 - The simulator exits 0 on a failing bench, so every make rule that runs it judges the
