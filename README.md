@@ -133,7 +133,10 @@ Weaknesses found and not yet mended:
   Each has its argument in the mutant records; the partition's link FIFOs at full depth
   could only be reached by a bench of the partition alone, which the project does not
   have.
-- MERGED_CHECKS_LINE
+- The kit's full deck with its extra rules and the LVS with the partitions' contents on
+  the merged, filled top of release 1.2 (`make merged-drc`, `make merged-lvs`) had not
+  finished when this README was written; until their record is in runs/, neither is a
+  pass.
 - After the ECO the farthest flop is 145.86 um from an unused spare NAND2, against the
   150 um target; a second ECO near the base-call unit has little reach left.
 - The paths through the ECO's nets are reported on their own in functional mode only;
