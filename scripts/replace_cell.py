@@ -34,6 +34,6 @@ tops = [top.name for top in layout.top_cells()]
 if len(tops) != 1:
     raise RuntimeError(f"replace: {len(tops)} top cells after the replacement: {tops}")
 save = pya.SaveLayoutOptions()
-save.gds2_write_timestamp = False
+save.gds2_write_timestamps = False
 layout.write(output, save)  # noqa: F821
 print(f"replace: {len(placements)} instances of {cell} now take {cell_gds}, top cell {tops[0]}")  # noqa: F821
