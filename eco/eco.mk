@@ -150,7 +150,7 @@ ECO_SIGNOFF_TOP := $(BUILD)/signoff/nazca_ppc_eco
 ECO_SIGNOFF_PARTITION := $(BUILD)/signoff/ppc_partition_eco
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
-.PHONY: check-final-eco scan-shift-eco scan-shift-partition-eco flat-timing-eco top-clock-report-eco \
+.PHONY: flat-timing-eco-final check-final-eco scan-shift-eco scan-shift-partition-eco flat-timing-eco top-clock-report-eco \
   ir-total-eco partition-xor-eco equiv-units-eco partition-view-check-eco eco-bench-old-check eco-top-frozen
 
 check-final-eco:
@@ -169,6 +169,13 @@ flat-timing-eco:
 	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION_FINAL_NETLIST) FLAT_REPORT_DIR=$(ECO_CHECK_DIR)/flat_timing \
 	  $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(ECO_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    FLAT_PARTITION_SPEF_$(corner)=$(ECO_SIGNOFF_PARTITION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+
+# The same sessions on the flow's own extraction of each level, which the planted faults
+# damage.
+flat-timing-eco-final:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
+	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION_FINAL_NETLIST) FLAT_REPORT_DIR=$(ECO_CHECK_DIR)/flat_timing_final \
+	  FLAT_TOP_SPEF=$(ECO_TOP_SPEF) FLAT_PARTITION_SPEF=$(ECO_PARTITION_SPEF)
 
 top-clock-report-eco:
 	mkdir -p $(ECO_CHECK_DIR)

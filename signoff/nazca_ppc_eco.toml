@@ -175,7 +175,7 @@ release = true
 [[fault]]
 name = "core_period_cut"
 build = "python3 tests/faults/cut_core_period.py"
-command = "make flat-timing-eco"
+command = "make flat-timing-eco-final"
 says = "FLAT TIMING FAIL func slow"
 needs = ["build/eco/top/final/nazca_ppc.v", "build/eco/top/final/nazca_ppc.spef", "build/eco/partition/final/ppc_partition.v", "build/eco/partition/final/ppc_partition.spef"]
 release = true
@@ -185,7 +185,7 @@ release = true
 [[fault]]
 name = "partition_clock_pin_resistive"
 build = "python3 tests/faults/resistive_clock_pin.py build/eco/partition/final/ppc_partition.spef core_clk --ohms 20000"
-command = "make flat-timing-eco"
+command = "make flat-timing-eco-final"
 says = "FLAT TIMING FAIL func fast"
 needs = ["build/eco/top/final/nazca_ppc.v", "build/eco/top/final/nazca_ppc.spef", "build/eco/partition/final/ppc_partition.v", "build/eco/partition/final/ppc_partition.spef"]
 release = true
