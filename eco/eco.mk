@@ -165,15 +165,18 @@ scan-shift-partition-eco:
 	$(MAKE) --no-print-directory scan-shift-partition $(ECO_SCAN)
 
 flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
+	$(MAKE) --no-print-directory $(ECO_AS_BUILT) flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
 	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION_FINAL_NETLIST) FLAT_REPORT_DIR=$(ECO_CHECK_DIR)/flat_timing \
 	  $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(ECO_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    FLAT_PARTITION_SPEF_$(corner)=$(ECO_SIGNOFF_PARTITION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 
 # The same sessions on the flow's own extraction of each level, which the planted faults
 # damage.
+# Both read the final files as they stand: make is told they are up to date, so that no
+# layout stage starts, even where a planted fault has changed the constraints.
+ECO_AS_BUILT = $(foreach file,$(ECO_TOP_FINAL_NETLIST) $(ECO_TOP_SPEF) $(ECO_PARTITION_FINAL_NETLIST) $(ECO_PARTITION_SPEF),-o $(file))
 flat-timing-eco-final:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
+	$(MAKE) --no-print-directory $(ECO_AS_BUILT) flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
 	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION_FINAL_NETLIST) FLAT_REPORT_DIR=$(ECO_CHECK_DIR)/flat_timing_final \
 	  FLAT_TOP_SPEF=$(ECO_TOP_SPEF) FLAT_PARTITION_SPEF=$(ECO_PARTITION_SPEF)
 
