@@ -10,7 +10,7 @@ by its commit alone.
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
-1.2      ``63e0c13``  run record "make signoff from a clean clone", section Release 1.2
+1.2      ``1212a8f``  run record "make signoff from a clean clone", section Release 1.2
 1.1      ``2aee65c``  run record "make signoff from a clean clone", section Release 1.1
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================

@@ -48,12 +48,13 @@ OE     own checks of 1.2 on the ECO databases and the reports of   b0950e2    Re
        ``partition-view-check-eco``
 VE     ``make views`` and ``make -j3 views-check`` from PE and     b0950e2    same
        TE, VIEWS READBACK PASS
-MD     ``make merged-drc``, the kit's full deck with its extra     running    see README
+MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Merged top: the kit's full deck and LVS
        rules on the merged, filled top GDS of 1.2
-ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   running    see README
+ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same (not finished)
        1.2 with the partitions' contents
-RE     ``make signoff`` and ``make views`` in a clean clone        to be run  to be run from a clean clone of the release commit
-LE     ``signoff run --release`` of both levels in that clone      to be run  to be run from a clean clone of the release commit
+RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
+       ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
+LE     ``signoff run --release`` of both levels in that clone      1212a8f    same
 TS     top sign-off of release 1.1, SIGNOFF PASS, 30 checks,       059e54a    Buffers at the top's pins; log excerpt
        ``--record``, on the top layout that 1.2 keeps                         ``runs/signoff_nazca_ppc.txt``
 OC     own checks of release 1.1's build, of which rows cite       25aae47    Buffers at the top's pins, section Own checks
@@ -243,7 +244,10 @@ Partition
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - to be run from a clean clone of the release commit
+     - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
+       check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
+       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top SIGNOFF FAIL at a release on the frozen check and its
+       goals (``tool:`` rows) and 7 of 8 faults, the eighth mended in ``1212a8f``
      - RE, LE
 
 Top
@@ -348,7 +352,8 @@ Top
      - TE, FD
    * - DRC of the merged top with the extra rules
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
-     - running; see README
+     - 39 of 39 decks; 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
+       ``RM_IHPSG13_1P_BLDRV``, 0 others; stands in signoff/pending (MD)
      - MD
    * - LVS
      - clean on the filled GDS
@@ -357,7 +362,8 @@ Top
      - TE
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - running; see README
+     - not finished: the compare was still running after 2 h 15 min, so no result;
+       stands in signoff/pending (ML)
      - ML
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
@@ -449,7 +455,10 @@ Top
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - to be run from a clean clone of the release commit
+     - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
+       check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
+       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top SIGNOFF FAIL at a release on the frozen check and its
+       goals (``tool:`` rows) and 7 of 8 faults, the eighth mended in ``1212a8f``
      - RE, LE
 
 Not run

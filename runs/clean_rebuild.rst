@@ -213,3 +213,84 @@ The release runs (log excerpts ``runs/release_ppc_partition.txt`` and
 Every planted fault of the own checks was caught: the open scan link in the partition,
 and at the top the seven of release 1.0 and the pin buffer moved 300 um into the spine
 (``make check-final``). Release 1.1 is signed off for hand-off from its commit.
+
+Release 1.2, clean clone of 63e0c13, brought to 1212a8f
+-------------------------------------------------------
+
+A clean clone of ``63e0c13`` ran with an empty build folder::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8      115 min 6 s
+    signoff run signoff/ppc_partition_eco.toml --release -j 4 --out build/signoff/release_partition   19 min 43 s
+    signoff run signoff/nazca_ppc_eco.toml --release -j 6 --out build/signoff/release_top
+    make views THREADS=4                       35 s
+    make -j3 views-check THREADS=4             2 min 44 s
+
+Two faults of our own came to light during the run, and the clone was brought forward by
+a fast-forward to take each fix, so the runs above are of more than one commit:
+
+- The 1.2 top GDS was written with timestamps (the option's name was mistyped in
+  scripts/replace_cell.py), so the clone's top GDS differed from the working tree's in
+  the dates of its headers alone. ``b618fdb`` mends it. The clone was brought to that
+  commit and its top GDS written again (``make build/eco/top/final/nazca_ppc.gds``)
+  while its partition sign-off was still running, before the top's sign-off started;
+  no other script changed between the two commits.
+- Two planted faults of the top could not run their command in the fault's copy: it
+  read the sign-off's parasitics, which the copy does not hold (``870bee8`` moved them
+  to the flow's extraction), and then, with the cut period, make started the top's
+  layout again from the constraints (``1212a8f`` tells make to take the final files as
+  they stand). The clone was brought to ``870bee8`` after ``make signoff`` had ended,
+  and to ``1212a8f`` for a third release run of the top.
+
+Inside ``make signoff`` the 1.1 GDS files came out with the released digests (``ECO BASE
+PASS``), and the ECO stage, the partition's GDS (``da5880d9...``), its DEF and the top's
+GDS after the fix (``6347735d...``) came out with the same SHA-256 as in the working
+tree. ``make signoff`` exited 0::
+
+    SIGNOFF PASS ppc_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN nazca_ppc_eco (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, faults
+    CLOCK REPORT PASS                         (insertion 3.750 ns, skew 0.719 ns)
+    SCAN SHIFT PASS: 4 chains of ppc_partition, 1362 shift cycles
+    SCAN SHIFT PASS: 27 chains of nazca_ppc, 1380 shift cycles
+    check_final: partition 0 faults
+    check_final: top 0 faults
+    FLAT TIMING PASS func slow / func fast / shift slow / shift fast
+    PASS  ir_total 0.680% at 1.25 times the workload power, limit 2.0%
+    PARTITION XOR PASS: 0 of 56 layers differ
+    ECO XOR PASS: partition: 14 of 50 layers differ, 0 of them below Metal1 or outside the allowed cells
+    ECO XOR PASS: top: 14 of 56 layers differ, 0 of them below Metal1 or outside the allowed cells
+    ECO TOP FROZEN PASS: the 1.2 top's DEF, netlist and parasitics equal release 1.1's
+    Verdict: EQUIVALENT (exit 0) ... (partition and top synthesis, routed partition)
+    ECO EQUIV OLD PASS: the ECO netlist differs from the 1.1 RTL
+    ECO BENCH OLD PASS: 135 call errors on the 1.1 RTL, BENCH FAIL (135 errors)
+    PARTITION VIEW PASS: no view's slack lies more than 0.025 ns above the netlist's
+
+Both sign-offs' record checks compared 17 figures with the committed rows and passed.
+The top's sign-off is open on its frozen check and goals, the ``tool:`` rows of
+signoff/pending (README, Open items).
+
+The release runs::
+
+    PASS  faults       3 of 3 items passed, 82 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ppc_partition_eco: 32 passed; not applicable: rebuilt, levels
+
+    FAIL  faults       7 of 8 items passed, 87 s      (core_period_cut: the command exited with 2)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL nazca_ppc_eco (not signed off): 30 passed; failed: frozen, goals, faults; not applicable: rebuilt
+
+The partition's three planted faults were caught (the changed base, the used spares and
+the open scan link). At the top a release lets nothing stay open, so the frozen check
+and its goals fail there; of the eight faults, seven were caught and the cut period's
+command failed as described above.
+
+A third release run of the top, on ``1212a8f``, had passed every check up to lvs when
+this record was written; its drc, goals, faults and record had not yet ended.
+
+``make views`` wrote the views with a manifest that names ``870bee8`` with a clean tree,
+from the ECO sign-offs (the top's OPEN), and ``make -j3 views-check`` passed with the
+largest difference at 8.6 ps (``drain_data[118]``, slow setup)::
+
+    VIEWS READBACK PASS
+
+The hand-off LEF, slow Liberty, netlist and functional constraints came out with the
+same SHA-256 as in the working tree, and the GDS as the fixed top GDS.

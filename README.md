@@ -82,15 +82,16 @@ older release's figure, it says so.
 | antennas | zero | zero at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor-eco |
-| kit's full deck on the merged, filled top | no fill or density fault | none; `metal1_pin_Offgrid` 16,384 from the kit's SRAM | runs/top_pin_buffers.rst |
+| kit's full deck with its extra rules on the merged, filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (listed in signoff/pending) | make merged-drc (runs/merged_checks.rst) |
+| LVS of the merged, filled top with the partitions' contents | match | not finished: the 1.2 run was still comparing after 2 h 15 min (listed in signoff/pending) | make merged-lvs (runs/merged_checks.rst) |
 | partition density, every layer | the kit's rules | Activ 35.21% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, the kit's density deck on the GDS of `0121975` (doc/tapeout_checklist.rst) |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches (top); 100% and 96.2% (partition, with the 1.2 branch's both arms) | both sign-offs |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
-| own checks, each caught by a planted fault | every check | 9 of 9 faults caught: partition 1 of 1, top 8 of 8 | `signoff run --release` of the clean clone (runs/clean_rebuild.rst, runs/own_check_faults.rst) |
+| own checks, each caught by a planted fault | every check | partition 3 of 3 (changed base, used spares, open scan link); top 7 of 8 in the second clone run; the cut period's command, mended in `1212a8f`, is run again in a third release run (runs/clean_rebuild.rst) | `signoff run --release` of the clean clone (runs/clean_rebuild.rst) |
 | hand-off views | every view, read back within 25 ps | release 1.2: read back within 8.6 ps at every corner, from the ECO sign-offs | make views, views-check (runs/eco_release_1_2.rst) |
-| `make signoff` from a clean clone | rebuilds and signs off | clone of `2aee65c`: same GDS and views, both levels SIGNOFF PASS, every own check of `make signoff` passes, 83 min 56 s | runs/clean_rebuild.rst |
-| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 31 checks, top 32 checks (`2aee65c`) | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | clone of `63e0c13` (brought to `1212a8f`): 1.1 GDS equal to the released, same 1.2 GDS and views as the working tree, partition SIGNOFF PASS, top SIGNOFF OPEN on the `tool:` rows, every own check passes, 115 min | runs/clean_rebuild.rst |
+| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 32 checks; top SIGNOFF FAIL at a release, which lets nothing stay open: frozen and its goals (the `tool:` rows), and 7 of 8 faults in the second run (see the row above) | runs/clean_rebuild.rst |
 
 ## Open items
 
@@ -133,10 +134,10 @@ Weaknesses found and not yet mended:
   Each has its argument in the mutant records; the partition's link FIFOs at full depth
   could only be reached by a bench of the partition alone, which the project does not
   have.
-- The kit's full deck with its extra rules and the LVS with the partitions' contents on
-  the merged, filled top of release 1.2 (`make merged-drc`, `make merged-lvs`) had not
-  finished when this README was written; until their record is in runs/, neither is a
-  pass.
+- The kit's full deck with its extra rules on the merged, filled top of release 1.2
+  found only the kit SRAM's 16,384 `metal1_pin_Offgrid` markers (above). The LVS of
+  that GDS with the partitions' contents (`make merged-lvs`) had not finished its
+  compare when this README was written, so it is no pass (runs/merged_checks.rst).
 - After the ECO the farthest flop is 145.86 um from an unused spare NAND2, against the
   150 um target; a second ECO near the base-call unit has little reach left.
 - The paths through the ECO's nets are reported on their own in functional mode only;
