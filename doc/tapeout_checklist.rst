@@ -246,8 +246,8 @@ Partition
        ``signoff run --release`` passes
      - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
        check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
-       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top SIGNOFF FAIL at a release on the frozen check and its
-       goals (``tool:`` rows) and 7 of 8 faults, the eighth mended in ``1212a8f``
+       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top 31 checks pass and 8 of 8 faults are caught (``1212a8f``),
+       SIGNOFF FAIL only on the frozen check and its goals (``tool:`` rows)
      - RE, LE
 
 Top
@@ -457,8 +457,8 @@ Top
        ``signoff run --release`` passes
      - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
        check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
-       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top SIGNOFF FAIL at a release on the frozen check and its
-       goals (``tool:`` rows) and 7 of 8 faults, the eighth mended in ``1212a8f``
+       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top 31 checks pass and 8 of 8 faults are caught (``1212a8f``),
+       SIGNOFF FAIL only on the frozen check and its goals (``tool:`` rows)
      - RE, LE
 
 Not run

@@ -283,8 +283,15 @@ the open scan link). At the top a release lets nothing stay open, so the frozen 
 and its goals fail there; of the eight faults, seven were caught and the cut period's
 command failed as described above.
 
-A third release run of the top, on ``1212a8f``, had passed every check up to lvs when
-this record was written; its drc, goals, faults and record had not yet ended.
+A third release run of the top, on ``1212a8f`` (30 min)::
+
+    PASS  drc          3 of 3 items passed, 1710 s
+    PASS  faults       8 of 8 items passed, 78 s
+    SIGNOFF FAIL nazca_ppc_eco (not signed off): 31 passed; failed: frozen, goals; not applicable: rebuilt
+
+Every planted fault of the top was caught, the cut period among them. The run fails only
+on the frozen check and its goals, the ``tool:`` rows, which a release run does not let
+stand open.
 
 ``make views`` wrote the views with a manifest that names ``870bee8`` with a clean tree,
 from the ECO sign-offs (the top's OPEN), and ``make -j3 views-check`` passed with the

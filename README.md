@@ -88,10 +88,10 @@ older release's figure, it says so.
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches (top); 100% and 96.2% (partition, with the 1.2 branch's both arms) | both sign-offs |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; every survivor answered | top sign-off, runs/mutants_tests.rst |
-| own checks, each caught by a planted fault | every check | partition 3 of 3 (changed base, used spares, open scan link); top 7 of 8 in the second clone run; the cut period's command, mended in `1212a8f`, is run again in a third release run (runs/clean_rebuild.rst) | `signoff run --release` of the clean clone (runs/clean_rebuild.rst) |
+| own checks, each caught by a planted fault | every check | partition 3 of 3 (changed base, used spares, open scan link); top 8 of 8 (`1212a8f`: clock legs, scan inputs, spares, pin buffer, cut period, partition clock pin, IR levels) | `signoff run --release` of the clean clone (runs/clean_rebuild.rst) |
 | hand-off views | every view, read back within 25 ps | release 1.2: read back within 8.6 ps at every corner, from the ECO sign-offs | make views, views-check (runs/eco_release_1_2.rst) |
 | `make signoff` from a clean clone | rebuilds and signs off | clone of `63e0c13` (brought to `1212a8f`): 1.1 GDS equal to the released, same 1.2 GDS and views as the working tree, partition SIGNOFF PASS, top SIGNOFF OPEN on the `tool:` rows, every own check passes, 115 min | runs/clean_rebuild.rst |
-| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 32 checks; top SIGNOFF FAIL at a release, which lets nothing stay open: frozen and its goals (the `tool:` rows), and 7 of 8 faults in the second run (see the row above) | runs/clean_rebuild.rst |
+| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 32 checks; top 31 checks pass, 8 of 8 faults caught; SIGNOFF FAIL only on frozen and its goals (the `tool:` rows), since a release lets nothing stay open | runs/clean_rebuild.rst |
 
 ## Open items
 
