@@ -19,6 +19,9 @@ merged_run = $(if $(MERGED_CPUS),taskset -c $(MERGED_CPUS)) /usr/bin/time -v -o 
 .PHONY: merged-drc merged-lvs
 
 # DRC
+# The markers of the kit SRAM's own Metal1 pin, off the grid inside its cells, are counted
+# apart in the summary, but the target still fails while they stand, since the PDK gives
+# no waiver. The extra rules run in a single process and set the run time.
 MERGED_DRC_DIR := $(MERGED_OUT)/drc
 
 merged-drc: scripts/merged_drc_summary.py
@@ -43,33 +46,42 @@ merged-drc: scripts/merged_drc_summary.py
 # LVS
 # The SRAM is a black box on both sides, as in the partition's sign-off: in a copy of the
 # GDS it keeps only its LEF pin shapes and labels, and the netlist gives it its pins alone.
-# The deck's usual simplification would purge such an empty subcircuit together with its
-# pins, so it runs with top-level pins and device combining alone.
+# Fill cells hold no devices and are left out of the netlist. The kit's deck runs with
+# top-level pins and device combining but without its simplification, which would purge
+# the empty black box together with its pins. The deck is started by KLayout itself rather
+# than by the kit's runner, because scripts/merged_lvs_boxes.rb must be loaded ahead of it.
 MERGED_LVS_DIR := $(MERGED_OUT)/lvs
 MERGED_CELL_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 MERGED_SRAM_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/$(MERGED_SRAM).cdl
 MERGED_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MERGED_SRAM).lef
+MERGED_LVS_RUN = $(abspath $(MERGED_LVS_DIR))/run
+MERGED_LVS_SWITCHES = -rd run_mode=deep -rd no_net_names=false -rd spice_comments=false -rd net_only=false \
+  -rd top_lvl_pins=true -rd no_simplify=true -rd no_series_res=false -rd no_parallel_res=false \
+  -rd combine_devices=true -rd purge=false -rd purge_nets=false -rd ignore_top_ports_mismatch=false \
+  -rd topcell=nazca_ppc -rd input=$(abspath $(MERGED_LVS_DIR))/nazca_ppc_boxed.gds \
+  -rd schematic=$(abspath $(MERGED_LVS_DIR))/nazca_ppc.cdl -rd report=$(MERGED_LVS_RUN)/nazca_ppc.lvsdb \
+  -rd log=$(MERGED_LVS_RUN)/nazca_ppc.log -rd target_netlist=$(MERGED_LVS_RUN)/nazca_ppc_extracted.cir
 
-merged-lvs: scripts/merged_lvs_layout.py scripts/merged_lvs_netlist.py scripts/merged_lvs_summary.py
+merged-lvs: scripts/merged_lvs_layout.py scripts/merged_lvs_netlist.py scripts/merged_lvs_boxes.rb \
+  scripts/merged_lvs_summary.py
 	@for file in $(MERGED_GDS) $(MERGED_TOP_NETLIST) $(MERGED_PARTITION_NETLIST); do \
 	  test -s $$file || { echo "MERGED LVS FAIL: no $$file"; exit 1; }; done
 	rm -rf $(MERGED_LVS_DIR)
-	mkdir -p $(MERGED_LVS_DIR)
+	mkdir -p $(MERGED_LVS_RUN)
 	cp $(MERGED_GDS) $(MERGED_LVS_DIR)/nazca_ppc.gds
 	@echo "merged-lvs reads $(MERGED_GDS)"
 	@cd $(MERGED_LVS_DIR) && sha256sum nazca_ppc.gds | tee gds.sha256
-	python3 scripts/merged_lvs_layout.py --input $(MERGED_LVS_DIR)/nazca_ppc.gds --topcell nazca_ppc \
-	  --box $(MERGED_SRAM) $(MERGED_SRAM_LEF) --output $(MERGED_LVS_DIR)/nazca_ppc_boxed.gds
 	python3 scripts/merged_lvs_netlist.py --top nazca_ppc --netlists $(MERGED_TOP_NETLIST) $(MERGED_PARTITION_NETLIST) \
-	  --cell-cdl $(MERGED_CELL_CDL) --black-box-cdl $(MERGED_SRAM_CDL) --output $(MERGED_LVS_DIR)/nazca_ppc.cdl
+	  --cell-cdl $(MERGED_CELL_CDL) --black-box-cdl $(MERGED_SRAM_CDL) --leave-out 'sg13g2_fill_[0-9]+' \
+	  --output $(MERGED_LVS_DIR)/nazca_ppc.cdl || { echo "MERGED LVS FAIL: no netlist"; exit 1; }
+	python3 scripts/merged_lvs_layout.py --input $(MERGED_LVS_DIR)/nazca_ppc.gds --topcell nazca_ppc \
+	  --box $(MERGED_SRAM) $(MERGED_SRAM_LEF) --netlist $(MERGED_LVS_DIR)/nazca_ppc.cdl \
+	  --output $(MERGED_LVS_DIR)/nazca_ppc_boxed.gds || { echo "MERGED LVS FAIL: fill touches drawn shapes, or no layout"; exit 1; }
 	@status=0; \
 	$(call merged_run,$(MERGED_LVS_DIR)/time.log,$(MERGED_LVS_TIMEOUT)) \
-	  python3 $(MERGED_KIT)/lvs/run_lvs.py --layout=$(abspath $(MERGED_LVS_DIR))/nazca_ppc_boxed.gds \
-	  --netlist=$(abspath $(MERGED_LVS_DIR))/nazca_ppc.cdl --topcell=nazca_ppc --run_dir=$(abspath $(MERGED_LVS_DIR))/run \
-	  --run_mode=deep --no_simplify --top_lvl_pins --combine_devices \
-	  > $(MERGED_LVS_DIR)/run_lvs.log 2>&1 || status=$$?; \
-	echo $$status > $(MERGED_LVS_DIR)/run_lvs.status; \
+	  klayout -b -rd black_boxes=$(MERGED_SRAM) -rm scripts/merged_lvs_boxes.rb \
+	  -r $(MERGED_KIT)/lvs/sg13g2.lvs $(MERGED_LVS_SWITCHES) > $(MERGED_LVS_DIR)/klayout.log 2>&1 || status=$$?; \
+	echo $$status > $(MERGED_LVS_DIR)/klayout.status; \
 	grep -E "Elapsed|Maximum resident" $(MERGED_LVS_DIR)/time.log; \
-	python3 scripts/merged_lvs_summary.py --lvsdb $(MERGED_LVS_DIR)/run/nazca_ppc_boxed.lvsdb \
-	  --log $(MERGED_LVS_DIR)/run/nazca_ppc_boxed.log --status $$status --top nazca_ppc --black-box $(MERGED_SRAM) \
-	  --summary $(MERGED_LVS_DIR)/summary.txt
+	python3 scripts/merged_lvs_summary.py --lvsdb $(MERGED_LVS_RUN)/nazca_ppc.lvsdb --log $(MERGED_LVS_RUN)/nazca_ppc.log \
+	  --status $$status --gds $(MERGED_LVS_DIR)/nazca_ppc.gds --top nazca_ppc --black-box $(MERGED_SRAM) --summary $(MERGED_LVS_DIR)/summary.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -130,7 +131,8 @@ def main():
     total = sum(count for count, _ in rules.values())
     others = total - known
 
-    lines = [f"gds {args.gds}", f"decks {len(tables) - len(unfinished)} of {len(tables)} finished, "
+    digest = hashlib.sha256(Path(args.gds).read_bytes()).hexdigest() if Path(args.gds).exists() else "missing"
+    lines = [f"gds {args.gds} sha256 {digest}", f"decks {len(tables) - len(unfinished)} of {len(tables)} finished, "
              f"extra rules included", f"{args.sram} instances {len(boxes)}", "",
              f"{'rule':<32} {'markers':>9} {'in SRAM':>9}"]
     for rule, (count, in_sram) in sorted(rules.items()):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import sys
 from pathlib import Path
 
@@ -36,6 +37,7 @@ def main():
     parser.add_argument("--lvsdb", required=True, type=Path)
     parser.add_argument("--log", required=True, type=Path, help="the rule deck's own log")
     parser.add_argument("--status", required=True, type=int)
+    parser.add_argument("--gds", type=Path, help="the GDS as read, before the SRAM was boxed")
     parser.add_argument("--top", required=True)
     parser.add_argument("--black-box", nargs="*", default=[])
     parser.add_argument("--summary", required=True, type=Path)
@@ -57,14 +59,19 @@ def main():
         problems.append(f"no report {args.lvsdb.name}")
 
     lines = []
+    if args.gds:
+        digest = hashlib.sha256(args.gds.read_bytes()).hexdigest() if args.gds.exists() else "missing"
+        lines += [f"gds {args.gds} sha256 {digest}", ""]
     faults = {}
     if args.lvsdb.exists():
         lvs = db.LayoutVsSchematic()
         lvs.read(str(args.lvsdb))
-        layout, schematic, xref = lvs.netlist(), lvs.reference(), lvs.xref()
+        layout, schematic, xref = lvs.netlist(), lvs.reference, lvs.xref()
         if layout is None or schematic is None or xref is None:
             problems.append(f"{args.lvsdb.name} holds no comparison")
         else:
+            boxes = {name.upper() for name in args.black_box}
+            box_pins = []
             layout_devices, layout_instances = flat_counts(layout)
             schematic_devices, schematic_instances = flat_counts(schematic)
             lines.append(f"{'circuit':<34} {'status':<10} {'nets':>7} {'devices':>8} {'pins':>6} "
@@ -78,21 +85,25 @@ def main():
                 if status not in GOOD or any(counts):
                     faults[name] = counts
                 label = "match" if status in GOOD else str(status).split(".")[-1].lower()
-                if name in args.black_box:
+                if name.upper() in boxes:
                     label += ", box"
+                    box_pins.append(f"black box {name}: {pair.first().pin_count() if pair.first() else 0} pins in "
+                                    f"the layout, {pair.second().pin_count() if pair.second() else 0} in the schematic")
                 lines.append(f"{name:<34} {label:<10} " + " ".join(f"{count:>{width}}" for count, width in
                                                                    zip(counts, (7, 8, 6, 11))))
             lines.append("(counts are of unmatched items)")
             lines.append("")
-            top_layout = layout.circuit_by_name(args.top)
-            top_schematic = schematic.circuit_by_name(args.top)
+            lines += box_pins
+            top_layout = layout.circuit_by_name(args.top) or layout.circuit_by_name(args.top.upper())
+            top_schematic = schematic.circuit_by_name(args.top) or schematic.circuit_by_name(args.top.upper())
             if top_layout is None or top_schematic is None:
                 problems.append(f"{args.top} is missing from the layout or the schematic")
             else:
-                lines.append(f"layout    devices {layout_devices[args.top]:>9}, instances {layout_instances[args.top]:>8}, "
-                             f"circuits {layout.circuit_count()}")
-                lines.append(f"schematic devices {schematic_devices[args.top]:>9}, instances "
-                             f"{schematic_instances[args.top]:>8}, circuits {schematic.circuit_count()}")
+                for side, netlist, circuit, devices, instances in (
+                        ("layout", layout, top_layout, layout_devices, layout_instances),
+                        ("schematic", schematic, top_schematic, schematic_devices, schematic_instances)):
+                    lines.append(f"{side:<9} devices {devices[circuit.name]:>9}, instances {instances[circuit.name]:>8}, "
+                                 f"circuits {sum(1 for _ in netlist.each_circuit())}")
     if matched and faults:
         problems.append("the deck reported a match, but the cross-reference has unmatched items")
     if differ and not faults and not problems:
