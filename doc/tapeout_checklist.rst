@@ -50,7 +50,7 @@ VE     ``make views`` and ``make -j3 views-check`` from PE and     b0950e2    sa
        TE, VIEWS READBACK PASS
 MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Merged top: the kit's full deck and LVS
        rules on the merged, filled top GDS of 1.2
-ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same (not finished)
+ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same
        1.2 with the partitions' contents
 RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
        ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
@@ -362,8 +362,8 @@ Top
      - TE
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - not finished: the compare was still running after 2 h 15 min, so no result;
-       stands in signoff/pending (ML)
+     - netlists match, 1,509,066 devices and 134,301 instances each side, the SRAMs
+       compared at their pins (ML)
      - ML
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25

@@ -32,9 +32,22 @@ in signoff/pending with this figure.
 A rehearsal on release 1.1's GDS (``020ed625...``) gave the same result in 2 h 28 min.
 
 LVS, ``make merged-lvs`` on the top GDS of the 1.2 build after the timestamp fix
-(``6347735d...``), with the top's and the partition's final netlists: not finished: the run on the 1.2 GDS (the same file) started at 23:57 and was still comparing after its layout extraction when the session's last commit was made (2 h 15 min, 3.1 GB); the rehearsal on 1.1's GDS, started at 23:53, had not finished either. Neither is a pass, and the item stands in signoff/pending. The target
-wrote the netlist (123,204 fill and tap instances left out) and the boxed layout, whose
-extraction ended at 00:11; the compare was still running single-threaded.
+(``6347735d...``, the release GDS), with the top's and the partition's final netlists,
+2 h 20 min, 3.3 GB at most::
+
+    merged_lvs_netlist: 59 library cells, black boxes: RM_IHPSG13_1P_256x64_c2_bm_bist, 123204 instances left out
+    INFO : Congratulations! Netlists match.
+    black box RM_IHPSG13_1P_256X64_C2_BM_BIST: 547 pins in the layout, 349 in the schematic
+    layout    devices   1509066, instances   134301, circuits 61
+    schematic devices   1509066, instances   134301, circuits 61
+    MERGED LVS PASS: netlists match, RM_IHPSG13_1P_256x64_c2_bm_bist compared at its pins
+
+Every circuit matched with no unmatched net, device, pin or subcircuit. The 123,204
+instances left out of the netlist are fill cells, which hold no device. The SRAM box
+keeps its LEF pin shapes in the layout, several for some pins, hence more pin shapes
+than the schematic's pins. The run read the make recipe of ``0a3b775`` and the summary
+script as committed in the next commit, whose change lets it read the kit's report. A
+rehearsal on 1.1's GDS was started beside it.
 
 Not done or not checked
 -----------------------

@@ -83,7 +83,7 @@ older release's figure, it says so.
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor-eco |
 | kit's full deck with its extra rules on the merged, filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (listed in signoff/pending) | make merged-drc (runs/merged_checks.rst) |
-| LVS of the merged, filled top with the partitions' contents | match | not finished: the 1.2 run was still comparing after 2 h 15 min (listed in signoff/pending) | make merged-lvs (runs/merged_checks.rst) |
+| LVS of the merged, filled top with the partitions' contents | match | netlists match: 1,509,066 devices and 134,301 instances on each side, SRAMs compared at their pins (GDS `6347735d...`) | make merged-lvs (runs/merged_checks.rst) |
 | partition density, every layer | the kit's rules | Activ 35.21% (35% least), TopMetal2 27.82% (25% least), others with 0.5 points or more | partition sign-off, the kit's density deck on the GDS of `0121975` (doc/tapeout_checklist.rst) |
 | RTL coverage by the bench | 90% lines and branches | 98.9% lines, 97.6% branches (top); 100% and 96.2% (partition, with the 1.2 branch's both arms) | both sign-offs |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; every survivor answered | partition sign-off, runs/mutants_partition.rst |
@@ -136,8 +136,7 @@ Weaknesses found and not yet mended:
   have.
 - The kit's full deck with its extra rules on the merged, filled top of release 1.2
   found only the kit SRAM's 16,384 `metal1_pin_Offgrid` markers (above). The LVS of
-  that GDS with the partitions' contents (`make merged-lvs`) had not finished its
-  compare when this README was written, so it is no pass (runs/merged_checks.rst).
+  that GDS with the partitions' contents (`make merged-lvs`) matched; its SRAMs are boxes.
 - After the ECO the farthest flop is 145.86 um from an unused spare NAND2, against the
   150 um target; a second ECO near the base-call unit has little reach left.
 - The paths through the ECO's nets are reported on their own in functional mode only;
