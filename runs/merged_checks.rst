@@ -46,10 +46,38 @@ Every circuit matched with no unmatched net, device, pin or subcircuit. The 123,
 instances left out of the netlist are fill cells, which hold no device. The SRAM box
 keeps its LEF pin shapes in the layout, several for some pins, hence more pin shapes
 than the schematic's pins. The run read the make recipe of ``0a3b775`` and the summary
-script as committed in the next commit, whose change lets it read the kit's report. A
-rehearsal on 1.1's GDS was started beside it.
+script as committed in the next commit, whose change lets it read the kit's report. The
+rehearsal on 1.1's GDS (``020ed625...``) also matched, in 2 h 21 min and 3.4 GB; 2 h 08
+min of it is the single-threaded joining of the top's nets to the partitions', so the
+3 h time-out leaves about 40 min.
+
+How the LVS differs from a plain run of the kit's deck, and why:
+
+- The kit's deck purges both netlists after its device mapping, whatever its switches
+  say, and so deletes an empty black box with its pins: a swapped SRAM pin would pass
+  unseen. scripts/merged_lvs_boxes.rb, loaded ahead of the deck, does the same purge but
+  keeps the named boxes whole, so the target starts the kit's ``sg13g2.lvs`` itself, in
+  deep mode with the switches that ``run_lvs.py`` passes, with top-level pins and device
+  combining and without the deck's simplification. That runner also returns 0 on a
+  mismatch, so the verdict is read from the log and the report. The kit's files are
+  unchanged.
+- The fill shapes are left out of the LVS copy of the GDS, after a check that no fill
+  shape touches a drawn shape on its layer (0 did; a touching one fails the target).
+  Each fill shape would be a floating net that the purge removes one at a time, and a
+  first partition run was still purging after 50 min.
+- About 645,000 via and fill-cell instances are flattened into their parents, for the
+  same reason; the deck's own alignment step flattens them later anyway.
+- Fill cells, which hold no device, are left out of the schematic netlist; decap,
+  antenna and tie cells stay in.
+
+Seen to fail: the same LVS of the partition alone matched in 7 min, and with ``A_DIN<0>``
+and ``A_DIN<1>`` of one SRAM swapped in the schematic it failed (2 nets and 2
+subcircuits unmatched).
 
 Not done or not checked
 -----------------------
 
-- The SRAM's own layout is not checked by the LVS: it is a box on both sides.
+- The SRAM's own layout is not checked by the LVS: it is a box on both sides, compared
+  at its pins.
+- The LVS relies on a hook of ours loaded ahead of the kit's deck (above); a later kit
+  deck that purges differently needs the hook read again.

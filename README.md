@@ -136,7 +136,10 @@ Weaknesses found and not yet mended:
   have.
 - The kit's full deck with its extra rules on the merged, filled top of release 1.2
   found only the kit SRAM's 16,384 `metal1_pin_Offgrid` markers (above). The LVS of
-  that GDS with the partitions' contents (`make merged-lvs`) matched; its SRAMs are boxes.
+  that GDS with the partitions' contents (`make merged-lvs`) matched; its SRAMs are boxes
+  compared at their pins. It runs the kit's deck behind a hook of ours that keeps the
+  boxes from the deck's purge, with the fill shapes left out after a check that none
+  touches a drawn shape (runs/merged_checks.rst).
 - After the ECO the farthest flop is 145.86 um from an unused spare NAND2, against the
   150 um target; a second ECO near the base-call unit has little reach left.
 - The paths through the ECO's nets are reported on their own in functional mode only;
