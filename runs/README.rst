@@ -81,6 +81,12 @@ b0950e2  signoff_ppc_partition_  partition  sign-off    4       +0.53    0      
 b0950e2  signoff_nazca_ppc_eco   top        sign-off    4       +0.17    0      +0.10 f   0      0        OPEN: 29 pass; frozen refuses equal start
 b0950e2  eco_release_1_2.rst     both       own checks  4       +0.17    0      +0.04 f   n/a    0        flat; skew 0.719 ns; IR sum 0.680%; XOR pass
 b0950e2  eco_release_1_2.rst     top        views       4       +0.17    0      +0.10 f   n/a    n/a      read-back passes, 8.6 ps at most
+b0950e2  merged_checks.rst       top        kit deck    4       n/a      n/a    n/a       n/a    16,384   extra rules: SRAM offgrid only, 0 others
+b0950e2  merged_checks.rst       top        LVS         4       n/a      n/a    n/a       n/a    n/a      merged with partitions: netlists match
+63e0c13  clean_rebuild.rst       both       make        4       +0.17    0      +0.10 f   0      0        clone: 1.1 GDS as released; same 1.2 GDS
+b618fdb  clean_rebuild.rst       partition  release     4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 32 checks, 3 of 3 faults
+870bee8  clean_rebuild.rst       top        release     4       +0.17    0      +0.10 f   0      0        7 of 8 faults: cut period restarts layout
+1212a8f  clean_rebuild.rst       top        release     4       +0.17    0      +0.10 f   0      0        31 pass, 8 of 8 faults; frozen tool rows
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
