@@ -165,7 +165,12 @@ DEF is release 1.1's final DEF, since no top layout stage runs again. Its goals 
 signoff/pending as ``tool:`` rows. ``make eco-top-frozen`` stands in: the 1.2 top's DEF,
 netlist and parasitics equal 1.1's byte for byte, and a DEF with one changed byte made
 it fail (``ECO TOP FROZEN FAIL``); ``make eco-xor`` holds the top GDS to metal changes
-inside the partitions. Every other check of both levels passed; the top's slack, power
+inside the partitions. The frozen check was tried again with signoff 1.6d
+(``signoff run signoff/nazca_ppc_eco.toml --only frozen``) and gave the same refusal.
+A start in the layout tool's own final database of the 1.1 top (``12_final.odb``, a
+different file holding the same layout) was tried in a scratch configuration: the
+command's timer cannot read it (``incompatible database schema revision 0.139 >
+0.129``). The rows stay. Every other check of both levels passed; the top's slack, power
 and IR drop are those of 1.1 (setup +0.166 ns, hold +0.101 ns, 141.7 mW, 0.500%).
 
 Own checks of the build::
