@@ -379,6 +379,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-equiv-old || status=1; \
 	$(MAKE) --no-print-directory eco-bench-old-check || status=1; \
 	$(MAKE) --no-print-directory partition-view-check-eco || status=1; \
+	$(MAKE) --no-print-directory strict-antenna-fault || status=1; \
+	$(MAKE) --no-print-directory strict-antenna || status=1; \
 	exit $$status
 
 include eco/src.mk
@@ -386,6 +388,7 @@ include eco/eco.mk
 include flow/views.mk
 include scripts/partition_view.mk
 include scripts/merged_checks.mk
+include scripts/strict_antenna.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \
