@@ -52,6 +52,10 @@ MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Me
        rules on the merged, filled top GDS of 1.2
 ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same
        1.2 with the partitions' contents
+SA     ``make strict-antenna`` and ``strict-antenna-fault``: the  a7bd96f    Strict antenna check of release 1.2
+       kit's antenna deck made stricter, on both levels' filled
+       GDS of the 1.2 build (digests ``da5880d9...``,
+       ``6347735d...``)
 RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
        ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
 LE     ``signoff run --release`` of both levels in that clone      1212a8f    same
@@ -122,8 +126,9 @@ Partition
      - PE
    * - antenna
      - zero violations
-     - 0 (antenna, 1 of 1 items); 0 nets over the antenna ratio after the ECO's routing
-     - PE, EC
+     - 0 (antenna, 1 of 1 items); 0 nets over the antenna ratio after the ECO's routing;
+       strict deck (each metal counted until a diode joins it): 0 markers in 31 rules
+     - PE, EC, SA
    * - fill and density on the final GDS
      - every density rule of the kit's deck on the filled GDS: 35% global on Activ and
        Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, and the minimums in any
@@ -310,8 +315,9 @@ Top
      - TE
    * - antenna
      - zero violations
-     - 0
-     - TE
+     - 0; strict deck on the merged, filled top GDS with the partitions' contents: 0
+       markers in 31 rules
+     - TE, SA
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
      - TE: drc with the density deck passes. FD, on the merged 1.1 GDS: no fill spacing

@@ -81,6 +81,7 @@ older release's figure, it says so. The pictures are of release 1.1's layouts, w
 | partition views against the netlist | view slack at most 25 ps above | 19.4 ps at most (19.6 ps in 1.1) | make partition-view-check-eco |
 | equivalence, synthesized netlist against the RTL | proved | proved at both levels; the sign-off's `rtl` check left 409 and 64 points to simulation | make equiv-units (runs/equivalence_units.rst) |
 | antennas | zero | zero at both levels | both sign-offs |
+| antennas, each metal counted until a diode joins it (the kit's deck made stricter) | zero | 0 markers in 31 rules at both levels, 1.2 GDS (`da5880d9...`, `6347735d...`) | make strict-antenna, strict-antenna-fault (runs/strict_antenna.rst) |
 | DRC with density, LVS | clean at each level | clean at both levels; the top reads the partitions as black boxes | both sign-offs |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor-eco |
 | kit's full deck with its extra rules on the merged, filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (listed in signoff/pending) | make merged-drc (runs/merged_checks.rst) |
@@ -162,7 +163,7 @@ in doc/releases.rst: release 1.1 is `2aee65c`, release 1.0 `1718dcc`. A release 
   routing, ECO, fill and GDS scripts of both levels, and the partition pin order;
 - the own checks: floorplan and final checks, flat clock report, flat timing, scan
   shift, four-state check, summed IR drop, the partition XOR, the proofs of the
-  synthesized netlists and the partition view check;
+  synthesized netlists, the partition view check and the strict antenna check;
 - the hand-off views' scripts (`make views`, `make views-check`);
 - doc/: specification, interface, integration notes, tapeout checklists, design
   review and the release list; runs/: the run table and records.
@@ -181,9 +182,12 @@ partition against the RTL, the early sign-off of both levels, the top through gl
 placement with its floorplan check, the scan shift through all 27 chains of the placed
 netlists, the four-state check and the bench's smoke case at W = 5 and 6.
 
-`make signoff` rebuilds both levels to GDS and runs both sign-offs and the own checks
-(`make top-clock-report`, `scan-shift`, `check-final`, `flat-timing` on the sign-off's
-parasitics, `ir-total`, `partition-xor`, `equiv-units`, `partition-view-check`);
+`make signoff` rebuilds release 1.1 of both levels to GDS, stops unless both GDS files
+match the released digests, applies the 1.2 ECO, and runs both levels' ECO sign-offs and
+the own checks (`make top-clock-report-eco`, `scan-shift-eco`, `check-final-eco`,
+`flat-timing-eco` on the sign-off's parasitics, `ir-total-eco`, `partition-xor-eco`,
+`eco-xor`, `eco-top-frozen`, `equiv-units-eco`, `eco-equiv-old`, `eco-bench-old-check`,
+`partition-view-check-eco`, `strict-antenna-fault`, `strict-antenna`);
 `SIGNOFF_JOBS` sets the sign-off's jobs apart from the layout's `THREADS`. After it, `make views` writes the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlists, stand-alone SDC per mode, manifest) into
 build/views/ from the signed-off databases, and `make views-check` reads them back.
