@@ -284,7 +284,7 @@ ci-top: top-place check-top-floorplan
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
-ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants strict-antenna-fault
 
 tools-present:
 	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \

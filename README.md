@@ -180,7 +180,8 @@ It runs the reference model's self-test, the sign-off bench and mutants on the R
 partition through global placement with its floorplan check, the proof of the placed
 partition against the RTL, the early sign-off of both levels, the top through global
 placement with its floorplan check, the scan shift through all 27 chains of the placed
-netlists, the four-state check and the bench's smoke case at W = 5 and 6.
+netlists, the four-state check, the bench's smoke case at W = 5 and 6, and the strict
+antenna check on its bad input (`make strict-antenna-fault`).
 
 `make signoff` rebuilds release 1.1 of both levels to GDS, stops unless both GDS files
 match the released digests, applies the 1.2 ECO, and runs both levels' ECO sign-offs and
