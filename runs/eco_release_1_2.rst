@@ -197,6 +197,11 @@ another register with the same clock arrival as the output budget's reference pi
 (``u_part1/u_banks.capture0[92]`` in 1.2, a top drain register in 1.1). The path itself
 did not change, so 1.1's +0.014 ns stays the figure to plan with.
 
+The partition's timing views are written one corner a session (flow/partition/views.tcl,
+one make rule a corner), so the fast view does not take the slow corner's delays. Read
+again in the 1.2 views: the first clock-to-output entry of ``call_data[30]`` is 1.769 ns
+slow, 1.106 ns typical and 0.731 ns fast.
+
 Not done or not checked
 -----------------------
 
