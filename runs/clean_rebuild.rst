@@ -301,3 +301,11 @@ largest difference at 8.6 ps (``drain_data[118]``, slow setup)::
 
 The hand-off LEF, slow Liberty, netlist and functional constraints came out with the
 same SHA-256 as in the working tree, and the GDS as the fixed top GDS.
+
+The strict antenna check (record "Strict antenna check of release 1.2") came after the
+release commit. The same clone, fast-forwarded to ``102e494`` with its build kept, ran
+``make strict-antenna-fault strict-antenna THREADS=8`` on the release GDS files::
+
+    STRICT ANTENNA FAULT PASS: the strict deck marks the gate from Metal2 up, the kit's deck passes it
+    da5880d9...  ppc_partition.gds   6 min 17 s   STRICT ANTENNA PASS: 0 markers in 31 rules
+    6347735d...  nazca_ppc.gds      24 min 27 s   STRICT ANTENNA PASS: 0 markers in 31 rules

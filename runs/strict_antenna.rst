@@ -51,7 +51,9 @@ Run by ``make strict-antenna THREADS=8`` at ``a7bd96f`` on the GDS of the 1.2 bu
     top        nazca_ppc.gds      sha256 6347735d...  31 of 31 rules, 0 markers, 23 min 25 s, 3.2 GB
     STRICT ANTENNA PASS: 0 markers in 31 rules
 
-A first run by hand, with the same deck and 4 threads for the partition, gave the same
+The release clone (``1212a8f``, fast-forwarded to ``102e494`` with its build kept) gave
+the same on the same files: partition 6 min 17 s, top 24 min 27 s (record "make signoff
+from a clean clone", section Release 1.2). A first run by hand, with the same deck and 4 threads for the partition, gave the same
 result (partition 6 min 37 s; top 22 min 52 s at 8 threads, 3.3 GB).
 
 What it does not cover
@@ -62,5 +64,5 @@ What it does not cover
 - A marker of a ratio between 200 and 220 would fail this check, although the sign-off
   command's help (closing) says such a ratio may stand under this stricter reading; none was found,
   so the question did not arise.
-- Both targets run in ``make signoff``; the clean-clone runs of release 1.2 (``1212a8f``)
-  predate them.
+- Both targets run in ``make signoff``; the clean clone's ``make signoff`` of release 1.2
+  (``1212a8f``) predates them, and they were run in that clone afterwards on its build.
