@@ -43,6 +43,12 @@ The top's verdict is therefore SIGNOFF OPEN, and release 1.2 is not signed off f
 hand-off by the sign-off command. The weaknesses that stay listed are in the README
 (Open items).
 
+After the release commit, ``make strict-antenna`` (the kit's antenna deck made stricter,
+each metal counted until a diode joins it) was added to ``make signoff`` and run on the
+release's GDS files, in the working tree and in the release clone: 0 markers at both
+levels (run record "Strict antenna check of release 1.2"). The design files and GDS of
+release 1.2 are unchanged by it.
+
 Release 1.1
 -----------
 
