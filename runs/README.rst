@@ -87,7 +87,9 @@ b0950e2  merged_checks.rst       top        LVS         4       n/a      n/a    
 b618fdb  clean_rebuild.rst       partition  release     4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 32 checks, 3 of 3 faults
 870bee8  clean_rebuild.rst       top        release     4       +0.17    0      +0.10 f   0      0        7 of 8 faults: cut period restarts layout
 1212a8f  clean_rebuild.rst       top        release     4       +0.17    0      +0.10 f   0      0        31 pass, 8 of 8 faults; frozen tool rows
+5ba0c13  eco_release_1_2.rst     top        frozen      n/a     n/a      n/a    n/a       n/a    n/a      signoff 1.6d still refuses equal start; tool rows stay
 a7bd96f  strict_antenna.rst      both       antenna     8       n/a      n/a    n/a       n/a    0        strict deck on 1.2 GDS: 0 markers both levels
+102e494  clean_rebuild.rst       both       antenna     8       n/a      n/a    n/a       n/a    0        release clone: fault caught, 0 markers both levels
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

@@ -36,7 +36,8 @@ build of `b0950e2`: the ECO stage, the sign-off of each level on its ECO configu
 (runs/signoff_ppc_partition_eco.txt, runs/signoff_nazca_ppc_eco.txt) and the own checks
 of that build (record "Release 1.2: metal-only ECO of the partition"). The top's layout
 and its own figures are release 1.1's (sign-off of `059e54a`). Where a row gives an
-older release's figure, it says so. The pictures are of release 1.1's layouts, which
+older release's figure, it says so. The strict antenna figures come from the run of
+`a7bd96f` on the same GDS files (runs/strict_antenna.rst), repeated in the release clone. The pictures are of release 1.1's layouts, which
 1.2 changes only in 27 wires inside each partition.
 
 | target | limit | measured | run |
