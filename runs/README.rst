@@ -62,7 +62,7 @@ ef3deb7  clean_rebuild.rst       both       make        4       n/a      n/a    
 1718dcc  clean_rebuild.rst       both       release     4       +0.36    0      +0.06 f   0      0        --release: 31 and 32 checks pass, 8 faults caught; release 1.0
 0121975  partition_fill_top.rst  both       kit deck    4       n/a      n/a    n/a       n/a    0        offgrid 1,024 a SRAM; 0 with the kit cell cleared
 0121975  tapeout_checklist       partition  density     4       n/a      n/a    n/a       n/a    n/a      kit density deck: Activ 35.21%, all layers met
-53d73d5  equivalence_units.rst   both       equivalence 4       n/a      n/a    n/a       n/a    n/a      synthesized netlists proved at both levels
+53d73d5  equivalence_units.rst   both       equiv       4       n/a      n/a    n/a       n/a    n/a      synthesized netlists proved at both levels
 8430ad7  partition_view.rst      partition  views       4       n/a      n/a    n/a       n/a    n/a      views of corner parasitics: 0 of 438 ports over
 af322d1  top_pin_buffers.rst     top        final       4       -0.07    n/m    +0.06 f   0      0        first pin buffers: RCX shorts, 70 um stubs
 af322d1  top_pin_buffers.rst     top        final       4       +0.46    0      +0.10 f   0      0        857,745; pin buffers within 21 um, ECO
@@ -76,8 +76,8 @@ af322d1  top_pin_buffers.rst     top        final       4       +0.46    0      
 b0950e2  eco_release_1_2.rst     partition  ECO         4       +0.63    0      +0.07 f   0      0        9 spares, 24 nets rewired; reach 145.86 um
 b0950e2  eco_release_1_2.rst     partition  sign-off    4       +0.53    0      +0.07 f   0      0        fail goals: formula named as a figure
 b0950e2  eco_release_1_2.rst     top        sign-off    4       +0.17    0      +0.10 f   0      0        beside the partition's: errors; frozen
-b0950e2  signoff_ppc_partition_  partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, [frozen], --record
-         eco
+b0950e2  signoff_ppc_partition   partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, [frozen], --record
+         _eco.txt
 b0950e2  signoff_nazca_ppc_eco   top        sign-off    4       +0.17    0      +0.10 f   0      0        OPEN: 29 pass; frozen refuses equal start
 b0950e2  eco_release_1_2.rst     both       own checks  4       +0.17    0      +0.04 f   n/a    0        flat; skew 0.719 ns; IR sum 0.680%; XOR pass
 b0950e2  eco_release_1_2.rst     top        views       4       +0.17    0      +0.10 f   n/a    n/a      read-back passes, 8.6 ps at most
