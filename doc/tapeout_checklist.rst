@@ -52,10 +52,10 @@ MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Me
        rules on the merged, filled top GDS of 1.2
 ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same
        1.2 with the partitions' contents
-SA     ``make strict-antenna`` and ``strict-antenna-fault``:      a7bd96f    Strict antenna check of release 1.2
-       the kit's antenna deck made stricter, on both levels'
-       filled GDS of the 1.2 build (digests ``da5880d9...``,
-       ``6347735d...``)
+SA     ``make strict-antenna`` and                                 a7bd96f    Strict antenna check of release 1.2
+       ``strict-antenna-fault``: the kit's antenna deck made
+       stricter, on both levels' filled GDS of the 1.2 build
+       (digests ``da5880d9...``, ``6347735d...``)
 RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
        ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
 LE     ``signoff run --release`` of both levels in that clone      1212a8f    same
