@@ -1,6 +1,7 @@
 // Call merge: credits per partition and strict round-robin in slot order.
 module ppc_top_call #(
-    parameter DEPTH = 8   // results in flight per partition
+    parameter CREDITS = 5,   // results in flight per partition
+    parameter DEPTH   = 5    // results a receive FIFO holds
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,14 +22,14 @@ module ppc_top_call #(
     output reg  [31:0]  call_data
 );
 
-    localparam [3:0] FULL = DEPTH;
+    localparam [2:0] FULL = CREDITS;
 
     wire [131:0] head;
     wire [3:0]   forward;       // FIFO head sent to the merge stage
     wire [3:0]   stage_valid;
     wire [131:0] stage_data;
     wire [3:0]   released;      // stage emptied a cycle ago
-    reg  [15:0]  credit;
+    reg  [11:0]  credit;
     reg  [1:0]   turn;
     reg          merge_valid;
     reg  [31:0]  merge_data;
@@ -47,7 +48,7 @@ module ppc_top_call #(
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_fifo
-            wire [3:0] count;
+            wire [2:0] count;
             wire       issue = slot_valid & (slot_part == part);
             reg        stage_free;
 
@@ -55,7 +56,7 @@ module ppc_top_call #(
                 .WIDTH        (33),
                 .DEPTH        (DEPTH),
                 .POINTER_BITS (3),
-                .COUNT_BITS   (4)
+                .COUNT_BITS   (3)
             ) u_fifo (
                 .clk       (clk),
                 .rst_n     (rst_n),
@@ -79,16 +80,16 @@ module ppc_top_call #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    credit[4*part +: 4] <= FULL;
+                    credit[3*part +: 3] <= FULL;
                 end else if (issue & ~forward[part]) begin
-                    credit[4*part +: 4] <= credit[4*part +: 4] - 4'd1;
+                    credit[3*part +: 3] <= credit[3*part +: 3] - 3'd1;
                 end else if (forward[part] & ~issue) begin
-                    credit[4*part +: 4] <= credit[4*part +: 4] + 4'd1;
+                    credit[3*part +: 3] <= credit[3*part +: 3] + 3'd1;
                 end
             end
 
-            assign forward[part]   = (count != 4'd0) & stage_free;
-            assign credit_ok[part] = (credit[4*part +: 4] != 4'd0);
+            assign forward[part]   = (count != 3'd0) & stage_free;
+            assign credit_ok[part] = (credit[3*part +: 3] != 3'd0);
         end
     endgenerate
 

@@ -1,5 +1,8 @@
 // Drain merge: four receive FIFOs joined in index order.
-module ppc_top_drain (
+module ppc_top_drain #(
+    parameter DEPTH       = 3,   // records a receive FIFO holds
+    parameter READY_BELOW = 2    // room while the FIFO holds fewer records
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -46,8 +49,8 @@ module ppc_top_drain (
 
             ppc_top_fifo #(
                 .WIDTH        (128),
-                .DEPTH        (6),
-                .POINTER_BITS (3),
+                .DEPTH        (DEPTH),
+                .POINTER_BITS (2),
                 .COUNT_BITS   (3)
             ) u_fifo (
                 .clk       (clk),
@@ -71,7 +74,7 @@ module ppc_top_drain (
             end
 
             assign forward[part] = (count != 3'd0) & stage_free;
-            assign room[part]    = (count < 3'd2);
+            assign room[part]    = (count < READY_BELOW);
         end
     endgenerate
 

@@ -28,7 +28,8 @@ module ppc_top_estimator (
     // first, so that a chemistry-cycle boundary keeps its order.
     reg        tracked_parity;
     reg        sample_valid;
-    reg [36:0] sample;
+    reg [24:0] sample_high;     // parity, y and x_lead
+    reg [7:0]  sample_lag;      // a[1] of x_lag
 
     wire [3:0] parity = {receive_data[147], receive_data[110], receive_data[73], receive_data[36]};
     wire [3:0] older  = receive_valid & ~(parity ^ {4{tracked_parity}});
@@ -52,13 +53,27 @@ module ppc_top_estimator (
         end
     end
 
+    // x_lag is a[1] << 3 with a[1] an unsigned 8-bit intensity, so only those eight bits
+    // are held and the products keep no logic for the constant bits.
     always @(posedge clk) begin
-        sample <= merged;
+        sample_high <= merged[36:12];
+        sample_lag  <= merged[10:3];
     end
 
+    wire [36:0] sample = {sample_high, 1'b0, sample_lag, 3'd0};
     wire [11:0] x_lag  = sample[11:0];
     wire [11:0] x_lead = sample[23:12];
     wire [11:0] y      = sample[35:24];
+
+    // FORMAT CHECK
+    // Simulation only: a partition's x_lag with a set bit outside a[1] would be lost here.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (rst_n && (|receive_valid) && (merged[11] || merged[2:0] != 3'd0)) begin
+            $error("%m: x_lag %h is not an 8-bit intensity shifted by three", merged[11:0]);
+        end
+    end
+`endif
 
     // PRODUCTS
     wire [23:0] product_ll;

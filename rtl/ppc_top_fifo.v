@@ -19,6 +19,7 @@ module ppc_top_fifo #(
     localparam integer            SLOTS      = 1 << POINTER_BITS;
     localparam [POINTER_BITS-1:0] LAST       = LAST_ENTRY[POINTER_BITS-1:0];
     localparam [COUNT_BITS-1:0]   ONE        = 1;
+    localparam [COUNT_BITS-1:0]   FULL       = DEPTH;
 
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
@@ -75,5 +76,15 @@ module ppc_top_fifo #(
     endgenerate
 
     assign head = stored[WIDTH*read_pointer +: WIDTH];
+
+    // OVERFLOW CHECK
+    // Simulation only: a push into a full FIFO would overwrite its oldest entry.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (rst_n && push && !pop && count == FULL) begin
+            $error("%m: push into a full FIFO of %0d entries", DEPTH);
+        end
+    end
+`endif
 
 endmodule

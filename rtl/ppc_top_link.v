@@ -138,4 +138,14 @@ module ppc_top_link (
         est_data <= part_est_data;
     end
 
+    // OVERFLOW CHECK
+    // Simulation only: a sample that arrives while the held one waits would replace it.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (rst_n && part_est_valid && est_valid && !est_taken) begin
+            $error("%m: sample arrives while the held sample waits");
+        end
+    end
+`endif
+
 endmodule
