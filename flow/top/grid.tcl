@@ -33,14 +33,28 @@ set spine_pitch [on_grid [expr {$trunk_spacing / round($trunk_spacing / $::spine
 set spine_offset [on_grid [expr {[lindex $trunk_centres 0] + $spine_pitch / 2 - ($spine_gap + $spine_width) / 2}]]
 
 # TOPMETAL2 STRAPS
-# The straps span the die at an even pitch whose first and last pairs lie at the south
-# and north edges, where the chip grid taps them.
+# Each partition keeps its TopMetal2 fill out of rows at its own pair pitch from its
+# outer edge. The south row's pairs are therefore laid from the south die edge upwards
+# and the north row's from the north edge downwards, both at that pitch, and the two
+# series meet in the spine. As many pairs go in as leave the closing gap between the last
+# two at least the wide-metal spacing, and the south series takes the larger half.
+source flow/common/fill_plan.tcl
 set strap_width $::strap_width
 set strap_gap $::strap_gap
-set strap_edge $::strap_edge
+set strap_edge $::tm2_pair_offset
+set strap_pitch $::tm2_pair_pitch
 set strap_pair [expr {2 * $strap_width + $strap_gap}]
-set strap_count [expr {int(($die_height - 2 * $strap_edge - $strap_pair) / $::strap_pitch) + 1}]
-set strap_pitch [expr {floor(($die_height - 2 * $strap_edge - $strap_pair) / ($strap_count - 1) * 100) / 100.0}]
+if {abs($strap_pair - $::tm2_pair_height) > 0.001} {
+    error "grid: a pair of [format %.2f $strap_pair] um does not fit the partitions' $::tm2_pair_height um rows"
+}
+set strap_span [expr {$die_height - 2 * $strap_edge - $strap_pair}]
+set strap_count [expr {int(floor(($strap_span - $strap_pair - $strap_gap) / $strap_pitch)) + 2}]
+set south_count [expr {($strap_count + 1) / 2}]
+set north_count [expr {$strap_count - $south_count}]
+set north_low [on_grid [expr {$die_height - $strap_edge - $strap_pair - ($north_count - 1) * $strap_pitch}]]
+set closing_pitch [on_grid [expr {$north_low - $strap_edge - ($south_count - 1) * $strap_pitch}]]
+puts [format "grid: %d TopMetal2 pairs, %d from the south edge and %d from the north at %.2f um, closing gap %.2f um" \
+    $strap_count $south_count $north_count $strap_pitch $closing_pitch]
 
 # CORE GRID
 # The rails reach TopMetal1 through via stacks. Metal5 has no supply straps here: it runs
@@ -53,7 +67,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $trunk_width -spacing $trunk_ga
 add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing $spine_gap \
     -pitch $spine_pitch -offset $spine_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_gap \
-    -pitch $strap_pitch -offset [expr {$strap_edge + $strap_width / 2}]
+    -pitch $strap_pitch -offset [expr {$strap_edge + $strap_width / 2}] -number_of_straps $south_count
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_gap \
+    -pitch $strap_pitch -offset [expr {$north_low + $strap_width / 2}] -number_of_straps $north_count
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -160,10 +176,8 @@ foreach index {0 1 2 3} place {"south channel" "north channel" "west margin" "ea
 }
 
 # PARTITION CORRIDORS
-# Each partition keeps its TopMetal2 fill out of rows planned for the top's pairs, so
-# every TopMetal2 strap that crosses a partition must lie inside one of those rows, in
-# the partition's own coordinates.
-source flow/common/fill_plan.tcl
+# Every TopMetal2 strap that crosses a partition must lie inside one of the rows that the
+# partition keeps free of fill, in the partition's own coordinates.
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set outside {}
 foreach name {u_part0 u_part1 u_part2 u_part3} {
@@ -256,7 +270,7 @@ foreach net_name {VDD VSS} rail {0 1} other {VSS VDD} {
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set south [expr {$strap_edge + $rail * ($strap_width + $strap_gap)}]
-    set north [expr {$strap_edge + ($strap_count - 1) * $strap_pitch + $rail * ($strap_width + $strap_gap)}]
+    set north [expr {$die_height - $strap_edge - $strap_pair + $rail * ($strap_width + $strap_gap)}]
     foreach y_low [list $south $north] edge {south north} {
         set inner [expr {($edge eq "south") == ($rail == 1)}]
         foreach trunk $trunks {

@@ -68,8 +68,6 @@ set ::spine_strap_gap 4.0
 set ::spine_strap_pitch 100.0       ;# about; made to fit the trunk spacing
 set ::strap_width 9.0
 set ::strap_gap 5.0                 ;# the wide-metal spacing; a 23 um pair leaves the partitions room for fill
-set ::strap_pitch 50.0              ;# about; made to fit the die height
-set ::strap_edge 2.15               ;# the same at the north edge, so the pairs are symmetric
 set ::tap_length 20.0
 set ::tap_clearance 5.0             ;# um from a tap's finger to the cut strap of the other rail
 
