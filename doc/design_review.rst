@@ -8,7 +8,9 @@ SR-1 to SR-5; the specification settles each. A third review, of the changes mad
 close the block for hand-off (more top scan chains, the partitions' fill kept clear of
 the top, the TopMetal2 pairs, the spine's rows at the channel and the spare lattice),
 found CR-1 to CR-7. The cases that the metal-only ECO of release 1.2 raises
-(specification, Release 1.2) are ER-1 to ER-4. Every row names the bench run
+(specification, Release 1.2) are ER-1 to ER-4. A review of release 1.3, in which the
+top's stores are sized from their worst case and the top is laid out again on a smaller
+spine and die, found AR-1 to AR-6. Every row names the bench run
 or flow run that covers it. Bench runs are named by their ``+case`` argument.
 
 First review
@@ -147,4 +149,49 @@ ER-4  The merged top's DRC deck and LVS read the   serious  make merged-drc and 
       GDS of release 1.1 instead of that of 1.2.            build/eco/top/final/nazca_ppc.gds by default    runs
                                                             and print the SHA-256 of the GDS that they
                                                             read.
+===== ============================================ ======== =============================================== =========================
+
+Release 1.3 top area recovery
+-----------------------------
+
+===== ============================================ ======== =============================================== =========================
+case  failing case                                 severity fix                                             covered by
+===== ============================================ ======== =============================================== =========================
+AR-1  The top's TopMetal2 pairs, at one even pitch serious  Each partition row's pairs are laid from that   the grid stage's fill-row
+      from the south to the north edge, meet the            row's outer die edge at the partition's pitch,  check, and the sign-off's
+      partition's fill rows (2.15 + 51.06k um)              with one closing gap in the spine. The          DRC (fill spacing,
+      only at a 400.68 um spine. At a 347.76 um             partition's fill plan is unchanged, and the IR  density) and IR drop on
+      spine pair 13 over u_part0 lies 0.78 um low,          sources follow the die height.                  the 1.3 top
+      and a strap forced through lies 2.27 um from
+      the fill against 3.0 um (TM2Fil.c). The IR
+      sources lie outside the smaller die.
+AR-2  The merge stage holds no copy of a FIFO      minor    The stage stays and counts as the last entry of the depth derivation in
+      word, since forwarding pops the FIFO and              each queue's occupancy bound.                   the specification, and
+      loads the stage in the same cycle. Without                                                            the top's setup at
+      it the merge select and the credit paths                                                              sign-off
+      cross the spine twice in a cycle (-1.19 ns
+      and -1.69 ns at the first top placement).
+AR-3  With new top RTL the rebuilt top GDS no      minor    The base check keeps the partition's 1.1 digest make signoff from a clean
+      longer matches the 1.1 digest, so the base            only. The top's digest and the top half of the  clone of the 1.3 commit,
+      check stops the partition ECO. A top flow             ECO XOR go with the 1.2 top configuration.      with the partition digest
+      that reads the ECO partition's views would                                                            seen to fail once on a
+      also loop through it.                                                                                 changed byte
+AR-4  With about 1,900 fewer flops the ten top     minor    The scan table and the shift cycles a pattern   the scan shift simulation
+      chains of 867 or 868 flops shrink to about            are derived again from the new flop count. The  through every chain of
+      675, so a pattern takes 850 shift cycles              scan ports stay 27.                             the 1.3 top, and the
+      (the partition chains), not the 868 that the                                                          interface's scan table
+      interface specification states.
+AR-5  After a call-sink stall of S cycles, S       minor    Intake must not wait for credits at full rate   the workload run's
+      results stay queued while intake runs at              while call_ready has stayed high since intake   throughput at the derived
+      full rate, because the merge takes one                last paused. Throughput is judged on the        depth (1,000 clusters per
+      result a cycle. Intake then waits for                 workload run with every sink ready.             kcycle), and its failure
+      credits whatever their number.                                                                        at one less (make
+                                                                                                            store-depths)
+AR-6  The partitions' wheels leave reset together, minor    The depth derivations start from four arrivals  the overflow checks of
+      so four slots issued in consecutive cycles            in one cycle, and the Links section is          the receive FIFOs and
+      are read in one cycle and their results               corrected. The link's sample hold stays.        sample holds on every
+      reach the top four at once every four                                                                 bench run
+      cycles. The specification's Links section
+      said that samples reach the estimator at
+      most one a cycle.
 ===== ============================================ ======== =============================================== =========================

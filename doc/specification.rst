@@ -217,6 +217,11 @@ product is at most 2^22 in magnitude, so no sum can exceed 2^38. An overflow fla
 per accumulator, registered after the loop, records a signed overflow all the
 same.
 
+A sample's ``x_lag`` is ``a[1] << 3`` with ``a[1]`` an unsigned 8-bit intensity
+(Datapath of one slot), so the estimator holds only ``a[1]``, and its products have no
+logic for the constant bits. A simulation-only check reports a sample whose ``x_lag``
+has a set bit outside ``a[1]``.
+
 The sums of a chemistry cycle are copied to a second set and cleared when the
 first sample of the next cycle arrives, or 32 cycles after that cycle's first
 slot is issued if no sample of it has arrived by then. The accumulation goes on
@@ -282,18 +287,73 @@ nothing else.
 Links between the top and a partition
 -------------------------------------
 
-Every link is registered at both ends. ``in``, ``load``, ``drain`` carry
-valid/ready. The receiver holds a skid FIFO of 6 entries and registers its
-ready, which is high while the FIFO holds fewer than 2 entries, so the four
-entries left cover the round trip of ready and data through the registers at
-both ends. ``call`` and ``est`` have no ready: the partition produces exactly one
-call result per slot (with an emit flag) and the top issues a slot to a partition
-only while its receive FIFO for that partition has room for every result in
-flight. ``coef`` and ``bank`` are valid-only commands.
+Every link is registered at both ends. ``in``, ``load`` and ``drain`` carry
+valid/ready, and the receiver holds a skid FIFO behind its pin register and
+registers its ready. ``call`` and ``est`` have no ready: the partition produces
+exactly one call result per slot (with an emit flag), and the top issues a slot to
+a partition only while it holds a call credit for that partition. ``coef`` and
+``bank`` are valid-only commands.
 
-The top merges the call results round-robin in slot order and sends emitted
-calls to the call port. Samples reach the estimator in slot order, at most one
-per cycle, because all partitions have the same pipeline length.
+The wheels of all four partitions leave reset together and run in the same phase, so
+the slots issued to the four partitions in consecutive cycles are read in one cycle.
+Call results, samples and drain records therefore reach the top together, four in one
+cycle every four cycles. The merges spread each wave over four cycles. The call and
+drain merges take one merge stage a cycle in index order, and the estimator takes one
+held sample a cycle, those of the chemistry cycle being summed first. The call merge
+takes the results round-robin in slot order and sends the emitted calls to the call
+port.
+
+The stores are sized for their worst case, as derived below:
+
+=============================  =========  ================================================
+store                          level      size
+=============================  =========  ================================================
+``in`` and ``load`` FIFOs      partition  6 entries, ready while fewer than 2
+``drain`` receive FIFO         top        3 records, ready while fewer than 2
+                                          (``READY_BELOW``), and the merge stage
+call credits                   top        5 a partition (``CREDITS``)
+call receive FIFO              top        5 results, and the merge stage
+sample hold                    top        1 sample a partition, in the link
+=============================  =========  ================================================
+
+In the partition's FIFOs the four entries above the ready threshold cover the round
+trip of ready and data through the registers at both ends. Every receive FIFO of the
+top has a simulation-only check that reports a push into a full FIFO, and every link
+one that reports a sample arriving while the held one waits, so every bench run checks
+these sizes. ``make store-depths`` shows that each size is needed: with the store one
+smaller, a named bench run fails.
+
+Drain FIFO. The FIFO's count is a register. Its room (fewer than ``READY_BELOW``
+records) passes the top's link register and the partition's ready register, and the
+partition's drain sender decides a send in cycle d from the ready it registered. The
+record is pushed into the FIFO in d + 2, after the partition's output register and the
+top's link register. Room therefore drops in cycle X only after a push in X - 1,
+decided in X - 3, and the pushes of X to X + 3 come from decisions that still saw
+room. Drain reads are issued once a wheel turn and land three cycles later, and a held
+record leaves as soon as ready is seen, so sends are at least three cycles apart. Of
+the decisions in X - 2 to X + 1 only one can be a send, and the FIFO holds at most
+``READY_BELOW`` + 1 records. At full rate each FIFO gets one record a wheel turn, and
+the merge stage takes the next head three cycles after the merge took the stage (the
+stage frees itself through a register), so a FIFO holds one record at most. At
+``READY_BELOW`` = 1 the room would drop at every wheel turn and the drain would fall
+below one record a cycle. ``READY_BELOW`` is therefore 2 and the FIFO holds 3 records.
+
+Merge stage. The stage is the last entry of each partition's drain and call queue.
+Forwarding pops the FIFO and loads the stage in the same cycle, so the stage holds no
+copy of a FIFO word. It is kept because without it the merge select and the credits
+cross the spine twice in one cycle.
+
+Call credits and FIFO. A slot issue spends a credit, and the credit returns when the
+result leaves the FIFO for its merge stage. At full rate with every sink ready, that
+is 16 to 19 cycles after the issue: 15 to 18 cycles to the push (0 to 3 of them waiting
+for the bank's read slot) and one in the FIFO. Issues to one partition are four cycles
+apart, so at an issue the results of the four issues before it can still be out, and
+the credits are floor(19 / 4) + 1 = 5. Every result in the FIFO or on its way holds a
+credit, so the FIFO holds at most 5, which it reaches after a long call-sink stall.
+
+Sample hold. The four samples of a wave are taken in four cycles, so the last one waits
+three cycles and leaves before the next wave arrives. One held sample a link is enough,
+and it stays.
 
 Latency
 -------
@@ -344,6 +404,12 @@ With the DMA and call sink always ready the block takes one cluster per core
 cycle, whatever W, across batch and chemistry-cycle boundaries. A closing pass,
 a flush, a gap and a late record cost intake cycles.
 
+The call credits keep this rate while ``call_ready`` has stayed high since intake last
+paused. A call-sink stall of S cycles leaves S results queued, and the merge takes one
+a cycle, the rate at which they arrive, so intake then waits for credits until it
+pauses, whatever the number of credits. The rate is measured on the workload run with
+the DMA and call sink always ready.
+
 Clocks and resets
 -----------------
 
@@ -369,6 +435,39 @@ W = 6 (the four SRAMs counted). W is therefore 4. The top's own logic came to ab
 22,000 to 23,600 cells against a planned 12,000, because the receive FIFOs, links and
 estimator that this specification requires hold about 8,150 flops. The planned top size
 is corrected to 24,000 cells, the locked ceiling.
+
+In release 1.3 the top's stores are sized from their worst case (Links between the top
+and a partition), and the estimator holds only ``a[1]`` of ``x_lag`` (Estimator). The
+top's synthesis then gives 19,963 standard cells, 6,835 flops and 456,836 um2, against
+23,498 cells, 8,803 flops and 573,427 um2 in release 1.2. Its report counts the four
+partitions as cells as well (19,967 and 23,502). The planned size of 24,000 cells
+stays. By unit, from a synthesis that keeps every module and still optimizes across
+their borders (``make top-breakdown``, which gives 37 and 32 cells more than the flat
+one):
+
+===================================  ==========================  =========  =========  =========  =========
+instance                             unit                        cells 1.2  cells 1.3  flops 1.2  flops 1.3
+===================================  ==========================  =========  =========  =========  =========
+``u_drain``                          drain merge                     7,206      4,793      3,792      2,248
+``u_estimator``                      estimator sums                  4,300      3,814        593        589
+``u_solver``                         rate solve and row advance      3,398      3,437        373        373
+``u_call``                           call merge and credits          2,664      1,989      1,324        920
+``u_link0`` to ``u_link3``           spine link registers            1,733      1,719      1,712      1,696
+``u_coef``                           coefficient masters               860        852        223        223
+``u_load``                           history load sequencer            766        760        300        300
+``u_intake``                         intake and slot issue             609        607        180        180
+``u_regs``                           core-domain registers             534        578        141        141
+``u_bridge_core``, ``u_bridge_reg``  register-port bridge              754        752        161        161
+``u_core_reset``, ``u_reg_reset``    reset synchronizers                 4          4          4          4
+top level                            glue logic                        702        695          0          0
+total                                                               23,530     20,000      8,803      6,835
+===================================  ==========================  =========  =========  =========  =========
+
+The drain FIFOs went from 6 to 3 records of 128 bits, and the call FIFOs from 8 to 5
+results of 33 bits with 5 credits in place of 8. That removes 1,536 and 396 storage
+flops with their entry clock gates and read multiplexers. The estimator's products lost
+486 cells of logic for the constant bits of ``x_lag``, and each link drops the four
+sample bits that are always zero.
 
 Floorplan
 ---------

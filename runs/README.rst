@@ -90,6 +90,10 @@ b618fdb  clean_rebuild.rst       partition  release     4       +0.53    0      
 5ba0c13  eco_release_1_2.rst     top        frozen      n/a     n/a      n/a    n/a       n/a    n/a      signoff 1.6d still refuses equal start; tool rows stay
 a7bd96f  strict_antenna.rst      both       antenna     8       n/a      n/a    n/a       n/a    0        strict deck on 1.2 GDS: 0 markers both levels
 102e494  clean_rebuild.rst       both       antenna     8       n/a      n/a    n/a       n/a    0        release clone: fault caught, 0 markers both levels
+328091e  top_area_recovery.rst   top        synthesis   4       n/m      n/m    n/m       n/r    n/r      573,427; 23,498 cells, 8,803 flops (release 1.2)
+00a36d0  top_area_recovery.rst   top        synthesis   4       n/m      n/m    n/m       n/r    n/r      456,836; 19,963 cells, 6,835 flops
+00a36d0  top_area_recovery.rst   top        breakdown   4       n/a      n/a    n/a       n/a    n/a      by unit: drain 4,793 cells (7,206), call 1,989 (2,664)
+00a36d0  top_area_recovery.rst   block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      13 of 13 pass; every store one smaller fails its run
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
