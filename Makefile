@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco_tools.mk
 
 THREADS ?= 4
 W ?= 4
@@ -293,13 +294,14 @@ tools-present:
 model-test:
 	python3 tests/test_model.py
 
-# The bench, its mutants and the lock through the sign-off command, on the RTL.
+# The bench, its mutants and the lock through the sign-off command, on the RTL. The top's
+# design takes the partition's patched copy, so that copy is made first.
 ci-bench:
+	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF) run signoff/nazca_ppc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/ppc_partition.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_partition
-	$(MAKE) --no-print-directory eco-src eco-model-test eco-bench-old-check
+	$(MAKE) --no-print-directory eco-model-test eco-bench-old-check
 	$(SIGNOFF) run signoff/ppc_partition_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_partition_eco
-	$(SIGNOFF) run signoff/nazca_ppc_eco.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco
 
 # OWN SIMULATIONS
 # The four-state check that no control output is unknown after reset, and the bench's
@@ -350,45 +352,55 @@ include scripts/check_final.mk
 include scripts/equiv_units.mk
 
 # SIGN-OFF
-# Release 1.1 from the sources to its filled GDS, its digests against the released ones,
-# the metal-only ECO of release 1.2 on its final databases, the sign-off of each level of
-# 1.2, and the project's own checks of what the sign-off does not measure, among them the
-# proofs of the netlists against the patched RTL. The ECO steps stop the target; after
+# The 1.1 partition from its sources to its filled GDS, its digest against the released
+# one, the metal-only ECO of release 1.2 on its final database, the top of release 1.3
+# laid out on the ECO partition's views, the sign-off of each level, and the project's own
+# checks of what the sign-off does not measure. The build steps stop the target; after
 # them every step runs, and the target fails at the end if any of them failed. Flat
 # timing reads the parasitics that each level's sign-off extracts at each corner.
 # The sign-off's own jobs; the layout's thread count stays THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_TOP_OUT := $(BUILD)/signoff/nazca_ppc
+SIGNOFF_PARTITION_OUT := $(BUILD)/signoff/ppc_partition_eco
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
+# Each step is a line of its own and notes its own failure, so that make -n prints the
+# sign-off runs rather than starting them. The folder of that note is made even under -n,
+# where the recursive lines still run.
 signoff:
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory eco-src eco-partition-gds eco-views eco-synth
 	$(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory eco-src eco-gds eco-top eco-synth
-	status=0; \
-	$(SIGNOFF) run signoff/ppc_partition_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/nazca_ppc_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory top-clock-report-eco || status=1; \
-	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
-	$(MAKE) --no-print-directory check-final-eco || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
-	$(MAKE) --no-print-directory ir-total-eco || status=1; \
-	$(MAKE) --no-print-directory partition-xor-eco || status=1; \
-	$(MAKE) --no-print-directory eco-xor || status=1; \
-	$(MAKE) --no-print-directory eco-top-frozen || status=1; \
-	$(MAKE) --no-print-directory equiv-units-eco || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-old || status=1; \
-	$(MAKE) --no-print-directory eco-bench-old-check || status=1; \
-	$(MAKE) --no-print-directory partition-view-check-eco || status=1; \
-	$(MAKE) --no-print-directory strict-antenna-fault || status=1; \
-	$(MAKE) --no-print-directory strict-antenna || status=1; \
-	exit $$status
+	+mkdir -p $(dir $(SIGNOFF_FAILED))
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ppc_partition_eco.toml -j $(SIGNOFF_JOBS) || echo ppc_partition_eco >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/nazca_ppc.toml -j $(SIGNOFF_JOBS) || echo nazca_ppc >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory top-clock-report || echo top-clock-report >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-final || echo check-final >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ir-total || echo ir-total >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory partition-xor || echo partition-xor >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-xor || echo eco-xor >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory equiv-units || echo equiv-units >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-equiv-old || echo eco-equiv-old >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-bench-old-check || echo eco-bench-old-check >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory store-depths || echo store-depths >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory partition-view-check || echo partition-view-check >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory strict-antenna-fault || echo strict-antenna-fault >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory strict-antenna || echo strict-antenna >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 include eco/src.mk
 include eco/eco.mk
+include scripts/store_depths.mk
 include flow/views.mk
 include scripts/partition_view.mk
 include scripts/merged_checks.mk
 include scripts/strict_antenna.mk
+include tools/breakdown.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \

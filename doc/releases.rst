@@ -15,6 +15,52 @@ release  commit       record
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================
 
+Main builds release 1.3: the partition of release 1.2 and a new top. The top of release
+1.2 was the 1.1 top with the ECO partition in its GDS, and main no longer builds it, so
+releases 1.1 and 1.2 are rebuilt from their own commits. In a clean clone of the
+repository with an empty build folder, release 1.2 is rebuilt and checked by::
+
+    git checkout 1212a8f
+    make signoff
+    make views
+    make views-check
+    signoff run signoff/ppc_partition_eco.toml --release
+    signoff run signoff/nazca_ppc_eco.toml --release
+
+Its ``make signoff`` rebuilds release 1.1 of both levels, stops unless both GDS files
+equal the released digests, applies the ECO and signs off both levels on their ECO
+configurations. At release 1.1, ``make signoff`` builds both levels to GDS from their
+sources and signs them off on their own configurations::
+
+    git checkout 2aee65c
+    make signoff
+    make views
+    make views-check
+    signoff run signoff/ppc_partition.toml --release
+    signoff run signoff/nazca_ppc.toml --release
+
+Release 1.3
+-----------
+
+Release 1.3 is not yet released. What changes against release 1.2:
+
+* The top's stores are resized and the top is laid out again from its RTL, on a
+  smaller spine and die.
+* The partition is release 1.2's as it stands. ``make signoff`` rebuilds the 1.1
+  partition from its unchanged sources, stops unless its GDS equals the released digest
+  (eco/release_1_1.sha256 now holds the partition's line alone), and applies the
+  metal-only ECO. The new top takes the views and the GDS of that ECO partition.
+* The top is signed off with its ordinary configuration (signoff/nazca_ppc.toml), with
+  the ECO partition as its macro and goals on the top's synthesized cells and its die
+  area. Its design holds release 1.2's bench on the patched partition RTL and the
+  resized top RTL.
+* The 1.2 top's configuration, its stand-ins for the frozen check (``make
+  eco-top-frozen`` and the top half of ``make eco-xor``) and the ``tool:`` rows that
+  they covered are gone from main. The own checks run on the ECO partition and the new
+  top under their plain names (``make check-final``, ``scan-shift``, ``flat-timing``,
+  ``top-clock-report``, ``ir-total``, ``partition-xor``, ``equiv-units``,
+  ``partition-view-check``).
+
 Release 1.2
 -----------
 

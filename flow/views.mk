@@ -7,22 +7,23 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
-VIEWS_SIGNOFF_TOP ?= $(BUILD)/signoff/nazca_ppc_eco
-VIEWS_SIGNOFF_PARTITION ?= $(BUILD)/signoff/ppc_partition_eco
+VIEWS_SIGNOFF_TOP ?= $(SIGNOFF_TOP_OUT)
+VIEWS_SIGNOFF_PARTITION ?= $(SIGNOFF_PARTITION_OUT)
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 TOP_FINAL_ODB := $(TOP_DIR)/12_final.odb
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/nazca_ppc.v
 TOP_TAPS := $(TOP_DIR)/power_taps.txt
-# Release 1.2 is release 1.1's final top with the partition of the metal-only ECO.
-VIEWS_TOP_DEF = $(ECO_TOP_DEF)
-VIEWS_TOP_GDS = $(ECO_TOP_GDS)
-VIEWS_TOP_NETLIST = $(ECO_TOP_FINAL_NETLIST)
+# The top's own layout with the partition of the metal-only ECO.
+VIEWS_TOP_DEF = $(TOP_FINAL_DEF)
+VIEWS_TOP_GDS = $(TOP_FINAL_GDS)
+VIEWS_TOP_NETLIST = $(TOP_FINAL_NETLIST)
 VIEWS_PARTITION_DEF = $(ECO_PARTITION_DEF)
 VIEWS_PARTITION_GDS = $(ECO_PARTITION_GDS)
 VIEWS_PARTITION_ODB = $(ECO_PARTITION_FINAL)
 VIEWS_PARTITION_NETLIST = $(ECO_PARTITION_FINAL_NETLIST)
-VIEWS_PARTITION_LEF = $(ECO_PARTITION_LEF)
-VIEWS_PARTITION_VIEWS = $(ECO_VIEW_DIR)
+# The top's sign-off reads the copies of the ECO partition's views that its flow took.
+VIEWS_PARTITION_LEF = $(PARTITION_LEF)
+VIEWS_PARTITION_VIEWS = $(VIEW_DIR)
 PYTHON ?= python3
 
 .PHONY: views views-check
@@ -61,7 +62,7 @@ $(VIEWS_WORK)/sources.stamp: FORCE
 	  $(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_CORNER_$(corner))))
 $(VIEWS_WORK)/sources.txt: $(VIEWS_WORK)/sources.stamp
 	$(PYTHON) scripts/views_sources.py $(if $(VIEWS_UNREAD),--unread) \
-	  --level nazca_ppc_eco $(VIEWS_SIGNOFF_TOP)/report.json $(VIEWS_TOP_READ) \
+	  --level nazca_ppc $(VIEWS_SIGNOFF_TOP)/report.json $(VIEWS_TOP_READ) \
 	  --level ppc_partition_eco $(VIEWS_SIGNOFF_PARTITION)/report.json $(VIEWS_PARTITION_READ) \
 	  --corners $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) > $@.new
 	echo "inputs $$(cut -d" " -f1 $<)" >> $@.new

@@ -3,9 +3,9 @@
 # of each level, and the top's wires kept out of the partitions but at the pins. The rule judges the final DEFs as they stand and starts no layout stage,
 # so run it after top-final. Both levels run, and the target fails at the end if either
 # failed; a level passes only on its own summary line with no faults.
-FINAL_PARTITION_DEF ?= $(PARTITION_DEF)
+FINAL_PARTITION_DEF ?= $(ECO_PARTITION_DEF)
 FINAL_TOP_DEF ?= $(TOP_FINAL_DEF)
-FINAL_PARTITION_LEF ?= $(PARTITION_LEF)
+FINAL_PARTITION_LEF ?= $(ECO_PARTITION_LEF)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 FINAL_CHECK_TIMEOUT ?= 600
 # A top wire may enter a partition only at a pin: the pin's 0.80 um, the wire's half

@@ -2,7 +2,7 @@
 # The kit's full DRC deck, extra rules included, and an LVS with the partitions' contents,
 # both on the merged and filled top GDS. Each target copies the GDS into its own folder
 # first and reads only that copy, so the digest it prints is that of the layout it checked.
-MERGED_GDS ?= $(BUILD)/eco/top/final/nazca_ppc.gds
+MERGED_GDS ?= $(BUILD)/top/final/nazca_ppc.gds
 MERGED_TOP_NETLIST ?= $(BUILD)/top/final/nazca_ppc.v
 MERGED_PARTITION_NETLIST ?= $(BUILD)/eco/partition/final/ppc_partition.v
 MERGED_OUT ?= $(BUILD)/merged_checks

@@ -7,10 +7,10 @@
 # slack lies more than PARTITION_VIEW_TOLERANCE ns above the netlist's fails, as does one
 # that only one side times. The parasitics are the partition sign-off's, so run it after
 # that. Every session runs, and the target fails at the end if any of them failed.
-PARTITION_VIEW_CHECK_DIR ?= $(PARTITION_DIR)/view_check
-PARTITION_VIEW_CHECK_VIEWS ?= $(PARTITION_VIEW_DIR)
-PARTITION_VIEW_CHECK_NETLIST ?= $(PARTITION_DIR)/final/ppc_partition.v
-PARTITION_VIEW_CHECK_SIGNOFF ?= $(BUILD)/signoff/ppc_partition
+PARTITION_VIEW_CHECK_DIR ?= $(ECO_CHECK_DIR)/view_check
+PARTITION_VIEW_CHECK_VIEWS ?= $(ECO_VIEW_DIR)
+PARTITION_VIEW_CHECK_NETLIST ?= $(ECO_PARTITION_FINAL_NETLIST)
+PARTITION_VIEW_CHECK_SIGNOFF ?= $(SIGNOFF_PARTITION_OUT)
 PARTITION_VIEW_CHECK_SPEF = $(PARTITION_VIEW_CHECK_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$1).spef
 PARTITION_VIEW_CORNERS := slow fast
 PARTITION_VIEW_TOLERANCE := 0.025

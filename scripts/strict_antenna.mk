@@ -4,11 +4,11 @@
 # values to the top. A stricter copy of the deck (scripts/strict_antenna_deck.py, made at
 # run time from the kit's file) counts each metal and via only while no diode is joined
 # through the layers up to it, and judges every gate against the ratios without diode.
-# It reads the filled partition GDS and the merged, filled top GDS of release 1.2, each
-# copied into the check's own folder first, so the digest printed is that of the layout read.
+# It reads the filled GDS of the ECO partition and the merged, filled top GDS, each copied
+# into the check's own folder first, so the digest printed is that of the layout read.
 STRICT_ANTENNA_OUT ?= $(BUILD)/strict_antenna
 STRICT_ANTENNA_PARTITION_GDS ?= $(BUILD)/eco/partition/final/ppc_partition.gds
-STRICT_ANTENNA_TOP_GDS ?= $(BUILD)/eco/top/final/nazca_ppc.gds
+STRICT_ANTENNA_TOP_GDS ?= $(BUILD)/top/final/nazca_ppc.gds
 STRICT_ANTENNA_THREADS ?= $(THREADS)
 STRICT_ANTENNA_TIMEOUT ?= 3h
 STRICT_ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc

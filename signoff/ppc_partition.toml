@@ -102,8 +102,8 @@ reason = "asynchronous reset pin, released through the partition's own synchroni
 # The partition's chains alone, on a copy of its routed netlist.
 [[fault]]
 name = "scan_link_open"
-build = "python3 tests/faults/open_scan_link.py"
-command = "make scan-shift-partition"
+build = "python3 tests/faults/open_scan_link.py build/partition/final/ppc_partition.v"
+command = "make scan-shift-partition SCAN_PARTITION_NETLIST=build/partition/final/ppc_partition.v"
 says = "is open"
 needs = ["build/partition/final/ppc_partition.v"]
 release = true

@@ -135,23 +135,23 @@ name = "base_changed"
 build = "python3 tests/faults/change_gds_byte.py build/partition/final/ppc_partition.gds"
 command = "make eco-base-check"
 says = "ECO BASE FAIL"
-needs = ["build/partition/final/ppc_partition.gds", "build/top/final/nazca_ppc.gds"]
+needs = ["build/partition/final/ppc_partition.gds"]
 release = true
 
 # A spare joined to the logic no longer counts toward the reach.
 [[fault]]
 name = "spares_used"
 build = "python3 tests/faults/use_spares.py build/eco/partition/final/ppc_partition.def"
-command = "make check-final-eco"
+command = "make check-final"
 says = "FAIL  spares:reach"
-needs = ["build/eco/partition/final/ppc_partition.def", "build/eco/top/final/nazca_ppc.def"]
+needs = ["build/eco/partition/final/ppc_partition.def", "build/top/final/nazca_ppc.def"]
 release = true
 
 # The partition's chains alone, on a copy of its routed netlist.
 [[fault]]
 name = "scan_link_open"
 build = "python3 tests/faults/open_scan_link.py build/eco/partition/final/ppc_partition.v"
-command = "make scan-shift-partition-eco"
+command = "make scan-shift-partition"
 says = "is open"
 needs = ["build/eco/partition/final/ppc_partition.v"]
 release = true

@@ -29,10 +29,12 @@ $(VIEW_SDC): $(PARTITION_SDC)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-# Once the partition is routed, its own flow writes the views beside its final DEF, and
-# the top takes copies of those in place of views of the placed partition.
-ROUTED_VIEW_DIR := $(PARTITION_DIR)/views
-ROUTED_PARTITION := $(wildcard $(PARTITION_DIR)/final/ppc_partition.def $(ROUTED_VIEW_DIR)/ppc_partition_slow.lib)
+# Once the partition of release 1.2 is built, the metal-only ECO writes its views beside
+# its final DEF, and the top takes copies of those in place of views of the placed
+# partition.
+ECO_PARTITION_BUILD := $(BUILD)/eco/partition
+ROUTED_VIEW_DIR := $(ECO_PARTITION_BUILD)/views
+ROUTED_PARTITION := $(wildcard $(ECO_PARTITION_BUILD)/final/ppc_partition.def $(ROUTED_VIEW_DIR)/ppc_partition_slow.lib)
 
 ifeq ($(words $(ROUTED_PARTITION)),2)
 $(VIEW_DIR)/ppc_partition_%.lib: $(ROUTED_VIEW_DIR)/ppc_partition_%.lib
@@ -190,13 +192,13 @@ KLAYOUT ?= klayout
 TOP_LYT := $(TOP_FINAL_DIR)/sg13g2.lyt
 # The SRAM's bit-cell frame cells have no layout in the kit's GDS.
 SRAM_EMPTY_CELLS ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-PARTITION_FINAL_GDS := $(PARTITION_DIR)/final/ppc_partition.gds
+PARTITION_FINAL_GDS := $(ECO_PARTITION_BUILD)/final/ppc_partition.gds
 
 # The choice between the placed and the routed partition's views is made when make reads
 # this file, so the partition goes to GDS in a make of its own first, and the top is then
 # built in a second one, which takes the routed views.
 top-gds:
-	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory eco-partition-gds eco-views
 	$(MAKE) --no-print-directory $(TOP_FINAL_GDS)
 
 $(TOP_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PARTITION_LEF)
@@ -229,8 +231,8 @@ $(TOP_FINAL_GDS): $(TOP_MERGED_GDS) $(TOP_FINAL_DIR)/fill.stamp
 # FLAT CLOCK REPORT
 # Insertion and skew over every flop and SRAM clock pin of the block, on both levels'
 # routed netlists and parasitics.
-PARTITION_FINAL_NETLIST := $(PARTITION_DIR)/final/ppc_partition.v
-PARTITION_FINAL_SPEF := $(PARTITION_DIR)/final/ppc_partition.spef
+PARTITION_FINAL_NETLIST := $(ECO_PARTITION_BUILD)/final/ppc_partition.v
+PARTITION_FINAL_SPEF := $(ECO_PARTITION_BUILD)/final/ppc_partition.spef
 
 # The partition inside the top's GDS must be the partition's own GDS, layer by layer.
 .PHONY: partition-xor
@@ -264,7 +266,7 @@ check-top-floorplan: $(TOP_PLACED)
 # Static drop scales with current, so the two levels' figures at the workload power add
 # and are scaled to 1.25 times that power.
 ir-total:
-	python3 scripts/ir_total.py $(BUILD)/signoff/nazca_ppc/report.json $(BUILD)/signoff/ppc_partition/report.json
+	python3 scripts/ir_total.py $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_PARTITION_OUT)/report.json
 
 clean-top:
 	rm -rf $(VIEW_DIR) $(TOP_DIR)/reports $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v \

@@ -5,8 +5,9 @@
 # are and fail if one is missing; they build nothing of the layout.
 SCAN_DIR = $(BUILD)/scan_shift
 SCAN_TOP_NETLIST = $(TOP_FINAL_DIR)/nazca_ppc.v
-SCAN_PARTITION_NETLIST = $(PARTITION_DIR)/final/ppc_partition.v
+SCAN_PARTITION_NETLIST = $(PARTITION_FINAL_NETLIST)
 SCAN_TOP_STITCH_LOG = $(TOP_DIR)/6_global_place.log
+# The metal-only ECO keeps the chains of the 1.1 partition, whose stitch log it has.
 SCAN_PARTITION_STITCH_LOG = $(PARTITION_DIR)/4_global_place.log
 SCAN_TRACE = python3 tests/scan/scan_chains.py --cells $(SIM_MODELS)
 

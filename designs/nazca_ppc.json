@@ -10,7 +10,7 @@
   "rtl/ppc_part_drain_tx.v",
   "rtl/ppc_part_link_rx.v",
   "rtl/ppc_part_phasing.v",
-  "rtl/ppc_part_record.v",
+  "build/eco/src/rtl/ppc_part_record.v",
   "rtl/ppc_part_sequencer.v",
   "rtl/ppc_partition.v",
   "rtl/ppc_reset_sync.v",
@@ -60,11 +60,11 @@
  "bench": {
   "top": "nazca_ppc_tb",
   "files": [
-   "tb/nazca_ppc_tb.sv"
+   "build/eco/src/tb/nazca_ppc_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "build/eco/src/tests/cases"
   ],
   "seconds": 9,
   "plusargs": [
@@ -77,14 +77,14 @@
    "+case=reset_reg",
    "+reset_sweep=all",
    "+case=workload +dma_delay=40 +dma_burst=30 +drain_stall=25 +seed=2",
-   "+case=workload +in_gap=20 +call_stall=25 +seed=3",
+   "+case=workload +in_gap=20 +call_stall=75 +seed=3",
    "+case=index_errors +in_gap=15 +dma_delay=20 +dma_burst=30 +seed=4",
    "+case=reset_core +in_gap=15 +dma_burst=30 +drain_stall=30 +call_stall=30 +seed=5"
   ],
   "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
- "model": "model/ppc_model.py",
+ "model": "build/eco/src/model/ppc_model.py",
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
   "ppc_partition"
