@@ -281,7 +281,7 @@ SIGNOFF := signoff
 
 ci-flow: partition-place check-floorplan
 ci-equiv: partition-equiv
-ci-top: top-place check-top-floorplan
+ci-top: top-place check-top-floorplan power-sources
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
@@ -382,6 +382,7 @@ signoff:
 	$(MAKE) --no-print-directory check-final || echo check-final >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory ir-total || echo ir-total >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power-sources || echo power-sources >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory partition-xor || echo partition-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-xor || echo eco-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory equiv-units || echo equiv-units >> $(SIGNOFF_FAILED)

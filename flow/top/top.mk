@@ -262,6 +262,12 @@ check-top-floorplan: $(TOP_PLACED)
 	  || { grep "FAIL\|Error" $(TOP_DIR)/check_floorplan.log; exit 1; }
 	@grep "^PASS\|^NOTE\|faults" $(TOP_DIR)/check_floorplan.log
 
+# The top configuration's supply sources must be the taps that the grid stage drew, which
+# move with the die height.
+.PHONY: power-sources
+power-sources: $(TOP_GRID)
+	python3 scripts/check_power_sources.py signoff/nazca_ppc.toml $(TOP_DIR)/power_taps.txt
+
 # IR DROP OF BOTH LEVELS
 # Static drop scales with current, so the two levels' figures at the workload power add
 # and are scaled to 1.25 times that power.
