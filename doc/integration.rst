@@ -10,9 +10,15 @@ views``. Ports and registers are specified in the interface specification, and t
 floorplan and clocking in the specification.
 
 Releases are named by their commit in the release list (Releases), with what changed
-and what is open. These notes describe release 1.1, commit ``2aee65c``, whose
-clean-clone runs are recorded in run record "make signoff from a clean clone", section
-Release 1.1. The section Release 1.2 below gives what changes at release 1.2.
+and what is open. Release 1.3 lays the top out again on a smaller die around the
+partition of release 1.2. These notes give its outline, pins, power grid, taps, clock
+arrivals and scan chains from the 1.3 top's first full run, the build of the working
+tree at ``a321027`` (run records "Top floorplan and grid of release 1.3" and "First full
+top run of release 1.3"). The sign-off, power, IR drop and hand-off views of the 1.3 top
+are not in these notes yet, and the tables that give such figures name the release 1.1
+run that they come from. Release 1.1 is commit ``2aee65c``, whose clean-clone runs are
+recorded in run record "make signoff from a clean clone", section Release 1.1. The
+sections Release 1.2 and Release 1.3 below give what changes at each release.
 
 Release 1.1 keeps the RTL and the partition's layout of release 1.0 and changes the
 top's pins. Every signal pin has a fixed ``sg13g2_buf_4`` beside it, as an input's only
@@ -57,6 +63,35 @@ integrator it changes the following:
 The hand-off set of release 1.2 comes from build/views as before, written by ``make
 views`` from the ECO sign-off of each level.
 
+Release 1.3
+-----------
+
+Release 1.3 sizes the top's receive FIFOs and call credits from their worst case and
+lays the top out again. The partition is that of release 1.2, GDS and views alike. For
+the integrator it changes the following:
+
+* Function. The ports, registers, call word, latency bound and throughput are those of
+  release 1.2.
+* Outline. The block is 4,137.12 x 1,731.24 um (7.1623 mm2), 83.16 um lower than before,
+  with a spine of 317.52 um. The width and the partitions' places in x are as before,
+  and the north partitions now start at y = 1,024.38 um (Placement).
+* Pins. The pins, their edges and each edge's two layers are as before. The west and
+  east pins lie in the lower spine and have moved inside it, the north pins have moved
+  inside the centre channel, and some pins are on the other layer of their edge (for
+  example ``core_rst_n`` on Metal3 and ``call_valid`` on Metal5), so the LEF gives each
+  pin's place and layer. ``core_clk`` stays at x = 30.24 um on the south edge.
+* Power. The grid has 34 TopMetal2 pairs in two series, one from each partition row's
+  outer edge, where it had 36 at one pitch. The north taps lie 83.16 um lower, and the
+  south taps and the x of every tap are as before (Power).
+* Test. The top's ten core_clk chains hold 670 or 671 flops, and a pattern takes 850
+  shift cycles, set by the partition chains, where it took 868 (Test).
+* GDS. The top's layout is new, and the partition cell in it is the partition GDS of
+  release 1.2.
+
+The hand-off views of release 1.3 are written by ``make views`` from its sign-off. The
+tables of these notes on current, IR drop, pin capacitance, drive, antenna figures and
+the views' read-back are still those of release 1.1.
+
 Neighbours and streams
 ----------------------
 
@@ -76,16 +111,16 @@ Neighbours and streams
 Placement
 ---------
 
-The block is a rectangle of 4,137.12 x 1,814.40 um (7.5064 mm2, the outline at RTL
-freeze), with its origin at the southwest corner. The four partitions sit 2 x 2 around
-a spine 400.68 um high, with 60 um margins on the west and east and a 60 um channel
-between the columns. Pins lie only where no partition is behind the edge:
+The block is a rectangle of 4,137.12 x 1,731.24 um (7.1623 mm2), with its origin at the
+southwest corner. The four partitions sit 2 x 2 around a spine 317.52 um high, with
+60 um margins on the west and east and a 60 um channel between the columns. Pins lie only
+where no partition is behind the edge:
 
 =====  ================================================  ==============  ===============================
 edge   ports                                             layers          stretch
 =====  ================================================  ==============  ===============================
-west   ``in_*``, ``load_*``, ``core_rst_n``              Metal3, Metal5  y = 706.86 to 1,107.54 um
-east   ``drain_*``, ``call_*``                           Metal3, Metal5  y = 706.86 to 1,107.54 um
+west   ``in_*``, ``load_*``, ``core_rst_n``              Metal3, Metal5  y = 706.86 to 1,024.38 um
+east   ``drain_*``, ``call_*``                           Metal3, Metal5  y = 706.86 to 1,024.38 um
 north  ``csr_*``, ``reg_clk``, ``reg_rst_n``             Metal2, Metal4  x = 2,038.56 to 2,098.56 um
 south  ``scan_en``, ``test_mode``, ``scan_in``,          Metal2, Metal4  x = 2,038.56 to 2,098.56 um
        ``scan_out``
@@ -93,7 +128,27 @@ south  ``core_clk``                                      Metal2          x = 30.
 =====  ================================================  ==============  ===============================
 
 The west and east stretches are the spine and the north and south stretches the centre
-channel. The LEF gives the place of every pin.
+channel. The LEF gives the place of every pin. In the final layout of the build of
+``a321027`` the pin centres lie as follows (final DEF):
+
+=====  ===========================================  ==============  ===========================
+edge   ports                                        layers          pin centres
+=====  ===========================================  ==============  ===========================
+west   ``load_data``, ``load_valid``,               Metal3, Metal5  y = 745.50 to 852.18 um
+       ``load_ready``
+west   ``core_rst_n``                               Metal3          y = 880.74 um
+west   ``in_data``, ``in_valid``, ``in_ready``      Metal3, Metal5  y = 915.18 to 976.50 um
+east   ``drain_data``                               Metal3          y = 828.66 to 935.34 um
+east   ``call_data``                                Metal5          y = 837.06 to 863.10 um
+east   ``call_valid``, ``call_ready``,              Metal5          y = 900.06 to 919.38 um
+       ``drain_valid``, ``drain_ready``
+north  ``csr_*``, ``reg_clk``, ``reg_rst_n``        Metal2, Metal4  x = 2,041.44 to 2,096.16 um
+south  ``scan_en``, ``test_mode``, ``scan_in``,     Metal2, Metal4  x = 2,041.44 to 2,096.16 um
+       ``scan_out``
+south  ``core_clk``                                 Metal2          x = 30.24 um
+=====  ===========================================  ==============  ===========================
+
+``reg_clk`` and ``reg_rst_n`` sit at x = 2,090.40 um, on Metal2 and Metal4.
 
 Orientation
 ~~~~~~~~~~~
@@ -116,10 +171,9 @@ MY and R180 turn the intensity and load pins away from the image-analysis block,
 3.2 ns budget is set for an adjacent neighbour. A quarter turn (R90, R270 and their
 mirrors) puts the block's rows and routing directions across the chip's. Two instances
 stacked north and south, one of them in MX, face each other with either both register
-ports or both sets of test ports.
-The strap pairs of the grid are symmetric about the block's centre line, and so are the
-partitions' fill corridors, so MX changes no timing and no drop. It does swap the rails
-of the tap rows (Power).
+ports or both sets of test ports. The grid's two series of strap pairs, 17 each, are
+mirror images about the block's centre line, and so are the partitions' fill corridors,
+so MX changes no timing and no drop. It does swap the rails of the tap rows (Power).
 
 Keep-outs and halos
 ~~~~~~~~~~~~~~~~~~~
@@ -129,15 +183,17 @@ origin and keep away only from the block's own shapes. We measured the filled GD
 KLayout script on the build of ``6436858`` and took the extent of every layer again on
 the builds of ``0121975`` and ``25aae47``, which gave the same overall extent. On the
 build of ``25aae47`` the centre channel's pin buffer rows also stand out at the south
-and north edges. Fill on Activ and Metal1 to Metal5 reaches the south edge, and on the
-other edges lies at the outline or at most 2.32 um inside it, except Activ fill on the
-west edge, where the margin's cells come first. The TopMetal2 straps end on the west and
-east edges, and the twelve tap pins reach the north and south edges. A few shapes stand
+and north edges. On the 1.3 top (build of ``a321027``) we took again the extent beyond
+the outline of every layer and the extent of the top's own fill, which the figures below
+give. Fill on Activ and Metal1 to Metal5 reaches the south edge, and on the other edges
+lies at the outline or at most 2.32 um inside it, except Activ fill on the west edge,
+where the margin's cells come first. The TopMetal2 straps end on the west and east
+edges, and the twelve tap pins reach the north and south edges. A few shapes stand
 beyond the outline, so the GDS spans x = -0.24 to 4,137.36 um and y = -0.63 to
-1,815.03 um:
+1,731.87 um:
 
 * NWell and pSD of the row ends, by up to 0.24 um, along the whole west edge and along
-  the spine on the east edge (y = 706.47 to 1,107.93 um).
+  the spine on the east edge (y = 706.47 to 1,024.77 um).
 * In the west margin (x = 0 to 58.56 um), the rows on the south and north edges. Their
   Metal1 rail stands out by half its width (0.22 um), their Activ, contacts and pSD by
   up to 0.18 um, and the via stack that joins each rail to the margin's TopMetal1 trunk
@@ -200,12 +256,14 @@ partition keeps its fill out of a band along its outline (1.5 um on Metal1 to Me
 3.5 um on TopMetal1) and out of corridors over the top's TopMetal2 pairs, so the top's
 fill leaves it as it is. ``make partition-xor`` found no difference on any of 56 layers
 between the partition cell in the top's filled GDS and the partition's own GDS (build of
-``25aae47``). The top's own area has no TopMetal1 or TopMetal2 fill, since the grid
-alone meets those densities. Near the outline the chip's fill keeps the distances of the
-table above.
+``25aae47``, release 1.1). The top's own area has no TopMetal1 or TopMetal2 fill. In
+release 1.1 the grid alone met those densities, and in release 1.3 its straps cover
+34.0% of the spine on TopMetal2, as computed from the grid (run record "Top floorplan and
+grid of release 1.3"). Near the outline the chip's fill keeps the distances of the table
+above.
 
 The kit's window rules (M3Fil.h, for example, asks for 25% of Metal3 in any 800 x 800 um
-window) were met on the block's die alone. On the merged, filled GDS of the build of
+window) were met on the block's die alone in release 1.1. On the merged, filled GDS of the build of
 ``25aae47`` the kit's full deck without its extra rules found no fill spacing or density
 fault. A window that straddles the outline also holds chip area and is left to the
 chip's DRC.
@@ -214,41 +272,44 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, fed from the chip grid on TopMetal2 and
-nowhere else. The block's grid spans the die with 36 TopMetal2 pairs at a pitch of
-51.06 um, each a 9 um VDD strap and a 9 um VSS strap 5 um apart. The first pair starts
-2.15 um from the south edge and the last ends 2.15 um from the north edge. Each rail has
-six taps, three on the south edge and three on the north, over the TopMetal1 trunks in
-the west margin, the centre channel and the east margin. A tap is a 20 um wide TopMetal2
-pin that runs from the die edge to its rail's strap. On the south edge VDD's strap is
-the outer one, and VSS's taps cross it through 30 um cuts; on the north edge the roles
-swap. Every tap therefore meets the chip grid at the block's edge. Strap centres of the
-taps, from ``build/top/power_taps.txt``:
+nowhere else. The block's grid spans the die with 34 TopMetal2 pairs, each a 9 um VDD
+strap and a 9 um VSS strap 5 um apart, in two series of 17 at a pitch of 51.06 um. The
+south series starts 2.15 um from the south edge and the north series ends 2.15 um from
+the north edge, and the two meet in the spine with 70.02 um from pair to pair. Each rail
+has six taps, three on the south edge and three on the north, over the TopMetal1 trunks
+in the west margin, the centre channel and the east margin. A tap is a 20 um wide
+TopMetal2 pin that runs from the die edge to its rail's strap. On the south edge VDD's
+strap is the outer one, and VSS's taps cross it through 30 um cuts; on the north edge
+the roles swap. Every tap therefore meets the chip grid at the block's edge. Strap
+centres of the taps, from ``build/top/power_taps.txt`` of the build of ``a321027``:
 
 =====  ==========  ===========  ===========  =========
 net    x (um)      y (um), R0   y (um), MX   layer
 =====  ==========  ===========  ===========  =========
-VDD    15.00       6.65         1,807.75     TopMetal2
-VDD    2,053.56    6.65         1,807.75     TopMetal2
-VDD    4,092.12    6.65         1,807.75     TopMetal2
-VDD    15.00       1,793.75     20.65        TopMetal2
-VDD    2,053.56    1,793.75     20.65        TopMetal2
-VDD    4,092.12    1,793.75     20.65        TopMetal2
-VSS    45.00       20.65        1,793.75     TopMetal2
-VSS    2,083.56    20.65        1,793.75     TopMetal2
-VSS    4,122.12    20.65        1,793.75     TopMetal2
-VSS    45.00       1,807.75     6.65         TopMetal2
-VSS    2,083.56    1,807.75     6.65         TopMetal2
-VSS    4,122.12    1,807.75     6.65         TopMetal2
+VDD    15.00       6.65         1,724.59     TopMetal2
+VDD    2,053.56    6.65         1,724.59     TopMetal2
+VDD    4,092.12    6.65         1,724.59     TopMetal2
+VDD    15.00       1,710.59     20.65        TopMetal2
+VDD    2,053.56    1,710.59     20.65        TopMetal2
+VDD    4,092.12    1,710.59     20.65        TopMetal2
+VSS    45.00       20.65        1,710.59     TopMetal2
+VSS    2,083.56    20.65        1,710.59     TopMetal2
+VSS    4,122.12    20.65        1,710.59     TopMetal2
+VSS    45.00       1,724.59     6.65         TopMetal2
+VSS    2,083.56    1,724.59     6.65         TopMetal2
+VSS    4,122.12    1,724.59     6.65         TopMetal2
 =====  ==========  ===========  ===========  =========
 
 Current
 ~~~~~~~
 
-The top's sign-off (``059e54a``) measured 141.69 mW for the block at the workload, which
-is full-rate streaming with a bank drain and reload running. Its power check runs at the
-typical corner (1.20 V) and counts each partition at its own run's 25.66 mW (partition
-sign-off, ``53d73d5``), 102.65 mW for the four. Per block, and so per rail, from the
-top's run on ``059e54a``:
+The figures of this section and the next are those of the release 1.1 top. The 1.3 top's
+power and drop come from its own sign-off. The top's sign-off of release 1.1
+(``059e54a``) measured 141.69 mW for the block at the workload, which is full-rate
+streaming with a bank drain and reload running. Its power check runs at the typical
+corner (1.20 V) and counts each partition at its own run's 25.66 mW (partition sign-off,
+``53d73d5``), 102.65 mW for the four. Per block, and so per rail, from the top's run on
+``059e54a``:
 
 ===========================  ========  ============
 power                        mW        mA per rail
@@ -279,10 +340,10 @@ the workload                                                       runs of ``059
 ===========================================  ========  ==========  ===========================
 
 The top's figure is that of VDD (6.00 mV), and its VSS drops 0.451% (5.41 mV). The top's
-run fed the twelve taps at the strap centres of the table above, and the partition's
-run its own TopMetal1 supply pins. The partition's VSS dropped 0.030% in the partition's
-sign-off of release 1.0, on the same layout. Summed at the workload power, the two
-levels drop 0.544%.
+run fed the twelve taps of release 1.1 at their strap centres, with the north taps at
+y = 1,793.75 um (VDD) and 1,807.75 um (VSS), and the partition's run its own TopMetal1
+supply pins. The partition's VSS dropped 0.030% in the partition's sign-off of
+release 1.0, on the same layout. Summed at the workload power, the two levels drop 0.544%.
 
 The analysis holds every tap at the full supply, so the block's 2% starts at the taps.
 The chip grid must bring the supply to all six taps of a rail at one potential. Its own
@@ -300,25 +361,27 @@ insertion delay behind it. Arrivals after the ``core_clk`` pin:
 =======  ====================================================  ==============  =======================================
 corner   measure                                               ns              run
 =======  ====================================================  ==============  =======================================
-slow     every flop and SRAM clock pin, flat, earliest to      3.031 to 3.749  ``make top-clock-report``, build of
-         latest (insertion 3.749 ns, skew 0.719 ns)                            ``25aae47``
-slow     the partitions' flops and SRAMs                       3.031 to 3.749  same
-slow     the top's own registers                               3.331 to 3.596  same
-slow     mean arrival at the top's registers                   3.363           top sign-off, ``059e54a``
+slow     every flop and SRAM clock pin, flat, earliest to      2.914 to 3.628  ``make top-clock-report``, build of
+         latest (insertion 3.628 ns, skew 0.715 ns)                            ``a321027``
+slow     the partitions' flops and SRAMs                       2.914 to 3.628  same
+slow     the top's own registers                               3.318 to 3.516  same
+slow     mean arrival at the top's registers                   3.363           top sign-off of release 1.1,
+                                                                               ``059e54a``
 typical  mean arrival at the top's registers                   2.176           same
 fast     mean arrival at the top's registers                   1.519           same
 =======  ====================================================  ==============  =======================================
 
 The limits are 5.1 ns of insertion and 0.8 ns of skew. The latest pin is a flop of
-``u_part1`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
-``u_part2``, because each SRAM clock leads its capture flops. The lead was 0.550 to
-0.574 ns at the slow corner in the partition's flow of release 1.0
+``u_part3`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
+``u_part1``, because each SRAM clock leads its capture flops. In release 1.1 the flat
+report gave 3.749 ns of insertion and 0.719 ns of skew (build of ``25aae47``). The lead
+was 0.550 to 0.574 ns at the slow corner in the partition's flow of release 1.0
 (``build/partition/9_final.log``), whose layout the partition keeps. The report counts
-22,529 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 60
+20,561 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 59
 that no clock reaches. These are the top's spare flops, whose clocks are tied. The
-partitions' spare flops are on the clock tree and counted. The top's sign-off puts the
-skew at its own registers at 0.263 ns and the worst clock slew at 55.5 ps (limit
-150 ps). ``make views`` measures the early and late arrival of each clock at its
+partitions' spare flops are on the clock tree and counted. The top's sign-off of
+release 1.1 puts the skew at its own registers at 0.263 ns and the worst clock slew at 55.5 ps
+(limit 150 ps). ``make views`` measures the early and late arrival of each clock at its
 reference register for every corner on the routed top and writes them into the
 stand-alone constraints (Views).
 
@@ -363,20 +426,21 @@ of global placement (specification, Pin buffers). An input pin drives that buffe
 nothing else, and an output pin is driven by its buffer alone. A chip wire that reaches
 an input therefore meets the buffer's input and the short stub of wire from the pin, and
 one that reaches an output is driven by a ``sg13g2_buf_4`` through its stub. On the
-build of ``25aae47`` the farthest buffer lies 20.97 um from its pin, centre to centre
-(at most 25 um), and the longest routed stub is 22.74 um (at most 40 um), both from
-``make check-final``. The largest signal input in the slow Liberty view is 8.25 fF
-(``csr_wdata[30]``), against a bound of 10 fF (``make views-check``).
+build of ``a321027`` the farthest buffer lies 24.33 um from its pin (``call_data[26]``),
+centre to centre (at most 25 um), and the longest routed stub is 25.26 um
+(``drain_data[85]``, at most 40 um), both from ``make check-final``. The largest signal
+input in the slow Liberty view of release 1.1 is 8.25 fF (``csr_wdata[30]``), against a
+bound of 10 fF (``make views-check``).
 
 Each clock pin drives only the root buffer of its tree, a ``sg13g2_buf_16`` beside the
-pin. Its place is that of the final layout of the build of ``25aae47``, and the pin
-capacitance is that of the Liberty views:
+pin. Its place is that of the final layout of the build of ``a321027``, and the pin
+capacitance is that of the Liberty views of release 1.1:
 
 =========  =======================  ====================  ============  ========================
 clock pin  root buffer              place, x and y (um)   from the pin  load, slow / typ / fast
 =========  =======================  ====================  ============  ========================
 core_clk   ``clock_root_core_clk``  30.48, 1.89           1.77 um       16.90 / 17.92 / 19.15 fF
-reg_clk    ``clock_root_reg_clk``   2,060.88, 1,812.51    1.77 um       17.70 / 18.63 / 19.80 fF
+reg_clk    ``clock_root_reg_clk``   2,090.64, 1,729.35    1.77 um       17.70 / 18.63 / 19.80 fF
 =========  =======================  ====================  ============  ========================
 
 The tables below are written by ``scripts/port_report.py`` with its ``--section`` option,
@@ -536,25 +600,27 @@ Each ``scan_out[n]`` follows ``scan_in[n]`` through one chain in one clock domai
 chains      clock       registers                               flops a chain
 ==========  ==========  ======================================  ==============
 0 to 15     core_clk    ``u_partN`` holds chains 4N to 4N+3     849 or 850
-16 to 25    core_clk    the top's own core_clk registers        867 or 868
+16 to 25    core_clk    the top's own core_clk registers        670 or 671
 26          reg_clk     the top's reg_clk registers             126
 ==========  ==========  ======================================  ==============
 
-A pattern takes 868 shift cycles, 34.72 us at 25 MHz, where the earlier stitch of 21
-chains took 2,170. The spare flops are outside the chains, and so are the SRAMs. The
-SRAM wrapper ties the macros' test inputs off, and the block gives no memory test at its
+A pattern takes 850 shift cycles, 34.00 us at 25 MHz, set by the partition chains. In
+release 1.1 the top's chains of 868 set 868 cycles, and the earlier stitch of 21 chains
+took 2,170. The spare flops are outside the chains, and so are the SRAMs. The SRAM
+wrapper ties the macros' test inputs off, and the block gives no memory test at its
 ports.
 
 ===========================================  ======================================  =====================================
 check                                        result                                  run
 ===========================================  ======================================  =====================================
-every chain traced in the routed netlists    27 of 27 chains, longest 868, 1,380     ``make scan-shift``, build of
-and shifted in the simulator                 shift cycles; the partition alone 4 of  ``25aae47``
+every chain traced in the routed netlists    27 of 27 chains, longest 850, 1,362     ``make scan-shift``, build of
+and shifted in the simulator                 shift cycles; the partition alone 4 of  ``a321027``
                                              4, longest 850, 1,362 shift cycles
-shift-mode timing, flat, sign-off            setup +1.033 ns (slow), hold +0.014 ns  ``make flat-timing`` on the
-parasitics                                   (fast)                                  sign-off parasitics of both levels
-shift-mode timing, partitions through        setup +1.034 ns (slow), hold +0.101 ns  top sign-off, ``059e54a``
-their views                                  (fast)
+shift-mode timing, flat, sign-off            setup +1.033 ns (slow), hold +0.014 ns  release 1.1: ``make flat-timing``
+parasitics                                   (fast)                                  on the sign-off parasitics of both
+                                                                                     levels, build of ``25aae47``
+shift-mode timing, partitions through        setup +1.034 ns (slow), hold +0.101 ns  top sign-off of release 1.1,
+their views                                  (fast)                                  ``059e54a``
 four-state simulation, no control output     pass                                    ``make xcheck``, ``f690ffa``
 unknown after reset
 ===========================================  ======================================  =====================================
@@ -680,6 +746,9 @@ passed in 3 min 11 s, the most optimistic cases being +12.4 ps (slow, setup) and
 Known limitations
 -----------------
 
+* The 1.3 top's sign-off, power, IR drop, flat timing and hand-off views are not in these
+  notes yet. The tables that give such figures are those of release 1.1 and name their
+  run (Release 1.3).
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
   merged, filled top of the build of ``25aae47`` left only ``metal1_pin_Offgrid``,

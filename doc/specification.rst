@@ -497,16 +497,26 @@ faces the spine. The die is::
     width  = 60 + 1,978.56 + 60 + 1,978.56 + 60 = 4,137.12 um
     height = 2 x 706.86 + spine
 
-with 60 um west and east margins for the supply and clock trunks, a 60 um channel
-between the columns (the limit) and a spine of 400.68 um, sized with every top flop at
-its scan size so that the top's units fill half of their regions. The die is therefore
-4,137.12 x 1,814.40 um. The intake and load logic sit at the west end of the spine, the
-drain and call merge at the east end, and the estimator, register file and bridge in
-the middle. Pins: intensity and load on the west edge, drain and calls on the east,
-the register port, reg_clk and reg_rst_n on the north, core_clk at the southwest
-corner, core_rst_n west, test ports south. Top signals route up to TopMetal1 and stay
-outside the partitions but at their pins: a partition's abstract covers every layer it
-uses, on TopMetal1 up to its fill band (Fill). TopMetal2 carries power.
+with 60 um west and east margins for the supply and clock trunks and a 60 um channel
+between the columns (the limit). The spine is sized from the top's own units, with every
+flop at its scan size. The west, middle and east units span it, and the link units of a
+south and a north partition share a column, so the spine holds the three spanning units
+and twice the larger link unit of each column. Those cells may fill half of their
+regions (``region_fill``) over 85% of the spine's length (``spine_use``)::
+
+    spine = (west + middle + east + 2 max(link0, link2) + 2 max(link1, link3))
+            / (0.50 x 0.85 x 4,137.12 um)
+
+rounded up to whole rows of 3.78 um, and at least 300 um. The units of release 1.3 come
+to 556,879 um2, which needs 316.72 um, so the spine is 84 rows, 317.52 um, and the die
+4,137.12 x 1,731.24 um (7.1623e6 um2). Release 1.2's top needed 400.68 um and a die
+1,814.40 um tall. The intake and load logic sit at the west end of the spine, the drain
+and call merge at the east end, and the estimator, register file and bridge in the
+middle. Pins: intensity and load on the west edge, drain and calls on the east, the
+register port, reg_clk and reg_rst_n on the north, core_clk at the southwest corner,
+core_rst_n west, test ports south. Top signals route up to TopMetal1 and stay outside
+the partitions but at their pins: a partition's abstract covers every layer it uses, on
+TopMetal1 up to its fill band (Fill). TopMetal2 carries power.
 
 Pin buffers
 -----------
@@ -578,12 +588,22 @@ Metal5 straps. The top grid is TopMetal2 horizontal straps over the whole die, j
 the partitions' TopMetal1 pins, with TopMetal1 trunks of 26 um per rail in the west
 margin, the centre channel and the east margin, and TopMetal1 straps in the spine. The
 TopMetal2 pairs are two 9 um straps 5 um apart (the kit's spacing for wide, long
-TopMetal2, rule TM2.bR) at a 51.06 um pitch, the first 2.15 um above the south edge and
-the last 2.15 um below the north edge, so that the pairs are symmetric about the die's
-centre line and cross the R0 and MX partitions at the same rows of their own
-coordinates. The spine's rows stop at the sides of the centre channel, and none lies in it:
-their rails would join the channel trunks through via stacks at every row, a wall on
-Metal2 to Metal5 across the way of the register port and test buses down the channel.
+TopMetal2, rule TM2.bR). Each partition keeps its TopMetal2 fill out of rows at
+2.15 + 51.06k um from its outer edge (Fill), so the pairs are laid in two series at
+51.06 um: the south series from 2.15 um above the south edge upwards, and the north
+series from 2.15 um below the north edge downwards. As many pairs go in as leave at least
+the 5 um spacing between the two series, and the south series takes the larger half::
+
+    pairs = floor((die height - 2 x 2.15 - 2 x 23 - 5) / 51.06) + 2
+
+The two series meet in the spine with one closing gap. On the 1,731.24 um die there are
+34 pairs, 17 in each series, and the closing gap is 70.02 um from pair to pair (47.02 um
+between the facing straps). Each series crosses its partitions at the rows of their own
+coordinates in R0 and in MX alike, and with series of equal length the grid is symmetric
+about the die's centre line. The spine's rows stop at the sides of the centre channel,
+and none lies in it: their rails would join the channel trunks through via stacks at
+every row, a wall on Metal2 to Metal5 across the way of the register port and test
+buses down the channel.
 VDD and VSS each enter from six TopMetal2 taps, three on the north edge and three on the
 south, over the three trunks. At each edge one rail's strap is outermost (VDD on the
 south, VSS on the north). The other rail's strap is cut there for the tap and 5 um on
@@ -634,11 +654,13 @@ Test
 
 Scan flops (``sg13g2_sdfrbpq_1``) are swapped in after the floorplan and stitched by
 location after global placement: four chains per partition, ten core_clk chains and
-one reg_clk chain at the top, each in one clock domain. The top's core_clk flops
-(8,677) would fill four chains of 2,170, two and a half times the partition chains
-(849 or 850), and the longest chain sets the shift cycles of every pattern. Ten chains
-of 867 or 868 keep the longest within a tenth of the partition chains, and a pattern
-takes 868 shift cycles instead of 2,170. In test mode the reset
+one reg_clk chain at the top, each in one clock domain. The longest chain sets the
+shift cycles of every pattern. A partition's 3,397 flops fill chains of 849 or 850. The
+top's 6,835 flops are 6,709 on core_clk, which fill ten chains of 670 or 671, and 126 on
+reg_clk in one chain. Four core_clk chains would hold 1,677 or 1,678 flops, about twice
+the partition chains. With ten, every top chain is shorter than the partition chains, so
+a pattern takes 850 shift cycles, set by the partitions. The floorplan check holds the
+longest top chain to at most a tenth over the partition chains. In test mode the reset
 synchronizers are bypassed by the raw reset pins. No chain ends on a synchronizer's
 first stage, and spare flops are outside scan.
 

@@ -94,8 +94,11 @@ a7bd96f  strict_antenna.rst      both       antenna     8       n/a      n/a    
 00a36d0  top_area_recovery.rst   top        synthesis   4       n/m      n/m    n/m       n/r    n/r      456,836; 19,963 cells, 6,835 flops
 00a36d0  top_area_recovery.rst   top        breakdown   4       n/a      n/a    n/a       n/a    n/a      by unit: drain 4,793 cells (7,206), call 1,989 (2,664)
 00a36d0  top_area_recovery.rst   block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      13 of 13 pass; every store one smaller fails its run
+a321027  top_floorplan_1_3.rst   top        floorplan   4       n/m      n/m    n/m       n/a    n/a      die 7.1623e6 um2, spine 317.52 um; 34 TopMetal2 pairs
+a321027  top_closure_1_3.rst     top        final       4       +0.55    0      +0.10 f   0 (c)  0        688,403; skew 0.715 ns; 27 chains, 850 a pattern
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
 (a) 48 global-route edges exceed the derated capacity with physical tracks free.
 (b) one global-route edge one track over, routed clean by the detailed router.
+(c) 235 global-route edges exceed the derated capacity by 250 tracks, all with physical tracks free.
