@@ -691,6 +691,13 @@ nazca_ppc      4,137.12 x 1,814.40 um       7.5064e6        top sign-off, commit
 These figures are goals of each level in its limits (die_area_um2), and the outline does
 not grow from here on.
 
+Release 1.3 changes the top's RTL after the freeze, for the area that the synthesis
+breakdown found in the top's stores (Links between the top and a partition, Sizes). The
+partition's sources, constraints and flow stay frozen, and the top is laid out again on
+release 1.2's partition. Its outline shrinks to 4,137.12 x 1,731.24 um (7.1623e6 um2),
+under the goal above and under the release's own goal of 7.30e6 um2 in the top's
+sign-off configuration, which also holds its synthesized cells to 20,000.
+
 Release 1.2: quality of a call without intensity
 ------------------------------------------------
 
