@@ -7,6 +7,13 @@ read-back and the sign-off's release runs at both levels are recorded in the run
 "make signoff from a clean clone". The repository carries no tags, so a release is named
 by its commit alone.
 
+A release holds the RTL, the reference model and the self-checking testbench with its
+cases, the constraints of both modes, the sign-off configuration of each level, the
+scripts of every build step of both levels with the partition pin order, the own checks,
+the hand-off views' scripts, doc/ and runs/. No built file is committed, since
+``make signoff`` and ``make views`` rebuild every view and result from the checkout and
+the installed tools.
+
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
@@ -39,27 +46,60 @@ sources and signs them off on their own configurations::
     signoff run signoff/ppc_partition.toml --release
     signoff run signoff/nazca_ppc.toml --release
 
-Release 1.3
------------
+Release 1.3 (in progress)
+-------------------------
 
-Release 1.3 is not yet released. What changes against release 1.2:
+Release 1.3 recovers area at the top. It has no release commit yet. What changes against
+release 1.2:
 
-* The top's stores are resized and the top is laid out again from its RTL, on a
-  smaller spine and die.
+* The top's stores are sized from their worst-case occupancy (specification, Links
+  between the top and a partition): drain FIFOs of 3 records with ready below 2, call
+  credits and call FIFOs of 5, and ``x_lag`` held as its 8-bit intensity (``00a36d0``).
+  The top synthesizes to 19,963 standard cells and 6,835 flops, where release 1.2 had
+  23,498 and 8,803 (run record "Top area recovery"). ``make store-depths`` shows that
+  each store one smaller fails its run.
+* The spine is sized from the top's own units as before, so it comes down from
+  400.68 um to 317.52 um, and the die from 4,137.12 x 1,814.40 um (7.5064e6 um2) to
+  4,137.12 x 1,731.24 um (7.1623e6 um2).
+* The top's TopMetal2 grid lays its pairs from each partition row's outer die edge at
+  the partitions' pitch of 51.06 um and closes in the spine with one gap, so that every
+  pair stays in the rows that the partition's fill leaves for it (``a321027``). The die
+  takes 34 pairs. The north taps and the drop analysis's sources follow the die's north
+  edge, and ``make power-sources`` holds the configuration's sources to the taps that
+  the grid stage drew (run record "Top floorplan and grid of release 1.3").
+* The top is laid out anew from the floorplan to the filled GDS on the views of the 1.2
+  partition (run record "First full top run of release 1.3"). Its ten core_clk chains
+  hold 670 or 671 flops, so a pattern takes 850 shift cycles, set by the partition
+  chains (868 in release 1.2).
 * The partition is release 1.2's as it stands. ``make signoff`` rebuilds the 1.1
   partition from its unchanged sources, stops unless its GDS equals the released digest
   (eco/release_1_1.sha256 now holds the partition's line alone), and applies the
-  metal-only ECO. The new top takes the views and the GDS of that ECO partition.
+  metal-only ECO. In the build of ``a321027`` the ECO partition's GDS (``da5880d9...``),
+  views, DEF, netlist and parasitics came out equal to release 1.2's.
 * The top is signed off with its ordinary configuration (signoff/nazca_ppc.toml), with
-  the ECO partition as its macro and goals on the top's synthesized cells and its die
-  area. Its design holds release 1.2's bench on the patched partition RTL and the
-  resized top RTL.
-* The 1.2 top's configuration, its stand-ins for the frozen check (``make
-  eco-top-frozen`` and the top half of ``make eco-xor``) and the ``tool:`` rows that
-  they covered are gone from main. The own checks run on the ECO partition and the new
-  top under their plain names (``make check-final``, ``scan-shift``, ``flat-timing``,
-  ``top-clock-report``, ``ir-total``, ``partition-xor``, ``equiv-units``,
-  ``partition-view-check``).
+  the ECO partition as its macro and goals of at most 20,000 synthesized cells and a die
+  of at most 7.30e6 um2. Its design holds release 1.2's bench on the patched partition
+  RTL and the resized top RTL.
+* The 1.2 top's configuration, its stand-ins for the frozen check and the ``tool:`` rows
+  that they covered are gone from main. The own checks run on the ECO partition and the
+  new top under their plain names (``make check-final``, ``scan-shift``,
+  ``flat-timing``, ``top-clock-report``, ``ir-total``, ``partition-xor``,
+  ``equiv-units``, ``partition-view-check``).
+
+Open at this writing: the top's sign-off of the build of ``a321027``, with the
+configuration of ``272cfac`` and ``--record``, passed 29 checks and failed only
+``levels``, because the partition's sign-off report predates the top's RTL change and
+lists the top's RTL files as changed since. The partition's sign-off is being run again
+with ``--record``, and the top's after it. Not yet run at 1.3:
+
+* flat timing on both levels' sign-off parasitics, ``make ir-total``,
+  ``make partition-xor`` and ``make equiv-units``;
+* the strict antenna check, ``make merged-drc`` and ``make merged-lvs`` on the 1.3 top
+  GDS (``4093c2fd...``);
+* ``make views`` and ``make views-check``;
+* ``make signoff`` in a clean clone and the ``--release`` runs of both levels.
+
+The weaknesses that stay listed are in the README (Open items).
 
 Release 1.2
 -----------

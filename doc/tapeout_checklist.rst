@@ -6,23 +6,21 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.2, the build of commit ``b0950e2``, whose runs are recorded
-in ``63e0c13`` (Releases). Release 1.2 gives quality 0 to a call of intensity 0
-(specification, Release 1.2). It is a metal-only ECO of release 1.1 (``2aee65c``),
-whose base layers are taped out. The build first rebuilds release 1.1 and holds both of
-its GDS files to their released digests. The ECO stage then wires nine spare gates of
-the final 1.1 partition database into the call word's quality. No cell is added,
-removed, moved or resized, and no layer below Metal1 differs from 1.1. The top's layout
-is not run again: the 1.2 top is the final 1.1 top with the ECO partition's GDS in its
-four instances.
+The rows describe release 1.3, which is in progress. Release 1.3 sizes the top's stores
+from their worst case (``00a36d0``), and the top is laid out again on a 317.52 um spine
+and a die of 4,137.12 x 1,731.24 um, with its TopMetal2 grid laid from each partition
+row's outer die edge (``a321027``). The partition is release 1.2's as it stands: the
+build rebuilds the 1.1 partition, holds its GDS to the released digest and applies the
+metal-only ECO of release 1.2. The top's figures come from the build of ``a321027``, and
+its sign-off ran on the configuration of ``272cfac``. The partition's rows are those of
+release 1.2 (build of ``b0950e2``), since the 1.3 build made the ECO partition's GDS,
+views, DEF, netlist and parasitics equal to release 1.2's.
 
-The partition passed its 1.2 sign-off (SIGNOFF PASS, 30 checks, ``--record``,
-``[frozen]``). The top's 1.2 sign-off passed 29 checks and ends SIGNOFF OPEN. Its frozen
-check refuses a start that equals the final layout byte for byte, which the 1.2 top's
-DEF is by design, so that check and the goals that read its figures stand as ``tool:``
-rows in the pending list. ``make eco-top-frozen`` and ``make eco-xor`` stand in for
-them. Until that item is settled, release 1.2 is not signed off for hand-off by the
-sign-off command's verdict, and release 1.1 stays signed off.
+Neither level is signed off at release 1.3 yet. The top's sign-off passed 29 checks and
+failed only ``levels``, because the partition's sign-off report predates the top's RTL
+change and lists the top's RTL files as changed since. The partition's sign-off is being
+run again with ``--record``, and the top's after it. Every item that no 1.3 run has
+measured says so in its row.
 
 Runs
 ----
@@ -30,24 +28,33 @@ Runs
 =====  ==========================================================  =========  ==============================================
 key    run                                                         commit     run record
 =====  ==========================================================  =========  ==============================================
+SY     synthesis of the resized top RTL (``make synth-top``) and   00a36d0    Top area recovery: store sizes and unit
+       ``make store-depths``, on the tree of ``a321027``, whose               breakdown
+       RTL equals that of ``00a36d0``
+FP     the 1.3 top's floorplan and grid stages, and ``make         a321027    Top floorplan and grid of release 1.3
+       check-top-floorplan`` on the placed top
+TL     the 1.3 top laid out to its filled GDS (``4093c2fd...``),   a321027    First full top run of release 1.3
+       then ``make check-final``, ``top-clock-report`` and
+       ``scan-shift`` on the final layouts of both levels
+PB     the ECO partition of the 1.3 build against release 1.2:     a321027    not recorded yet
+       GDS (``da5880d9...``), views, DEF, netlist and parasitics
+       equal
+T3     top sign-off, ``signoff run signoff/nazca_ppc.toml          a321027    report ``build/signoff/nazca_ppc/report.json``;
+       --record`` with the configuration of ``272cfac``: 29                   not recorded yet
+       checks pass, ``levels`` fails
+PS     ``make power-sources``: the configuration's supply sources  272cfac    commit ``272cfac``
+       against the taps that the grid stage drew
 EC     ``make eco-base``, then the ECO stage                       b0950e2    Release 1.2: metal-only ECO of the partition,
        (eco/partition_eco.tcl) on the final 1.1 partition                     sections Released base, Spares used and
        database, log ``build/eco/partition/eco.log``                          Routing
-PE     partition ECO sign-off, SIGNOFF PASS, 30 checks,            b0950e2    log excerpt ``runs/signoff_ppc_partition_eco.txt``
-       ``--record``, ``[frozen]`` on the 1.1 final DEF
-TE     top ECO sign-off, SIGNOFF OPEN, 29 checks pass,             b0950e2    log excerpt ``runs/signoff_nazca_ppc_eco.txt``;
-       ``--record``; frozen and its goals open on ``tool:``                   the pending list
-       rows, ``make eco-top-frozen`` and ``make eco-xor`` stand
-       in
-OE     own checks of 1.2 on the ECO databases and the reports of   b0950e2    Release 1.2: metal-only ECO of the partition
-       PE and TE: ``make check-final-eco``, ``scan-shift-eco``,
-       ``flat-timing-eco``, ``top-clock-report-eco``,
-       ``ir-total-eco``, ``partition-xor-eco``, ``eco-xor``,
-       ``eco-top-frozen``, ``equiv-units-eco``,
-       ``eco-equiv-old``, ``eco-bench-old-check`` and
-       ``partition-view-check-eco``
-VE     ``make views`` and ``make -j3 views-check`` from PE and     b0950e2    same
-       TE, VIEWS READBACK PASS
+PE     partition ECO sign-off of release 1.2, SIGNOFF PASS, 30     b0950e2    log excerpt ``runs/signoff_ppc_partition_eco.txt``
+       checks, ``--record``, ``[frozen]`` on the 1.1 final DEF
+OE     own checks of the 1.2 build on the ECO partition and the    b0950e2    Release 1.2: metal-only ECO of the partition
+       report of PE: the final check, scan shift, flat timing,
+       clock report, summed IR drop, partition XOR, layer
+       comparison with 1.1, proofs of the synthesized netlists,
+       ``make eco-equiv-old``, ``eco-bench-old-check`` and the
+       partition view check
 MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Merged top: the kit's full deck and LVS
        rules on the merged, filled top GDS of 1.2
 ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same
@@ -59,15 +66,6 @@ SA     ``make strict-antenna`` and                                 a7bd96f    St
 RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
        ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
 LE     ``signoff run --release`` of both levels in that clone      1212a8f    same
-TS     top sign-off of release 1.1, SIGNOFF PASS, 30 checks,       059e54a    Buffers at the top's pins; log excerpt
-       ``--record``, on the top layout that 1.2 keeps                         ``runs/signoff_nazca_ppc.txt``
-OC     own checks of release 1.1's build, of which rows cite       25aae47    Buffers at the top's pins, section Own checks
-       ``make check-top-floorplan`` and the supply taps of the
-       top layout that 1.2 keeps
-FD     the kit's full deck without its extra rules on the merged,  25aae47    same
-       filled top GDS of release 1.1 (50 min 19 s)
-VW     ``make views`` and ``make -j3 views-check`` of release      25aae47    Buffers at the top's pins, section Before and
-       1.1, for the pin data of the top layout that 1.2 keeps                 after; Hand-off views and their read-back
 P0     partition sign-off of release 1.0, SIGNOFF PASS, 29         0121975    Fixes from the review of the closure changes
        checks, on the partition layout that 1.1 kept, with the
        figures of the kit's density deck on its GDS
@@ -75,20 +73,14 @@ CB     the partition flow's log of release 1.0's build             0121975    ``
 XC     ``make xcheck``, the four-state simulation of the block     f690ffa    Top placement timing
 MR     bench and mutants alone on the sources with the 27-bit      after      Mutant survivors of the partition;
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
-RC     ``make signoff`` and ``make views`` in a clean clone, with  2aee65c    make signoff from a clean clone, section
-       both sign-offs and every own check of ``make signoff``                 Release 1.1
-RL     ``signoff run --release`` of both levels in that clone      2aee65c    same
 =====  ==========================================================  =========  ==============================================
 
-EC to LE are the runs of release 1.2. The keys of releases 1.1 and 1.0 stay where a
-row rests on a figure that no 1.2 run measured again. ``make eco-top-frozen`` found the
-1.2 top's DEF, netlist and parasitics equal to those of 1.1, the layout that TS passed,
-so the top's floorplan check, supply taps and pin data are still those of OC and VW.
-FD gives the full deck's figures on the merged 1.1 GDS until MD has ended. The
-partition's clock tree is unchanged (PE, ``[frozen]``), so the SRAM clock leads of CB
-hold. P0's density figures were taken on the partition GDS that 1.1 kept, and the ECO
-changed only metal, via and metal fill layers of it. RC and RL rebuilt release 1.1 from
-a clean clone, the base that ``make eco-base`` checks.
+SY to T3 and PS are the runs of release 1.3. EC to LE are the runs of release 1.2, whose
+partition the 1.3 build reproduces (PB). The keys of release 1.0 stay where a partition
+row rests on a figure that no later run measured again. The partition's clock tree is
+that of release 1.0's layout, which 1.1 kept and the 1.2 ECO froze (PE, ``[frozen]``),
+so the SRAM clock leads of CB hold. P0's density figures were taken on the partition GDS
+that 1.1 kept, and the ECO changed only metal, via and metal fill layers of it.
 
 Partition
 ---------
@@ -106,8 +98,10 @@ Partition
        ones before the ECO runs
      - the partition and top GDS equal their SHA-256 in eco/release_1_1.sha256 (ECO BASE
        PASS); with one byte of the partition GDS inverted in a copy the check stops the
-       ECO (ECO BASE FAIL)
-     - EC
+       ECO (ECO BASE FAIL). At 1.3 the digest file holds the partition's line alone, and
+       the ECO partition of the 1.3 build, which runs only after that check, equals
+       release 1.2's (PB).
+     - EC, PB
    * - cells and wires against release 1.1
      - no cell added, removed, moved or resized; base layers, pins, pin order, outline
        and clock tree as in 1.1; the rerouted nets stated (27)
@@ -141,8 +135,8 @@ Partition
      - PE, P0
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.50%, 21,764 um2 on 395,670 um2
-     - OE
+     - 5.50%, 21,764 um2 on 395,670 um2, the same in TL
+     - OE, TL
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        an unused spare of each kind
@@ -151,13 +145,14 @@ Partition
        The 9 spare cells in use are not counted. 62 groups with an unused flop, 301
        unused spare cells and 124 ties, 1.40% of 21,460 instances (fill and decap
        aside), every input tied, the 62 spare flops clocked by the tree and none on a
-       chain (OE). The ECO stage took groups 39, 29 and 28 and refused five nearer
-       groups, each of which would have left a flop beyond 150 um (EC).
-     - OE, EC
+       chain (OE, and the same in TL). The ECO stage took groups 39, 29 and 28 and
+       refused five nearer groups, each of which would have left a flop beyond 150 um
+       (EC).
+     - OE, TL, EC
    * - port register band behind the throat
      - at most 65% local density
-     - 62.6%, 1,374 cells
-     - OE
+     - 62.6%, 1,374 cells, the same in TL
+     - OE, TL
    * - DRC
      - clean on the filled GDS, no waiver
      - drc 3 of 3 items
@@ -197,10 +192,10 @@ Partition
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat; each SRAM clock 0.5 to 0.6 ns ahead of its capture flops (slow)
-     - flat 3.750 ns and 0.719 ns, the partitions' pins 3.031 to 3.750 ns (OE); SRAM
-       leads 0.550 to 0.574 ns on the clock tree that 1.2 keeps (CB); the partition
-       alone 1.372 ns mean arrival and 0.133 ns skew (slow), clocks 10 of 10 items (PE)
-     - OE, CB, PE
+     - the partition alone 1.372 ns mean arrival and 0.133 ns skew (slow), clocks 10 of
+       10 items (PE); SRAM leads 0.550 to 0.574 ns on the clock tree that 1.2 keeps (CB).
+       The flat figures of the block at 1.3 are in the top's row (TL).
+     - PE, CB, TL
    * - crossings
      - every crossing has a listed scheme with its structure
      - crossings 3 of 3 items, ``core_rst_n`` released by the partition's own
@@ -212,10 +207,11 @@ Partition
      - equiv 6 of 6 items, the routed ECO netlist against a fresh synthesis of the
        patched RTL (16,387 cells): 203 of 203 outputs, 3,397 registers and 1,128 SRAM
        inputs proved. rtl 7 of 7 items, not a full proof: 411 of 11,522 compare points
-       rest on 64 random runs of 20,000 cycles (PE). ``make equiv-units-eco`` proves the
-       fresh synthesis and the routed ECO netlist equal to the patched RTL, from reset
-       with ``scan_en`` at 0 and registers not paired. ``make eco-equiv-old`` proves
-       the routed ECO netlist different from the 1.1 RTL at ``call_data[10]`` (OE).
+       rest on 64 random runs of 20,000 cycles (PE). The proofs of the synthesized
+       netlists prove the fresh synthesis and the routed ECO netlist equal to the patched
+       RTL, from reset with ``scan_en`` at 0 and registers not paired. ``make
+       eco-equiv-old`` proves the routed ECO netlist different from the 1.1 RTL at
+       ``call_data[10]`` (OE). Not run again at 1.3.
      - PE, OE
    * - new bench cases on release 1.1
      - the 1.2 bench fails on the 1.1 RTL and passes on the 1.2 RTL and netlists
@@ -232,8 +228,8 @@ Partition
      - four chains, each in one clock domain, none ending on a synchronizer's first
        stage, shifted at 25 MHz
      - 4 of 4 chains traced and shifted in the routed ECO netlist (1,362 shift cycles),
-       longest 850 flops (OE); shift mode inside the slack items (PE)
-     - OE, PE
+       longest 850 flops (OE, and the same in TL); shift mode inside the slack items (PE)
+     - OE, TL, PE
    * - four-state after reset
      - no control output unknown after reset
      - not run on the partition alone, nor on the 1.2 RTL; the block's check holds the
@@ -249,10 +245,10 @@ Partition
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
-       check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
-       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top 31 checks pass and 8 of 8 faults are caught (``1212a8f``),
-       SIGNOFF FAIL only on the frozen check and its goals (``tool:`` rows)
+     - at release 1.2, RE: ``make signoff`` rebuilt 1.1 with the released digest and
+       passed every own check, partition SIGNOFF PASS. LE: partition SIGNOFF PASS, 32
+       checks, 3 of 3 faults caught. Neither has run at 1.3, and the partition's sign-off
+       is being run again with ``--record``.
      - RE, LE
 
 Top
@@ -266,221 +262,216 @@ Top
      - limit
      - measured
      - run
-   * - layout against release 1.1
-     - netlist, placement and wires as in 1.1; no cell added, removed, moved or
-       resized; 0 nets rerouted
-     - frozen open in TE (0 of 1 items, "frozen.start is the final layout itself"), and
-       goals 3 of 8 items, since the five ECO goals read figures of that check; both
-       stand as ``tool:`` rows in the pending list. ``make eco-top-frozen`` in their
-       place: the 1.2 top's DEF, netlist and parasitics equal release 1.1's byte for
-       byte (OE), which is the layout that TS passed.
-     - TE, OE, TS
-   * - layers against release 1.1
-     - no layer below Metal1 differs from the filled 1.1 GDS, and changes lie only
-       inside the partitions
-     - 14 of 56 layers differ, all of them metal, via or metal fill, none below Metal1
-       and none outside the 4 instances of ``ppc_partition`` (ECO XOR PASS)
-     - OE
+   * - size, die and bench goals
+     - the configuration's goals: at most 20,000 synthesized cells and a die of at most
+       7.30e6 um2; the outline at RTL freeze, at most 7,507,000 um2; at least 1,000
+       clusters per 1,000 cycles; a call at most 24 cycles after its intensity
+     - 19,963 standard cells and 6,835 flops (SY); 7,162,348 um2 (4,137.12 x
+       1,731.24 um), 1,000 clusters, 23 cycles, goals 5 of 5 items; bench 16 of 16 and
+       gatesim 24 of 24 items (T3). The 317.52 um spine is derived from the units' cell
+       area, and ``make check-top-floorplan`` found 0 faults on the placed top (FP).
+     - SY, T3, FP
+   * - store depths
+     - every store of the top at its derived depth, and each store one smaller fails a
+       bench run with the named error
+     - 4 of 4 stores (drain FIFO, call credits, call FIFO, sample hold), STORE DEPTHS
+       PASS
+     - SY
+   * - partition in the top's GDS
+     - the signed-off partition GDS
+     - not yet run at 1.3 (``make partition-xor``). The top takes the ECO partition's
+       GDS (``da5880d9...``), which equals release 1.2's (PB).
+     - PB
    * - pin buffers
      - every signal input drives one ``sg13g2_buf_4`` and nothing else, and every
        output is driven by one, placed and fixed
-     - 269 inputs and 224 outputs on their buffers, ``make check-final-eco`` 0 faults
-       (OE); the views' pin check passes in the read-back (VE)
-     - OE, VE
+     - 269 inputs and 224 outputs on their buffers, ``make check-final`` 0 faults (TL);
+       every port has a buffer (electrical, T3). The views' pin check is not yet run at
+       1.3.
+     - TL, T3
    * - pin to its buffer
      - at most 25 um, centre to centre, Manhattan
-     - farthest 20.97 um (OE); ``make check-top-floorplan`` 0 faults on the placed top
-       (OC)
-     - OE, OC
+     - farthest 24.33 um (``call_data[26]``, an output), inputs 22.83 um (TL);
+       ``make check-top-floorplan`` 0 faults on the placed top (FP)
+     - TL, FP
    * - routed wire from a pin to its buffer
      - at most 40 um
-     - longest 22.74 um (``drain_data[48]``)
-     - OE
+     - longest 25.26 um (``drain_data[85]``)
+     - TL
    * - input pin capacitance
      - at most 10 fF at the slow corner, in the Liberty view
-     - largest signal input 8.25 fF (``csr_wdata[30]``) in the views of 1.1 (VW); the
-       1.2 views pass the bound in the read-back (VE)
-     - VW, VE
+     - not yet run at 1.3: the 1.3 views are not written yet (``make views``,
+       ``views-check``)
+     - none
    * - clock pins
      - each drives only its root ``sg13g2_buf_16``, within 25 um
      - ``clock_root_core_clk`` and ``clock_root_reg_clk`` each 1.77 um from their pins
-       (OE); ``core_clk`` loads 16.90 fF and ``reg_clk`` 17.70 fF at the slow corner
-       (VW)
-     - OE, VW
-   * - die area and bench goals
-     - the outline at RTL freeze, at most 7,507,000 um2; at least 1,000 clusters per
-       1,000 cycles; a call at most 24 cycles after its intensity
-     - 7,506,391 um2 (4,137.12 x 1,814.40 um), 1,000 clusters, 23 cycles; these three
-       goal items pass
-     - TE
+       (TL). The clock pins' load in the Liberty view is not yet measured at 1.3.
+     - TL
    * - antenna
      - zero violations
-     - 0; strict deck on the merged, filled top GDS with the partitions' contents: 0
-       markers in 31 rules
-     - TE, SA
+     - 0 nets over a rule (T3); 136 antenna jumpers placed by detailed routing and 0
+       violations after it and after the final stage (TL). The strict deck is not yet
+       run on the 1.3 GDS.
+     - T3, TL
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
-     - TE: drc with the density deck passes. FD, on the merged 1.1 GDS: no fill spacing
-       or density fault; Activ 35.99%, GatPoly 23.79%, Metal1 36.14%, Metal2 36.67%,
-       Metal3 37.62%, Metal4 44.84%, Metal5 44.83%, TopMetal1 34.70%, TopMetal2 56.41%.
-       The partitions in the top's GDS are the signed-off ECO partition GDS: 0 of 56
-       layers differ (OE).
-     - TE, FD, OE
+     - drc with the density deck passes, 862 rules (T3). Drawn and fill density of the
+       top's own area (TL): Activ 38.83%, Metal1 38.11%, Metal2 40.56%, Metal3 36.43%,
+       Metal4 46.85%, Metal5 41.72%. TopMetal2 from the final DEF, not from the deck:
+       34.0% of the spine and 35.4% of the die for the grid alone (FP). The kit's
+       density deck has not read the 1.3 GDS on its own.
+     - T3, TL, FP
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.43%, 46,588 um2 on 857,745 um2
-     - OE
+     - 5.42%, 37,311 um2 on 688,403 um2
+     - TL
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        one
-     - 0 spare cells in use. 60 groups, 420 unused spare cells and 120 ties, 1.12% of
-       37,523 instances; every flop within 147.90 um of a spare cell of each of the 7
-       kinds; the 60 spare flops' clocks tied, so the clock report finds them
-       unclocked; ``make check-final-eco`` 0 faults
-     - OE
+     - 0 spare cells in use. 59 groups, 413 unused spare cells and 118 ties, 1.29% of
+       32,071 instances; every flop within 142.62 um of a spare cell of each of the 7
+       kinds, the farthest from a ``sg13g2_mux2_1`` (``u_load.skid_data[25]``); the 59
+       spare flops' clocks tied, so the clock report finds them unclocked;
+       ``make check-final`` 0 faults
+     - TL
    * - supply taps
      - VDD and VSS each from six taps on TopMetal2, three on the north edge and three on
        the south
-     - six a rail, over the west, centre and east trunks on each edge, each tap pin
-       20 um wide and reaching the die edge (``build/top/power_taps.txt``);
-       ``make check-top-floorplan`` 0 faults
-     - OC
+     - six a rail, over the west, centre and east trunks on each edge, the north taps
+       at y = 1,710.59 um (VDD) and 1,724.59 um (VSS); ``make check-top-floorplan``
+       passes both rails' taps (FP). The 12 taps are the drop analysis's sources
+       (``make power-sources``, PS).
+     - FP, PS
    * - top wires over the partitions
      - top signals cross a partition only on TopMetal1 and keep out of its TopMetal1
        band; the project's check allows 1.0 um inside a partition
-     - TOP WIRES passes, deepest 0.52 um inside a partition
-     - OE
+     - TOP WIRES PASS, deepest 0.52 um inside a partition
+     - TL
    * - DRC
      - clean on the filled GDS, no waiver
-     - TE: drc 3 of 3 items, each partition taken as a hardened block that passed its
-       own run (PE). FD, on the merged 1.1 GDS, leaves ``metal1_pin_Offgrid`` alone,
-       16,384 markers from the kit's SRAM cell, in the partitions.
-     - TE, FD
+     - drc 3 of 3 items, each partition taken as a hardened block that passed its own
+       run (PE)
+     - T3
    * - DRC of the merged top with the extra rules
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
-     - 39 of 39 decks; 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
-       ``RM_IHPSG13_1P_BLDRV``, 0 others; stands in signoff/pending (MD)
+     - not yet run on the 1.3 GDS (``4093c2fd...``). On the merged top of 1.2: 39 of 39
+       decks, 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
+       ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others; stands in
+       signoff/pending (MD)
      - MD
    * - LVS
      - clean on the filled GDS
-     - TE: lvs 10 of 10 items; 116,644 instances, 36,859 nets and 497 ports compared,
-       with the partitions as black boxes
-     - TE
+     - lvs 10 of 10 items; 95,346 instances, 31,427 nets and 497 ports compared, with
+       the partitions as black boxes
+     - T3
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - netlists match, 1,509,066 devices and 134,301 instances each side, the SRAMs
-       compared at their pins (ML)
+     - not yet run on the 1.3 GDS. The merged top of 1.2 matched, with the SRAMs
+       compared at their pins (ML).
      - ML
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
-     - 0.500% (VDD, 6.00 mV) and 0.451% (VSS, 5.41 mV) at 141.7 mW (TE). Both levels
-       summed: 0.544% at the workload and 0.680% at 1.25 times it (OE).
-     - TE, OE
+     - 0.496% (VDD, 5.96 mV) and 0.463% (VSS, 5.55 mV) at 140.4 mW (T3). Both levels
+       summed: not yet run at 1.3 (``make ir-total``).
+     - T3
    * - setup and hold per mode and corner
      - as for the partition
-     - slack 45 of 45 items. Slow, typical and fast: func setup +0.166, +1.657 and
-       +2.251 ns, hold +0.289, +0.194 and +0.101 ns; shift setup +1.034, +3.357 and
-       +4.543 ns, hold +0.289, +0.194 and +0.101 ns (TE). Flat, both levels: func setup
-       +0.167 ns (slow) and +2.203 ns (fast), hold +0.188 ns (slow) and +0.043 ns
-       (fast, the output ``call_data[30]``; +0.014 ns in 1.1 on the same path, whose
-       arrival and required times are unchanged: only the timer's reconvergence credit
-       differs, run record "Release 1.2"); shift setup +1.033 ns
-       (slow) and +4.549 ns (fast), hold +0.188 ns (slow) and +0.043 ns (fast), FLAT
-       TIMING PASS in all four sessions (OE).
-     - TE, OE
+     - slack 45 of 45 items. Slow, typical and fast: func setup +0.139, +1.823 and
+       +2.350 ns, hold +0.282, +0.185 and +0.103 ns; shift setup +0.744, +3.324 and
+       +4.738 ns, hold +0.282, +0.185 and +0.103 ns (T3). Flat timing of both levels on
+       the sign-off's parasitics is not yet run at 1.3 (``make flat-timing``).
+     - T3
    * - port budgets
      - ``in_*`` 3.2 ns, ``load_*`` and ``drain_*`` 3.6 ns, ``call_*`` 3.2 ns,
        ``csr_*`` 9.0 ns in func, ``scan_*`` 10.0 ns in shift, counted from the mean
        clock arrival at the top's registers, with a ``sg13g2_buf_4`` driver and 20 fF
-     - the core_clk port registers within 0.123 ns of their mean arrival (0.5 ns
-       allowed), the reg_clk ones within 0.0066 ns (0.6 ns allowed)
-     - TE
+     - the 592 core_clk port registers within 0.079 ns of their mean arrival (0.5 ns
+       allowed), the 75 reg_clk ones within 0.0065 ns (0.6 ns allowed)
+     - T3
    * - slew, capacitance and fanout
      - as for the partition
-     - electrical 19 of 19 items; clock slew 55.5 ps (TE). Every port has its pin
-       buffer (rows above).
-     - TE, OE
+     - electrical 19 of 19 items; worst slew 1.695 ns against 2.507 ns, capacitance
+       246.6 fF against 300 fF, fanout 8 (slow); clock slew 64.2 ps (typical)
+     - T3
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat
-     - flat 3.750 ns and 0.719 ns over 22,529 register clock pins, the top's registers
-       3.331 to 3.596 ns, 60 unclocked pins, all of them the top's spare flops (OE); the
-       sign-off's own measure at the top's flops 3.363 ns mean arrival and 0.263 ns of
-       skew (slow, TE)
-     - OE, TE
+     - flat 3.628 ns and 0.715 ns over 20,561 register clock pins (13,852 in the
+       partitions, 16 of them SRAM), the partitions' pins 2.914 to 3.628 ns, the top's
+       registers 3.318 to 3.516 ns, 59 unclocked pins, all of them the top's spare
+       flops (TL); the sign-off's own measure at the top's flops 3.32 ns mean arrival
+       and 0.208 ns of skew (slow, T3)
+     - TL, T3
    * - crossings
      - every crossing has a listed scheme with its structure
      - crossings 6 of 6 items, the register port's request, acknowledge and
        core-active synchronizers, its held data, both resets and the partitions' reset
        pins
-     - TE
+     - T3
    * - equivalence
      - final netlist proved equal to the synthesized netlist, and that to the RTL
      - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
-       one: 197 of 197 outputs, 8,803 registers and 932 partition pins. rtl 7 of 7
-       items, not a full proof: 64 of 27,538 compare points rest on 64 random runs of
-       20,000 cycles (TE).
-       ``make equiv-units-eco`` proves a fresh synthesis of the patched RTL equal to
-       that RTL, from reset with ``scan_en`` at 0 and registers not paired (OE).
-     - TE, OE
+       one: 197 of 197 outputs, 6,835 registers and 932 partition inputs. rtl 7 of 7
+       items, not a full proof: the next states of 48 of 6,835 registers, those of
+       ``u_estimator.u_lq``, rest on 64 random runs of 20,000 cycles (T3). The proof of
+       the synthesized netlist against the RTL (``make equiv-units``) is not yet run at
+       1.3.
+     - T3
    * - scan chains and shift
      - each chain in one clock domain, none ending on a synchronizer's first stage,
        shifted at 25 MHz
-     - 27 of 27 chains traced and shifted (1,380 shift cycles), the longest 868 flops
-       against the partition's 850
-     - OE
+     - 27 of 27 chains traced and shifted (1,362 shift cycles); the top's ten core_clk
+       chains hold 670 or 671 flops and its reg_clk chain 126, so the longest is a
+       partition chain of 850 flops and a pattern takes 850 shift cycles (TL)
+     - TL
    * - four-state after reset
      - no control output unknown after reset
-     - pass; no run recorded since the RTL freeze, nor with the 27-bit scan ports or
-       the 1.2 RTL
+     - pass; no run recorded since the RTL freeze, nor on the 1.3 RTL
      - XC
    * - coverage and mutants
      - 90% of lines and branches; 85% of 30 mutants over all modules and 70% of 20 in
        control logic
      - 98.9% of lines, 97.6% of branches; mutants 26 of 30 (87%) and 16 of 20 (80%).
-       The eight survivors are those of MR, answered by argument there.
-     - TE, MR
+       The eight survivors are those of release 1.2, answered by argument in MR.
+     - T3, MR
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
-     - every view and the manifest written from TE and PE; the manifest records TE as
-       OPEN. The read-back, which also holds each file to its digest, passes (VIEWS
-       READBACK PASS). Its largest difference from the sign-off's port slacks is 8.6 ps
-       (``drain_data[118]``, slow setup), and the fast corner lies within 3.2 ps.
-     - VE
+     - not yet run at 1.3 (``make views``, ``views-check``)
+     - none
    * - views' pin check
      - every LEF pin held to its buffer in the netlist (one buffer pin on the net, the
        buffer's gate or diffusion area in the LEF, a stub within 40 um), and every
        signal input of the slow Liberty view within 10 fF
-     - passes in VE's read-back. In the views of 1.1 (VW): 271 inputs and 224 outputs,
-       every signal pin on one ``sg13g2_buf_4`` and each clock pin on its
-       ``sg13g2_buf_16``, every gate and diffusion area the buffer's, every stub within
-       40 um, every signal input within the bound.
-     - VE, VW
+     - not yet run at 1.3 (part of ``make views-check``)
+     - none
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - RE: ``make signoff`` rebuilt 1.1 with the released digests and passed every own
-       check; partition SIGNOFF PASS, top SIGNOFF OPEN on the ``tool:`` rows. LE:
-       partition SIGNOFF PASS, 32 checks, 3 of 3 faults caught; top 31 checks pass and 8 of 8 faults are caught (``1212a8f``),
-       SIGNOFF FAIL only on the frozen check and its goals (``tool:`` rows)
-     - RE, LE
+     - not yet run at 1.3. The configuration plants 8 faults in the own checks, only
+       at a release.
+     - none
 
 Not run
 -------
 
-* The top's frozen check of the sign-off, which refuses a start equal to the final
-  layout. ``make eco-top-frozen`` and ``make eco-xor`` compare the top with 1.1 in its
-  place.
-* The top's floorplan check on the 1.2 build. The top's layout is 1.1's, and OC ran it.
-* The kit's density deck on its own on the partition's 1.2 GDS, so the metal densities
-  of 1.2 are not reported. The sign-off's drc check holds the density rules and passes.
+* The partition's sign-off of the 1.3 build with ``--record``, and the top's second
+  whole sign-off after it, which the top's ``levels`` check waits for.
+* On the 1.3 layout: flat timing of both levels on the sign-off's parasitics, the summed
+  IR drop, the partition XOR, the proofs of the synthesized netlists, the strict antenna
+  check, ``make merged-drc`` and ``make merged-lvs``.
+* The hand-off views of 1.3 and their read-back, and ``make signoff`` and the release
+  runs in a clean clone of a 1.3 commit.
+* The kit's density deck on its own on either level's 1.3 GDS, so the metal densities
+  of 1.3 are not reported from the deck. The sign-off's drc check holds the density
+  rules and passes. No TopMetal2 density in windows was computed.
 * Timing with the fill in the extraction. Both levels were extracted without it.
 * Flat timing at the typical corner.
 * The partition view check at the typical corner and in shift mode.
-* Paths through the ECO's nets on their own in shift mode. The worst path into the same
-  pins is inside the sign-off's shift items.
+* Paths through the 1.2 ECO's nets on their own in shift mode. The worst path into the
+  same pins is inside the sign-off's shift items.
 * A scan capture cycle or any test pattern. The shift simulation runs without delays.
 * The four-state simulation of the partition alone, and of the block since the RTL
   freeze.
