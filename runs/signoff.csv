@@ -1,34 +1,19 @@
 name,figure,value
 nazca_ppc,bench_call_latency_cycles,23
 nazca_ppc,bench_clusters_per_kcycle,1000
-nazca_ppc,cell_area_um2,857745
-nazca_ppc,core_area_um2,7.50639e+06
-nazca_ppc,die_area_um2,7.50639e+06
-nazca_ppc,excepted_endpoints,4030
+nazca_ppc,cell_area_um2,688403
+nazca_ppc,core_area_um2,7.16235e+06
+nazca_ppc,die_area_um2,7.16235e+06
+nazca_ppc,excepted_endpoints,3998
 nazca_ppc,exceptions,20
-nazca_ppc,hold_slack_ns,0.101454
+nazca_ppc,hold_slack_ns,0.102511
 nazca_ppc,max_delays_ns,10
 nazca_ppc,period_ns,7.14
-nazca_ppc,power_mw,141.686
-nazca_ppc,setup_slack_ns,0.166108
-nazca_ppc,synth_cells,23498
-nazca_ppc,timed_endpoints,40118
-nazca_ppc,wire_length_um,4.08132e+06
-nazca_ppc_eco,bench_call_latency_cycles,23
-nazca_ppc_eco,bench_clusters_per_kcycle,1000
-nazca_ppc_eco,cell_area_um2,857745
-nazca_ppc_eco,core_area_um2,7.50639e+06
-nazca_ppc_eco,die_area_um2,7.50639e+06
-nazca_ppc_eco,excepted_endpoints,4030
-nazca_ppc_eco,exceptions,20
-nazca_ppc_eco,hold_slack_ns,0.101454
-nazca_ppc_eco,max_delays_ns,10
-nazca_ppc_eco,period_ns,7.14
-nazca_ppc_eco,power_mw,141.695
-nazca_ppc_eco,setup_slack_ns,0.166108
-nazca_ppc_eco,synth_cells,23498
-nazca_ppc_eco,timed_endpoints,40118
-nazca_ppc_eco,wire_length_um,4.08132e+06
+nazca_ppc,power_mw,140.375
+nazca_ppc,setup_slack_ns,0.138611
+nazca_ppc,synth_cells,19963
+nazca_ppc,timed_endpoints,32140
+nazca_ppc,wire_length_um,3.71807e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
 ppc_partition,cell_area_um2,395670
