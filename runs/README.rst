@@ -96,6 +96,9 @@ a7bd96f  strict_antenna.rst      both       antenna     8       n/a      n/a    
 00a36d0  top_area_recovery.rst   block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      13 of 13 pass; every store one smaller fails its run
 a321027  top_floorplan_1_3.rst   top        floorplan   4       n/m      n/m    n/m       n/a    n/a      die 7.1623e6 um2, spine 317.52 um; 34 TopMetal2 pairs
 a321027  top_closure_1_3.rst     top        final       4       +0.55    0      +0.10 f   0 (c)  0        688,403; skew 0.715 ns; 27 chains, 850 a pattern
+23e20c1  signoff_1_3.rst         top        sign-off    4       +0.14    0      +0.10 f   0      0        FAIL: 29 pass; levels, partition report older
+2964f57  signoff_1_3.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, --record
+2964f57  signoff_1_3.rst         top        sign-off    4       +0.14    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
