@@ -10,17 +10,19 @@ banks, merges the calls and runs the least-squares phasing estimator.
 
 ![Filled top of release 1.3: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-Release 1.3 is in progress. It sizes the top's stores from their worst case and lays the
-top out again on a smaller spine and die, around the partition of release 1.2 as it
-stands. Nothing is signed off at 1.3 yet. The top's sign-off passed 29 checks and failed
-only `levels`, because the partition's sign-off report predates the top's RTL change.
-The partition's sign-off is being run again, and the top's after it. Release 1.1 is the
-last release signed off at both levels, as the release list in doc/ records.
+Release 1.3 sizes the top's stores from their worst case and lays the top out again on
+a smaller spine and die, around the partition of release 1.2 as it stands. Both levels
+are signed off on the working tree's build: the partition (signoff/ppc_partition_eco.toml)
+and the top on its ordinary configuration (signoff/nazca_ppc.toml) each gave SIGNOFF
+PASS with 30 checks and `--record`, and every own check of `make signoff` passed. The
+merged top's full DRC and LVS, the clean-clone rebuild and the `--release` runs of 1.3
+are listed under open items until they are recorded; no release commit is named yet.
 
 ## Targets and results
 
-The 1.3 figures come from the build of `a321027` (top RTL of `00a36d0`) and its top
-sign-off with `--record`, on the configuration of `272cfac`. The partition's figures are
+The 1.3 figures come from the build of `a321027` (top RTL of `00a36d0`), its sign-offs
+with `--record` on the configuration of `2964f57` (record "Sign-off of release 1.3") and
+the own checks run on that build. The partition's figures are
 release 1.2's (build of `b0950e2`), which the 1.3 build reproduces byte for byte. All
 are at W = 4 and the slow corner (1.08 V, 125 C), with hold at the fast corner. The
 records in runs/ give the detail, chiefly "Top area recovery", "Top floorplan and grid
@@ -41,6 +43,12 @@ of the partition".
 | power at the workload | estimate 160 mW | 140.4 mW top (141.7 mW in 1.2), 25.7 mW a partition | both sign-offs |
 | antennas | zero | 0 at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean; the top reads the partitions as black boxes | both sign-offs |
+| sign-off verdict | SIGNOFF PASS at each level | partition 30 checks, top 30 checks, both `--record` | both sign-offs (record "Sign-off of release 1.3") |
+| flat setup and hold, both levels, func and shift | not negative | func +0.138 ns, +0.003 ns (fast, `call_data[27]`); shift +0.744 ns, +0.003 ns | make flat-timing on the sign-off parasitics |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.675% | make ir-total |
+| antennas, each metal counted until a diode joins it | zero | 0 markers in 31 rules at both levels | make strict-antenna, strict-antenna-fault |
+| partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
+| hand-off views | read back within 25 ps | read back; every port within 0.025 ns of the sign-off at slow and fast | make views, views-check |
 | partition density, Activ | 35% at least | 35.21% | kit density deck, build of `0121975` |
 | decap share of standard-cell area | at least 5% | 5.42% top, 5.50% partition | make check-final |
 | spare groups, farthest flop | about 1%, 150 um | top 1.29%, 142.62 um; partition 1.40%, 145.86 um | make check-final |
@@ -48,19 +56,18 @@ of the partition".
 | scan chains shifted | every chain | 27 of 27, longest 850, 850 shift cycles a pattern | make scan-shift |
 | store depths | each store one smaller fails its run | 4 of 4 | make store-depths |
 | supply sources of the drop analysis | the grid's taps | 12 of 12 | make power-sources |
-| equivalence, final against synthesized and RTL | proved | proved; 48 compare points of `u_estimator.u_lq` left to random simulation | top sign-off |
+| equivalence, netlists against the RTL | proved | sign-off: proved but 48 compare points of `u_estimator.u_lq` left to random simulation; make equiv-units: synthesized partition and top and the routed partition proved equal | top sign-off, make equiv-units |
 | RTL coverage | 90% lines and branches | top 98.9%, 97.6%; partition 100%, 96.2% | both sign-offs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 and 16; partition 28 and 18; every survivor answered by argument | both sign-offs |
 | partition ECO against release 1.2 | equal | GDS (`da5880d9...`), views, DEF, netlist and SPEF equal | ECO stage, build of `a321027` |
 
 ## Open items
 
-Not yet run at 1.3:
+Not yet run or not yet recorded at 1.3:
 
-- the partition's sign-off with `--record`, then the top's second whole sign-off
-- `make flat-timing` on both levels' sign-off parasitics, `make ir-total`, `make partition-xor` and `make equiv-units`
-- the strict antenna check, `make merged-drc` and `make merged-lvs` on the 1.3 top GDS (`4093c2fd...`)
-- `make views` and `make views-check`, and `make signoff` and the `--release` runs in a clean clone
+- `make merged-drc` and `make merged-lvs` on the 1.3 top GDS (`4093c2fd...`), running
+- `make signoff`, `make views`, `views-check` and the `--release` runs in a clean clone; the
+  clone's rebuild gave the same top and partition GDS digests as the working tree so far
 
 signoff/pending keeps the `merged-drc` row of the merged top of release 1.2, where the
 kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
@@ -75,7 +82,8 @@ cell `RM_IHPSG13_1P_BLDRV`, which is taken as it is. Weaknesses that stay:
 - The simulator exits 0 on a failing bench, so every rule that runs it reads its log's last line.
 - After the 1.2 ECO the partition's farthest flop is 145.86 um from an unused spare.
 - The 1.2 ECO's paths are reported on their own in functional mode only.
-- The sign-off's `rtl` check leaves 48 compare points of `u_estimator.u_lq` to 64 random runs of 20,000 cycles.
+- The sign-off's `rtl` check leaves 48 compare points of `u_estimator.u_lq` to 20,000 random cycles.
+- The flat fast hold at the top's outputs is +0.003 ns (`call_data[27]`, +0.043 ns in 1.2), against a 0 ns minimum budget for the neighbour; the top's own sign-off reads +0.103 ns.
 
 ## Building and testing
 
