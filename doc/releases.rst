@@ -86,18 +86,36 @@ release 1.2:
   ``flat-timing``, ``top-clock-report``, ``ir-total``, ``partition-xor``,
   ``equiv-units``, ``partition-view-check``).
 
-Open at this writing: the top's sign-off of the build of ``a321027``, with the
-configuration of ``272cfac`` and ``--record``, passed 29 checks and failed only
-``levels``, because the partition's sign-off report predates the top's RTL change and
-lists the top's RTL files as changed since. The partition's sign-off is being run again
-with ``--record``, and the top's after it. Not yet run at 1.3:
+Both levels are signed off on the working tree's build of ``a321027``, with the
+configuration of ``2964f57`` and ``--record`` (run record "Sign-off of release 1.3").
+The top's first run passed 29 checks and failed only ``levels``, because the
+partition's sign-off report predated the top's RTL change and listed the top's RTL
+files as changed since. The partition's sign-off was then run again and gave SIGNOFF
+PASS with 30 checks, its recorded figures unchanged from release 1.2. The top's second
+run gave SIGNOFF PASS with 30 checks, goals 5 of 5, and the same figures as the first:
+setup +0.139 ns (func, slow) and +0.744 ns (shift, slow), hold +0.103 ns (fast),
+140.4 mW and 0.496% IR drop at the workload.
 
-* flat timing on both levels' sign-off parasitics, ``make ir-total``,
-  ``make partition-xor`` and ``make equiv-units``;
-* the strict antenna check, ``make merged-drc`` and ``make merged-lvs`` on the 1.3 top
-  GDS (``4093c2fd...``);
-* ``make views`` and ``make views-check``;
-* ``make signoff`` in a clean clone and the ``--release`` runs of both levels.
+Every own check of ``make signoff`` passed on that build. Flat timing across both
+levels gave setup +0.138 ns and hold +0.003 ns (fast, ``call_data[27]``) in func, and
++0.744 ns and +0.003 ns in shift. ``make ir-total`` gave 0.675% at 1.25 times the
+workload power, ``make partition-xor`` found 0 of 56 layers different, ``make
+equiv-units`` proved both synthesized netlists and the routed partition equal to their
+RTL, and the strict antenna check found 0 markers at both levels. ``make views`` wrote
+the hand-off views after both sign-offs, and ``make views-check`` read them back with
+every port's slack within 0.025 ns of the sign-off's at the slow and fast corners. The
+own checks and views of 1.3 have no run record yet.
+
+On the merged, filled 1.3 top GDS (``4093c2fd...``) the kit's full deck with its extra
+rules found only the kit SRAM's 16,384 ``metal1_pin_Offgrid`` markers, which stay in
+signoff/pending, and the LVS with the partitions' contents matched.
+
+Open at this writing, running:
+
+* ``make signoff``, ``make views`` and ``make views-check`` in a clean clone, and the
+  ``--release`` runs of both levels. The clone's rebuild so far gave the same top and
+  partition GDS as the working tree. The planted faults of the own checks run only at
+  a release, so they have not run at 1.3.
 
 The weaknesses that stay listed are in the README (Open items).
 

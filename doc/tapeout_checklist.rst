@@ -11,16 +11,21 @@ from their worst case (``00a36d0``), and the top is laid out again on a 317.52 u
 and a die of 4,137.12 x 1,731.24 um, with its TopMetal2 grid laid from each partition
 row's outer die edge (``a321027``). The partition is release 1.2's as it stands: the
 build rebuilds the 1.1 partition, holds its GDS to the released digest and applies the
-metal-only ECO of release 1.2. The top's figures come from the build of ``a321027``, and
-its sign-off ran on the configuration of ``272cfac``. The partition's rows are those of
-release 1.2 (build of ``b0950e2``), since the 1.3 build made the ECO partition's GDS,
-views, DEF, netlist and parasitics equal to release 1.2's.
+metal-only ECO of release 1.2. The top's figures come from the build of ``a321027``.
+Its sign-offs ran on signoff/nazca_ppc.toml as it stands at ``2964f57``, which has not
+changed since ``23e20c1``. The partition's rows are those of release 1.2 (build of
+``b0950e2``), since the 1.3 build made the ECO partition's GDS, views, DEF, netlist and
+parasitics equal to release 1.2's.
 
-Neither level is signed off at release 1.3 yet. The top's sign-off passed 29 checks and
-failed only ``levels``, because the partition's sign-off report predates the top's RTL
-change and lists the top's RTL files as changed since. The partition's sign-off is being
-run again with ``--record``, and the top's after it. Every item that no 1.3 run has
-measured says so in its row.
+Both levels gave SIGNOFF PASS with 30 checks and ``--record`` on the working tree's
+build, the partition first (P3) and the top after it (S3). The top's first run (T3) had
+failed only ``levels``, because the partition's sign-off report predated the top's RTL
+change. Every own check of ``make signoff`` passed on the same build (O3), and the
+hand-off views were written and read back (V3). On the merged, filled 1.3 GDS the kit's
+full deck found only the kit SRAM's offgrid markers and the LVS with the partitions'
+contents matched (M3). Still running at this writing are the clean clone's ``make
+signoff``, ``make views``, ``views-check`` and ``--release`` runs of both levels.
+Those items say so in their rows, and no release commit is named yet.
 
 Runs
 ----
@@ -36,25 +41,42 @@ FP     the 1.3 top's floorplan and grid stages, and ``make         a321027    To
 TL     the 1.3 top laid out to its filled GDS (``4093c2fd...``),   a321027    First full top run of release 1.3
        then ``make check-final``, ``top-clock-report`` and
        ``scan-shift`` on the final layouts of both levels
-PB     the ECO partition of the 1.3 build against release 1.2:     a321027    not recorded yet
+PB     the ECO partition of the 1.3 build against release 1.2:     a321027    Sign-off of release 1.3, section First top run
        GDS (``da5880d9...``), views, DEF, netlist and parasitics
        equal
-T3     top sign-off, ``signoff run signoff/nazca_ppc.toml          a321027    report ``build/signoff/nazca_ppc/report.json``;
-       --record`` with the configuration of ``272cfac``: 29                   not recorded yet
-       checks pass, ``levels`` fails
 PS     ``make power-sources``: the configuration's supply sources  272cfac    commit ``272cfac``
        against the taps that the grid stage drew
+T3     top sign-off, first whole run, ``signoff run                23e20c1    Sign-off of release 1.3, section First top run
+       signoff/nazca_ppc.toml --record``: 29 checks pass,
+       ``levels`` fails on the partition's older report
+P3     partition sign-off of the 1.3 build, ``signoff run          2964f57    Sign-off of release 1.3, section Partition; log
+       signoff/ppc_partition_eco.toml --record``: SIGNOFF PASS,               excerpt ``runs/signoff_ppc_partition_eco.txt``
+       30 checks, recorded figures unchanged from PE
+S3     top sign-off, second whole run with ``--record``: SIGNOFF   2964f57    Sign-off of release 1.3, section Second top run;
+       PASS, 30 checks, ``levels`` passes on P3's report, goals               log excerpt ``runs/signoff_nazca_ppc.txt``
+       5 of 5 items, figures equal to T3's
+O3     own checks on the build of S3: ``make flat-timing``,        2964f57    no run record yet
+       ``ir-total``, ``partition-xor``, ``eco-xor``,
+       ``equiv-units``, ``eco-equiv-old``,
+       ``eco-bench-old-check``, ``store-depths``,
+       ``power-sources``, ``partition-view-check``,
+       ``strict-antenna-fault``, ``strict-antenna``,
+       ``check-final``, ``top-clock-report`` and ``scan-shift``
+V3     ``make views`` from the signed-off databases of P3 and S3,  2964f57    no run record yet
+       then ``make views-check``
 EC     ``make eco-base``, then the ECO stage                       b0950e2    Release 1.2: metal-only ECO of the partition,
        (eco/partition_eco.tcl) on the final 1.1 partition                     sections Released base, Spares used and
        database, log ``build/eco/partition/eco.log``                          Routing
 PE     partition ECO sign-off of release 1.2, SIGNOFF PASS, 30     b0950e2    log excerpt ``runs/signoff_ppc_partition_eco.txt``
-       checks, ``--record``, ``[frozen]`` on the 1.1 final DEF
+       checks, ``--record``, ``[frozen]`` on the 1.1 final DEF                of ``63e0c13``
 OE     own checks of the 1.2 build on the ECO partition and the    b0950e2    Release 1.2: metal-only ECO of the partition
        report of PE: the final check, scan shift, flat timing,
        clock report, summed IR drop, partition XOR, layer
        comparison with 1.1, proofs of the synthesized netlists,
        ``make eco-equiv-old``, ``eco-bench-old-check`` and the
        partition view check
+M3     ``make merged-drc`` and ``make merged-lvs`` on the merged,  a321027    Merged top: the kit's full deck and LVS,
+       filled top GDS of 1.3 (``4093c2fd...``)                                Release 1.3
 MD     ``make merged-drc``, the kit's full deck with its extra     b0950e2    Merged top: the kit's full deck and LVS
        rules on the merged, filled top GDS of 1.2
 ML     ``make merged-lvs``, LVS of the merged, filled top GDS of   b0950e2    same
@@ -75,9 +97,12 @@ MR     bench and mutants alone on the sources with the 27-bit      after      Mu
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
 =====  ==========================================================  =========  ==============================================
 
-SY to T3 and PS are the runs of release 1.3. EC to LE are the runs of release 1.2, whose
-partition the 1.3 build reproduces (PB). The keys of release 1.0 stay where a partition
-row rests on a figure that no later run measured again. The partition's clock tree is
+SY to V3 are the runs of release 1.3. EC to LE are the runs of release 1.2, whose
+partition the 1.3 build reproduces (PB). The top's sign-off figures are quoted from the
+reports of T3. S3 ran the same configuration on the same layout, and its figures (setup
++0.139 ns in func and +0.744 ns in shift, hold +0.103 ns, 140.4 mW, 0.496% IR drop)
+equal T3's. The partition's rows quote PE, whose recorded figures P3 gave again. The
+keys of release 1.0 stay where a partition row rests on a figure that no later run measured again. The partition's clock tree is
 that of release 1.0's layout, which 1.1 kept and the 1.2 ECO froze (PE, ``[frozen]``),
 so the SRAM clock leads of CB hold. P0's density figures were taken on the partition GDS
 that 1.1 kept, and the ECO changed only metal, via and metal fill layers of it.
@@ -112,8 +137,9 @@ Partition
    * - layers against release 1.1
      - no layer below Metal1 differs from the filled 1.1 GDS
      - 14 of 50 layers differ, all of them metal, via or metal fill, none below Metal1
-       or outside the allowed cells (ECO XOR PASS)
-     - OE
+       or outside the allowed cells (ECO XOR PASS, OE). The same 14 of 50 and none below
+       Metal1 on the 1.3 build (O3).
+     - OE, O3
    * - die area
      - the outline at RTL freeze, at most 1,399,000 um2
      - 1,398,565 um2 (1,978.56 x 706.86 um), goals 6 of 6 items
@@ -122,7 +148,8 @@ Partition
      - zero violations
      - 0 (antenna, 1 of 1 items); 0 nets over the antenna ratio after the ECO's routing;
        strict deck (each metal counted until a diode joins it): 0 markers in 31 rules
-     - PE, EC, SA
+       at 1.2 (SA) and on the 1.3 build (O3)
+     - PE, EC, SA, O3
    * - fill and density on the final GDS
      - every density rule of the kit's deck on the filled GDS: 35% global on Activ and
        Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, and the minimums in any
@@ -211,19 +238,22 @@ Partition
        netlists prove the fresh synthesis and the routed ECO netlist equal to the patched
        RTL, from reset with ``scan_en`` at 0 and registers not paired. ``make
        eco-equiv-old`` proves the routed ECO netlist different from the 1.1 RTL at
-       ``call_data[10]`` (OE). Not run again at 1.3.
-     - PE, OE
+       ``call_data[10]`` (OE). On the 1.3 build both passed again, the routed and the
+       synthesized partition proved EQUIVALENT and ``make eco-equiv-old`` disproved
+       against the 1.1 RTL (O3).
+     - PE, OE, O3
    * - new bench cases on release 1.1
      - the 1.2 bench fails on the 1.1 RTL and passes on the 1.2 RTL and netlists
      - 135 call errors on the 1.1 RTL (BENCH FAIL); bench 15 of 15 and gatesim 24 of
-       24 items pass on the patched RTL, the fresh synthesis and the routed netlist
-     - OE, PE
+       24 items pass on the patched RTL, the fresh synthesis and the routed netlist.
+       ``make eco-bench-old-check`` again counts 135 call errors on the 1.1 RTL (O3).
+     - OE, PE, O3
    * - timing views against the netlist
      - in the slow and fast views, no port's slack more than 25 ps above the netlist's
        with the sign-off's parasitics, over the slews and loads that the top presents
      - passes; the most optimistic view minus netlist is +12.7 ps (slow setup) and
-       +19.4 ps (slow hold)
-     - OE
+       +19.4 ps (slow hold) (OE). Passes again within 25 ps on the 1.3 build (O3).
+     - OE, O3
    * - scan chains and shift
      - four chains, each in one clock domain, none ending on a synchronizer's first
        stage, shifted at 25 MHz
@@ -247,8 +277,10 @@ Partition
        ``signoff run --release`` passes
      - at release 1.2, RE: ``make signoff`` rebuilt 1.1 with the released digest and
        passed every own check, partition SIGNOFF PASS. LE: partition SIGNOFF PASS, 32
-       checks, 3 of 3 faults caught. Neither has run at 1.3, and the partition's sign-off
-       is being run again with ``--record``.
+       checks, 3 of 3 faults caught. Not yet run at 1.3. The clean clone's ``make
+       signoff`` and the ``--release`` run are under way, and its rebuild so far gave the
+       same partition GDS (``da5880d9...``) as the working tree. The 3 planted faults
+       have therefore not run at 1.3.
      - RE, LE
 
 Top
@@ -268,27 +300,27 @@ Top
        clusters per 1,000 cycles; a call at most 24 cycles after its intensity
      - 19,963 standard cells and 6,835 flops (SY); 7,162,348 um2 (4,137.12 x
        1,731.24 um), 1,000 clusters, 23 cycles, goals 5 of 5 items; bench 16 of 16 and
-       gatesim 24 of 24 items (T3). The 317.52 um spine is derived from the units' cell
-       area, and ``make check-top-floorplan`` found 0 faults on the placed top (FP).
-     - SY, T3, FP
+       gatesim 24 of 24 items (T3, S3). The 317.52 um spine is derived from the units'
+       cell area, and ``make check-top-floorplan`` found 0 faults on the placed top
+       (FP).
+     - SY, T3, S3, FP
    * - store depths
      - every store of the top at its derived depth, and each store one smaller fails a
        bench run with the named error
      - 4 of 4 stores (drain FIFO, call credits, call FIFO, sample hold), STORE DEPTHS
-       PASS
-     - SY
+       PASS (SY), and 4 of 4 again on the 1.3 build (O3)
+     - SY, O3
    * - partition in the top's GDS
      - the signed-off partition GDS
-     - not yet run at 1.3 (``make partition-xor``). The top takes the ECO partition's
-       GDS (``da5880d9...``), which equals release 1.2's (PB).
-     - PB
+     - 0 of 56 layers differ (O3). The signed-off partition GDS is the ECO
+       partition's (``da5880d9...``), which equals release 1.2's (PB).
+     - O3, PB
    * - pin buffers
      - every signal input drives one ``sg13g2_buf_4`` and nothing else, and every
        output is driven by one, placed and fixed
      - 269 inputs and 224 outputs on their buffers, ``make check-final`` 0 faults (TL);
-       every port has a buffer (electrical, T3). The views' pin check is not yet run at
-       1.3.
-     - TL, T3
+       every port has a buffer (electrical, T3). The views' pin check passes (V3).
+     - TL, T3, V3
    * - pin to its buffer
      - at most 25 um, centre to centre, Manhattan
      - farthest 24.33 um (``call_data[26]``, an output), inputs 22.83 um (TL);
@@ -300,9 +332,8 @@ Top
      - TL
    * - input pin capacitance
      - at most 10 fF at the slow corner, in the Liberty view
-     - not yet run at 1.3: the 1.3 views are not written yet (``make views``,
-       ``views-check``)
-     - none
+     - every signal input within 10 fF in the slow Liberty view (``make views-check``)
+     - V3
    * - clock pins
      - each drives only its root ``sg13g2_buf_16``, within 25 um
      - ``clock_root_core_clk`` and ``clock_root_reg_clk`` each 1.77 um from their pins
@@ -311,9 +342,10 @@ Top
    * - antenna
      - zero violations
      - 0 nets over a rule (T3); 136 antenna jumpers placed by detailed routing and 0
-       violations after it and after the final stage (TL). The strict deck is not yet
-       run on the 1.3 GDS.
-     - T3, TL
+       violations after it and after the final stage (TL). The strict deck finds 0
+       markers in 31 rules on the 1.3 GDS of both levels, and 12 markers on its bad
+       input where the kit's deck finds 0 (O3).
+     - T3, TL, O3
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
      - drc with the density deck passes, 862 rules (T3). Drawn and fill density of the
@@ -341,8 +373,8 @@ Top
      - six a rail, over the west, centre and east trunks on each edge, the north taps
        at y = 1,710.59 um (VDD) and 1,724.59 um (VSS); ``make check-top-floorplan``
        passes both rails' taps (FP). The 12 taps are the drop analysis's sources
-       (``make power-sources``, PS).
-     - FP, PS
+       (``make power-sources``, PS), 12 of 12 on the 1.3 build (O3).
+     - FP, PS, O3
    * - top wires over the partitions
      - top signals cross a partition only on TopMetal1 and keep out of its TopMetal1
        band; the project's check allows 1.0 um inside a partition
@@ -351,15 +383,14 @@ Top
    * - DRC
      - clean on the filled GDS, no waiver
      - drc 3 of 3 items, each partition taken as a hardened block that passed its own
-       run (PE)
-     - T3
+       run (P3, whose report the ``levels`` check of S3 read)
+     - T3, S3, P3
    * - DRC of the merged top with the extra rules
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
-     - not yet run on the 1.3 GDS (``4093c2fd...``). On the merged top of 1.2: 39 of 39
-       decks, 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
-       ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others; stands in
-       signoff/pending (MD)
-     - MD
+     - 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
+       ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others, as on the merged top of
+       1.2 (MD); stands in signoff/pending
+     - M3
    * - LVS
      - clean on the filled GDS
      - lvs 10 of 10 items; 95,346 instances, 31,427 nets and 497 ports compared, with
@@ -367,22 +398,24 @@ Top
      - T3
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - not yet run on the 1.3 GDS. The merged top of 1.2 matched, with the SRAMs
-       compared at their pins (ML).
-     - ML
+     - netlists match, 1,403,670 devices and 127,945 instances a side, SRAMs compared at
+       their pins
+     - M3
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
      - 0.496% (VDD, 5.96 mV) and 0.463% (VSS, 5.55 mV) at 140.4 mW (T3). Both levels
-       summed: not yet run at 1.3 (``make ir-total``).
-     - T3
+       summed at 1.25 times the workload power: 0.675% (``make ir-total``, O3).
+     - T3, O3
    * - setup and hold per mode and corner
      - as for the partition
      - slack 45 of 45 items. Slow, typical and fast: func setup +0.139, +1.823 and
        +2.350 ns, hold +0.282, +0.185 and +0.103 ns; shift setup +0.744, +3.324 and
-       +4.738 ns, hold +0.282, +0.185 and +0.103 ns (T3). Flat timing of both levels on
-       the sign-off's parasitics is not yet run at 1.3 (``make flat-timing``).
-     - T3
+       +4.738 ns, hold +0.282, +0.185 and +0.103 ns (T3). Flat across both levels on
+       the sign-off's parasitics, slow and fast: func setup +0.138 and +2.310 ns, hold
+       +0.162 and +0.003 ns (``call_data[27]``, an output); shift setup +0.744 and
+       +4.738 ns, hold +0.162 and +0.003 ns; 49,511 endpoints, 0 unconstrained (O3).
+     - T3, O3
    * - port budgets
      - ``in_*`` 3.2 ns, ``load_*`` and ``drain_*`` 3.6 ns, ``call_*`` 3.2 ns,
        ``csr_*`` 9.0 ns in func, ``scan_*`` 10.0 ns in shift, counted from the mean
@@ -415,10 +448,10 @@ Top
      - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
        one: 197 of 197 outputs, 6,835 registers and 932 partition inputs. rtl 7 of 7
        items, not a full proof: the next states of 48 of 6,835 registers, those of
-       ``u_estimator.u_lq``, rest on 64 random runs of 20,000 cycles (T3). The proof of
-       the synthesized netlist against the RTL (``make equiv-units``) is not yet run at
-       1.3.
-     - T3
+       ``u_estimator.u_lq``, rest on 64 random runs of 20,000 cycles (T3).
+       ``make equiv-units`` proves the synthesized top EQUIVALENT to its RTL, from reset
+       with ``scan_en`` at 0 and registers not paired (O3).
+     - T3, O3
    * - scan chains and shift
      - each chain in one clock domain, none ending on a synchronizer's first stage,
        shifted at 25 MHz
@@ -439,31 +472,34 @@ Top
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
-     - not yet run at 1.3 (``make views``, ``views-check``)
-     - none
+     - ``make views`` wrote the views after both levels' sign-offs passed, and
+       ``make views-check`` gave VIEWS READBACK PASS, every port's slack within 0.025 ns
+       of the sign-off's at the slow and fast corners
+     - V3
    * - views' pin check
      - every LEF pin held to its buffer in the netlist (one buffer pin on the net, the
        buffer's gate or diffusion area in the LEF, a stub within 40 um), and every
        signal input of the slow Liberty view within 10 fF
-     - not yet run at 1.3 (part of ``make views-check``)
-     - none
+     - passes (``make views-check``): every signal input within 10 fF, every stub
+       within 40 um, and the LEF and GDS agree on the outline of 4,137.12 x 1,731.24 um
+       and on 497 pins
+     - V3
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - not yet run at 1.3. The configuration plants 8 faults in the own checks, only
-       at a release.
+     - not yet run at 1.3. The clean clone's ``make signoff``, ``make views``,
+       ``views-check`` and ``--release`` run are under way, and its rebuild so far gave
+       the same top GDS (``4093c2fd...``) as the working tree. The configuration plants
+       8 faults in the own checks, only at a release, so they have not run at 1.3.
      - none
 
 Not run
 -------
 
-* The partition's sign-off of the 1.3 build with ``--record``, and the top's second
-  whole sign-off after it, which the top's ``levels`` check waits for.
-* On the 1.3 layout: flat timing of both levels on the sign-off's parasitics, the summed
-  IR drop, the partition XOR, the proofs of the synthesized netlists, the strict antenna
-  check, ``make merged-drc`` and ``make merged-lvs``.
-* The hand-off views of 1.3 and their read-back, and ``make signoff`` and the release
-  runs in a clean clone of a 1.3 commit.
+* ``make signoff``, ``make views``, ``views-check`` and the ``--release`` runs of both
+  levels in a clean clone, which are running. The planted faults of both levels have
+  therefore not run at 1.3.
+* A run record of the own checks (O3) and the views (V3) of 1.3, which ran and passed.
 * The kit's density deck on its own on either level's 1.3 GDS, so the metal densities
   of 1.3 are not reported from the deck. The sign-off's drc check holds the density
   rules and passes. No TopMetal2 density in windows was computed.

@@ -10,6 +10,30 @@ sign-off, against a netlist of the top and partition written from their final ne
 Each target prints the SHA-256 of the file it read, so that a record shows which
 release it checked.
 
+Release 1.3
+-----------
+
+Both targets ran side by side on the filled top GDS of the 1.3 build (layout of
+``a321027``, ``4093c2fd...``, the same digest in the clean clone of ``2964f57``), 4
+threads each, while the sign-offs ran.
+
+DRC, ``make merged-drc``, 1 h 42 min, 5.3 GB at most::
+
+    rule                               markers   in SRAM
+    metal1_pin_Offgrid                   16384     16384
+    MERGED DRC FAIL: 16384 markers in 1 rules (16384 of them the kit SRAM's own metal1_pin_Offgrid, 0 others)
+
+As in release 1.2, every marker is the kit SRAM's own Metal1 pin off the grid, and no
+other rule fired, so no shape of the new top's layout, its TopMetal2 series, taps or
+fill among them, gave a marker. The markers stay in signoff/pending.
+
+LVS, ``make merged-lvs`` with the top's and the ECO partition's final netlists, 1 h 46
+min, 2.8 GB at most::
+
+    layout    devices   1403670, instances   127945, circuits 62
+    schematic devices   1403670, instances   127945, circuits 62
+    MERGED LVS PASS: netlists match, RM_IHPSG13_1P_256x64_c2_bm_bist compared at its pins
+
 Release 1.2
 -----------
 

@@ -15,8 +15,10 @@ a smaller spine and die, around the partition of release 1.2 as it stands. Both 
 are signed off on the working tree's build: the partition (signoff/ppc_partition_eco.toml)
 and the top on its ordinary configuration (signoff/nazca_ppc.toml) each gave SIGNOFF
 PASS with 30 checks and `--record`, and every own check of `make signoff` passed. The
-merged top's full DRC and LVS, the clean-clone rebuild and the `--release` runs of 1.3
-are listed under open items until they are recorded; no release commit is named yet.
+merged, filled top's LVS with the partitions' contents matched, and its full DRC found
+only the kit SRAM's own offgrid markers (open items). The clean-clone rebuild and the
+`--release` runs of 1.3 are listed under open items until they are recorded; no release
+commit is named yet.
 
 ## Targets and results
 
@@ -48,6 +50,8 @@ of the partition".
 | static IR drop, both levels at 1.25 times the workload power | 2% | 0.675% | make ir-total |
 | antennas, each metal counted until a diode joins it | zero | 0 markers in 31 rules at both levels | make strict-antenna, strict-antenna-fault |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
+| kit's full deck with its extra rules, merged filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (signoff/pending) | make merged-drc (runs/merged_checks.rst) |
+| LVS of the merged filled top with the partitions' contents | match | 1,403,670 devices and 127,945 instances a side, SRAMs at their pins | make merged-lvs (runs/merged_checks.rst) |
 | hand-off views | read back within 25 ps | read back; every port within 0.025 ns of the sign-off at slow and fast | make views, views-check |
 | partition density, Activ | 35% at least | 35.21% | kit density deck, build of `0121975` |
 | decap share of standard-cell area | at least 5% | 5.42% top, 5.50% partition | make check-final |
@@ -65,12 +69,11 @@ of the partition".
 
 Not yet run or not yet recorded at 1.3:
 
-- `make merged-drc` and `make merged-lvs` on the 1.3 top GDS (`4093c2fd...`), running
 - `make signoff`, `make views`, `views-check` and the `--release` runs in a clean clone; the
   clone's rebuild gave the same top and partition GDS digests as the working tree so far
 
-signoff/pending keeps the `merged-drc` row of the merged top of release 1.2, where the
-kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
+signoff/pending keeps the `merged-drc` row: on the merged, filled 1.3 top (`4093c2fd...`),
+as on 1.2's, the kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
 cell `RM_IHPSG13_1P_BLDRV`, which is taken as it is. Weaknesses that stay:
 
 - The partition's Activ density is 35.21% against a 35% minimum.
