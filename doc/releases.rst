@@ -110,12 +110,12 @@ On the merged, filled 1.3 top GDS (``4093c2fd...``) the kit's full deck with its
 rules found only the kit SRAM's 16,384 ``metal1_pin_Offgrid`` markers, which stay in
 signoff/pending, and the LVS with the partitions' contents matched.
 
-Open at this writing, running:
-
-* ``make signoff``, ``make views`` and ``make views-check`` in a clean clone, and the
-  ``--release`` runs of both levels. The clone's rebuild so far gave the same top and
-  partition GDS as the working tree. The planted faults of the own checks run only at
-  a release, so they have not run at 1.3.
+A clean clone of ``2964f57`` ran ``make signoff`` (1 h 40 min): the same GDS digests, both
+levels SIGNOFF PASS with the recorded figures compared, every own check passed. ``make
+views`` and ``make views-check`` passed there, and ``signoff run --release`` gave SIGNOFF
+PASS at both levels, 32 checks each, with 3 of 3 and 8 of 8 planted faults caught (run
+record "make signoff from a clean clone", section Release 1.3). The commits after
+``2964f57`` change only documents, run records and the text of one pending row.
 
 The weaknesses that stay listed are in the README (Open items).
 

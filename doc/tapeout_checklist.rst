@@ -23,8 +23,9 @@ failed only ``levels``, because the partition's sign-off report predated the top
 change. Every own check of ``make signoff`` passed on the same build (O3), and the
 hand-off views were written and read back (V3). On the merged, filled 1.3 GDS the kit's
 full deck found only the kit SRAM's offgrid markers and the LVS with the partitions'
-contents matched (M3). Still running at this writing are the clean clone's ``make
-signoff``, ``make views``, ``views-check`` and ``--release`` runs of both levels.
+contents matched (M3). A clean clone of ``2964f57`` rebuilt and signed off both levels
+with ``make signoff``, wrote and read back the views (R3), and passed ``--release`` at
+both levels with every planted fault caught (L3).
 Those items say so in their rows, and no release commit is named yet.
 
 Runs
@@ -85,6 +86,9 @@ SA     ``make strict-antenna`` and                                 a7bd96f    St
        ``strict-antenna-fault``: the kit's antenna deck made
        stricter, on both levels' filled GDS of the 1.2 build
        (digests ``da5880d9...``, ``6347735d...``)
+R3     ``make signoff``, ``make views`` and ``views-check`` in a   2964f57    make signoff from a clean clone, section
+       clean clone of ``2964f57``                                             Release 1.3
+L3     ``signoff run --release`` of both levels in that clone      2964f57    same
 RE     ``make signoff`` and ``make views`` in a clean clone of     1212a8f    make signoff from a clean clone, section
        ``63e0c13``, brought to ``1212a8f``                                    Release 1.2
 LE     ``signoff run --release`` of both levels in that clone      1212a8f    same
@@ -277,11 +281,10 @@ Partition
        ``signoff run --release`` passes
      - at release 1.2, RE: ``make signoff`` rebuilt 1.1 with the released digest and
        passed every own check, partition SIGNOFF PASS. LE: partition SIGNOFF PASS, 32
-       checks, 3 of 3 faults caught. Not yet run at 1.3. The clean clone's ``make
-       signoff`` and the ``--release`` run are under way, and its rebuild so far gave the
-       same partition GDS (``da5880d9...``) as the working tree. The 3 planted faults
-       have therefore not run at 1.3.
-     - RE, LE
+       checks, 3 of 3 faults caught. At release 1.3, R3: the same partition GDS
+       (``da5880d9...``), SIGNOFF PASS with 31 checks; L3: SIGNOFF PASS, 32 checks, 3 of
+       3 faults caught, ``base_changed`` among them.
+     - R3, L3, RE, LE
 
 Top
 ---
@@ -487,18 +490,14 @@ Top
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - not yet run at 1.3. The clean clone's ``make signoff``, ``make views``,
-       ``views-check`` and ``--release`` run are under way, and its rebuild so far gave
-       the same top GDS (``4093c2fd...``) as the working tree. The configuration plants
-       8 faults in the own checks, only at a release, so they have not run at 1.3.
-     - none
+     - R3: the same top GDS (``4093c2fd...``), SIGNOFF PASS with 31 checks, every own
+       check passed, views written and read back, equal to the working tree's but for
+       the SPEF files' date line. L3: SIGNOFF PASS, 32 checks, 8 of 8 faults caught.
+     - R3, L3
 
 Not run
 -------
 
-* ``make signoff``, ``make views``, ``views-check`` and the ``--release`` runs of both
-  levels in a clean clone, which are running. The planted faults of both levels have
-  therefore not run at 1.3.
 * A run record of the own checks (O3) and the views (V3) of 1.3, which ran and passed.
 * The kit's density deck on its own on either level's 1.3 GDS, so the metal densities
   of 1.3 are not reported from the deck. The sign-off's drc check holds the density

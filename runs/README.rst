@@ -99,9 +99,13 @@ a321027  top_closure_1_3.rst     top        final       4       +0.55    0      
 23e20c1  signoff_1_3.rst         top        sign-off    4       +0.14    0      +0.10 f   0      0        FAIL: 29 pass; levels, partition report older
 2964f57  signoff_1_3.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, --record
 2964f57  signoff_1_3.rst         top        sign-off    4       +0.14    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
+2964f57  clean_rebuild.rst       both       clone       4       +0.14    0      +0.10 f   0      0        make signoff: same GDS, both PASS, every own check
+2964f57  clean_rebuild.rst       both       --release   4       +0.14    0      +0.10 f   0      0        PASS 32 and 32 checks, faults 3 of 3 and 8 of 8
+a321027  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,403,670 devices a side
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
 (a) 48 global-route edges exceed the derated capacity with physical tracks free.
 (b) one global-route edge one track over, routed clean by the detailed router.
 (c) 235 global-route edges exceed the derated capacity by 250 tracks, all with physical tracks free.
+(d) the kit SRAM's 16,384 metal1_pin_Offgrid markers only, listed in signoff/pending.

@@ -309,3 +309,43 @@ release commit. The same clone, fast-forwarded to ``102e494`` with its build kep
     STRICT ANTENNA FAULT PASS: the strict deck marks the gate from Metal2 up, the kit's deck passes it
     da5880d9...  ppc_partition.gds   6 min 17 s   STRICT ANTENNA PASS: 0 markers in 31 rules
     6347735d...  nazca_ppc.gds      24 min 27 s   STRICT ANTENNA PASS: 0 markers in 31 rules
+
+Release 1.3, clean clone of 2964f57
+-----------------------------------
+
+A clean clone of ``2964f57`` with an empty build folder ran ``make signoff THREADS=4
+SIGNOFF_JOBS=6`` beside the working tree's runs (1 h 40 min, with the merged checks and
+the working tree's sign-off on the same machine). It rebuilt the 1.1 partition, whose
+GDS matched the released digest (``ECO BASE PASS: the partition GDS equals release
+1.1's``), applied the 1.2 ECO and laid the 1.3 top out. The ECO partition's GDS
+(``da5880d9...``) and the top's filled GDS (``4093c2fd...``) came out with the working
+tree's digests. Both sign-offs passed, now with the recorded figures compared::
+
+    SIGNOFF PASS ppc_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS nazca_ppc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check of the target passed (clock report, scan shift, final checks, flat
+timing, summed IR drop, supply sources, partition XOR, ECO XOR, the unit proofs, the
+disproof against the 1.1 RTL, the 1.2 cases on the 1.1 RTL, the store depths, the
+partition view check, the strict antenna check and its bad input), and the target wrote
+no failed step. ``make views`` and ``make views-check`` then passed (``VIEWS READBACK
+PASS``, 15 views matching their manifest); every view equals the working tree's, but
+the six SPEF files, which differ only in their ``*DATE`` line.
+
+The release runs of both levels, in the clone after ``make signoff``, each with an
+output folder of its own::
+
+    signoff run signoff/ppc_partition_eco.toml --release -j 4 --out build/signoff/release_ppc_partition_eco
+    SIGNOFF PASS ppc_partition_eco: 32 passed; not applicable: rebuilt, levels
+    signoff run signoff/nazca_ppc.toml --release -j 6 --out build/signoff/release_nazca_ppc
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+The partition's three planted faults (among them ``base_changed``, a changed byte in the
+partition's 1.1 GDS, which stops the base check now that it holds the partition's digest
+only) and the top's eight were each caught (runs/release_ppc_partition_eco.txt,
+runs/release_nazca_ppc.txt).
+
+The commits after ``2964f57`` change only documents, run records and the text of the
+``merged-drc`` row of signoff/pending; no file that the build, the flow or a check reads
+as input changed, and the clone was not run again on them.
+

@@ -16,9 +16,12 @@ are signed off on the working tree's build: the partition (signoff/ppc_partition
 and the top on its ordinary configuration (signoff/nazca_ppc.toml) each gave SIGNOFF
 PASS with 30 checks and `--record`, and every own check of `make signoff` passed. The
 merged, filled top's LVS with the partitions' contents matched, and its full DRC found
-only the kit SRAM's own offgrid markers (open items). The clean-clone rebuild and the
-`--release` runs of 1.3 are listed under open items until they are recorded; no release
-commit is named yet.
+only the kit SRAM's own offgrid markers (open items). A clean clone of `2964f57` rebuilt
+every result with `make signoff` (same GDS digests, both levels SIGNOFF PASS with the
+recorded figures compared, every own check passed), wrote and read back the views, and
+gave SIGNOFF PASS at both levels with `--release`: 32 checks each, 3 of 3 and 8 of 8
+planted faults caught (record "make signoff from a clean clone", Release 1.3). The
+release list names the release commit.
 
 ## Targets and results
 
@@ -64,13 +67,10 @@ of the partition".
 | RTL coverage | 90% lines and branches | top 98.9%, 97.6%; partition 100%, 96.2% | both sign-offs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 and 16; partition 28 and 18; every survivor answered by argument | both sign-offs |
 | partition ECO against release 1.2 | equal | GDS (`da5880d9...`), views, DEF, netlist and SPEF equal | ECO stage, build of `a321027` |
+| `make signoff` from a clean clone | rebuilds and signs off | clone of `2964f57`: same GDS, both levels SIGNOFF PASS (31 checks, record compared), every own check passes, 1 h 40 min | runs/clean_rebuild.rst |
+| `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 32 checks, 3 of 3 faults; top 32 checks, 8 of 8 faults | runs/clean_rebuild.rst |
 
 ## Open items
-
-Not yet run or not yet recorded at 1.3:
-
-- `make signoff`, `make views`, `views-check` and the `--release` runs in a clean clone; the
-  clone's rebuild gave the same top and partition GDS digests as the working tree so far
 
 signoff/pending keeps the `merged-drc` row: on the merged, filled 1.3 top (`4093c2fd...`),
 as on 1.2's, the kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
