@@ -17,12 +17,15 @@ the installed tools.
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
+1.3      ``922187d``  run record "make signoff from a clean clone", section Release 1.3
 1.2      ``1212a8f``  run record "make signoff from a clean clone", section Release 1.2
 1.1      ``2aee65c``  run record "make signoff from a clean clone", section Release 1.1
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================
 
-Main builds release 1.3: the partition of release 1.2 and a new top. The top of release
+Main builds release 1.3: the partition of release 1.2 and a new top, checked by
+``make signoff``, ``make views``, ``make views-check`` and ``signoff run --release`` on
+signoff/ppc_partition_eco.toml and signoff/nazca_ppc.toml. The top of release
 1.2 was the 1.1 top with the ECO partition in its GDS, and main no longer builds it, so
 releases 1.1 and 1.2 are rebuilt from their own commits. In a clean clone of the
 repository with an empty build folder, release 1.2 is rebuilt and checked by::
@@ -46,11 +49,12 @@ sources and signs them off on their own configurations::
     signoff run signoff/ppc_partition.toml --release
     signoff run signoff/nazca_ppc.toml --release
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 recovers area at the top. It has no release commit yet. What changes against
-release 1.2:
+Release 1.3 (``922187d``) recovers area at the top. Its clean-clone build was made from
+``2964f57``, and the commits between change only documents, run records and the text of
+one pending row. What changes against release 1.2:
 
 * The top's stores are sized from their worst-case occupancy (specification, Links
   between the top and a partition): drain FIFOs of 3 records with ready below 2, call

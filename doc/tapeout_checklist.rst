@@ -6,7 +6,7 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.3, which is in progress. Release 1.3 sizes the top's stores
+The rows describe release 1.3 (``922187d``). Release 1.3 sizes the top's stores
 from their worst case (``00a36d0``), and the top is laid out again on a 317.52 um spine
 and a die of 4,137.12 x 1,731.24 um, with its TopMetal2 grid laid from each partition
 row's outer die edge (``a321027``). The partition is release 1.2's as it stands: the
@@ -25,8 +25,8 @@ hand-off views were written and read back (V3). On the merged, filled 1.3 GDS th
 full deck found only the kit SRAM's offgrid markers and the LVS with the partitions'
 contents matched (M3). A clean clone of ``2964f57`` rebuilt and signed off both levels
 with ``make signoff``, wrote and read back the views (R3), and passed ``--release`` at
-both levels with every planted fault caught (L3).
-Those items say so in their rows, and no release commit is named yet.
+both levels with every planted fault caught (L3). The kit SRAM's offgrid markers stand
+in signoff/pending.
 
 Runs
 ----

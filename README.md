@@ -20,8 +20,8 @@ only the kit SRAM's own offgrid markers (open items). A clean clone of `2964f57`
 every result with `make signoff` (same GDS digests, both levels SIGNOFF PASS with the
 recorded figures compared, every own check passed), wrote and read back the views, and
 gave SIGNOFF PASS at both levels with `--release`: 32 checks each, 3 of 3 and 8 of 8
-planted faults caught (record "make signoff from a clean clone", Release 1.3). The
-release list names the release commit.
+planted faults caught (record "make signoff from a clean clone", Release 1.3). Release
+1.3 is commit `922187d` (doc/releases.rst).
 
 ## Targets and results
 
