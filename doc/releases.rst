@@ -108,7 +108,7 @@ equiv-units`` proved both synthesized netlists and the routed partition equal to
 RTL, and the strict antenna check found 0 markers at both levels. ``make views`` wrote
 the hand-off views after both sign-offs, and ``make views-check`` read them back with
 every port's slack within 0.025 ns of the sign-off's at the slow and fast corners. The
-own checks and views of 1.3 have no run record yet.
+own checks and views of 1.3 are recorded in the run record "Sign-off of release 1.3".
 
 On the merged, filled 1.3 top GDS (``4093c2fd...``) the kit's full deck with its extra
 rules found only the kit SRAM's 16,384 ``metal1_pin_Offgrid`` markers, which stay in

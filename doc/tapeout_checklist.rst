@@ -56,15 +56,15 @@ P3     partition sign-off of the 1.3 build, ``signoff run          2964f57    Si
 S3     top sign-off, second whole run with ``--record``: SIGNOFF   2964f57    Sign-off of release 1.3, section Second top run;
        PASS, 30 checks, ``levels`` passes on P3's report, goals               log excerpt ``runs/signoff_nazca_ppc.txt``
        5 of 5 items, figures equal to T3's
-O3     own checks on the build of S3: ``make flat-timing``,        2964f57    no run record yet
-       ``ir-total``, ``partition-xor``, ``eco-xor``,
+O3     own checks on the build of S3: ``make flat-timing``,        2964f57    Sign-off of release 1.3, section Own
+       ``ir-total``, ``partition-xor``, ``eco-xor``,                      checks and views
        ``equiv-units``, ``eco-equiv-old``,
        ``eco-bench-old-check``, ``store-depths``,
        ``power-sources``, ``partition-view-check``,
        ``strict-antenna-fault``, ``strict-antenna``,
        ``check-final``, ``top-clock-report`` and ``scan-shift``
-V3     ``make views`` from the signed-off databases of P3 and S3,  2964f57    no run record yet
-       then ``make views-check``
+V3     ``make views`` from the signed-off databases of P3 and S3,  2964f57    Sign-off of release 1.3, section Own
+       then ``make views-check``                                              checks and views
 EC     ``make eco-base``, then the ECO stage                       b0950e2    Release 1.2: metal-only ECO of the partition,
        (eco/partition_eco.tcl) on the final 1.1 partition                     sections Released base, Spares used and
        database, log ``build/eco/partition/eco.log``                          Routing
@@ -498,7 +498,6 @@ Top
 Not run
 -------
 
-* A run record of the own checks (O3) and the views (V3) of 1.3, which ran and passed.
 * The kit's density deck on its own on either level's 1.3 GDS, so the metal densities
   of 1.3 are not reported from the deck. The sign-off's drc check holds the density
   rules and passes. No TopMetal2 density in windows was computed.

@@ -63,6 +63,33 @@ register of ``u_estimator.u_lq``, to 20,000 random cycles rather than a proof. T
 product now multiplies the 8-bit ``a[1]`` (x_lag held as its intensity), and
 ``make equiv-units`` proved the synthesized top equal to its RTL.
 
+Own checks and views
+--------------------
+
+Every own check of ``make signoff`` then ran on the same build and passed (4 threads)::
+
+    CLOCK REPORT PASS                      insertion 3.628 ns, skew 0.715 ns
+    SCAN SHIFT PASS: 27 chains of nazca_ppc, 1362 shift cycles
+    FLAT TIMING PASS func slow / func fast / shift slow / shift fast
+    PASS  ir_total 0.675% at 1.25 times the workload power, limit 2.0%
+    POWER SOURCES PASS: the 12 sources of signoff/nazca_ppc.toml are the taps of build/top/power_taps.txt
+    PARTITION XOR PASS: 0 of 56 layers differ
+    ECO XOR PASS: partition: 14 of 50 layers differ, 0 of them below Metal1 or outside the allowed cells
+    ECO EQUIV OLD PASS: the ECO netlist differs from the 1.1 RTL
+    ECO BENCH OLD PASS: 135 call errors on the 1.1 RTL, BENCH FAIL (135 errors)
+    PARTITION VIEW PASS: no view's slack lies more than 0.025 ns above the netlist's
+    STRICT ANTENNA FAULT PASS: the strict deck marks the gate from Metal2 up, the kit's deck passes it
+    STRICT ANTENNA PASS: 0 markers in 31 rules          (partition and top)
+    VIEWS READBACK PASS
+
+with ``make check-final`` (0 faults at each level), ``make equiv-units`` (three proofs,
+each ``EQUIVALENT``) and ``make store-depths`` (4 of 4). Flat timing read the sign-off's
+parasitics of both levels: func setup +0.138 ns (slow) and hold +0.003 ns (fast, at the
+output ``call_data[27]``, against the 0 ns minimum budget of the neighbour), shift setup
++0.744 ns and hold +0.003 ns, 49,511 endpoints and none unconstrained. The flat fast
+hold was +0.043 ns at 1.2; the top's own sign-off reads +0.103 ns on the same layout,
+with the partition timed by its views.
+
 Not run here
 ------------
 
