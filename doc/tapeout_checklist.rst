@@ -57,7 +57,7 @@ S3     top sign-off, second whole run with ``--record``: SIGNOFF   2964f57    Si
        PASS, 30 checks, ``levels`` passes on P3's report, goals               log excerpt ``runs/signoff_nazca_ppc.txt``
        5 of 5 items, figures equal to T3's
 O3     own checks on the build of S3: ``make flat-timing``,        2964f57    Sign-off of release 1.3, section Own
-       ``ir-total``, ``partition-xor``, ``eco-xor``,                      checks and views
+       ``ir-total``, ``partition-xor``, ``eco-xor``,                          checks and views
        ``equiv-units``, ``eco-equiv-old``,
        ``eco-bench-old-check``, ``store-depths``,
        ``power-sources``, ``partition-view-check``,
