@@ -924,13 +924,15 @@ module nazca_ppc_tb;
     if (first_read !== second_read)
       fail($sformatf("%s: the first two reads after the reset disagree, %h then %h", label, first_read, second_read));
 
-    // an acknowledge this soon after the core reset began left the core before it
-    lag = 4 * REG_PERIOD_NS;
+    // csr_ack is registered and sampled at the next reg_clk edge, so it rose one period before ack_time
+    lag = REG_PERIOD_NS;
     if (mode == "core") begin
       if (!acknowledged)
         fail($sformatf("%s: the held access was never acknowledged", label));
-      else if (ack_time > reset_assert_time + lag && ack_time < reset_release_time)
+      else if (ack_time > reset_assert_time + lag && ack_time < reset_release_time) begin
+        outcome = write ? new_value : 32'd1;
         fail($sformatf("%s: acknowledged at %t, while the core was in reset", label, ack_time));
+      end
       else if (ack_time <= reset_assert_time + lag) begin
         outcome = 32'd1;
         if (!write && read_data !== old_value)
