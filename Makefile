@@ -36,7 +36,7 @@ PARTITION_DIR := $(BUILD)/partition
 
 .PHONY: all synth synth-partition synth-top partition-place partition-detail partition-cts \
   partition-route partition-final partition-image partition-equiv signoff ci ci-flow \
-  ci-equiv ci-early check-floorplan clean xcheck w-variants tools-present model-test ci-bench pictures ci-top views pictures-routed FORCE
+  ci-equiv ci-early check-floorplan clean xcheck w-variants top-w6-variant reset-skew-variant tools-present model-test ci-bench pictures ci-top views pictures-routed FORCE
 all: partition-place
 
 # CONTENT STAMPS
@@ -285,7 +285,7 @@ ci-top: top-place check-top-floorplan power-sources
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
-ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants strict-antenna-fault
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants reset-skew-variant strict-antenna-fault
 
 tools-present:
 	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \
@@ -312,12 +312,29 @@ VARIANT_DIR := $(BUILD)/variants
 xcheck:
 	$(call four_state,nazca_ppc_xcheck_tb,tests/xcheck/nazca_ppc_xcheck_tb.sv $(RTL),$(BUILD)/xcheck/xcheck.log)
 
-w-variants: w5-variant w6-variant
+w-variants: w5-variant w6-variant top-w6-variant
 w%-variant:
 	rm -rf $(VARIANT_DIR)/w$* && mkdir -p $(VARIANT_DIR)/w$*
 	for file in $(RTL); do sed -E 's/^( *parameter W = )[0-9]+/\1$*/' $$file > $(VARIANT_DIR)/w$*/$$(basename $$file); done
 	test "$$(grep -l 'parameter W = $*' $(VARIANT_DIR)/w$*/*.v | wc -l)" -ge 2
 	$(call bench_run,$(addprefix $(VARIANT_DIR)/w$*/,$(notdir $(RTL))) tb/nazca_ppc_tb.sv,+case=w$*_smoke,$(VARIANT_DIR)/w$*.log)
+
+# The top alone built with W = 6: its partitions take W from it.
+top-w6-variant:
+	rm -rf $(VARIANT_DIR)/top_w6 && mkdir -p $(VARIANT_DIR)/top_w6
+	sed -E 's/^( *parameter W = )[0-9]+/\16/' rtl/nazca_ppc.v > $(VARIANT_DIR)/top_w6/nazca_ppc.v
+	test "$$(grep -c '^ *parameter W = 6' $(VARIANT_DIR)/top_w6/nazca_ppc.v)" -eq 1
+	$(call bench_run,$(VARIANT_DIR)/top_w6/nazca_ppc.v $(filter-out rtl/nazca_ppc.v,$(RTL)) tb/nazca_ppc_tb.sv,+case=w6_smoke,$(VARIANT_DIR)/top_w6.log)
+
+# The estimator case with u_part2's reset pin 5 ns behind its wire's driver. The bench
+# releases core_rst_n at a falling core_clk edge, 3.57 ns ahead of a rising one: a pin
+# that follows the raw pin then leaves reset an edge after the other partitions, and a pin
+# driven from a rising edge still leaves reset with them.
+RESET_SKEW_NS := 5.0
+reset-skew-variant:
+	rm -rf $(VARIANT_DIR)/reset_skew && mkdir -p $(VARIANT_DIR)/reset_skew
+	python3 scripts/late_reset.py rtl/nazca_ppc.v $(VARIANT_DIR)/reset_skew/nazca_ppc.v --delay-ns $(RESET_SKEW_NS)
+	$(call bench_run,$(VARIANT_DIR)/reset_skew/nazca_ppc.v $(filter-out rtl/nazca_ppc.v,$(RTL)) tb/nazca_ppc_tb.sv,+case=estimator,$(VARIANT_DIR)/reset_skew.log)
 
 # PICTURES FOR THE DOCUMENTS
 # doc/images holds these files as generated here, from the placed databases.
