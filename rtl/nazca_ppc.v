@@ -556,7 +556,9 @@ module nazca_ppc #(
     );
 
     // PARTITIONS
-    ppc_partition u_part0 (
+    ppc_partition #(
+        .W (W)
+    ) u_part0 (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .scan_en          (scan_en),
@@ -583,7 +585,9 @@ module nazca_ppc #(
         .bank_drain_id    (part_bank_id[0])
     );
 
-    ppc_partition u_part1 (
+    ppc_partition #(
+        .W (W)
+    ) u_part1 (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .scan_en          (scan_en),
@@ -610,7 +614,9 @@ module nazca_ppc #(
         .bank_drain_id    (part_bank_id[1])
     );
 
-    ppc_partition u_part2 (
+    ppc_partition #(
+        .W (W)
+    ) u_part2 (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .scan_en          (scan_en),
@@ -637,7 +643,9 @@ module nazca_ppc #(
         .bank_drain_id    (part_bank_id[2])
     );
 
-    ppc_partition u_part3 (
+    ppc_partition #(
+        .W (W)
+    ) u_part3 (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .scan_en          (scan_en),
