@@ -41,12 +41,25 @@ module nazca_ppc #(
 );
 
     // RESETS
+    // One synchronizer releases core_rst_n for the whole core. Its output is the
+    // partitions' reset pin, timed like any core_clk path, so each partition's own
+    // synchronizer releases on the same edge. The top's core logic waits the same two
+    // edges behind a second pair of flops, so the top and the four partitions leave
+    // reset together.
+    wire partition_reset_n;
     wire core_reset_n;
     wire reg_reset_n;
 
     ppc_reset_sync u_core_reset (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (partition_reset_n)
+    );
+
+    ppc_reset_sync u_core_release (
+        .clk       (core_clk),
+        .rst_n_in  (partition_reset_n),
         .test_mode (test_mode),
         .rst_n_out (core_reset_n)
     );
@@ -560,7 +573,7 @@ module nazca_ppc #(
         .W (W)
     ) u_part0 (
         .core_clk         (core_clk),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (partition_reset_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[4*0 +: 4]),
@@ -589,7 +602,7 @@ module nazca_ppc #(
         .W (W)
     ) u_part1 (
         .core_clk         (core_clk),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (partition_reset_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[4*1 +: 4]),
@@ -618,7 +631,7 @@ module nazca_ppc #(
         .W (W)
     ) u_part2 (
         .core_clk         (core_clk),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (partition_reset_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[4*2 +: 4]),
@@ -647,7 +660,7 @@ module nazca_ppc #(
         .W (W)
     ) u_part3 (
         .core_clk         (core_clk),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (partition_reset_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[4*3 +: 4]),
