@@ -85,6 +85,8 @@ module nazca_ppc #(
     ppc_top_bridge_reg u_bridge_reg (
         .clk            (reg_clk),
         .rst_n          (reg_reset_n),
+        .core_rst_n     (core_rst_n),
+        .test_mode      (test_mode),
         .csr_req        (csr_req),
         .csr_write      (csr_write),
         .csr_addr       (csr_addr),

@@ -2,6 +2,8 @@
 module ppc_top_bridge_reg (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        core_rst_n,
+    input  wire        test_mode,
 
     // REGISTER PORT
     input  wire        csr_req,
@@ -35,18 +37,33 @@ module ppc_top_bridge_reg (
 
     wire ack_seen;
     wire active_seen;
+    wire core_running;
+
+    // CORE RESET
+    // core_rst_n clears the synchronizers of the core's acknowledge and active levels at
+    // once, as it clears those levels in the core, so no acknowledge of an access that a
+    // core reset has undone reaches csr_ack. They are released on reg_clk, while the core
+    // still holds both levels low.
+    ppc_reset_sync u_core_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_running)
+    );
+
+    wire link_rst_n = rst_n & core_running;
 
     // SYNCHRONIZERS
     ppc_sync u_ack_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (link_rst_n),
         .d     (core_ack),
         .q     (ack_seen)
     );
 
     ppc_sync u_active_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (link_rst_n),
         .d     (core_active),
         .q     (active_seen)
     );
@@ -79,8 +96,9 @@ module ppc_top_bridge_reg (
     end
 
     // HANDSHAKE
-    // A core reset before the acknowledge drops the request, and it is raised again
-    // once the core is running, so the access is performed after the reset.
+    // A core reset before the acknowledge clears active_seen and ack_seen together, so
+    // WAIT drops the request, and it is raised again once the core is running: the
+    // access is performed after the reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
