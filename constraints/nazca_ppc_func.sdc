@@ -94,9 +94,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer in their own
 # domain, so they get a bound on their wires instead of a clocked budget, and no hold check.
+# core_rst_n also reaches the register port's synchronizer of the core reset on reg_clk.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-# Each partition synchronizes core_rst_n itself, so its reset pin is bounded the same way,
-# with 3.0 ns of the 7.0 ns to every flop; the partition's own constraints take 4.0 ns.
-set_max_delay 3.0 -ignore_clock_latency -to [get_pins {u_part*/core_rst_n}]
-set_false_path -hold -to [get_pins {u_part*/core_rst_n}]
+# The partitions' reset pins come from the top's core_clk synchronizer, so their release is
+# a core_clk path with the recovery and removal checks of the partitions' views.

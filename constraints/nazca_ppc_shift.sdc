@@ -81,7 +81,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # so they get a bound on their wires instead of a clocked budget, and no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-# Each partition takes core_rst_n raw, so its reset pin is bounded the same way, with
-# 3.0 ns of the 7.0 ns to every flop; the partition's own constraints take 4.0 ns.
+# In test mode each partition takes core_rst_n raw, so its reset pin is bounded the same
+# way, with 3.0 ns of the 7.0 ns to every flop; the partition's own constraints take 4.0 ns.
 set_max_delay 3.0 -ignore_clock_latency -to [get_pins {u_part*/core_rst_n}]
 set_false_path -hold -to [get_pins {u_part*/core_rst_n}]

@@ -84,17 +84,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_part*.core_rst_n"]
-modes = ["func"]
-reason = "each partition releases core_rst_n through its own synchronizer, which the partition's own sign-off checks as a reset crossing"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through a synchronizer in each domain"
+reason = "asynchronous reset pins, released through a synchronizer in each domain; core_rst_n through u_core_reset on core_clk, whose output releases the partitions and the top's core logic, and through u_bridge_reg.u_core_reset on reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
