@@ -579,11 +579,13 @@ register addresses are those of the interface specification (Registers).
    step 4. A write to XTALK, ROW or LEAD while a set is broadcasting or pending cancels
    that set, the estimator's included, and sets STATUS.apply_cancelled (bit 5). Software
    then applies again.
-8. At the end of the run, at a batch boundary, write COMMAND = 4 (close) once. The
+8. At the end of the run, after the last cluster, write COMMAND = 4 (close) once. The
    closing pass issues ``N`` x 1,024 blank slots so that the last chemistry cycle is
    called, then drains the last bank. STATUS.closing (bit 10) and intake_closed (bit 12)
    are set meanwhile. Poll STATUS until drained (bit 11) is set. COMMAND = 2 (flush)
-   drains without the closing pass, and the last cycle is then not called.
+   drains without the closing pass, and the last cycle is then not called. Where the
+   stream's last clusters are missing, the specification's closing pass says what comes
+   back.
 9. Read STATUS, DROP_COUNT (0x07) and SKIP_COUNT (0x08) for the run's index errors.
 10. For the next run, hold ``core_rst_n`` low for at least 100 ns and start again at
     step 2. Intake stays closed until that reset. ``reg_rst_n`` need not be pulsed.

@@ -58,8 +58,11 @@ The block's outputs do the same, and never drop ``*_valid`` before a transfer.
   one record per transfer. After a core reset the stream starts again at the
   record for index 0.
 * History drain: processed records in index order, batch after batch, starting
-  one batch behind the intake. The record of index ``i`` of a batch is drained
-  before the load of the same index two batches later is accepted.
+  one batch behind the intake. A reloaded record is written into its bank only
+  after the record of the same index two batches earlier has left the drain
+  port. The load port holds up to two records ahead of that, so the load of
+  index ``i + 2`` two batches later is accepted only after record ``i`` has
+  been drained.
 * Call out: emitted calls in slot order. A call is emitted for every slot whose
   record was valid, so each cluster's first pass emits none.
 
@@ -96,7 +99,7 @@ Ordering where requests meet
 * An intensity for index ``i`` and the load of record ``i`` may arrive in
   either order; the cluster is accepted only after the record.
 * The drain of an address and the reload of the same address two batches later
-  are ordered by the block: the reload waits for the drain.
+  are ordered by the block: the reload's write into the bank waits for the drain.
 * A register write to a coefficient and a commit at a chemistry-cycle boundary:
   the commit takes a whole set from one apply, or none.
 * A register write and an estimator result that both write the row: the later
@@ -138,8 +141,11 @@ address name          type  fields
                             [0] index_dropped, [1] index_gap, [2] est_overflow,
                             [3] est_singular, [4] est_range, [5] apply_cancelled;
                             live: [8] apply_pending (broadcasting or pending),
-                            [9] solve_busy, [10] closing, [11] drained (flush
-                            drain complete), [12] intake_closed
+                            [9] solve_busy, [10] closing (from the start of
+                            the closing pass, once the slots accepted before
+                            the close have been issued, until the pass issues
+                            its last blank slot), [11] drained (flush drain
+                            complete), [12] intake_closed
 0x07    DROP_COUNT    RO    [15:0] dropped clusters, saturating; cleared by
                             clear_status
 0x08    SKIP_COUNT    RO    [15:0] blank slots issued for gaps, saturating;
@@ -160,9 +166,11 @@ COMMAND bits act once per write:
   start, as the specification says.
 * flush: drain the bank of the last issued slot and close the intensity port
   until the next core reset. STATUS.drained rises when its last record has
-  left the drain port.
+  left the drain port. With no slot issued since reset, a flush drains nothing
+  and sets drained at once.
 * close: run the closing pass of N x 1,024 blank slots, then flush.
-* clear_status: clear the sticky STATUS bits and both counters.
+* clear_status: clear the sticky STATUS bits and both counters. An index error
+  or solve outcome in the clear's own core cycle is kept.
 
 CONTROL.intake_enable = 0 holds ``in_ready`` low; slots already accepted run to
 their end.
@@ -194,6 +202,9 @@ either order, or alone, at any time.
 
 * The register-port front end returns to idle and ``csr_ack`` is low. Core
   registers keep their values and streaming goes on.
+* The requester is reset with the port, so ``csr_req`` is low while
+  ``reg_rst_n`` is low. A request that is high after the release is a new
+  access.
 * An access in flight is performed whole or not at all: the core either has
   already taken the held address, data and direction, or never takes them.
   Whether it did can be read back. The held request registers have no reset,

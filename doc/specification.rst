@@ -163,10 +163,15 @@ indices from the expected index on, so that the last chemistry cycle of a run
 is called, with the lead off and no estimator sample. It then flushes. A flush
 (COMMAND.flush, or the end of the closing pass) starts the drain of the bank of
 the last issued slot. From a close or flush command until the next core reset
-the intensity port accepts nothing. Software gives close or flush only at a
-batch boundary, once. The closing pass takes ``N`` from CYCLE_BATCHES when the
-command is taken, starts a chemistry cycle of its own and counts in
-CYCLE_COUNT.
+the intensity port accepts nothing. Software gives close or flush once, after
+the last cluster. If the stream's last clusters are missing, the expected index
+lies inside a batch. The closing pass then starts from it, and the flush drains
+the whole bank of the last issued slot, whose records that were never issued
+come back as the bank holds them (as the DMA loaded them, once it has). The
+closing pass takes ``N`` from CYCLE_BATCHES when the command is taken. Its
+slots count toward chemistry cycles like any others, so a close on a cycle
+boundary starts a cycle of its own, and a close inside a cycle runs on through
+that cycle's boundary.
 
 Chemistry cycles
 ----------------
@@ -200,8 +205,9 @@ pending cancels it (STATUS.apply_cancelled), so a half-written set is never
 committed. Software must then write COMMAND.apply again. The same holds for a
 set that came from an estimator result. A write to a ROW entry past W is
 ignored and cancels nothing, and an apply while a set is pending broadcasts the
-masters again. The set committed is
-therefore always a whole set from one apply.
+masters again. An apply that waits for the idle bus after a commit counts as
+broadcasting, for STATUS.apply_pending and for a cancelling write. The set
+committed is therefore always a whole set from one apply.
 
 Estimator
 ---------
@@ -242,6 +248,9 @@ in each of these cases, checked in this order:
 * ``n_p < 0``, ``n_q < 0``, ``n_p >= det`` or ``n_q >= det``, or a rate above
   RATE_MAX: est_range.
 
+A solve compares with DET_THRESHOLD and RATE_MAX as it reaches each check, so a
+write during a solve may or may not apply to it.
+
 Otherwise ``p = floor(n_p * 1024 / det)`` and ``q = floor(n_q * 1024 / det)``
 (both u10), and the row advances from the master row::
 
@@ -249,11 +258,15 @@ Otherwise ``p = floor(n_p * 1024 / det)`` and ``q = floor(n_q * 1024 / det)``
     lag'[k] = min(1023, ((1024 - p) * lag[k] + p * lag[k-1] + 512) >> 10)   k = 1..W
     lead'   = q
 
+The solve reads lag[k-1] and lag[k] as it advances entry k, entry after entry
+in its last cycles, so a ROW write during a solve can be the base of its later
+entries only.
+
 The new row and lead are written into the masters, EST_RESULT records ``p``
-and ``q``, and a broadcast starts, so the masters change during cycle t + 1. If
-CONTROL.est_enable is clear when the sums are copied, they are discarded. The
-estimate from chemistry cycle t
-therefore sets the row used in cycle t + 2. The solve takes fewer than 400
+and ``q``, and a broadcast starts, so the masters change during cycle t + 1.
+CONTROL.est_enable is sampled when the sums are copied: if it is clear they are
+discarded, and a solve already started finishes and writes its result. The
+estimate from chemistry cycle t therefore sets the row used in cycle t + 2. The solve takes fewer than 400
 cycles, far less than the shortest chemistry cycle (2,048 slots).
 
 Memories and bank hand-off
