@@ -214,8 +214,8 @@ Both together clear both domains; the first access afterwards is performed on
 the reset register values.
 
 In the first cycle after a reset ends the port logic is already running:
-``in_ready`` may rise as soon as the core synchronizer releases (two core_clk
-edges after ``core_rst_n`` rises) and the first record has loaded, and a
+``in_ready`` may rise as soon as the core leaves reset (four core_clk edges
+after ``core_rst_n`` rises) and the first record has loaded, and a
 register request raised in the first reg_clk cycle after ``reg_rst_n`` rises is
 held until the front end's synchronizers have settled, then taken and
 acknowledged.

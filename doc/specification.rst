@@ -429,9 +429,17 @@ Clocks and resets
 ``core_clk`` (140 MHz) clocks everything but the register-port front end, which
 runs on ``reg_clk`` (50 MHz, asynchronous). Both resets are active low,
 asserted asynchronously and released through a two-flop synchronizer in their
-own domain (``ppc_reset_sync``); each partition has its own synchronizer on
-``core_rst_n``. In test mode the synchronizers are bypassed by the raw reset
-pins. The register port is the only clock crossing. What each reset does alone,
+own domain (``ppc_reset_sync``). The output of the top's ``core_rst_n``
+synchronizer (``u_core_reset``) is the partitions' reset pin, a core_clk path
+timed with the recovery and removal checks of the partition's views, so the
+four partitions' own synchronizers release on one edge. The top's core logic
+waits the same two edges behind a second pair of flops (``u_core_release``), so
+the top and the partitions leave reset together, four core_clk edges after
+``core_rst_n`` rises. The register-port front end synchronizes ``core_rst_n`` on
+``reg_clk`` too, and that reset clears its synchronizers of the core's
+acknowledge and active levels as the core enters reset, so no acknowledge of an
+access that the reset undid reaches ``csr_ack``. In test mode the synchronizers
+are bypassed by the raw reset pins. The register port is the only clock crossing. What each reset does alone,
 and each reset's minimum length, are stated in the interface specification.
 
 Clock gates (``ppc_clock_gate``, test enable from ``scan_en``) gate the
