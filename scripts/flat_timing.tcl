@@ -147,8 +147,8 @@ if {$floating != $unannotated} {
 # CONSTRAINTS
 # An exception that names a partition pin can end no path once the partition is flat
 # (STA-3440), so its paths run on to the flops inside under whatever else applies. Those
-# on u_part*/core_rst_n are covered so by the exceptions from the core_rst_n port. Such
-# lines are listed in the report, and every other warning fails.
+# on u_part*/core_rst_n in shift mode are covered so by the exceptions from the core_rst_n
+# port. Such lines are listed in the report, and every other warning fails.
 set ::clock_tree_built 1
 set partition_pins "STA-3440\\].*'([join $partition_names |])/\[^'/\]+'"
 set unbound [read_strictly "reading $env(SDC)" {read_sdc $env(SDC)} [list $partition_pins]]
@@ -198,6 +198,14 @@ foreach name $partition_names {
         [worst_of -path_delay min -from $cells -to $cells]]
     lappend regions [list "$name pins" \
         [worst_of -path_delay max -through $pins] [worst_of -path_delay min -through $pins]]
+}
+# In functional mode each partition's reset pin is released from the top's synchronizer,
+# a core_clk path whose removal check the partition's view does not give, so it has a
+# region of its own: recovery and removal at the partitions' synchronizers.
+if {[setting MODE] eq "func"} {
+    set reset_pins [get_pins [lmap name $partition_names {string cat $name /core_rst_n}]]
+    lappend regions [list "reset pins" \
+        [worst_of -path_delay max -through $reset_pins] [worst_of -path_delay min -through $reset_pins]]
 }
 # Ports have no hierarchy in their names. Their budgets count from the mean clock
 # arrival, which flat includes every partition register.
