@@ -279,10 +279,22 @@ $(PARTITION_DIR)/equiv/proved: $(PARTITION_DIR)/equiv.stamp
 # early sign-off of the placed partition and of the synthesized top.
 SIGNOFF := signoff
 
+# PARTITION BENCH
+# At partition level the top's RTL is part of the bench, which may not override the
+# design's parameters and is built around the partition's netlist too, which has none.
+# The partition's sign-off therefore takes a copy of the top's RTL with the partitions
+# at their default W, written only where that equals the top's W.
+PARTITION_BENCH_TOP := $(BUILD)/bench/nazca_ppc.v
+.PHONY: partition-bench
+partition-bench: $(PARTITION_BENCH_TOP)
+$(PARTITION_BENCH_TOP): rtl/nazca_ppc.v rtl/ppc_partition.v scripts/partition_bench.py
+	mkdir -p $(dir $@)
+	python3 scripts/partition_bench.py rtl/nazca_ppc.v rtl/ppc_partition.v $@
+
 ci-flow: partition-place check-floorplan
 ci-equiv: partition-equiv
 ci-top: top-place check-top-floorplan power-sources
-ci-early: $(PARTITION_PLACED) $(TOP_NETLIST)
+ci-early: $(PARTITION_PLACED) $(TOP_NETLIST) partition-bench
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
 ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants reset-skew-variant strict-antenna-fault
@@ -295,9 +307,10 @@ model-test:
 	python3 tests/test_model.py
 
 # The bench, its mutants and the lock through the sign-off command, on the RTL. The top's
-# design takes the partition's patched copy, so that copy is made first.
+# design takes the partition's patched copy, and the partition's bench the top's RTL at
+# the partition's W, so those copies are made first.
 ci-bench:
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src partition-bench
 	$(SIGNOFF) run signoff/nazca_ppc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/ppc_partition.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_partition
 	$(MAKE) --no-print-directory eco-model-test eco-bench-old-check
@@ -388,7 +401,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # where the recursive lines still run.
 signoff:
 	$(MAKE) --no-print-directory partition-final
-	$(MAKE) --no-print-directory eco-src eco-partition-gds eco-views eco-synth
+	$(MAKE) --no-print-directory eco-src partition-bench eco-partition-gds eco-views eco-synth
 	$(MAKE) --no-print-directory top-gds
 	+mkdir -p $(dir $(SIGNOFF_FAILED))
 	rm -f $(SIGNOFF_FAILED)

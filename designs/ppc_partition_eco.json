@@ -32,7 +32,7 @@
  "bench": {
   "top": "nazca_ppc_tb",
   "files": [
-   "rtl/nazca_ppc.v",
+   "build/bench/nazca_ppc.v",
    "rtl/ppc_top_accumulator.v",
    "rtl/ppc_top_bridge_core.v",
    "rtl/ppc_top_bridge_reg.v",
