@@ -602,8 +602,8 @@ Each ``scan_out[n]`` follows ``scan_in[n]`` through one chain in one clock domai
 chains      clock       registers                               flops a chain
 ==========  ==========  ======================================  ==============
 0 to 15     core_clk    ``u_partN`` holds chains 4N to 4N+3     849 or 850
-16 to 25    core_clk    the top's own core_clk registers        670 or 671
-26          reg_clk     the top's reg_clk registers             126
+16 to 25    core_clk    the top's own core_clk registers        671 or 672
+26          reg_clk     the top's reg_clk registers             128
 ==========  ==========  ======================================  ==============
 
 A pattern takes 850 shift cycles, 34.00 us at 25 MHz, set by the partition chains. In

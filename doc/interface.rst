@@ -231,11 +231,11 @@ both clock ports run at 25 MHz with ``scan_en`` and ``test_mode`` high; each
 chains     clock       registers                                 flops a chain
 =========  ==========  ========================================  ==============
 0 to 15    core_clk    ``u_partN`` holds chains 4N to 4N+3       849 or 850
-16 to 25   core_clk    the top's own core_clk registers          670 or 671
-26         reg_clk     the top's reg_clk registers               126
+16 to 25   core_clk    the top's own core_clk registers          671 or 672
+26         reg_clk     the top's reg_clk registers               128
 =========  ==========  ========================================  ==============
 
 A pattern therefore takes 850 shift cycles, set by the partition chains. The top's
 chains are stitched after placement in equal stripes from west to east, so their
-lengths follow the top's flop count (6,709 core_clk flops in ten chains). No chain ends
+lengths follow the top's flop count (6,711 core_clk flops in ten chains). No chain ends
 on a synchronizer's first stage.

@@ -490,6 +490,11 @@ flops with their entry clock gates and read multiplexers. The estimator's produc
 486 cells of logic for the constant bits of ``x_lag``, and each link drops the four
 sample bits that are always zero.
 
+Release 1.4 adds the second pair of core reset flops (``u_core_release``) and the
+register port's synchronizer of ``core_rst_n`` (Clocks and resets). The top's synthesis
+then gives 19,986 standard cells, 6,839 flops and 456,879 um2 (19,990 cells in its
+report).
+
 Floorplan
 ---------
 
@@ -677,7 +682,7 @@ Scan flops (``sg13g2_sdfrbpq_1``) are swapped in after the floorplan and stitche
 location after global placement: four chains per partition, ten core_clk chains and
 one reg_clk chain at the top, each in one clock domain. The longest chain sets the
 shift cycles of every pattern. A partition's 3,397 flops fill chains of 849 or 850. The
-top's 6,835 flops are 6,709 on core_clk, which fill ten chains of 670 or 671, and 126 on
+top's 6,839 flops are 6,711 on core_clk, which fill ten chains of 671 or 672, and 128 on
 reg_clk in one chain. Four core_clk chains would hold 1,677 or 1,678 flops, about twice
 the partition chains. With ten, every top chain is shorter than the partition chains, so
 a pattern takes 850 shift cycles, set by the partitions. The floorplan check holds the
