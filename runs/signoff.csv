@@ -1,19 +1,19 @@
 name,figure,value
 nazca_ppc,bench_call_latency_cycles,23
 nazca_ppc,bench_clusters_per_kcycle,1000
-nazca_ppc,cell_area_um2,688403
+nazca_ppc,cell_area_um2,693946
 nazca_ppc,core_area_um2,7.16235e+06
 nazca_ppc,die_area_um2,7.16235e+06
-nazca_ppc,excepted_endpoints,3998
-nazca_ppc,exceptions,20
-nazca_ppc,hold_slack_ns,0.102511
+nazca_ppc,excepted_endpoints,3990
+nazca_ppc,exceptions,18
+nazca_ppc,hold_slack_ns,0.096762
 nazca_ppc,max_delays_ns,10
 nazca_ppc,period_ns,7.14
-nazca_ppc,power_mw,140.375
-nazca_ppc,setup_slack_ns,0.138611
-nazca_ppc,synth_cells,19963
-nazca_ppc,timed_endpoints,32140
-nazca_ppc,wire_length_um,3.71807e+06
+nazca_ppc,power_mw,143.303
+nazca_ppc,setup_slack_ns,0.15986
+nazca_ppc,synth_cells,19986
+nazca_ppc,timed_endpoints,32158
+nazca_ppc,wire_length_um,3.68588e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
 ppc_partition,cell_area_um2,395670
@@ -39,7 +39,7 @@ ppc_partition_eco,exceptions,8
 ppc_partition_eco,hold_slack_ns,0.073767
 ppc_partition_eco,max_delays_ns,4
 ppc_partition_eco,period_ns,7.14
-ppc_partition_eco,power_mw,25.664
+ppc_partition_eco,power_mw,26.2106
 ppc_partition_eco,setup_slack_ns,0.530465
 ppc_partition_eco,synth_cells,16387
 ppc_partition_eco,timed_endpoints,16105
