@@ -13,7 +13,7 @@
 
 UNITS_DIR ?= $(BUILD)/equiv_units
 UNITS_PARTITION_NETLIST ?= $(ECO_PARTITION_NETLIST)
-UNITS_TOP_NETLIST ?= $(TOP_NETLIST)
+UNITS_TOP_NETLIST ?= $(TOP_LAYOUT_NETLIST)
 UNITS_PARTITION_RTL ?= $(ECO_PARTITION_RTL)
 UNITS_TOP_RTL ?= $(TOP_RTL)
 UNITS_PARTITION_HINTS ?= $(ECO_SYNTH_DIR)/partition/stages
@@ -40,7 +40,9 @@ equiv-units-partition:
 	$(call prove_equal,ppc_partition,$(UNITS_DIR)/partition/reference/ppc_partition.v,$(UNITS_PARTITION_NETLIST),\
 	  $(UNITS_DIR)/partition/job/job.yaml,core_clk,scan_en=0,core_rst_n=0,scan_out,$(UNITS_PARTITION_HINTS))
 
-# The partitions are boxes in the top's netlist and are compared at their pins.
+# The partitions are boxes in the top's netlist and are compared at their pins. The
+# netlist is the synthesized one as the layout takes it, without the W on the partition
+# instances, which the checker does not read on a box.
 equiv-units-top:
 	@test -s $(UNITS_TOP_NETLIST) || { echo "EQUIV UNITS FAIL: no netlist $(UNITS_TOP_NETLIST)"; exit 1; }
 	rm -rf $(UNITS_DIR)/top
