@@ -42,8 +42,8 @@ module ppc_top_bridge_reg (
     // CORE RESET
     // core_rst_n clears the synchronizers of the core's acknowledge and active levels at
     // once, as it clears those levels in the core, so no acknowledge of an access that a
-    // core reset has undone reaches csr_ack. They are released on reg_clk, while the core
-    // still holds both levels low.
+    // core reset has undone reaches csr_ack. They are released on a reg_clk edge and then
+    // follow the levels again.
     ppc_reset_sync u_core_reset (
         .clk       (clk),
         .rst_n_in  (core_rst_n),
