@@ -10,6 +10,29 @@ sign-off, against a netlist of the top and partition written from their final ne
 Each target prints the SHA-256 of the file it read, so that a record shows which
 release it checked.
 
+Release 1.4
+-----------
+
+Both targets ran side by side on the filled top GDS of the 1.4 build (layout of
+``bd345ef``, ``6669e773...``), 4 threads each, while the sign-offs and the own checks
+ran.
+
+DRC, ``make merged-drc``, 1 h 50 min::
+
+    rule                               markers   in SRAM
+    metal1_pin_Offgrid                   16384     16384
+    MERGED DRC FAIL: 16384 markers in 1 rules (16384 of them the kit SRAM's own metal1_pin_Offgrid, 0 others)
+
+As in releases 1.2 and 1.3, every marker is the kit SRAM's own Metal1 pin off the grid,
+and no other rule fired. The markers stay in signoff/pending.
+
+LVS, ``make merged-lvs`` with the top's and the ECO partition's final netlists, 1 h 50
+min::
+
+    layout    devices   1405484, instances   128467, circuits 60
+    schematic devices   1405484, instances   128467, circuits 60
+    MERGED LVS PASS: netlists match, RM_IHPSG13_1P_256x64_c2_bm_bist compared at its pins
+
 Release 1.3
 -----------
 
