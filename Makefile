@@ -294,9 +294,12 @@ $(PARTITION_BENCH_TOP): rtl/nazca_ppc.v rtl/ppc_partition.v scripts/partition_be
 ci-flow: partition-place check-floorplan
 ci-equiv: partition-equiv
 ci-top: top-place check-top-floorplan power-sources
+# The top's early run reads the synthesized netlist as the layout takes it, without W on
+# the partition instances, which the timer's netlist reader refuses.
 ci-early: $(PARTITION_PLACED) $(TOP_NETLIST) partition-bench
+	$(MAKE) --no-print-directory $(TOP_LAYOUT_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
-	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_LAYOUT_NETLIST)
 ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants reset-skew-variant strict-antenna-fault
 
 tools-present:
