@@ -10,15 +10,17 @@ views``. Ports and registers are specified in the interface specification, and t
 floorplan and clocking in the specification.
 
 Releases are named by their commit in the release list (Releases), with what changed
-and what is open. Release 1.3 lays the top out again on a smaller die around the
-partition of release 1.2. These notes give its outline, pins, power grid, taps, clock
-arrivals and scan chains from the 1.3 top's first full run, the build of the working
-tree at ``a321027`` (run records "Top floorplan and grid of release 1.3" and "First full
-top run of release 1.3"). The sign-off, power, IR drop and hand-off views of the 1.3 top
-are not in these notes yet, and the tables that give such figures name the release 1.1
-run that they come from. Release 1.1 is commit ``2aee65c``, whose clean-clone runs are
+and what is open. Release 1.3 laid the top out again on a smaller die around the
+partition of release 1.2, and release 1.4 mends the top's RTL and lays it out again on
+the same die. These notes give the outline, power grid and taps from the 1.3 top's
+first full run, the build of the working tree at ``a321027`` (run records "Top
+floorplan and grid of release 1.3" and "First full top run of release 1.3"), which the
+1.4 top keeps, and the pins, clock arrivals and scan chains of the 1.4 top, the build
+of ``bd345ef`` (run record "Release 1.4 of the top"). The sign-off, power, IR drop and hand-off views of the 1.3 and 1.4
+tops are not in these notes, and the tables that give such figures name the release
+1.1 run that they come from. Release 1.1 is commit ``2aee65c``, whose clean-clone runs are
 recorded in run record "make signoff from a clean clone", section Release 1.1. The
-sections Release 1.2 and Release 1.3 below give what changes at each release.
+sections Release 1.2, Release 1.3 and Release 1.4 below give what changes at each release.
 
 Release 1.1 keeps the RTL and the partition's layout of release 1.0 and changes the
 top's pins. Every signal pin has a fixed ``sg13g2_buf_4`` beside it, as an input's only
@@ -92,6 +94,33 @@ The hand-off views of release 1.3 are written by ``make views`` from its sign-of
 tables of these notes on current, IR drop, pin capacitance, drive, antenna figures and
 the views' read-back are still those of release 1.1.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the top's RTL and lays the top out again on the same
+die and grid. The partition is that of release 1.2, GDS and views alike. For the
+integrator it changes the following:
+
+* Resets. The top and the four partitions leave reset together, four core_clk edges
+  after ``core_rst_n`` rises, where it was two (interface specification, Resets). The
+  partitions' reset pins are driven from the top's synchronizer, so all four slot
+  wheels start on one edge.
+* Register port. An access that is not acknowledged when the core enters reset is held
+  and performed after the reset, and ``csr_ack`` no longer rises during a core reset.
+* W. The top passes W to its partitions. At W = 4 the netlist is that of the same RTL
+  without it.
+* Pins. The pins keep their edges, stretches and layers, and lie elsewhere within them
+  (Pin data). The outline, the grid and its taps are those of release 1.3.
+* Test. The top has 6,839 flops. Its ten core_clk chains hold 671 or 672 flops and its
+  reg_clk chain 128, and a pattern still takes 850 shift cycles (Test).
+* Clock. The flat insertion of ``core_clk`` is 3.755 ns with 0.740 ns of skew (Clocks).
+* GDS. The top's layout is new, and the partition cell in it is the partition GDS of
+  release 1.2.
+
+The hand-off views of release 1.4 are written by ``make views`` from its sign-off. The
+tables of these notes on current, IR drop, pin capacitance, drive, antenna figures and
+the views' read-back are still those of release 1.1.
+
 Neighbours and streams
 ----------------------
 
@@ -128,27 +157,29 @@ south  ``core_clk``                                      Metal2          x = 30.
 =====  ================================================  ==============  ===============================
 
 The west and east stretches are the spine and the north and south stretches the centre
-channel. The LEF gives the place of every pin. In the final layout of the build of
-``a321027`` the pin centres lie as follows (final DEF):
+channel. The LEF gives the place of every pin, and the pin placement follows each
+layout, so the pins move between releases. In the final layout of release 1.4 (build of
+``bd345ef``) the pin centres lie as follows (final DEF):
 
 =====  ===========================================  ==============  ===========================
 edge   ports                                        layers          pin centres
 =====  ===========================================  ==============  ===========================
-west   ``load_data``, ``load_valid``,               Metal3, Metal5  y = 745.50 to 852.18 um
+west   ``load_data``, ``load_valid``,               Metal3, Metal5  y = 746.34 to 853.02 um
        ``load_ready``
-west   ``core_rst_n``                               Metal3          y = 880.74 um
-west   ``in_data``, ``in_valid``, ``in_ready``      Metal3, Metal5  y = 915.18 to 976.50 um
-east   ``drain_data``                               Metal3          y = 828.66 to 935.34 um
-east   ``call_data``                                Metal5          y = 837.06 to 863.10 um
-east   ``call_valid``, ``call_ready``,              Metal5          y = 900.06 to 919.38 um
-       ``drain_valid``, ``drain_ready``
+west   ``in_data``, ``in_valid``, ``in_ready``      Metal3, Metal5  y = 924.42 to 977.34 um
+west   ``core_rst_n``                               Metal3          y = 1,014.30 um
+east   ``drain_valid``, ``drain_ready``             Metal3          y = 798.42 to 800.10 um
+east   ``drain_data``                               Metal3          y = 806.82 to 913.50 um
+east   ``call_data``                                Metal5          y = 867.30 to 893.34 um
+east   ``call_valid``, ``call_ready``               Metal5          y = 894.18 to 895.02 um
 north  ``csr_*``, ``reg_clk``, ``reg_rst_n``        Metal2, Metal4  x = 2,041.44 to 2,096.16 um
 south  ``scan_en``, ``test_mode``, ``scan_in``,     Metal2, Metal4  x = 2,041.44 to 2,096.16 um
        ``scan_out``
 south  ``core_clk``                                 Metal2          x = 30.24 um
 =====  ===========================================  ==============  ===========================
 
-``reg_clk`` and ``reg_rst_n`` sit at x = 2,090.40 um, on Metal2 and Metal4.
+``reg_clk`` sits at x = 2,093.28 um on Metal2 and ``reg_rst_n`` at x = 2,096.16 um on
+Metal4.
 
 Orientation
 ~~~~~~~~~~~
@@ -303,8 +334,9 @@ VSS    4,122.12    1,724.59     6.65         TopMetal2
 Current
 ~~~~~~~
 
-The figures of this section and the next are those of the release 1.1 top. The 1.3 top's
-power and drop come from its own sign-off. The top's sign-off of release 1.1
+The figures of this section and the next are those of the release 1.1 top. The power
+and drop of the 1.3 and 1.4 tops come from their own sign-offs (1.4: 143.3 mW, 0.558%
+drop at the workload). The top's sign-off of release 1.1
 (``059e54a``) measured 141.69 mW for the block at the workload, which is full-rate
 streaming with a bank drain and reload running. Its power check runs at the typical
 corner (1.20 V) and counts each partition at its own run's 25.66 mW (partition sign-off,
@@ -361,10 +393,10 @@ insertion delay behind it. Arrivals after the ``core_clk`` pin:
 =======  ====================================================  ==============  =======================================
 corner   measure                                               ns              run
 =======  ====================================================  ==============  =======================================
-slow     every flop and SRAM clock pin, flat, earliest to      2.914 to 3.628  ``make top-clock-report``, build of
-         latest (insertion 3.628 ns, skew 0.715 ns)                            ``a321027``
-slow     the partitions' flops and SRAMs                       2.914 to 3.628  same
-slow     the top's own registers                               3.318 to 3.516  same
+slow     every flop and SRAM clock pin, flat, earliest to      3.015 to 3.755  ``make top-clock-report``, build of
+         latest (insertion 3.755 ns, skew 0.740 ns)                            ``bd345ef``
+slow     the partitions' flops and SRAMs                       3.015 to 3.755  same
+slow     the top's own registers                               3.314 to 3.526  same
 slow     mean arrival at the top's registers                   3.363           top sign-off of release 1.1,
                                                                                ``059e54a``
 typical  mean arrival at the top's registers                   2.176           same
@@ -372,12 +404,13 @@ fast     mean arrival at the top's registers                   1.519           s
 =======  ====================================================  ==============  =======================================
 
 The limits are 5.1 ns of insertion and 0.8 ns of skew. The latest pin is a flop of
-``u_part3`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
-``u_part1``, because each SRAM clock leads its capture flops. In release 1.1 the flat
-report gave 3.749 ns of insertion and 0.719 ns of skew (build of ``25aae47``). The lead
+``u_part1`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
+``u_part3``, because each SRAM clock leads its capture flops. The 1.3 top gave 3.628 ns
+of insertion and 0.715 ns of skew (build of ``a321027``), and release 1.1 3.749 ns and
+0.719 ns (build of ``25aae47``). The lead
 was 0.550 to 0.574 ns at the slow corner in the partition's flow of release 1.0
 (``build/partition/9_final.log``), whose layout the partition keeps. The report counts
-20,561 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 59
+20,563 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 62
 that no clock reaches. These are the top's spare flops, whose clocks are tied. The
 partitions' spare flops are on the clock tree and counted. The top's sign-off of
 release 1.1 puts the skew at its own registers at 0.263 ns and the worst clock slew at 55.5 ps
@@ -748,9 +781,9 @@ passed in 3 min 11 s, the most optimistic cases being +12.4 ps (slow, setup) and
 Known limitations
 -----------------
 
-* The 1.3 top's sign-off, power, IR drop, flat timing and hand-off views are not in these
-  notes yet. The tables that give such figures are those of release 1.1 and name their
-  run (Release 1.3).
+* The sign-off, power, IR drop, flat timing and hand-off views of the 1.3 and 1.4 tops
+  are not in these notes. The tables that give such figures are those of release 1.1
+  and name their run (Release 1.3, Release 1.4).
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
   merged, filled top of the build of ``25aae47`` left only ``metal1_pin_Offgrid``,

@@ -102,6 +102,16 @@ a321027  top_closure_1_3.rst     top        final       4       +0.55    0      
 2964f57  clean_rebuild.rst       both       clone       4       +0.14    0      +0.10 f   0      0        make signoff: same GDS, both PASS, every own check
 2964f57  clean_rebuild.rst       both       --release   4       +0.14    0      +0.10 f   0      0        PASS 32 and 32 checks, faults 3 of 3 and 8 of 8
 a321027  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,403,670 devices a side
+f29b36d  release_1_4.rst         block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      reset sweep as specified fails on the 1.3 RTL
+0dd448d  release_1_4.rst         block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      W = 6 top and late-reset variants fail on 1.3
+85f65c4  release_1_4.rst         block      RTL bench   4       n/a      n/a    n/a       n/a    n/a      sweep and both variants pass after the mends
+bd345ef  release_1_4.rst         top        final       4       +0.55    0      +0.10 f   0 (e)  0        693,946; skew 0.740 ns; 27 chains, 850 a pattern
+bd345ef  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        FAIL: bench overrides W; netlist benches
+8d404c4  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        FAIL: record, power 26.211 mW for 25.664
+8d404c4  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, --record
+8d404c4  release_1_4.rst         top        sign-off    4       +0.16    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
+c94e4c7  release_1_4.rst         both       own checks  4       +0.16    0      +0.02 f   n/a    0        flat; reset pins; IR sum 0.752%
+bd345ef  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,405,484 devices a side
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
@@ -109,3 +119,4 @@ n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corne
 (b) one global-route edge one track over, routed clean by the detailed router.
 (c) 235 global-route edges exceed the derated capacity by 250 tracks, all with physical tracks free.
 (d) the kit SRAM's 16,384 metal1_pin_Offgrid markers only, listed in signoff/pending.
+(e) 217 global-route edges exceed the derated capacity by 229 tracks, all with physical tracks free.
