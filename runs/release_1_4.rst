@@ -173,9 +173,10 @@ unused spare, pin buffers within 24.33 um, longest routed pin wire 24.84 um),
 +1.098/+0.024 ns), ``ir-total`` (0.752% at 1.25 times the workload power, 0.675% in 1.3),
 ``power-sources``, ``partition-xor`` (0 of 56 layers), ``eco-xor``, ``eco-equiv-old``,
 ``eco-bench-old-check``, ``store-depths`` (4 of 4). ``equiv-units`` failed first on the
-top: the checker refused the synthesized netlist ("parameters on an instance", the W
-now passed to the partitions). Its rule now takes the netlist as the layout takes it,
-without those parameters (``c94e4c7``), and the top was proved equal to the RTL.
+top: the equivalence checker refused the synthesized netlist for the W now passed to
+each partition instance, which it does not read on a box. Its rule now takes the
+netlist as the layout takes it, without those parameters (``c94e4c7``), and the top was
+proved equal to the RTL.
 ``partition-view-check`` passed (no view's slack more than 0.025 ns above the netlist's),
 ``strict-antenna-fault`` caught its bad input (12 markers where the kit's deck finds 0),
 and ``strict-antenna`` found 0 markers in 31 rules at both levels.
