@@ -23,7 +23,7 @@ release  commit       record
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================
 
-Main builds release 1.3: the partition of release 1.2 and a new top, checked by
+Main builds release 1.4: the partition of release 1.2 and a new top, checked by
 ``make signoff``, ``make views``, ``make views-check`` and ``signoff run --release`` on
 signoff/ppc_partition_eco.toml and signoff/nazca_ppc.toml. The top of release
 1.2 was the 1.1 top with the ECO partition in its GDS, and main no longer builds it, so
@@ -48,6 +48,61 @@ sources and signs them off on their own configurations::
     make views-check
     signoff run signoff/ppc_partition.toml --release
     signoff run signoff/nazca_ppc.toml --release
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the top's RTL of release 1.3, each with a test that
+failed on the 1.3 RTL and passes on 1.4 (run record "Release 1.4 of the top"). What
+changes against release 1.3:
+
+* Register port. The front end synchronizes ``core_rst_n`` on reg_clk, and that reset
+  clears its synchronizers of the core's acknowledge and active levels as the core
+  enters reset, so an access that the reset undid is retried after it and never
+  acknowledged during it (``85f65c4``). The bench's reset sweep takes one reg_clk
+  period of allowance, as the specification's copy of the bench now does (``f29b36d``),
+  and failed on the 1.3 RTL.
+* Core reset. The partitions' reset pins are driven from the top's synchronizer, a
+  core_clk path with the recovery check of the partition's views, and the top's core
+  logic waits behind a second pair of flops, so the top and the four partitions leave
+  reset on one edge, four core_clk edges after ``core_rst_n`` rises (``c5e0b35``).
+  Before, each partition synchronized the raw pin, and ``make reset-skew-variant``
+  shows the estimator's failure when one partition leaves reset an edge late. The
+  functional constraints time the pins as a core_clk path, and the crossing list lost
+  its entry for them (``bd345ef``).
+* W. The partitions take W from the top (``07418ee``); ``make top-w6-variant`` builds
+  the top alone at W = 6. The partition's sign-off takes the top's RTL as its bench
+  with the partitions at their default W (``make partition-bench``, ``8d404c4``), and
+  ``make equiv-units`` takes the top's netlist as the layout does, without W on the
+  partition instances (``c94e4c7``).
+* The top is laid out anew on the die, spine and grid of release 1.3 (build of
+  ``bd345ef``, filled GDS ``6669e773...``): 19,986 synthesized cells and 6,839 flops,
+  ten core_clk chains of 671 or 672 flops. The partition is release 1.2's; the build's
+  ECO partition GDS is ``da5880d9...`` again.
+
+Both levels are signed off on the working tree's build with ``--record`` (sources of
+``8d404c4``). The partition gave SIGNOFF PASS with 30 checks on its third run: the first
+failed on the W override of its bench, and the second only on the record of power,
+26.211 mW at the workload against 25.664 mW, which the 1.3 sources still give on the
+same partition files. The top gave SIGNOFF PASS with 30 checks: setup +0.160 ns (func,
+slow) and +1.098 ns (shift, slow), hold +0.097 ns (fast), 143.3 mW and 0.558% IR drop
+at the workload, goals 5 of 5. Every own check passed on that build: flat timing func
++0.160/+0.024 ns (hold at ``call_data[8]``), shift +1.098/+0.024 ns, removal at the
+partitions' synchronizers +0.365 ns (fast), ``make ir-total`` 0.752%. ``make views``
+and ``make views-check`` passed (every port within 0.025 ns of the sign-off's). On the
+merged, filled 1.4 GDS the kit's full deck with its extra rules found only the kit
+SRAM's 16,384 ``metal1_pin_Offgrid`` markers, which stay in signoff/pending, and the LVS
+with the partitions' contents matched.
+
+A clean clone of ``87b72df`` ran ``make signoff`` (1 h 48 min): the same GDS digests,
+both levels SIGNOFF PASS with the recorded figures compared, every own check passed.
+``make views`` and ``make views-check`` passed there, and ``signoff run --release``
+gave SIGNOFF PASS at both levels, 32 checks each, with 3 of 3 and 8 of 8 planted faults
+caught (run record "make signoff from a clean clone", section Release 1.4). The commits
+after ``87b72df`` change documents, run records, the text of one pending row and the
+rule of CI's early top run, which ``make signoff`` does not run.
+
+The weaknesses that stay listed are in the README (Open items).
 
 Release 1.3
 -----------

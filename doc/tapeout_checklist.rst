@@ -6,27 +6,27 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.3 (``922187d``). Release 1.3 sizes the top's stores
-from their worst case (``00a36d0``), and the top is laid out again on a 317.52 um spine
-and a die of 4,137.12 x 1,731.24 um, with its TopMetal2 grid laid from each partition
-row's outer die edge (``a321027``). The partition is release 1.2's as it stands: the
-build rebuilds the 1.1 partition, holds its GDS to the released digest and applies the
-metal-only ECO of release 1.2. The top's figures come from the build of ``a321027``.
-Its sign-offs ran on signoff/nazca_ppc.toml as it stands at ``2964f57``, which has not
-changed since ``23e20c1``. The partition's rows are those of release 1.2 (build of
-``b0950e2``), since the 1.3 build made the ECO partition's GDS, views, DEF, netlist and
-parasitics equal to release 1.2's.
+The rows describe release 1.4. Release 1.4 mends three faults of the top's RTL of
+release 1.3 (a register access acknowledged after the core entered reset, partitions
+that could leave reset an edge apart, and W not passed to the partitions) and lays the
+top out again on the die, spine and grid of release 1.3. The partition is release 1.2's
+as it stands: the build rebuilds the 1.1 partition, holds its GDS to the released digest
+and applies the metal-only ECO of release 1.2. The top's figures come from the build of
+``bd345ef`` and its sign-off on the sources of ``8d404c4``, whose configuration and
+constraints are those of the build. The partition's rows are those of release 1.2 (build
+of ``b0950e2``) where the 1.4 build reproduced them: its ECO partition's GDS equals
+release 1.2's digest and its abstract equals release 1.1's (PB4).
 
 Both levels gave SIGNOFF PASS with 30 checks and ``--record`` on the working tree's
-build, the partition first (P3) and the top after it (S3). The top's first run (T3) had
-failed only ``levels``, because the partition's sign-off report predated the top's RTL
-change. Every own check of ``make signoff`` passed on the same build (O3), and the
-hand-off views were written and read back (V3). On the merged, filled 1.3 GDS the kit's
-full deck found only the kit SRAM's offgrid markers and the LVS with the partitions'
-contents matched (M3). A clean clone of ``2964f57`` rebuilt and signed off both levels
-with ``make signoff``, wrote and read back the views (R3), and passed ``--release`` at
-both levels with every planted fault caught (L3). The kit SRAM's offgrid markers stand
-in signoff/pending.
+build, the partition first (P4) and the top after it (S4). The partition's power at the
+workload rose to 26.21 mW with the new top RTL around it, and its record was written
+again. Every own check passed on the same build (O4), ``make equiv-units`` after its
+rule took the layout's netlist of the top, and the hand-off views were written and read
+back (V4). On the merged, filled 1.4 GDS the kit's full deck found only the kit SRAM's
+offgrid markers and the LVS with the partitions' contents matched (M4). A clean clone
+of ``87b72df`` rebuilt and signed off both levels with ``make signoff``, wrote and read
+back the views (R4), and passed ``--release`` at both levels with every planted fault
+caught (L4). The kit SRAM's offgrid markers stand in signoff/pending.
 
 Runs
 ----
@@ -34,6 +34,33 @@ Runs
 =====  ==========================================================  =========  ==============================================
 key    run                                                         commit     run record
 =====  ==========================================================  =========  ==============================================
+B4     the bench's reset sweep as specified, ``make                f29b36d,   Release 1.4 of the top, section Faults and their tests
+       reset-skew-variant`` and ``make top-w6-variant``, on the    0dd448d,
+       1.3 RTL and after each mend                                 85f65c4
+SY4    synthesis of the 1.4 top RTL (``make synth-top``)           bd345ef    Release 1.4 of the top, section Top layout
+XC4    ``make xcheck`` on the 1.4 RTL                              85f65c4    Release 1.4 of the top, section Faults and their tests
+TL4    the 1.4 top laid out to its filled GDS (``6669e773...``),   bd345ef    Release 1.4 of the top, sections Top layout and Own checks
+       then ``make check-final``, ``top-clock-report`` and
+       ``scan-shift`` on the final layouts of both levels
+PB4    the ECO partition of the 1.4 build against release 1.2:     bd345ef    Release 1.4 of the top, section Sign-off
+       GDS digest (``da5880d9...``) and abstract equal, sign-off
+       figures within the record's 2% but power
+P4     partition sign-off, ``signoff run                           8d404c4    Release 1.4 of the top, section Sign-off; log excerpt
+       signoff/ppc_partition_eco.toml --record``: SIGNOFF PASS,               ``runs/signoff_ppc_partition_eco.txt``
+       30 checks (third run: the first failed on the W override,
+       the second on the record of power)
+S4     top sign-off with ``--record``: SIGNOFF PASS, 30 checks,    8d404c4    Release 1.4 of the top, section Sign-off; log excerpt
+       ``levels`` passes on P4's report, goals 5 of 5 items                   ``runs/signoff_nazca_ppc.txt``
+O4     own checks on the build of S4, as O3, with ``make           c94e4c7    Release 1.4 of the top, section Own checks
+       equiv-units`` run again after its rule took the
+       layout's netlist of the top
+V4     ``make views`` from the signed-off databases of P4 and S4,  c94e4c7    Release 1.4 of the top, section Own checks
+       then ``make views-check``
+M4     ``make merged-drc`` and ``make merged-lvs`` on the merged,  bd345ef    Merged top: the kit's full deck and LVS,
+       filled top GDS of 1.4 (``6669e773...``)                                Release 1.4
+R4     ``make signoff``, ``make views`` and ``views-check`` in a   87b72df    make signoff from a clean clone, section
+       clean clone                                                            Release 1.4
+L4     ``signoff run --release`` of both levels in that clone      87b72df    same
 SY     synthesis of the resized top RTL (``make synth-top``) and   00a36d0    Top area recovery: store sizes and unit
        ``make store-depths``, on the tree of ``a321027``, whose               breakdown
        RTL equals that of ``00a36d0``
@@ -101,8 +128,8 @@ MR     bench and mutants alone on the sources with the 27-bit      after      Mu
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
 =====  ==========================================================  =========  ==============================================
 
-SY to V3 are the runs of release 1.3. EC to LE are the runs of release 1.2, whose
-partition the 1.3 build reproduces (PB). The top's sign-off figures are quoted from the
+B4 to L4 are the runs of release 1.4, and SY to V3 those of release 1.3. EC to LE are
+the runs of release 1.2, whose partition the 1.3 and 1.4 builds reproduce (PB, PB4). The top's sign-off figures are quoted from the
 reports of T3. S3 ran the same configuration on the same layout, and its figures (setup
 +0.139 ns in func and +0.744 ns in shift, hold +0.103 ns, 140.4 mW, 0.496% IR drop)
 equal T3's. The partition's rows quote PE, whose recorded figures P3 gave again. The
@@ -142,8 +169,8 @@ Partition
      - no layer below Metal1 differs from the filled 1.1 GDS
      - 14 of 50 layers differ, all of them metal, via or metal fill, none below Metal1
        or outside the allowed cells (ECO XOR PASS, OE). The same 14 of 50 and none below
-       Metal1 on the 1.3 build (O3).
-     - OE, O3
+       Metal1 on the 1.3 and 1.4 builds (O3, O4).
+     - OE, O3, O4
    * - die area
      - the outline at RTL freeze, at most 1,399,000 um2
      - 1,398,565 um2 (1,978.56 x 706.86 um), goals 6 of 6 items
@@ -152,8 +179,8 @@ Partition
      - zero violations
      - 0 (antenna, 1 of 1 items); 0 nets over the antenna ratio after the ECO's routing;
        strict deck (each metal counted until a diode joins it): 0 markers in 31 rules
-       at 1.2 (SA) and on the 1.3 build (O3)
-     - PE, EC, SA, O3
+       at 1.2 (SA) and on the 1.3 and 1.4 builds (O3, O4)
+     - PE, EC, SA, O3, O4
    * - fill and density on the final GDS
      - every density rule of the kit's deck on the filled GDS: 35% global on Activ and
        Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, and the minimums in any
@@ -166,8 +193,8 @@ Partition
      - PE, P0
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.50%, 21,764 um2 on 395,670 um2, the same in TL
-     - OE, TL
+     - 5.50%, 21,764 um2 on 395,670 um2, the same in TL and TL4
+     - OE, TL, TL4
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        an unused spare of each kind
@@ -176,14 +203,14 @@ Partition
        The 9 spare cells in use are not counted. 62 groups with an unused flop, 301
        unused spare cells and 124 ties, 1.40% of 21,460 instances (fill and decap
        aside), every input tied, the 62 spare flops clocked by the tree and none on a
-       chain (OE, and the same in TL). The ECO stage took groups 39, 29 and 28 and
+       chain (OE, and the same in TL and TL4). The ECO stage took groups 39, 29 and 28 and
        refused five nearer groups, each of which would have left a flop beyond 150 um
        (EC).
-     - OE, TL, EC
+     - OE, TL, TL4, EC
    * - port register band behind the throat
      - at most 65% local density
-     - 62.6%, 1,374 cells, the same in TL
-     - OE, TL
+     - 62.6%, 1,374 cells, the same in TL and TL4
+     - OE, TL, TL4
    * - DRC
      - clean on the filled GDS, no waiver
      - drc 3 of 3 items
@@ -194,8 +221,9 @@ Partition
      - PE
    * - static IR drop
      - 0.3% at the workload power, the partition's share of 2% at 1.25 times it
-     - 0.044% (VDD, 0.527 mV) and 0.030% (VSS) at 25.66 mW
-     - PE
+     - 0.044% (VDD, 0.527 mV) and 0.030% (VSS) at 25.66 mW (PE), the same at 26.21 mW
+       with the 1.4 top's RTL around the partition (P4)
+     - PE, P4
    * - setup and hold per mode and corner
      - not negative in func and shift at the slow (maximum RC), typical and fast
        (minimum RC) corners, with 5% OCV and 0.2 ns of setup and 0.05 ns of hold
@@ -225,8 +253,8 @@ Partition
        block, flat; each SRAM clock 0.5 to 0.6 ns ahead of its capture flops (slow)
      - the partition alone 1.372 ns mean arrival and 0.133 ns skew (slow), clocks 10 of
        10 items (PE); SRAM leads 0.550 to 0.574 ns on the clock tree that 1.2 keeps (CB).
-       The flat figures of the block at 1.3 are in the top's row (TL).
-     - PE, CB, TL
+       The flat figures of the block at 1.4 are in the top's row (TL4).
+     - PE, CB, TL4
    * - crossings
      - every crossing has a listed scheme with its structure
      - crossings 3 of 3 items, ``core_rst_n`` released by the partition's own
@@ -242,28 +270,31 @@ Partition
        netlists prove the fresh synthesis and the routed ECO netlist equal to the patched
        RTL, from reset with ``scan_en`` at 0 and registers not paired. ``make
        eco-equiv-old`` proves the routed ECO netlist different from the 1.1 RTL at
-       ``call_data[10]`` (OE). On the 1.3 build both passed again, the routed and the
-       synthesized partition proved EQUIVALENT and ``make eco-equiv-old`` disproved
-       against the 1.1 RTL (O3).
-     - PE, OE, O3
+       ``call_data[10]`` (OE). On the 1.3 and 1.4 builds both passed again, the routed and
+       the synthesized partition proved EQUIVALENT and ``make eco-equiv-old`` disproved
+       against the 1.1 RTL (O3, O4).
+     - PE, OE, O3, O4
    * - new bench cases on release 1.1
      - the 1.2 bench fails on the 1.1 RTL and passes on the 1.2 RTL and netlists
      - 135 call errors on the 1.1 RTL (BENCH FAIL); bench 15 of 15 and gatesim 24 of
        24 items pass on the patched RTL, the fresh synthesis and the routed netlist.
-       ``make eco-bench-old-check`` again counts 135 call errors on the 1.1 RTL (O3).
-     - OE, PE, O3
+       ``make eco-bench-old-check`` again counts 135 call errors on the 1.1 RTL (O3,
+       O4).
+     - OE, PE, O3, O4
    * - timing views against the netlist
      - in the slow and fast views, no port's slack more than 25 ps above the netlist's
        with the sign-off's parasitics, over the slews and loads that the top presents
      - passes; the most optimistic view minus netlist is +12.7 ps (slow setup) and
-       +19.4 ps (slow hold) (OE). Passes again within 25 ps on the 1.3 build (O3).
-     - OE, O3
+       +19.4 ps (slow hold) (OE). Passes again within 25 ps on the 1.3 and 1.4 builds (O3,
+       O4).
+     - OE, O3, O4
    * - scan chains and shift
      - four chains, each in one clock domain, none ending on a synchronizer's first
        stage, shifted at 25 MHz
      - 4 of 4 chains traced and shifted in the routed ECO netlist (1,362 shift cycles),
-       longest 850 flops (OE, and the same in TL); shift mode inside the slack items (PE)
-     - OE, TL, PE
+       longest 850 flops (OE, and the same in TL and TL4); shift mode inside the slack items
+       (PE)
+     - OE, TL, TL4, PE
    * - four-state after reset
      - no control output unknown after reset
      - not run on the partition alone, nor on the 1.2 RTL; the block's check holds the
@@ -283,8 +314,10 @@ Partition
        passed every own check, partition SIGNOFF PASS. LE: partition SIGNOFF PASS, 32
        checks, 3 of 3 faults caught. At release 1.3, R3: the same partition GDS
        (``da5880d9...``), SIGNOFF PASS with 31 checks; L3: SIGNOFF PASS, 32 checks, 3 of
-       3 faults caught, ``base_changed`` among them.
-     - R3, L3, RE, LE
+       3 faults caught, ``base_changed`` among them. At release 1.4, R4: the same
+       partition GDS, SIGNOFF PASS with 31 checks; L4: SIGNOFF PASS, 32 checks, 3 of 3
+       faults caught.
+     - R4, L4, R3, L3, RE, LE
 
 Top
 ---
@@ -301,205 +334,217 @@ Top
      - the configuration's goals: at most 20,000 synthesized cells and a die of at most
        7.30e6 um2; the outline at RTL freeze, at most 7,507,000 um2; at least 1,000
        clusters per 1,000 cycles; a call at most 24 cycles after its intensity
-     - 19,963 standard cells and 6,835 flops (SY); 7,162,348 um2 (4,137.12 x
-       1,731.24 um), 1,000 clusters, 23 cycles, goals 5 of 5 items; bench 16 of 16 and
-       gatesim 24 of 24 items (T3, S3). The 317.52 um spine is derived from the units'
-       cell area, and ``make check-top-floorplan`` found 0 faults on the placed top
-       (FP).
-     - SY, T3, S3, FP
+     - 19,986 standard cells and 6,839 flops (SY4; 19,963 and 6,835 at 1.3);
+       7,162,348 um2 (4,137.12 x 1,731.24 um), 1,000 clusters, 23 cycles, goals 5 of 5
+       items; bench 16 of 16 and gatesim 24 of 24 items (S4). The 317.52 um spine is
+       derived from the units' cell area, and ``make check-top-floorplan`` found 0
+       faults on the placed top (FP).
+     - SY4, S4, FP
+   * - the faults of release 1.3
+     - a register access not acknowledged when the core enters reset is performed after
+       it; the partitions leave reset together; the partitions take the top's W; each
+       test fails on the 1.3 RTL
+     - the bench's reset sweep as specified, ``make reset-skew-variant`` and ``make
+       top-w6-variant`` each failed on the 1.3 RTL and pass on 1.4 (B4); the bench,
+       with the sweep, passes in the sign-off (S4)
+     - B4, S4
    * - store depths
      - every store of the top at its derived depth, and each store one smaller fails a
        bench run with the named error
      - 4 of 4 stores (drain FIFO, call credits, call FIFO, sample hold), STORE DEPTHS
-       PASS (SY), and 4 of 4 again on the 1.3 build (O3)
-     - SY, O3
+       PASS on the 1.4 build (O4)
+     - O4
    * - partition in the top's GDS
      - the signed-off partition GDS
-     - 0 of 56 layers differ (O3). The signed-off partition GDS is the ECO
-       partition's (``da5880d9...``), which equals release 1.2's (PB).
-     - O3, PB
+     - 0 of 56 layers differ (O4). The signed-off partition GDS is the ECO
+       partition's (``da5880d9...``), which equals release 1.2's (PB4).
+     - O4, PB4
    * - pin buffers
      - every signal input drives one ``sg13g2_buf_4`` and nothing else, and every
        output is driven by one, placed and fixed
-     - 269 inputs and 224 outputs on their buffers, ``make check-final`` 0 faults (TL);
-       every port has a buffer (electrical, T3). The views' pin check passes (V3).
-     - TL, T3, V3
+     - 269 inputs and 224 outputs on their buffers, ``make check-final`` 0 faults
+       (TL4); every port has a buffer (electrical, S4)
+     - TL4, S4
    * - pin to its buffer
      - at most 25 um, centre to centre, Manhattan
-     - farthest 24.33 um (``call_data[26]``, an output), inputs 22.83 um (TL);
-       ``make check-top-floorplan`` 0 faults on the placed top (FP)
-     - TL, FP
+     - farthest 24.33 um, inputs and outputs alike (TL4)
+     - TL4
    * - routed wire from a pin to its buffer
      - at most 40 um
-     - longest 25.26 um (``drain_data[85]``)
-     - TL
+     - longest 24.84 um (``drain_data[37]``)
+     - TL4
    * - input pin capacitance
      - at most 10 fF at the slow corner, in the Liberty view
      - every signal input within 10 fF in the slow Liberty view (``make views-check``)
-     - V3
+     - V4
    * - clock pins
      - each drives only its root ``sg13g2_buf_16``, within 25 um
-     - ``clock_root_core_clk`` and ``clock_root_reg_clk`` each 1.77 um from their pins
-       (TL). The clock pins' load in the Liberty view is not yet measured at 1.3.
-     - TL
+     - ``clock_root_core_clk`` 1.77 um and ``clock_root_reg_clk`` 3.69 um from their
+       pins (TL4)
+     - TL4
    * - antenna
      - zero violations
-     - 0 nets over a rule (T3); 136 antenna jumpers placed by detailed routing and 0
-       violations after it and after the final stage (TL). The strict deck finds 0
-       markers in 31 rules on the 1.3 GDS of both levels, and 12 markers on its bad
-       input where the kit's deck finds 0 (O3).
-     - T3, TL, O3
+     - 0 nets over a rule (S4); 177 antenna jumpers placed by detailed routing and 0
+       violations after it (TL4). The strict deck finds 0 markers in 31 rules on the 1.4
+       GDS of both levels, and 12 markers on its bad input where the kit's deck finds 0
+       (O4).
+     - S4, TL4, O4
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
-     - drc with the density deck passes, 862 rules (T3). Drawn and fill density of the
-       top's own area (TL): Activ 38.83%, Metal1 38.11%, Metal2 40.56%, Metal3 36.43%,
-       Metal4 46.85%, Metal5 41.72%. TopMetal2 from the final DEF, not from the deck:
-       34.0% of the spine and 35.4% of the die for the grid alone (FP). The kit's
-       density deck has not read the 1.3 GDS on its own.
-     - T3, TL, FP
+     - drc with the density deck passes, 862 rules (S4). The fill and the grid are
+       drawn by the same stages as at 1.3; the kit's density deck has not read the 1.4
+       GDS on its own, and the per-layer densities were not reported.
+     - S4
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.42%, 37,311 um2 on 688,403 um2
-     - TL
+     - 5.41%, 37,515 um2 on 693,946 um2
+     - TL4
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        one
-     - 0 spare cells in use. 59 groups, 413 unused spare cells and 118 ties, 1.29% of
-       32,071 instances; every flop within 142.62 um of a spare cell of each of the 7
-       kinds, the farthest from a ``sg13g2_mux2_1`` (``u_load.skid_data[25]``); the 59
+     - 0 spare cells in use. 62 groups, 434 unused spare cells and 124 ties, 1.34% of
+       32,445 instances; every flop within 146.70 um of a spare cell of each of the 7
+       kinds, the farthest from a ``sg13g2_nand2_2`` (``u_solver.hold[39]``); the 62
        spare flops' clocks tied, so the clock report finds them unclocked;
        ``make check-final`` 0 faults
-     - TL
+     - TL4
    * - supply taps
      - VDD and VSS each from six taps on TopMetal2, three on the north edge and three on
        the south
-     - six a rail, over the west, centre and east trunks on each edge, the north taps
-       at y = 1,710.59 um (VDD) and 1,724.59 um (VSS); ``make check-top-floorplan``
-       passes both rails' taps (FP). The 12 taps are the drop analysis's sources
-       (``make power-sources``, PS), 12 of 12 on the 1.3 build (O3).
-     - FP, PS, O3
+     - the grid of release 1.3 (FP); the 12 taps are the drop analysis's sources,
+       12 of 12 on the 1.4 build (``make power-sources``, O4)
+     - FP, O4
    * - top wires over the partitions
      - top signals cross a partition only on TopMetal1 and keep out of its TopMetal1
        band; the project's check allows 1.0 um inside a partition
      - TOP WIRES PASS, deepest 0.52 um inside a partition
-     - TL
+     - TL4
    * - DRC
      - clean on the filled GDS, no waiver
      - drc 3 of 3 items, each partition taken as a hardened block that passed its own
-       run (P3, whose report the ``levels`` check of S3 read)
-     - T3, S3, P3
+       run (P4, whose report the ``levels`` check of S4 read)
+     - S4, P4
    * - DRC of the merged top with the extra rules
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
      - 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
-       ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others, as on the merged top of
-       1.2 (MD); stands in signoff/pending
-     - M3
+       ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others, as on the merged tops of
+       1.2 (MD) and 1.3 (M3); stands in signoff/pending
+     - M4
    * - LVS
      - clean on the filled GDS
-     - lvs 10 of 10 items; 95,346 instances, 31,427 nets and 497 ports compared, with
+     - lvs 10 of 10 items; 96,338 instances, 31,799 nets and 497 ports compared, with
        the partitions as black boxes
-     - T3
+     - S4
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - netlists match, 1,403,670 devices and 127,945 instances a side, SRAMs compared at
+     - netlists match, 1,405,484 devices and 128,467 instances a side, SRAMs compared at
        their pins
-     - M3
+     - M4
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
-     - 0.496% (VDD, 5.96 mV) and 0.463% (VSS, 5.55 mV) at 140.4 mW (T3). Both levels
-       summed at 1.25 times the workload power: 0.675% (``make ir-total``, O3).
-     - T3, O3
+     - 0.558% (VDD, 6.69 mV) and 0.462% (VSS, 5.55 mV) at 143.3 mW (S4). Both levels
+       summed at 1.25 times the workload power: 0.752% (``make ir-total``, O4).
+     - S4, O4
    * - setup and hold per mode and corner
      - as for the partition
-     - slack 45 of 45 items. Slow, typical and fast: func setup +0.139, +1.823 and
-       +2.350 ns, hold +0.282, +0.185 and +0.103 ns; shift setup +0.744, +3.324 and
-       +4.738 ns, hold +0.282, +0.185 and +0.103 ns (T3). Flat across both levels on
-       the sign-off's parasitics, slow and fast: func setup +0.138 and +2.310 ns, hold
-       +0.162 and +0.003 ns (``call_data[27]``, an output); shift setup +0.744 and
-       +4.738 ns, hold +0.162 and +0.003 ns; 49,511 endpoints, 0 unconstrained (O3).
-     - T3, O3
+     - slack 45 of 45 items. Slow, typical and fast: func setup +0.160, +2.031 and
+       +2.522 ns, hold +0.282, +0.185 and +0.097 ns; shift setup +1.098, +3.480 and
+       +4.803 ns, hold +0.282, +0.185 and +0.097 ns (S4). Flat across both levels on
+       the sign-off's parasitics, slow and fast: func setup +0.160 and +2.449 ns, hold
+       +0.098 and +0.024 ns (``call_data[8]``, an output); shift setup +1.098 and
+       +4.803 ns, hold +0.098 and +0.024 ns; 49,528 endpoints, 0 unconstrained (O4).
+     - S4, O4
+   * - reset release to the partitions
+     - the partitions' reset pins released on a core_clk edge with recovery and
+       removal met at each partition's synchronizer
+     - recovery at the pins through the partition's views +5.04 ns (slow); flat at the
+       synchronizers: recovery +5.042 and +6.224 ns, removal +1.018 and +0.365 ns
+       (slow and fast). The views carry no removal check on the pin, so flat timing
+       alone times removal (O4).
+     - S4, O4
    * - port budgets
      - ``in_*`` 3.2 ns, ``load_*`` and ``drain_*`` 3.6 ns, ``call_*`` 3.2 ns,
        ``csr_*`` 9.0 ns in func, ``scan_*`` 10.0 ns in shift, counted from the mean
        clock arrival at the top's registers, with a ``sg13g2_buf_4`` driver and 20 fF
-     - the 592 core_clk port registers within 0.079 ns of their mean arrival (0.5 ns
-       allowed), the 75 reg_clk ones within 0.0065 ns (0.6 ns allowed)
-     - T3
+     - the 593 core_clk port registers within 0.120 ns of their mean arrival (0.5 ns
+       allowed), the 75 reg_clk ones within 0.0085 ns (0.6 ns allowed)
+     - S4
    * - slew, capacitance and fanout
      - as for the partition
-     - electrical 19 of 19 items; worst slew 1.695 ns against 2.507 ns, capacitance
-       246.6 fF against 300 fF, fanout 8 (slow); clock slew 64.2 ps (typical)
-     - T3
+     - electrical 19 of 19 items; worst slew 1.751 ns against 2.506 ns, capacitance
+       238.9 fF against 300 fF, fanout 8 (slow); clock slew 55.8 ps (typical)
+     - S4
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat
-     - flat 3.628 ns and 0.715 ns over 20,561 register clock pins (13,852 in the
-       partitions, 16 of them SRAM), the partitions' pins 2.914 to 3.628 ns, the top's
-       registers 3.318 to 3.516 ns, 59 unclocked pins, all of them the top's spare
-       flops (TL); the sign-off's own measure at the top's flops 3.32 ns mean arrival
-       and 0.208 ns of skew (slow, T3)
-     - TL, T3
+     - flat 3.755 ns and 0.740 ns over 20,563 register clock pins (13,852 in the
+       partitions, 16 of them SRAM), the partitions' pins 3.015 to 3.755 ns, the top's
+       registers 3.314 to 3.526 ns, 62 unclocked pins, all of them the top's spare
+       flops (TL4); the sign-off's mean arrival at the top's port registers 3.314 ns
+       (slow, S4)
+     - TL4, S4
    * - crossings
      - every crossing has a listed scheme with its structure
-     - crossings 6 of 6 items, the register port's request, acknowledge and
-       core-active synchronizers, its held data, both resets and the partitions' reset
-       pins
-     - T3
+     - crossings 5 of 5 items: the register port's request, acknowledge and
+       core-active synchronizers, its held data, and both resets, ``core_rst_n``
+       reaching only the stages of ``u_core_reset`` and ``u_bridge_reg.u_core_reset``
+       (S4)
+     - S4
    * - equivalence
      - final netlist proved equal to the synthesized netlist, and that to the RTL
      - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
-       one: 197 of 197 outputs, 6,835 registers and 932 partition inputs. rtl 7 of 7
-       items, not a full proof: the next states of 48 of 6,835 registers, those of
-       ``u_estimator.u_lq``, rest on 64 random runs of 20,000 cycles (T3).
-       ``make equiv-units`` proves the synthesized top EQUIVALENT to its RTL, from reset
-       with ``scan_en`` at 0 and registers not paired (O3).
-     - T3, O3
+       one. rtl 7 of 7 items, not a full proof: the next states of 48 of 6,839
+       registers, those of ``u_estimator.u_lq``, rest on 64 random runs of 20,000
+       cycles (S4). ``make equiv-units`` proves the synthesized top EQUIVALENT to its
+       RTL, from reset with ``scan_en`` at 0 and registers not paired (O4).
+     - S4, O4
    * - scan chains and shift
      - each chain in one clock domain, none ending on a synchronizer's first stage,
        shifted at 25 MHz
      - 27 of 27 chains traced and shifted (1,362 shift cycles); the top's ten core_clk
-       chains hold 670 or 671 flops and its reg_clk chain 126, so the longest is a
-       partition chain of 850 flops and a pattern takes 850 shift cycles (TL)
-     - TL
+       chains hold 671 or 672 flops and its reg_clk chain 128, so the longest is a
+       partition chain of 850 flops and a pattern takes 850 shift cycles (TL4)
+     - TL4
    * - four-state after reset
      - no control output unknown after reset
-     - pass; no run recorded since the RTL freeze, nor on the 1.3 RTL
-     - XC
+     - XCHECK PASS on the 1.4 RTL (``make xcheck``)
+     - XC4
    * - coverage and mutants
      - 90% of lines and branches; 85% of 30 mutants over all modules and 70% of 20 in
        control logic
      - 98.9% of lines, 97.6% of branches; mutants 26 of 30 (87%) and 16 of 20 (80%).
        The eight survivors are those of release 1.2, answered by argument in MR.
-     - T3, MR
+     - S4, MR
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
      - ``make views`` wrote the views after both levels' sign-offs passed, and
        ``make views-check`` gave VIEWS READBACK PASS, every port's slack within 0.025 ns
-       of the sign-off's at the slow and fast corners
-     - V3
+       of the sign-off's at the slow and fast corners (largest difference 0.0229 ns,
+       ``in_data[63]``, slow hold)
+     - V4
    * - views' pin check
      - every LEF pin held to its buffer in the netlist (one buffer pin on the net, the
        buffer's gate or diffusion area in the LEF, a stub within 40 um), and every
        signal input of the slow Liberty view within 10 fF
-     - passes (``make views-check``): every signal input within 10 fF, every stub
-       within 40 um, and the LEF and GDS agree on the outline of 4,137.12 x 1,731.24 um
-       and on 497 pins
-     - V3
+     - passes (``make views-check``): largest signal input 8.04 fF (``load_data[111]``),
+       every stub within 40 um, and the LEF and GDS agree on the outline of 4,137.12 x
+       1,731.24 um and on 497 pins
+     - V4
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - R3: the same top GDS (``4093c2fd...``), SIGNOFF PASS with 31 checks, every own
-       check passed, views written and read back, equal to the working tree's but for
-       the SPEF files' date line. L3: SIGNOFF PASS, 32 checks, 8 of 8 faults caught.
-     - R3, L3
+     - R4: the same top GDS (``6669e773...``), SIGNOFF PASS with 31 checks, every own
+       check passed, views written and read back. L4: SIGNOFF PASS, 32 checks, 8 of 8
+       faults caught.
+     - R4, L4
 
 Not run
 -------
 
-* The kit's density deck on its own on either level's 1.3 GDS, so the metal densities
-  of 1.3 are not reported from the deck. The sign-off's drc check holds the density
+* The kit's density deck on its own on either level's 1.3 or 1.4 GDS, so the metal
+  densities of 1.3 and 1.4 are not reported from the deck. The sign-off's drc check holds the density
   rules and passes. No TopMetal2 density in windows was computed.
 * Timing with the fill in the extraction. Both levels were extracted without it.
 * Flat timing at the typical corner.
@@ -507,6 +552,11 @@ Not run
 * Paths through the 1.2 ECO's nets on their own in shift mode. The worst path into the
   same pins is inside the sign-off's shift items.
 * A scan capture cycle or any test pattern. The shift simulation runs without delays.
-* The four-state simulation of the partition alone, and of the block since the RTL
-  freeze.
+* The four-state simulation of the partition alone. The block's ran on the 1.4 RTL
+  (XC4).
+* A simulation of a core reset inside the setup window of a reg_clk edge, where the
+  front end's registers sample the levels that the reset clears; the bench keeps its
+  resets clear of the clock edges.
+* Removal at the partitions' reset pins in the top's own sign-off, whose views carry no
+  removal check there; flat timing covers it.
 * The split of each rail's current among its six taps.

@@ -112,6 +112,8 @@ bd345ef  release_1_4.rst         partition  sign-off    4       +0.53    0      
 8d404c4  release_1_4.rst         top        sign-off    4       +0.16    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
 c94e4c7  release_1_4.rst         both       own checks  4       +0.16    0      +0.02 f   n/a    0        flat; reset pins; IR sum 0.752%
 bd345ef  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,405,484 devices a side
+87b72df  clean_rebuild.rst       both       clone       4       +0.16    0      +0.10 f   0      0        make signoff: same GDS, both PASS, every own check
+87b72df  clean_rebuild.rst       both       --release   4       +0.16    0      +0.10 f   0      0        PASS 32 and 32 checks, faults 3 of 3 and 8 of 8
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

@@ -310,6 +310,45 @@ release commit. The same clone, fast-forwarded to ``102e494`` with its build kep
     da5880d9...  ppc_partition.gds   6 min 17 s   STRICT ANTENNA PASS: 0 markers in 31 rules
     6347735d...  nazca_ppc.gds      24 min 27 s   STRICT ANTENNA PASS: 0 markers in 31 rules
 
+Release 1.4, clean clone of 87b72df
+-----------------------------------
+
+A clean clone of ``87b72df`` with an empty build folder ran ``make signoff THREADS=6
+SIGNOFF_JOBS=6`` beside the working tree's runs (1 h 48 min, with the merged checks and
+CI on the same machine). It rebuilt the 1.1 partition, whose GDS matched the released
+digest, applied the 1.2 ECO and laid the 1.4 top out. The ECO partition's GDS
+(``da5880d9...``) and the top's filled GDS (``6669e773...``) came out with the working
+tree's digests, and the top's synthesized netlist equals the working tree's, whose RTL
+differed from ``87b72df`` by one comment. Both sign-offs passed with the recorded
+figures compared::
+
+    SIGNOFF PASS ppc_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS nazca_ppc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check of the target passed, ``make equiv-units`` among them, and the target
+wrote no failed step. ``make views`` and ``make views-check`` then passed (``VIEWS
+READBACK PASS``, 15 views matching their manifest, largest difference 0.0229 ns at
+``in_data[63]``); every view equals the working tree's, but the six SPEF files, which
+differ only in their ``*DATE`` line, and the manifest, which names the commit.
+
+The release runs of both levels, in the clone after both sign-offs of ``make signoff``
+and beside its own checks, each with an output folder of its own::
+
+    signoff run signoff/ppc_partition_eco.toml --release -j 4 --out build/signoff/release_partition
+    SIGNOFF PASS ppc_partition_eco: 32 passed; not applicable: rebuilt, levels
+    signoff run signoff/nazca_ppc.toml --release -j 4 --out build/signoff/release_top
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+The partition's three planted faults and the top's eight were each caught
+(runs/release_ppc_partition_eco.txt, runs/release_nazca_ppc.txt); the runs took 16 and
+32 minutes.
+
+An earlier clone, of ``981537f``, was stopped in its partition stages when the comment
+of ``87b72df`` was corrected, and its results are not used. The commits after
+``87b72df`` change documents, run records, the text of the ``merged-drc`` row of
+signoff/pending and the rule of CI's early top run (``8f0e634``), which ``make signoff``
+and ``make views`` do not run.
+
 Release 1.3, clean clone of 2964f57
 -----------------------------------
 
