@@ -17,6 +17,7 @@ the installed tools.
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
+1.4      ``f3fc8d6``  run record "make signoff from a clean clone", section Release 1.4
 1.3      ``922187d``  run record "make signoff from a clean clone", section Release 1.3
 1.2      ``1212a8f``  run record "make signoff from a clean clone", section Release 1.2
 1.1      ``2aee65c``  run record "make signoff from a clean clone", section Release 1.1
@@ -52,9 +53,9 @@ sources and signs them off on their own configurations::
 Release 1.4
 -----------
 
-Release 1.4 mends three faults of the top's RTL of release 1.3, each with a test that
-failed on the 1.3 RTL and passes on 1.4 (run record "Release 1.4 of the top"). What
-changes against release 1.3:
+Release 1.4 (``f3fc8d6``) mends three faults of the top's RTL of release 1.3, each with
+a test that failed on the 1.3 RTL and passes on 1.4 (run record "Release 1.4 of the
+top"). What changes against release 1.3:
 
 * Register port. The front end synchronizes ``core_rst_n`` on reg_clk, and that reset
   clears its synchronizers of the core's acknowledge and active levels as the core

@@ -6,7 +6,7 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.4. Release 1.4 mends three faults of the top's RTL of
+The rows describe release 1.4 (``f3fc8d6``). Release 1.4 mends three faults of the top's RTL of
 release 1.3 (a register access acknowledged after the core entered reset, partitions
 that could leave reset an edge apart, and W not passed to the partitions) and lays the
 top out again on the die, spine and grid of release 1.3. The partition is release 1.2's

@@ -25,6 +25,7 @@ rebuilt every result with `make signoff` (same GDS digests, both levels SIGNOFF 
 with the recorded figures compared, every own check passed), wrote and read back the
 views, and gave SIGNOFF PASS at both levels with `--release`: 32 checks each, 3 of 3
 and 8 of 8 planted faults caught (record "make signoff from a clean clone", Release 1.4).
+Release 1.4 is commit `f3fc8d6` (doc/releases.rst).
 
 ## Targets and results
 
