@@ -108,12 +108,16 @@ f29b36d  release_1_4.rst         block      RTL bench   4       n/a      n/a    
 bd345ef  release_1_4.rst         top        final       4       +0.55    0      +0.10 f   0 (e)  0        693,946; skew 0.740 ns; 27 chains, 850 a pattern
 bd345ef  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        FAIL: bench overrides W; netlist benches
 8d404c4  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        FAIL: record, power 26.211 mW for 25.664
+0f05253  release_1_4.rst         partition  power       4       n/a      n/a    n/a       n/a    n/a      1.3 sources on the same files: 25.664 mW
 8d404c4  release_1_4.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, --record
 8d404c4  release_1_4.rst         top        sign-off    4       +0.16    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
 c94e4c7  release_1_4.rst         both       own checks  4       +0.16    0      +0.02 f   n/a    0        flat; reset pins; IR sum 0.752%
 bd345ef  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,405,484 devices a side
 87b72df  clean_rebuild.rst       both       clone       4       +0.16    0      +0.10 f   0      0        make signoff: same GDS, both PASS, every own check
 87b72df  clean_rebuild.rst       both       --release   4       +0.16    0      +0.10 f   0      0        PASS 32 and 32 checks, faults 3 of 3 and 8 of 8
+c94e4c7  release_1_4.rst         top        views       4       +0.16    0      +0.10 f   n/a    n/a      read-back passes, 0.0229 ns at most
+87b72df  release_1_4.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      fail at ci-early: W on partition instances
+8f0e634  release_1_4.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes, 12 min 35 s
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

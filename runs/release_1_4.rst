@@ -188,3 +188,19 @@ the sign-off's at the slow and fast corners (largest difference 0.0229 ns,
 
 The merged, filled top (``make merged-drc``, ``make merged-lvs``) is in the record
 "Merged top: the kit's full deck and LVS", section Release 1.4.
+
+CI
+--
+
+``make ci`` on a clean clone of ``87b72df`` stopped at ``ci-early``: the top's early
+sign-off reads the synthesized netlist, and the timer's netlist reader refused the W on
+the first partition instance. The early run now reads the netlist as the layout takes it
+(``8f0e634``), and ``make ci`` then passed on clones of ``8f0e634`` (12 min 35 s) and
+``1d55811`` (12 min 47 s), the late-reset and W = 6 variants among its runs.
+
+Pictures
+--------
+
+doc/images/nazca_ppc_top.png (``make picture-readme``), nazca_ppc_placed.png and
+nazca_ppc_routed.png are drawn from the 1.4 top of the build of ``bd345ef`` (placed DEF
+and final DEF). The partition's pictures are those of its unchanged layout.
