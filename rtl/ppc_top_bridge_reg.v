@@ -35,15 +35,19 @@ module ppc_top_bridge_reg (
     reg [31:0] data_in;
     reg [2:0]  state;
 
-    wire ack_seen;
-    wire active_seen;
     wire core_running;
+    wire link_rst_n;
+    reg  ack_stage;
+    reg  ack_seen;
+    reg  active_stage;
+    reg  active_seen;
 
     // CORE RESET
-    // core_rst_n clears the synchronizers of the core's acknowledge and active levels at
-    // once, as it clears those levels in the core, so no acknowledge of an access that a
-    // core reset has undone reaches csr_ack. They are released on a reg_clk edge and then
-    // follow the levels again.
+    // core_running falls as soon as core_rst_n does and rises two reg_clk edges after it.
+    // It clears the first stages of the two synchronizers below and gates the acknowledge,
+    // nothing else. Every other register sees the core reset only through the second
+    // stages, which change on reg_clk edges, so a core reset near an edge cannot split
+    // their decision.
     ppc_reset_sync u_core_reset (
         .clk       (clk),
         .rst_n_in  (core_rst_n),
@@ -51,22 +55,28 @@ module ppc_top_bridge_reg (
         .rst_n_out (core_running)
     );
 
-    wire link_rst_n = rst_n & core_running;
+    assign link_rst_n = rst_n & core_running;
 
     // SYNCHRONIZERS
-    ppc_sync u_ack_sync (
-        .clk   (clk),
-        .rst_n (link_rst_n),
-        .d     (core_ack),
-        .q     (ack_seen)
-    );
+    always @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            ack_stage    <= 1'b0;
+            active_stage <= 1'b0;
+        end else begin
+            ack_stage    <= core_ack;
+            active_stage <= core_active;
+        end
+    end
 
-    ppc_sync u_active_sync (
-        .clk   (clk),
-        .rst_n (link_rst_n),
-        .d     (core_active),
-        .q     (active_seen)
-    );
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_seen    <= 1'b0;
+            active_seen <= 1'b0;
+        end else begin
+            ack_seen    <= ack_stage;
+            active_seen <= active_stage;
+        end
+    end
 
     // INPUT REGISTERS
     always @(posedge clk or negedge rst_n) begin
@@ -95,16 +105,38 @@ module ppc_top_bridge_reg (
         end
     end
 
-    // HANDSHAKE
-    // A core reset before the acknowledge clears active_seen and ack_seen together, so
-    // WAIT drops the request, and it is raised again once the core is running: the
-    // access is performed after the reset.
+    // ACKNOWLEDGE
+    // csr_ack alone decides between acknowledging and holding an access, and it reads
+    // core_running directly, so no acknowledge is given at an edge after the core has
+    // entered reset. The state follows csr_ack one edge later.
+    wire acknowledge = (state == WAIT) & ~csr_ack & ack_seen;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state     <= IDLE;
-            request   <= 1'b0;
-            csr_ack   <= 1'b0;
+            csr_ack <= 1'b0;
+        end else if (acknowledge & core_running) begin
+            csr_ack <= 1'b1;
+        end else if ((state == CLOSE) & ~ack_seen) begin
+            csr_ack <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             csr_rdata <= 32'd0;
+        end else if (acknowledge) begin
+            csr_rdata <= core_read_data;
+        end
+    end
+
+    // HANDSHAKE
+    // A core reset that wins over the acknowledge clears active_seen, so WAIT drops the
+    // request and raises it again once the core is running: the access is performed after
+    // the reset.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state   <= IDLE;
+            request <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -114,10 +146,8 @@ module ppc_top_bridge_reg (
                     end
                 end
                 WAIT: begin
-                    if (ack_seen) begin
-                        csr_ack   <= 1'b1;
-                        csr_rdata <= core_read_data;
-                        state     <= ACKED;
+                    if (csr_ack) begin
+                        state <= ACKED;
                     end else if (~active_seen) begin
                         request <= 1'b0;
                         state   <= RETRY;
@@ -137,8 +167,7 @@ module ppc_top_bridge_reg (
                 end
                 CLOSE: begin
                     if (~ack_seen) begin
-                        csr_ack <= 1'b0;
-                        state   <= IDLE;
+                        state <= IDLE;
                     end
                 end
                 default: begin
