@@ -109,7 +109,7 @@ module ppc_top_bridge_reg (
     // csr_ack alone decides between acknowledging and holding an access, and it reads
     // core_running directly, so no acknowledge is given at an edge after the core has
     // entered reset. The state follows csr_ack one edge later.
-    wire acknowledge = (state == WAIT) & ~csr_ack & ack_seen;
+    wire acknowledge = (state == WAIT) & ack_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
