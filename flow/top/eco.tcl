@@ -32,6 +32,19 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::eco_setup_margin -sequence {size buffer} -skip_last_gasp
+
+# OUTPUT HOLD
+# Flat timing of both levels takes the budgets of the core_clk outputs from a register
+# inside a partition, which the fast corner clocks about 0.075 ns after the top's own
+# reference, so those outputs are repaired here against that much more hold. The later
+# stages read the constraints as they are.
+set core_outputs [get_ports {in_ready load_ready drain_valid drain_data[*] call_valid call_data[*]}]
+for {set chain 0} {$chain < 26} {incr chain} {
+    lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$::output_hold_allowance}] $core_outputs
+puts [format "eco: core_clk outputs, hold %.3f ns (fast) with the allowance" \
+    [corner_slack fast min]]
 repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves
 
 # LEGAL PLACES

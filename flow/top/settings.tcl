@@ -128,6 +128,7 @@ set ::extraction_rules IHP_rcx_patterns.rules
 
 # ECO ON THE ROUTED WIRES
 set ::eco_setup_margin 0.1          ;# ns, on the sign-off's corner scaling of the extraction
+set ::output_hold_allowance 0.1     ;# ns more hold at the core_clk outputs, for the flat reference
 
 # FILL
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
