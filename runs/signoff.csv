@@ -1,7 +1,7 @@
 name,figure,value
 nazca_ppc,bench_call_latency_cycles,23
 nazca_ppc,bench_clusters_per_kcycle,1000
-nazca_ppc,cell_area_um2,685925
+nazca_ppc,cell_area_um2,687315
 nazca_ppc,core_area_um2,7.16235e+06
 nazca_ppc,die_area_um2,7.16235e+06
 nazca_ppc,excepted_endpoints,3992
@@ -9,11 +9,11 @@ nazca_ppc,exceptions,18
 nazca_ppc,hold_slack_ns,0.09786
 nazca_ppc,max_delays_ns,10
 nazca_ppc,period_ns,7.14
-nazca_ppc,power_mw,143.273
+nazca_ppc,power_mw,143.325
 nazca_ppc,setup_slack_ns,0.189903
 nazca_ppc,synth_cells,19992
 nazca_ppc,timed_endpoints,32158
-nazca_ppc,wire_length_um,3.72631e+06
+nazca_ppc,wire_length_um,3.72917e+06
 ppc_partition,bench_call_latency_cycles,23
 ppc_partition,bench_clusters_per_kcycle,1000
 ppc_partition,cell_area_um2,395670
