@@ -11,16 +11,16 @@ floorplan and clocking in the specification.
 
 Releases are named by their commit in the release list (Releases), with what changed
 and what is open. Release 1.3 laid the top out again on a smaller die around the
-partition of release 1.2, and release 1.4 mends the top's RTL and lays it out again on
-the same die. These notes give the outline, power grid and taps from the 1.3 top's
+partition of release 1.2, and releases 1.4 and 1.5 mend the top's RTL and lay it out
+again on the same die. These notes give the outline, power grid and taps from the 1.3 top's
 first full run, the build of the working tree at ``a321027`` (run records "Top
 floorplan and grid of release 1.3" and "First full top run of release 1.3"), which the
-1.4 top keeps, and the pins, clock arrivals and scan chains of the 1.4 top, the build
-of ``bd345ef`` (run record "Release 1.4 of the top"). The sign-off, power, IR drop and hand-off views of the 1.3 and 1.4
+1.4 and 1.5 tops keep, and the pins and clock arrivals of the 1.5 top, the build of
+``0091a0c`` (run record "Release 1.5 of the top"). The sign-off, power, IR drop and hand-off views of the 1.3 to 1.5
 tops are not in these notes, and the tables that give such figures name the release
 1.1 run that they come from. Release 1.1 is commit ``2aee65c``, whose clean-clone runs are
 recorded in run record "make signoff from a clean clone", section Release 1.1. The
-sections Release 1.2, Release 1.3 and Release 1.4 below give what changes at each release.
+sections Release 1.2 to Release 1.5 below give what changes at each release.
 
 Release 1.1 keeps the RTL and the partition's layout of release 1.0 and changes the
 top's pins. Every signal pin has a fixed ``sg13g2_buf_4`` beside it, as an input's only
@@ -94,6 +94,26 @@ The hand-off views of release 1.3 are written by ``make views`` from its sign-of
 tables of these notes on current, IR drop, pin capacitance, drive, antenna figures and
 the views' read-back are still those of release 1.1.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the register-port front end's handling of a core reset near a reg_clk
+edge and lays the top out again on the same die, grid and pins' stretches. The
+partition is that of release 1.2, GDS and views alike. For the integrator it changes
+the following:
+
+* Register port. A core reset that falls within a nanosecond of a reg_clk edge during an
+  access could hang the port, perform a write mixed from two accesses, or acknowledge a
+  write and perform it again after the reset. Now every such access ends in one of the
+  two outcomes of the interface specification (Resets). The port's timing is unchanged:
+  an access is acknowledged on the same reg_clk edge as before.
+* Test. The top keeps 6,839 flops and its chain lengths.
+* Clock. The flat insertion of ``core_clk`` is 3.608 ns with 0.721 ns of skew (Clocks).
+* GDS. The top's layout is new. Its ECO stage gives the core_clk outputs 0.1 ns more
+  hold than their budgets, so that flat timing of both levels, which takes their
+  reference inside a partition, meets hold there too. The partition cell is the partition
+  GDS of release 1.2.
+
 Release 1.4
 -----------
 
@@ -158,28 +178,28 @@ south  ``core_clk``                                      Metal2          x = 30.
 
 The west and east stretches are the spine and the north and south stretches the centre
 channel. The LEF gives the place of every pin, and the pin placement follows each
-layout, so the pins move between releases. In the final layout of release 1.4 (build of
-``bd345ef``) the pin centres lie as follows (final DEF):
+layout, so the pins move between releases. In the final layout of release 1.5 (build of
+``0091a0c``) the pin centres lie as follows (final DEF):
 
 =====  ===========================================  ==============  ===========================
 edge   ports                                        layers          pin centres
 =====  ===========================================  ==============  ===========================
-west   ``load_data``, ``load_valid``,               Metal3, Metal5  y = 746.34 to 853.02 um
+west   ``load_data``, ``load_valid``,               Metal3, Metal5  y = 742.98 to 849.66 um
        ``load_ready``
-west   ``in_data``, ``in_valid``, ``in_ready``      Metal3, Metal5  y = 924.42 to 977.34 um
-west   ``core_rst_n``                               Metal3          y = 1,014.30 um
-east   ``drain_valid``, ``drain_ready``             Metal3          y = 798.42 to 800.10 um
-east   ``drain_data``                               Metal3          y = 806.82 to 913.50 um
-east   ``call_data``                                Metal5          y = 867.30 to 893.34 um
-east   ``call_valid``, ``call_ready``               Metal5          y = 894.18 to 895.02 um
+west   ``in_data``, ``in_valid``, ``in_ready``      Metal3, Metal5  y = 912.66 to 965.58 um
+west   ``core_rst_n``                               Metal3          y = 989.94 um
+east   ``drain_valid``, ``drain_ready``             Metal5          y = 818.58 to 819.42 um
+east   ``drain_data``                               Metal3          y = 802.62 to 909.30 um
+east   ``call_valid``, ``call_ready``               Metal5          y = 842.94 to 844.62 um
+east   ``call_data``                                Metal5          y = 897.54 to 923.58 um
 north  ``csr_*``, ``reg_clk``, ``reg_rst_n``        Metal2, Metal4  x = 2,041.44 to 2,096.16 um
 south  ``scan_en``, ``test_mode``, ``scan_in``,     Metal2, Metal4  x = 2,041.44 to 2,096.16 um
        ``scan_out``
 south  ``core_clk``                                 Metal2          x = 30.24 um
 =====  ===========================================  ==============  ===========================
 
-``reg_clk`` sits at x = 2,093.28 um on Metal2 and ``reg_rst_n`` at x = 2,096.16 um on
-Metal4.
+``reg_clk`` sits at x = 2,049.12 um and ``reg_rst_n`` at x = 2,046.24 um, both on
+Metal2.
 
 Orientation
 ~~~~~~~~~~~
@@ -335,7 +355,7 @@ Current
 ~~~~~~~
 
 The figures of this section and the next are those of the release 1.1 top. The power
-and drop of the 1.3 and 1.4 tops come from their own sign-offs (1.4: 143.3 mW, 0.558%
+and drop of the 1.3 to 1.5 tops come from their own sign-offs (1.5: 143.3 mW, 0.506%
 drop at the workload). The top's sign-off of release 1.1
 (``059e54a``) measured 141.69 mW for the block at the workload, which is full-rate
 streaming with a bank drain and reload running. Its power check runs at the typical
@@ -393,10 +413,10 @@ insertion delay behind it. Arrivals after the ``core_clk`` pin:
 =======  ====================================================  ==============  =======================================
 corner   measure                                               ns              run
 =======  ====================================================  ==============  =======================================
-slow     every flop and SRAM clock pin, flat, earliest to      3.015 to 3.755  ``make top-clock-report``, build of
-         latest (insertion 3.755 ns, skew 0.740 ns)                            ``bd345ef``
-slow     the partitions' flops and SRAMs                       3.015 to 3.755  same
-slow     the top's own registers                               3.314 to 3.526  same
+slow     every flop and SRAM clock pin, flat, earliest to      2.887 to 3.608  ``make top-clock-report``, build of
+         latest (insertion 3.608 ns, skew 0.721 ns)                            ``0091a0c``
+slow     the partitions' flops and SRAMs                       2.887 to 3.608  same
+slow     the top's own registers                               3.168 to 3.394  same
 slow     mean arrival at the top's registers                   3.363           top sign-off of release 1.1,
                                                                                ``059e54a``
 typical  mean arrival at the top's registers                   2.176           same
@@ -405,9 +425,10 @@ fast     mean arrival at the top's registers                   1.519           s
 
 The limits are 5.1 ns of insertion and 0.8 ns of skew. The latest pin is a flop of
 ``u_part1`` (``u_drain_tx.drain_data[103]``) and the earliest the clock of an SRAM in
-``u_part3``, because each SRAM clock leads its capture flops. The 1.3 top gave 3.628 ns
-of insertion and 0.715 ns of skew (build of ``a321027``), and release 1.1 3.749 ns and
-0.719 ns (build of ``25aae47``). The lead
+``u_part2``, because each SRAM clock leads its capture flops. The 1.4 top gave 3.755 ns
+of insertion and 0.740 ns of skew (build of ``bd345ef``), the 1.3 top 3.628 ns and
+0.715 ns (build of ``a321027``), and release 1.1 3.749 ns and 0.719 ns (build of
+``25aae47``). The lead
 was 0.550 to 0.574 ns at the slow corner in the partition's flow of release 1.0
 (``build/partition/9_final.log``), whose layout the partition keeps. The report counts
 20,563 register clock pins (13,852 in the partitions, 16 of them SRAM clocks) and 62
@@ -466,14 +487,15 @@ input in the slow Liberty view of release 1.1 is 8.25 fF (``csr_wdata[30]``), ag
 bound of 10 fF (``make views-check``).
 
 Each clock pin drives only the root buffer of its tree, a ``sg13g2_buf_16`` beside the
-pin. Its place is that of the final layout of the build of ``a321027``, and the pin
-capacitance is that of the Liberty views of release 1.1:
+pin. Its place is that of the final layout of release 1.5 (build of ``0091a0c``,
+``make check-final``), and the pin capacitance is that of the Liberty views of release
+1.1:
 
 =========  =======================  ====================  ============  ========================
 clock pin  root buffer              place, x and y (um)   from the pin  load, slow / typ / fast
 =========  =======================  ====================  ============  ========================
 core_clk   ``clock_root_core_clk``  30.48, 1.89           1.77 um       16.90 / 17.92 / 19.15 fF
-reg_clk    ``clock_root_reg_clk``   2,090.64, 1,729.35    1.77 um       17.70 / 18.63 / 19.80 fF
+reg_clk    ``clock_root_reg_clk``   2,049.36, 1,729.35    1.77 um       17.70 / 18.63 / 19.80 fF
 =========  =======================  ====================  ============  ========================
 
 The tables below are written by ``scripts/port_report.py`` with its ``--section`` option,
@@ -575,8 +597,12 @@ The clocks must run during the minimum length, since the synchronizers must see 
 reset. At power-up we hold both resets low until both clocks run and for 100 ns after.
 They may be released in either order: a register request raised while the core is
 still in reset waits without an acknowledge and is performed when the core leaves reset.
-``in_ready`` can rise two ``core_clk`` edges after ``core_rst_n`` rises, once the first
-record has loaded.
+``in_ready`` can rise four ``core_clk`` edges after ``core_rst_n`` rises, once the first
+record has loaded. ``core_rst_n`` may fall at any point of a register access. The front
+end then either acknowledges the access, at the latest on the reg_clk edge that the
+reset reaches while that edge samples it, and the reset undoes it, or holds the access
+without an acknowledge and performs it once after the reset. It never hangs and never
+mixes two accesses.
 
 In test mode the synchronizers are bypassed and the raw pins reset the flops. The raw
 ``core_rst_n`` then has 7.0 ns from the pin to every flop, 3.0 ns to each partition's
@@ -781,9 +807,9 @@ passed in 3 min 11 s, the most optimistic cases being +12.4 ps (slow, setup) and
 Known limitations
 -----------------
 
-* The sign-off, power, IR drop, flat timing and hand-off views of the 1.3 and 1.4 tops
+* The sign-off, power, IR drop, flat timing and hand-off views of the 1.3 to 1.5 tops
   are not in these notes. The tables that give such figures are those of release 1.1
-  and name their run (Release 1.3, Release 1.4).
+  and name their run (Release 1.3 to Release 1.5).
 * The kit's DRC deck with its extra rules has run only in each level's sign-off, which
   reads the partitions in the top as black boxes. The full deck without them on the
   merged, filled top of the build of ``25aae47`` left only ``metal1_pin_Offgrid``,

@@ -436,10 +436,17 @@ four partitions' own synchronizers release on one edge. The top's core logic
 waits the same two edges behind a second pair of flops (``u_core_release``), so
 the top and the partitions leave reset together, four core_clk edges after
 ``core_rst_n`` rises. The register-port front end synchronizes ``core_rst_n`` on
-``reg_clk`` too, and that reset clears its synchronizers of the core's
-acknowledge and active levels as the core enters reset, so no acknowledge of an
-access that the reset undid reaches ``csr_ack``. In test mode the synchronizers
-are bypassed by the raw reset pins. The register port is the only clock crossing. What each reset does alone,
+``reg_clk`` too (``u_bridge_reg.u_core_reset``). As the core enters reset, that
+synchronizer's output clears the first stages of the front end's synchronizers
+of the core's acknowledge and active levels, and it gates the set of
+``csr_ack``, the one register that decides between acknowledging an access and
+holding it. No acknowledge is therefore given at a reg_clk edge after the core
+entered reset. Every other register of the front end sees the core reset only
+through the synchronizers' second stages, which change on reg_clk edges, and
+the front end's state follows ``csr_ack`` one edge later. A core reset at any
+point of an access thus leaves the access either acknowledged, at the latest
+with the reset, and undone by it, or held and performed once after it. In test
+mode the synchronizers are bypassed by the raw reset pins. The register port is the only clock crossing. What each reset does alone,
 and each reset's minimum length, are stated in the interface specification.
 
 Clock gates (``ppc_clock_gate``, test enable from ``scan_en``) gate the
@@ -493,6 +500,8 @@ sample bits that are always zero.
 Release 1.4 adds the second pair of core reset flops (``u_core_release``) and the
 register port's synchronizer of ``core_rst_n`` (Clocks and resets). The top's synthesis
 then gives 19,986 standard cells, 6,839 flops and 456,879 um2 (19,990 cells in its
+report). Release 1.5 changes only the front end's logic around the same flops, and the
+top gives 19,992 standard cells, 6,839 flops and 456,888 um2 (19,996 cells in its
 report).
 
 Floorplan

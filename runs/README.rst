@@ -118,6 +118,14 @@ bd345ef  merged_checks.rst       top        merged      4       n/a      n/a    
 c94e4c7  release_1_4.rst         top        views       4       +0.16    0      +0.10 f   n/a    n/a      read-back passes, 0.0229 ns at most
 87b72df  release_1_4.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      fail at ci-early: W on partition instances
 8f0e634  release_1_4.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes, 12 min 35 s
+f3fc8d6  release_1_5.rst         top        front end   4       n/a      n/a    n/a       n/a    n/a      sweep FAIL: 289 of 28,002 trials (1.4)
+10e8afc  release_1_5.rst         top        front end   4       n/a      n/a    n/a       n/a    n/a      sweep PASS: 28,002 trials, 0 failing
+10e8afc  release_1_5.rst         top        final       4       +0.36    0      +0.10 f   0 (f)  0        flat hold -0.005 ns f at call_data[19]
+10e8afc  release_1_5.rst         top        sign-off    4       +0.19    0      +0.10 f   0      0        FAIL: levels, partition report older
+4472aee  release_1_5.rst         partition  sign-off    4       +0.53    0      +0.07 f   0      0        SIGNOFF PASS, 30 checks, --record
+0091a0c  release_1_5.rst         top        final       4       +0.36    0      +0.10 f   0 (f)  0        ECO output hold allowance 0.1 ns
+0091a0c  release_1_5.rst         top        sign-off    4       +0.19    0      +0.10 f   0      0        SIGNOFF PASS, 30 checks, --record
+0091a0c  release_1_5.rst         both       own checks  4       +0.19    0      +0.08 f   n/a    0        flat outputs +0.107 ns f; IR sum 0.687%
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.
@@ -126,3 +134,4 @@ n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corne
 (c) 235 global-route edges exceed the derated capacity by 250 tracks, all with physical tracks free.
 (d) the kit SRAM's 16,384 metal1_pin_Offgrid markers only, listed in signoff/pending.
 (e) 217 global-route edges exceed the derated capacity by 229 tracks, all with physical tracks free.
+(f) 176 global-route edges exceed the derated capacity by 182 tracks, all with physical tracks free.

@@ -8,71 +8,70 @@ reloads. Four identical hardened partitions (`ppc_partition`, four 256x64 SRAMs 
 sit around a top-level spine (`nazca_ppc`) that distributes intake, sequences the
 banks, merges the calls and runs the least-squares phasing estimator.
 
-![Filled top of release 1.4: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
+![Filled top of release 1.5: four partitions with their SRAMs (orange) around the spine's cells (green) and Metal3 buses](doc/images/nazca_ppc_top.png)
 
-Release 1.4 mends three faults of the top's RTL of release 1.3 and lays the top out
-again on the same die, around the partition of release 1.2 as it stands: a register
-access acknowledged after the core had entered reset is now held over the reset, the
-top and the four partitions leave reset on one edge from the top's synchronizer, and
-the partitions take the top's W. Each fault has a test that failed on the 1.3 RTL and
-passes now (the bench's reset sweep, `make reset-skew-variant`, `make top-w6-variant`).
-Both levels are signed off on the working tree's build: the partition
-(signoff/ppc_partition_eco.toml) and the top (signoff/nazca_ppc.toml) each gave SIGNOFF
-PASS with 30 checks and `--record`, and every own check of `make signoff` passed.
-The merged, filled top's LVS with the partitions' contents matched, and its full DRC
-found only the kit SRAM's own offgrid markers (open items). A clean clone of `87b72df`
-rebuilt every result with `make signoff` (same GDS digests, both levels SIGNOFF PASS
-with the recorded figures compared, every own check passed), wrote and read back the
-views, and gave SIGNOFF PASS at both levels with `--release`: 32 checks each, 3 of 3
-and 8 of 8 planted faults caught (record "make signoff from a clean clone", Release 1.4).
-Release 1.4 is commit `f3fc8d6` (doc/releases.rst).
+Release 1.5 mends the register-port front end's handling of a core reset that falls near
+a reg_clk edge, and lays the top out again on the same die around the partition of
+release 1.2 as it stands. A core reset within a nanosecond of an edge could hang the
+port, perform a write mixed from two accesses, or acknowledge a write and perform it
+again after the reset. Now only `csr_ack` reads the core reset directly, and every other
+register of the front end sees it through synchronizer stages that change on reg_clk
+edges. `make frontend-sweep` runs the front end's netlist with its cell delays and sweeps
+the fall of `core_rst_n` in 10 ps steps through a write and a read. It passes on 1.5, and
+failed on 1.4's front end with 289 failing trials (`make frontend-sweep-old`). The
+partition's layout is release 1.2's. Its sign-off, which takes the top's RTL as its
+bench, was run again and gave SIGNOFF PASS with the same figures. The top gave SIGNOFF
+PASS with 30 checks and `--record`, and every own check of `make signoff` passed, flat
+timing after the layout's ECO stage gave the core_clk outputs a hold allowance (record
+"Release 1.5 of the top").
 
 ## Targets and results
 
-The 1.4 figures come from the build of `bd345ef` (top layout), its sign-offs with
-`--record` on the sources of `8d404c4` and the own checks run on that build (record
-"Release 1.4 of the top"). The partition's layout is release 1.2's, which the build
-reproduces (GDS `da5880d9...`); its figures are those of its 1.2 sign-off but for power,
-which its 1.4 sign-off measured with the new top RTL around it. All are at W = 4 and the
-slow corner (1.08 V, 125 C), with hold at the fast corner. The records in runs/ give the
-detail, chiefly "Release 1.4 of the top", "Top floorplan and grid of release 1.3" and
-"Release 1.2: metal-only ECO of the partition".
+The 1.5 figures come from the build of `0091a0c` (top layout), the top's sign-off with
+`--record` on those sources, the partition's on the sources of `4472aee`, and the own
+checks run on that build (record "Release 1.5 of the top"). The partition's layout is
+release 1.2's, which the build reproduces (GDS `da5880d9...`), and its sign-off figures
+are those of release 1.4. All are at W = 4 and the slow corner (1.08 V, 125 C), with hold
+at the fast corner. The records in runs/ give the detail, chiefly "Release 1.5 of the
+top", "Release 1.4 of the top", "Top floorplan and grid of release 1.3" and "Release 1.2:
+metal-only ECO of the partition".
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clusters per 1,000 core cycles, workload | at least 1,000 | 1,000 | top sign-off, bench |
 | intensity in to call out | at most 24 cycles | 23 | top sign-off, bench |
-| register access over a core reset, reset sweep | held, never acknowledged in the reset | 214 accesses, 134 acknowledged before the reset, 0 after, 80 held | top sign-off, bench |
+| register access over a core reset, bench reset sweep | held, never acknowledged in the reset | core resets: 228 accesses, 148 acknowledged before the reset, 80 held and acknowledged after it, 0 lost | top sign-off, bench |
+| core reset at any point of an access, front end netlist with cell delays | one outcome of the two that the interface allows, `csr_ack` within 1,500 ns | 28,002 trials in 10 ps steps, 0 failing: 8,114 acknowledged before the reset or with it (at most 0.82 ns after its fall), 19,888 held; 289 failing on release 1.4's front end | make frontend-sweep, frontend-sweep-old |
 | partitions leave reset together | on one edge after every reset | estimator case passes with u_part2's reset pin 5 ns late (fails on 1.3) | make reset-skew-variant |
 | the top's W reaches the partitions | W = 6 top alone passes | W = 6 smoke case passes (fails on 1.3) | make top-w6-variant |
-| top standard cells, synthesis | goal 20,000, ceiling 24,000 | 19,986 and 6,839 flops (19,963 and 6,835 in 1.3) | make synth-top, top sign-off |
+| top standard cells, synthesis | goal 20,000, ceiling 24,000 | 19,992 and 6,839 flops (19,986 in 1.4) | make synth-top, top sign-off |
 | partition standard cells, synthesis | planned 16,000 | 16,387 from the 1.2 RTL; the layout keeps 1.1's cells | partition sign-off |
 | die | goal 7.30e6 um2 | 4,137.12 x 1,731.24 um, 7.1623e6 um2, spine 317.52 um (as 1.3) | floorplan stage, top sign-off |
 | partition outline | at most 1.399e6 um2 | 1,978.56 x 706.86 um, unchanged | partition sign-off |
-| setup and hold, func and shift | not negative | top +0.160 ns and +1.098 ns setup, +0.097 ns hold; partition +0.530 ns and +0.918 ns, +0.074 ns | both sign-offs |
-| reset release to the partitions, flat | recovery and removal met | recovery +5.042 ns, removal +1.018 ns (slow); +6.224 ns, +0.365 ns (fast) | make flat-timing |
-| core_clk insertion and skew, flat | 5.1 ns, 0.8 ns | 3.755 ns, 0.740 ns (3.628 ns, 0.715 ns in 1.3) | make top-clock-report |
-| static IR drop at the workload | top 1.3%, partition 0.3% | 0.558% top, 0.044% partition | both sign-offs |
-| power at the workload | estimate 160 mW | 143.3 mW top (140.4 mW in 1.3), 26.2 mW a partition (25.7 mW in 1.3) | both sign-offs |
+| setup and hold, func and shift | not negative | top +0.190 ns and +0.691 ns setup, +0.098 ns hold; partition +0.530 ns and +0.918 ns, +0.074 ns | both sign-offs |
+| reset release to the partitions, flat | recovery and removal met | recovery +5.015 ns, removal +1.278 ns (slow); +6.183 ns, +0.449 ns (fast) | make flat-timing |
+| core_clk insertion and skew, flat | 5.1 ns, 0.8 ns | 3.608 ns, 0.721 ns (3.755 ns, 0.740 ns in 1.4) | make top-clock-report |
+| static IR drop at the workload | top 1.3%, partition 0.3% | 0.506% top, 0.044% partition | both sign-offs |
+| power at the workload | estimate 160 mW | 143.3 mW top (143.3 mW in 1.4), 26.2 mW a partition | both sign-offs |
 | antennas | zero | 0 at both levels | both sign-offs |
 | DRC with density, LVS | clean at each level | clean; the top reads the partitions as black boxes | both sign-offs |
 | sign-off verdict | SIGNOFF PASS at each level | partition 30 checks, top 30 checks, both `--record` | both sign-offs |
-| flat setup and hold, both levels, func and shift | not negative | func +0.160 ns, +0.024 ns (fast, `call_data[8]`); shift +1.098 ns, +0.024 ns | make flat-timing on the sign-off parasitics |
-| static IR drop, both levels at 1.25 times the workload power | 2% | 0.752% | make ir-total |
+| flat setup and hold, both levels, func and shift | not negative | func +0.190 ns, +0.083 ns (fast, inside a partition; +0.098 ns at the top's ports); shift +0.692 ns, +0.083 ns | make flat-timing on the sign-off parasitics |
+| static IR drop, both levels at 1.25 times the workload power | 2% | 0.687% | make ir-total |
 | antennas, each metal counted until a diode joins it | zero | 0 markers in 31 rules at both levels | make strict-antenna, strict-antenna-fault |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
 | kit's full deck with its extra rules, merged filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (signoff/pending) | make merged-drc (runs/merged_checks.rst) |
 | LVS of the merged filled top with the partitions' contents | match | 1,405,484 devices and 128,467 instances a side, SRAMs at their pins | make merged-lvs (runs/merged_checks.rst) |
 | hand-off views | read back within 25 ps | read back; every port within 0.025 ns of the sign-off at slow and fast (largest 0.0229 ns) | make views, views-check |
 | partition density, Activ | 35% at least | 35.21% | kit density deck, build of `0121975` |
-| decap share of standard-cell area | at least 5% | 5.41% top, 5.50% partition | make check-final |
-| spare groups, farthest flop | about 1%, 150 um | top 1.34%, 146.70 um; partition 1.40%, 145.86 um | make check-final |
-| pin to its buffer, routed pin wire | 25 um, 40 um | 24.33 um, 24.84 um | make check-final |
+| decap share of standard-cell area | at least 5% | 5.43% top, 5.50% partition | make check-final |
+| spare groups, farthest flop | about 1%, 150 um | top 1.32%, 143.70 um; partition 1.40%, 145.86 um | make check-final |
+| pin to its buffer, routed pin wire | 25 um, 40 um | 20.97 um, 22.98 um | make check-final |
 | scan chains shifted | every chain | 27 of 27, longest 850, 850 shift cycles a pattern | make scan-shift |
 | store depths | each store one smaller fails its run | 4 of 4 | make store-depths |
 | supply sources of the drop analysis | the grid's taps | 12 of 12 | make power-sources |
 | equivalence, netlists against the RTL | proved | sign-off: proved but 48 compare points of `u_estimator.u_lq` left to random simulation; make equiv-units: synthesized partition and top and the routed partition proved equal | top sign-off, make equiv-units |
-| RTL coverage | 90% lines and branches | top 98.9%, 97.6%; partition 100%, 96.2% | both sign-offs |
+| RTL coverage | 90% lines and branches | top 99.0%, 97.7%; partition 100%, 96.2% | both sign-offs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 and 16; partition 28 and 18; every survivor answered by argument | both sign-offs |
 | `make signoff` from a clean clone | rebuilds and signs off | clone of `87b72df`: same GDS, both levels SIGNOFF PASS (31 checks, record compared), every own check passes, 1 h 48 min | runs/clean_rebuild.rst |
 | `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 32 checks, 3 of 3 faults; top 32 checks, 8 of 8 faults | runs/clean_rebuild.rst |
@@ -93,9 +92,9 @@ cell `RM_IHPSG13_1P_BLDRV`, which is taken as it is. Weaknesses that stay:
 - After the 1.2 ECO the partition's farthest flop is 145.86 um from an unused spare.
 - The 1.2 ECO's paths are reported on their own in functional mode only.
 - The sign-off's `rtl` check leaves 48 compare points of `u_estimator.u_lq` to 20,000 random cycles.
-- The flat fast hold at the top's outputs is +0.024 ns (`call_data[8]`; +0.003 ns in 1.3), against a 0 ns minimum budget for the neighbour; the top's own sign-off reads +0.097 ns.
-- The partition's timing view gives `core_rst_n` no removal check (the partition's own constraints take no hold check from it), so the top's sign-off times only recovery at the partitions' reset pins; `make flat-timing` times removal (+0.365 ns, fast).
-- The front end's state registers sample the acknowledge and active levels that a core reset clears asynchronously. A core reset within the setup window of the reg_clk edge that would acknowledge may be resolved either way, or leave those registers in disagreement; the bench applies resets clear of the clock edges, and no check covers that window.
+- Flat timing takes the budgets of the core_clk ports from a register inside a partition, which the fast corner clocks about 0.075 ns after the sign-off's reference among the top's registers. The layout's ECO stage gives the core_clk outputs a fixed 0.1 ns of hold for that, and is not told the difference of each layout; flat hold at the top's ports is +0.098 ns (an input), and the first 1.5 layout, without the allowance, read -0.005 ns at `call_data[19]`.
+- `make frontend-sweep` moves `core_rst_n` alone, at one phase of core_clk, with the core side in RTL without delays and the front end synthesized alone without wires; metastability is taken as the old or the new value of each flop. No sweep of `reg_rst_n` with cell delays was run.
+- The partition's timing view gives `core_rst_n` no removal check (the partition's own constraints take no hold check from it), so the top's sign-off times only recovery at the partitions' reset pins; `make flat-timing` times removal (+0.449 ns, fast).
 - The partition's workload power rose from 25.66 to 26.21 mW with the 1.4 top RTL around the same layout. The changed activity lies in the slot wheels' phase decodes, since the stream now meets the wheels at another phase; which paths carry the SRAMs' added power was not traced.
 
 ## Building and testing
@@ -105,7 +104,9 @@ self-test, the bench and mutants on the RTL, both levels through global placemen
 their floorplan checks, the proof of the placed partition, both early sign-offs, the
 scan shift of the placed netlists, the four-state check, the smoke case at W = 5 and 6
 and with the top alone at W = 6, the estimator case with one partition's reset pin 5 ns
-late, and the strict antenna check on its bad input. The partition's sign-off takes the
+late, the core reset swept through a register access of the front end's netlist with its
+cell delays (`make frontend-sweep`) and the same sweep on release 1.4's front end, which
+must fail (`make frontend-sweep-old`), and the strict antenna check on its bad input. The partition's sign-off takes the
 top's RTL as its bench with the partitions at their own W (`make partition-bench`).
 
 `make signoff` rebuilds the 1.1 partition, stops unless its GDS equals the released
