@@ -6,27 +6,26 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.4 (``f3fc8d6``). Release 1.4 mends three faults of the top's RTL of
-release 1.3 (a register access acknowledged after the core entered reset, partitions
-that could leave reset an edge apart, and W not passed to the partitions) and lays the
-top out again on the die, spine and grid of release 1.3. The partition is release 1.2's
-as it stands: the build rebuilds the 1.1 partition, holds its GDS to the released digest
-and applies the metal-only ECO of release 1.2. The top's figures come from the build of
-``bd345ef`` and its sign-off on the sources of ``8d404c4``, whose configuration and
-constraints are those of the build. The partition's rows are those of release 1.2 (build
-of ``b0950e2``) where the 1.4 build reproduced them: its ECO partition's GDS equals
-release 1.2's digest and its abstract equals release 1.1's (PB4).
+The rows describe release 1.5. Release 1.5 mends the register-port front end's
+handling of a core reset that falls near a reg_clk edge (``58000cd``, ``10e8afc``),
+adds a sweep of that reset through a register access of the front end's netlist with
+its cell delays (``218631d``), and lays the top out again on the die, spine and grid of
+release 1.3. The partition is release 1.2's as it stands, and its rows are those of
+release 1.2 (build of ``b0950e2``) where later builds reproduced them (PB4). The top's
+figures come from the build of ``0091a0c`` and its sign-off on those sources. A first
+layout from the build of ``10e8afc`` signed off but failed flat hold at the fast corner
+(-0.005 ns at ``call_data[19]``). The layout's ECO stage now repairs the core_clk
+outputs for 0.1 ns more hold than their budgets give, and the top was laid out again
+from the floorplan with that change alone (TL5).
 
-Both levels gave SIGNOFF PASS with 30 checks and ``--record`` on the working tree's
-build, the partition first (P4) and the top after it (S4). The partition's power at the
-workload rose to 26.21 mW with the new top RTL around it, and its record was written
-again. Every own check passed on the same build (O4), ``make equiv-units`` after its
-rule took the layout's netlist of the top, and the hand-off views were written and read
-back (V4). On the merged, filled 1.4 GDS the kit's full deck found only the kit SRAM's
-offgrid markers and the LVS with the partitions' contents matched (M4). A clean clone
-of ``87b72df`` rebuilt and signed off both levels with ``make signoff``, wrote and read
-back the views (R4), and passed ``--release`` at both levels with every planted fault
-caught (L4). The kit SRAM's offgrid markers stand in signoff/pending.
+Both levels gave SIGNOFF PASS with 30 checks and ``--record``. The partition ran first,
+on the sources of ``4472aee``, because its bench is the top's RTL, and gave the figures
+of release 1.4 (P5). The top's sign-off followed on the second layout (S5). The own
+checks run for 1.5 passed (TL5, O5). ``make frontend-sweep`` passes on 1.5 and
+fails, as it must, on release 1.4's front end (FS5). The strict antenna check, the
+merged top's DRC and LVS, the hand-off views and the clean-clone runs have no 1.5
+results yet, so their rows still give the runs of release 1.4 (O4, M4, V4, R4, L4) on
+its top GDS (``6669e773...``). The kit SRAM's offgrid markers stand in signoff/pending.
 
 Runs
 ----
@@ -34,6 +33,33 @@ Runs
 =====  ==========================================================  =========  ==============================================
 key    run                                                         commit     run record
 =====  ==========================================================  =========  ==============================================
+FS5    ``make frontend-sweep``: the front end's netlist with its   218631d,   Release 1.5 of the top, sections Fault and The test
+       slow-corner cell delays, ``core_rst_n`` swept in 10 ps      10e8afc
+       steps through a write and a read, on the mended front
+       end, and ``make frontend-sweep-old``, the same on release
+       1.4's front end
+B5     the bench's reset sweep (``+reset_sweep=all``) on the       58000cd,   Release 1.5 of the top, section The test
+       mended RTL                                                  10e8afc
+SY5    synthesis of the 1.5 top RTL (``make synth-top``)           10e8afc    Release 1.5 of the top, section Top layout
+TL5    the top laid out from the build of ``10e8afc``, signed      10e8afc,   Release 1.5 of the top, sections Top layout, Sign-off
+       off but failing flat hold at the fast corner, and laid      0091a0c    and Own checks
+       out again from the build of ``0091a0c`` to its filled GDS
+       (``2ff6a075...``), then ``make check-final``,
+       ``top-clock-report`` and ``scan-shift`` on the final
+       layouts of both levels
+P5     partition sign-off, ``signoff run                           4472aee    Release 1.5 of the top, section Sign-off; log excerpt
+       signoff/ppc_partition_eco.toml --record``: SIGNOFF PASS,               ``runs/signoff_ppc_partition_eco.txt``
+       30 checks, figures as P4's
+S5     top sign-off of the second layout with ``--record``:        0091a0c    Release 1.5 of the top, section Sign-off; log excerpt
+       SIGNOFF PASS, 30 checks, ``levels`` passes on P5's                     ``runs/signoff_nazca_ppc.txt``
+       report, goals 5 of 5 items, recorded figures committed
+       in ``9179b94``
+O5     own checks on the build of S5 (``make flat-timing``,        0091a0c,   Release 1.5 of the top, section Own checks
+       ``ir-total``, ``power-sources``, ``partition-xor``), and    4472aee
+       on the sources of ``4472aee``, whose netlists the layout
+       took, ``eco-xor``, ``equiv-units``, ``eco-equiv-old``,
+       ``eco-bench-old-check``, ``store-depths``,
+       ``partition-view-check`` and ``strict-antenna-fault``
 B4     the bench's reset sweep as specified, ``make                f29b36d,   Release 1.4 of the top, section Faults and their tests
        reset-skew-variant`` and ``make top-w6-variant``, on the    0dd448d,
        1.3 RTL and after each mend                                 85f65c4
@@ -128,11 +154,14 @@ MR     bench and mutants alone on the sources with the 27-bit      after      Mu
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
 =====  ==========================================================  =========  ==============================================
 
-B4 to L4 are the runs of release 1.4, and SY to V3 those of release 1.3. EC to LE are
-the runs of release 1.2, whose partition the 1.3 and 1.4 builds reproduce (PB, PB4). The top's sign-off figures are quoted from the
-reports of T3. S3 ran the same configuration on the same layout, and its figures (setup
+FS5 to O5 are the runs of release 1.5, B4 to L4 those of release 1.4, and SY to V3 those
+of release 1.3. EC to LE are the runs of release 1.2, whose partition the 1.3 and 1.4
+builds reproduce (PB, PB4) and the 1.5 top keeps. At release 1.3 the top's sign-off
+figures were quoted from the reports of T3. S3 ran the same configuration on the same layout, and its figures (setup
 +0.139 ns in func and +0.744 ns in shift, hold +0.103 ns, 140.4 mW, 0.496% IR drop)
-equal T3's. The partition's rows quote PE, whose recorded figures P3 gave again. The
+equal T3's. The partition's rows quote PE, whose recorded figures P3 gave again. P4 and
+P5 gave them again but for the power at the workload, which P4 measured with the 1.4
+top's RTL around the partition and P5 found unchanged. The
 keys of release 1.0 stay where a partition row rests on a figure that no later run measured again. The partition's clock tree is
 that of release 1.0's layout, which 1.1 kept and the 1.2 ECO froze (PE, ``[frozen]``),
 so the SRAM clock leads of CB hold. P0's density figures were taken on the partition GDS
@@ -169,8 +198,9 @@ Partition
      - no layer below Metal1 differs from the filled 1.1 GDS
      - 14 of 50 layers differ, all of them metal, via or metal fill, none below Metal1
        or outside the allowed cells (ECO XOR PASS, OE). The same 14 of 50 and none below
-       Metal1 on the 1.3 and 1.4 builds (O3, O4).
-     - OE, O3, O4
+       Metal1 on the 1.3 and 1.4 builds (O3, O4). ``make eco-xor`` passed again on the
+       1.5 sources (O5).
+     - OE, O3, O4, O5
    * - die area
      - the outline at RTL freeze, at most 1,399,000 um2
      - 1,398,565 um2 (1,978.56 x 706.86 um), goals 6 of 6 items
@@ -193,8 +223,8 @@ Partition
      - PE, P0
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.50%, 21,764 um2 on 395,670 um2, the same in TL and TL4
-     - OE, TL, TL4
+     - 5.50%, 21,764 um2 on 395,670 um2, the same in TL, TL4 and TL5
+     - OE, TL, TL4, TL5
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        an unused spare of each kind
@@ -203,10 +233,10 @@ Partition
        The 9 spare cells in use are not counted. 62 groups with an unused flop, 301
        unused spare cells and 124 ties, 1.40% of 21,460 instances (fill and decap
        aside), every input tied, the 62 spare flops clocked by the tree and none on a
-       chain (OE, and the same in TL and TL4). The ECO stage took groups 39, 29 and 28 and
-       refused five nearer groups, each of which would have left a flop beyond 150 um
-       (EC).
-     - OE, TL, TL4, EC
+       chain (OE, and the same in TL, TL4 and TL5). The ECO stage took groups 39, 29 and
+       28 and refused five nearer groups, each of which would have left a flop beyond
+       150 um (EC).
+     - OE, TL, TL4, TL5, EC
    * - port register band behind the throat
      - at most 65% local density
      - 62.6%, 1,374 cells, the same in TL and TL4
@@ -222,8 +252,8 @@ Partition
    * - static IR drop
      - 0.3% at the workload power, the partition's share of 2% at 1.25 times it
      - 0.044% (VDD, 0.527 mV) and 0.030% (VSS) at 25.66 mW (PE), the same at 26.21 mW
-       with the 1.4 top's RTL around the partition (P4)
-     - PE, P4
+       with the top's RTL of 1.4 and of 1.5 around the partition (P4, P5)
+     - PE, P4, P5
    * - setup and hold per mode and corner
      - not negative in func and shift at the slow (maximum RC), typical and fast
        (minimum RC) corners, with 5% OCV and 0.2 ns of setup and 0.05 ns of hold
@@ -253,8 +283,8 @@ Partition
        block, flat; each SRAM clock 0.5 to 0.6 ns ahead of its capture flops (slow)
      - the partition alone 1.372 ns mean arrival and 0.133 ns skew (slow), clocks 10 of
        10 items (PE); SRAM leads 0.550 to 0.574 ns on the clock tree that 1.2 keeps (CB).
-       The flat figures of the block at 1.4 are in the top's row (TL4).
-     - PE, CB, TL4
+       The flat figures of the block at 1.5 are in the top's row (TL5).
+     - PE, CB, TL5
    * - crossings
      - every crossing has a listed scheme with its structure
      - crossings 3 of 3 items, ``core_rst_n`` released by the partition's own
@@ -270,31 +300,31 @@ Partition
        netlists prove the fresh synthesis and the routed ECO netlist equal to the patched
        RTL, from reset with ``scan_en`` at 0 and registers not paired. ``make
        eco-equiv-old`` proves the routed ECO netlist different from the 1.1 RTL at
-       ``call_data[10]`` (OE). On the 1.3 and 1.4 builds both passed again, the routed and
-       the synthesized partition proved EQUIVALENT and ``make eco-equiv-old`` disproved
-       against the 1.1 RTL (O3, O4).
-     - PE, OE, O3, O4
+       ``call_data[10]`` (OE). At 1.3, 1.4 and 1.5 both passed again, the routed and the
+       synthesized partition proved EQUIVALENT and ``make eco-equiv-old`` disproved
+       against the 1.1 RTL (O3, O4, O5).
+     - PE, OE, O3, O4, O5
    * - new bench cases on release 1.1
      - the 1.2 bench fails on the 1.1 RTL and passes on the 1.2 RTL and netlists
      - 135 call errors on the 1.1 RTL (BENCH FAIL); bench 15 of 15 and gatesim 24 of
        24 items pass on the patched RTL, the fresh synthesis and the routed netlist.
        ``make eco-bench-old-check`` again counts 135 call errors on the 1.1 RTL (O3,
-       O4).
-     - OE, PE, O3, O4
+       O4, O5).
+     - OE, PE, O3, O4, O5
    * - timing views against the netlist
      - in the slow and fast views, no port's slack more than 25 ps above the netlist's
        with the sign-off's parasitics, over the slews and loads that the top presents
      - passes; the most optimistic view minus netlist is +12.7 ps (slow setup) and
-       +19.4 ps (slow hold) (OE). Passes again within 25 ps on the 1.3 and 1.4 builds (O3,
-       O4).
-     - OE, O3, O4
+       +19.4 ps (slow hold) (OE). Passes again within 25 ps at 1.3, 1.4 and 1.5 (O3, O4,
+       O5).
+     - OE, O3, O4, O5
    * - scan chains and shift
      - four chains, each in one clock domain, none ending on a synchronizer's first
        stage, shifted at 25 MHz
      - 4 of 4 chains traced and shifted in the routed ECO netlist (1,362 shift cycles),
-       longest 850 flops (OE, and the same in TL and TL4); shift mode inside the slack items
-       (PE)
-     - OE, TL, TL4, PE
+       longest 850 flops (OE, and the same in TL, TL4 and TL5); shift mode inside the
+       slack items (PE)
+     - OE, TL, TL4, TL5, PE
    * - four-state after reset
      - no control output unknown after reset
      - not run on the partition alone, nor on the 1.2 RTL; the block's check holds the
@@ -334,96 +364,111 @@ Top
      - the configuration's goals: at most 20,000 synthesized cells and a die of at most
        7.30e6 um2; the outline at RTL freeze, at most 7,507,000 um2; at least 1,000
        clusters per 1,000 cycles; a call at most 24 cycles after its intensity
-     - 19,986 standard cells and 6,839 flops (SY4; 19,963 and 6,835 at 1.3);
+     - 19,992 standard cells and 6,839 flops (SY5; 19,986 and 6,839 at 1.4);
        7,162,348 um2 (4,137.12 x 1,731.24 um), 1,000 clusters, 23 cycles, goals 5 of 5
-       items; bench 16 of 16 and gatesim 24 of 24 items (S4). The 317.52 um spine is
+       items; bench 16 of 16 and gatesim 24 of 24 items (S5). The 317.52 um spine is
        derived from the units' cell area, and ``make check-top-floorplan`` found 0
        faults on the placed top (FP).
-     - SY4, S4, FP
+     - SY5, S5, FP
    * - the faults of release 1.3
      - a register access not acknowledged when the core enters reset is performed after
        it; the partitions leave reset together; the partitions take the top's W; each
        test fails on the 1.3 RTL
      - the bench's reset sweep as specified, ``make reset-skew-variant`` and ``make
-       top-w6-variant`` each failed on the 1.3 RTL and pass on 1.4 (B4); the bench,
-       with the sweep, passes in the sign-off (S4)
-     - B4, S4
+       top-w6-variant`` each failed on the 1.3 RTL and pass on 1.4 (B4). On the 1.5
+       RTL the reset sweep gives the counts of 1.4. With core resets it makes 228
+       accesses, 148 acknowledged before the reset, 80 after it and 0 never. With
+       register port resets, and with both resets together, it makes 214, 134
+       acknowledged before the reset and 80 never (B5). The bench, with the sweep, passes in the sign-off (S5).
+     - B4, B5, S5
+   * - the fault of release 1.4
+     - with the front end's cell delays, a core reset at any point of a register
+       access leaves it acknowledged before or with the reset and undone by it, or
+       held and performed once after it with its own address and data. ``csr_ack``
+       rises within 1,500 ns of the request. The test fails on the 1.4 front end.
+     - ``make frontend-sweep`` passes: 28,002 trials, 8,114 acknowledged before the
+       reset or with it (at most 0.82 ns after its fall), 19,888 held, 0 failing.
+       ``make frontend-sweep-old`` counts 289 failing trials on release 1.4's front
+       end (FS5). Every RTL file was read for the same pattern, and none was found
+       outside the front end (run record "Release 1.5 of the top", section The same
+       pattern elsewhere).
+     - FS5
    * - store depths
      - every store of the top at its derived depth, and each store one smaller fails a
        bench run with the named error
      - 4 of 4 stores (drain FIFO, call credits, call FIFO, sample hold), STORE DEPTHS
-       PASS on the 1.4 build (O4)
-     - O4
+       PASS on the 1.5 sources (O5)
+     - O5
    * - partition in the top's GDS
      - the signed-off partition GDS
-     - 0 of 56 layers differ (O4). The signed-off partition GDS is the ECO
+     - 0 of 56 layers differ (O5). The signed-off partition GDS is the ECO
        partition's (``da5880d9...``), which equals release 1.2's (PB4).
-     - O4, PB4
+     - O5, PB4
    * - pin buffers
      - every signal input drives one ``sg13g2_buf_4`` and nothing else, and every
        output is driven by one, placed and fixed
      - 269 inputs and 224 outputs on their buffers, ``make check-final`` 0 faults
-       (TL4); every port has a buffer (electrical, S4)
-     - TL4, S4
+       (TL5); every port has a buffer (electrical, S5)
+     - TL5, S5
    * - pin to its buffer
      - at most 25 um, centre to centre, Manhattan
-     - farthest 24.33 um, inputs and outputs alike (TL4)
-     - TL4
+     - farthest 20.97 um (TL5)
+     - TL5
    * - routed wire from a pin to its buffer
      - at most 40 um
-     - longest 24.84 um (``drain_data[37]``)
-     - TL4
+     - longest 22.98 um (``csr_wdata[26]``)
+     - TL5
    * - input pin capacitance
      - at most 10 fF at the slow corner, in the Liberty view
      - every signal input within 10 fF in the slow Liberty view (``make views-check``)
      - V4
    * - clock pins
      - each drives only its root ``sg13g2_buf_16``, within 25 um
-     - ``clock_root_core_clk`` 1.77 um and ``clock_root_reg_clk`` 3.69 um from their
-       pins (TL4)
-     - TL4
+     - within the limit in ``make check-final`` on the 1.5 layout (TL5). At 1.4
+       ``clock_root_core_clk`` lay 1.77 um and ``clock_root_reg_clk`` 3.69 um from
+       their pins (TL4).
+     - TL5, TL4
    * - antenna
      - zero violations
-     - 0 nets over a rule (S4); 177 antenna jumpers placed by detailed routing and 0
-       violations after it (TL4). The strict deck finds 0 markers in 31 rules on the 1.4
+     - 0 nets over a rule (S5). The strict deck finds 0 markers in 31 rules on the 1.4
        GDS of both levels, and 12 markers on its bad input where the kit's deck finds 0
-       (O4).
-     - S4, TL4, O4
+       (O4). ``make strict-antenna-fault`` passed again on the 1.5 sources (O5).
+     - S5, O4, O5
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
-     - drc with the density deck passes, 862 rules (S4). The fill and the grid are
-       drawn by the same stages as at 1.3; the kit's density deck has not read the 1.4
-       GDS on its own, and the per-layer densities were not reported.
-     - S4
+     - drc with the density deck passes (S5), as at 1.4 with 862 rules (S4). The fill
+       and the grid are drawn by the same stages as at 1.3. The kit's density deck has
+       not read the 1.4 or 1.5 GDS on its own, and the per-layer densities were not
+       reported.
+     - S5, S4
    * - decap share
      - at least 5% of the standard-cell area
-     - 5.41%, 37,515 um2 on 693,946 um2
-     - TL4
+     - 5.43%, 37,353 um2 on 687,315 um2
+     - TL5
    * - spare groups and reach
      - about 1% of instances, tied off, outside scan, no flop farther than 150 um from
        one
-     - 0 spare cells in use. 62 groups, 434 unused spare cells and 124 ties, 1.34% of
-       32,445 instances; every flop within 146.70 um of a spare cell of each of the 7
-       kinds, the farthest from a ``sg13g2_nand2_2`` (``u_solver.hold[39]``); the 62
-       spare flops' clocks tied, so the clock report finds them unclocked;
-       ``make check-final`` 0 faults
-     - TL4
+     - 0 spare cells in use. 60 groups, 420 unused spare cells and 120 ties, 1.32% of
+       31,794 instances. Every flop lies within 143.70 um of an unused spare cell of
+       each kind, and ``make check-final`` found 0 faults (TL5).
+     - TL5
    * - supply taps
      - VDD and VSS each from six taps on TopMetal2, three on the north edge and three on
        the south
      - the grid of release 1.3 (FP); the 12 taps are the drop analysis's sources,
-       12 of 12 on the 1.4 build (``make power-sources``, O4)
-     - FP, O4
+       12 of 12 on the 1.5 build (``make power-sources``, O5)
+     - FP, O5
    * - top wires over the partitions
      - top signals cross a partition only on TopMetal1 and keep out of its TopMetal1
        band; the project's check allows 1.0 um inside a partition
-     - TOP WIRES PASS, deepest 0.52 um inside a partition
-     - TL4
+     - TOP WIRES PASS in ``make check-final`` on the 1.5 layout (TL5). At 1.4 the
+       deepest wire lay 0.52 um inside a partition (TL4).
+     - TL5, TL4
    * - DRC
      - clean on the filled GDS, no waiver
      - drc 3 of 3 items, each partition taken as a hardened block that passed its own
-       run (P4, whose report the ``levels`` check of S4 read)
-     - S4, P4
+       run (P5, whose report the ``levels`` check of S5 read)
+     - S5, P5
    * - DRC of the merged top with the extra rules
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
      - 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
@@ -432,9 +477,9 @@ Top
      - M4
    * - LVS
      - clean on the filled GDS
-     - lvs 10 of 10 items; 96,338 instances, 31,799 nets and 497 ports compared, with
-       the partitions as black boxes
-     - S4
+     - lvs 10 of 10 items, with the partitions as black boxes (S5). At 1.4 the check
+       compared 96,338 instances, 31,799 nets and 497 ports (S4).
+     - S5, S4
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
      - netlists match, 1,405,484 devices and 128,467 instances a side, SRAMs compared at
@@ -443,69 +488,77 @@ Top
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power
-     - 0.558% (VDD, 6.69 mV) and 0.462% (VSS, 5.55 mV) at 143.3 mW (S4). Both levels
-       summed at 1.25 times the workload power: 0.752% (``make ir-total``, O4).
-     - S4, O4
+     - 0.506% (VDD) at 143.32 mW (S5). The run record of S5 gives no VSS figure, and
+       at 1.4 VSS read 0.462% (S4). Both levels summed at 1.25 times the workload
+       power: 0.687% (``make ir-total``, O5).
+     - S5, S4, O5
    * - setup and hold per mode and corner
      - as for the partition
-     - slack 45 of 45 items. Slow, typical and fast: func setup +0.160, +2.031 and
-       +2.522 ns, hold +0.282, +0.185 and +0.097 ns; shift setup +1.098, +3.480 and
-       +4.803 ns, hold +0.282, +0.185 and +0.097 ns (S4). Flat across both levels on
-       the sign-off's parasitics, slow and fast: func setup +0.160 and +2.449 ns, hold
-       +0.098 and +0.024 ns (``call_data[8]``, an output); shift setup +1.098 and
-       +4.803 ns, hold +0.098 and +0.024 ns; 49,528 endpoints, 0 unconstrained (O4).
-     - S4, O4
+     - slack 45 of 45 items. Setup at the slow corner +0.190 ns in func and +0.691 ns
+       in shift. Hold +0.288, +0.185 and +0.098 ns at the slow, typical and fast
+       corners (S5). Flat across both levels on the sign-off's parasitics: func setup
+       +0.190 ns and hold +0.083 ns (fast, inside a partition), shift setup +0.692 ns
+       and hold +0.083 ns, 49,525 endpoints, 0 unconstrained. At the top's ports the
+       flat hold is +0.098 ns (``csr_wdata[26]``, an input) and at least +0.107 ns at
+       the outputs (``call_data[16]``) (O5). The first 1.5 layout read -0.005 ns at
+       ``call_data[19]`` (TL5), and 1.4 read +0.024 ns at ``call_data[8]`` (O4).
+     - S5, O5, TL5, O4
    * - reset release to the partitions
      - the partitions' reset pins released on a core_clk edge with recovery and
        removal met at each partition's synchronizer
-     - recovery at the pins through the partition's views +5.04 ns (slow); flat at the
-       synchronizers: recovery +5.042 and +6.224 ns, removal +1.018 and +0.365 ns
-       (slow and fast). The views carry no removal check on the pin, so flat timing
-       alone times removal (O4).
-     - S4, O4
+     - recovery at the pins through the partition's views passes in the sign-off (S5),
+       +5.04 ns (slow) at 1.4 (S4). Flat at the synchronizers: recovery +5.015 and
+       +6.183 ns, removal +1.278 and +0.449 ns (slow and fast). The views carry no
+       removal check on the pin, so flat timing alone times removal (O5).
+     - S5, S4, O5
    * - port budgets
      - ``in_*`` 3.2 ns, ``load_*`` and ``drain_*`` 3.6 ns, ``call_*`` 3.2 ns,
        ``csr_*`` 9.0 ns in func, ``scan_*`` 10.0 ns in shift, counted from the mean
        clock arrival at the top's registers, with a ``sg13g2_buf_4`` driver and 20 fF
-     - the 593 core_clk port registers within 0.120 ns of their mean arrival (0.5 ns
-       allowed), the 75 reg_clk ones within 0.0085 ns (0.6 ns allowed)
-     - S4
+     - the budgets pass in the sign-off (S5). At 1.4 the 593 core_clk port registers
+       lay within 0.120 ns of their mean arrival (0.5 ns allowed), and the 75 reg_clk
+       ones within 0.0085 ns (0.6 ns allowed) (S4). The sign-off takes the budgets'
+       reference at a top register (``u_link3.part_load_data[3]``) and flat timing at
+       a partition register (``u_part2/u_banks.capture0[88]``), which the fast corner
+       clocks 0.075 ns later. The layout's ECO stage therefore repairs the core_clk
+       outputs for 0.1 ns more hold than their budgets give (TL5).
+     - S5, S4, TL5
    * - slew, capacitance and fanout
      - as for the partition
-     - electrical 19 of 19 items; worst slew 1.751 ns against 2.506 ns, capacitance
-       238.9 fF against 300 fF, fanout 8 (slow); clock slew 55.8 ps (typical)
-     - S4
+     - electrical 19 of 19 items (S5). At 1.4 the worst slew was 1.751 ns against
+       2.506 ns, capacitance 238.9 fF against 300 fF and fanout 8 (slow), and the
+       clock slew 55.8 ps (typical) (S4).
+     - S5, S4
    * - clock insertion and skew
      - 5.1 ns of insertion and 0.8 ns of skew over every flop and SRAM clock pin of the
        block, flat
-     - flat 3.755 ns and 0.740 ns over 20,563 register clock pins (13,852 in the
-       partitions, 16 of them SRAM), the partitions' pins 3.015 to 3.755 ns, the top's
-       registers 3.314 to 3.526 ns, 62 unclocked pins, all of them the top's spare
-       flops (TL4); the sign-off's mean arrival at the top's port registers 3.314 ns
-       (slow, S4)
-     - TL4, S4
+     - flat 3.608 ns and 0.721 ns (3.755 ns, 0.740 ns in 1.4), the top's registers
+       3.168 to 3.394 ns (3.314 to 3.526 ns in 1.4) at the slow corner (TL5)
+     - TL5
    * - crossings
      - every crossing has a listed scheme with its structure
-     - crossings 5 of 5 items: the register port's request, acknowledge and
-       core-active synchronizers, its held data, and both resets, ``core_rst_n``
-       reaching only the stages of ``u_core_reset`` and ``u_bridge_reg.u_core_reset``
-       (S4)
-     - S4
+     - crossings 5 of 5 items (S5). At 1.4 the items were the register port's
+       request, acknowledge and core-active synchronizers, its held data, and both
+       resets, with ``core_rst_n`` reaching only the stages of ``u_core_reset`` and
+       ``u_bridge_reg.u_core_reset`` (S4).
+     - S5, S4
    * - equivalence
      - final netlist proved equal to the synthesized netlist, and that to the RTL
      - equiv 6 of 6 items, a full proof of the routed netlist against the synthesized
-       one. rtl 7 of 7 items, not a full proof: the next states of 48 of 6,839
-       registers, those of ``u_estimator.u_lq``, rest on 64 random runs of 20,000
-       cycles (S4). ``make equiv-units`` proves the synthesized top EQUIVALENT to its
-       RTL, from reset with ``scan_en`` at 0 and registers not paired (O4).
-     - S4, O4
+       one, and rtl 7 of 7 items (S5). The rtl check is not a full proof. At 1.4 the
+       next states of 48 of 6,839 registers, those of ``u_estimator.u_lq``, rested on
+       64 random runs of 20,000 cycles (S4). ``make equiv-units`` proves the
+       synthesized top EQUIVALENT to its RTL, from reset with ``scan_en`` at 0 and
+       registers not paired (O5).
+     - S5, S4, O5
    * - scan chains and shift
      - each chain in one clock domain, none ending on a synchronizer's first stage,
        shifted at 25 MHz
-     - 27 of 27 chains traced and shifted (1,362 shift cycles); the top's ten core_clk
-       chains hold 671 or 672 flops and its reg_clk chain 128, so the longest is a
-       partition chain of 850 flops and a pattern takes 850 shift cycles (TL4)
-     - TL4
+     - 27 of 27 chains traced and shifted (1,362 shift cycles). Nine of the top's ten
+       core_clk chains hold 671 flops and one 672, and its reg_clk chain 128, so the
+       longest is a partition chain of 850 flops and a pattern takes 850 shift cycles
+       (TL5)
+     - TL5
    * - four-state after reset
      - no control output unknown after reset
      - XCHECK PASS on the 1.4 RTL (``make xcheck``)
@@ -513,9 +566,9 @@ Top
    * - coverage and mutants
      - 90% of lines and branches; 85% of 30 mutants over all modules and 70% of 20 in
        control logic
-     - 98.9% of lines, 97.6% of branches; mutants 26 of 30 (87%) and 16 of 20 (80%).
+     - 98.95% of lines, 97.70% of branches; mutants 26 of 30 (87%) and 16 of 20 (80%).
        The eight survivors are those of release 1.2, answered by argument in MR.
-     - S4, MR
+     - S5, MR
    * - hand-off views
      - every view written from the signed-off databases and read back, the Liberty
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
@@ -543,8 +596,8 @@ Top
 Not run
 -------
 
-* The kit's density deck on its own on either level's 1.3 or 1.4 GDS, so the metal
-  densities of 1.3 and 1.4 are not reported from the deck. The sign-off's drc check holds the density
+* The kit's density deck on its own on either level's 1.3, 1.4 or 1.5 GDS, so the metal
+  densities of 1.3 to 1.5 are not reported from the deck. The sign-off's drc check holds the density
   rules and passes. No TopMetal2 density in windows was computed.
 * Timing with the fill in the extraction. Both levels were extracted without it.
 * Flat timing at the typical corner.
@@ -554,9 +607,9 @@ Not run
 * A scan capture cycle or any test pattern. The shift simulation runs without delays.
 * The four-state simulation of the partition alone. The block's ran on the 1.4 RTL
   (XC4).
-* A simulation of a core reset inside the setup window of a reg_clk edge, where the
-  front end's registers sample the levels that the reset clears; the bench keeps its
-  resets clear of the clock edges.
+* A sweep of ``reg_rst_n`` through a register access with the front end's cell delays.
+  ``make frontend-sweep`` sweeps ``core_rst_n`` alone, at one phase of core_clk, with
+  the core side in RTL.
 * Removal at the partitions' reset pins in the top's own sign-off, whose views carry no
   removal check there; flat timing covers it.
 * The split of each rail's current among its six taps.
