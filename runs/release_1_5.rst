@@ -156,8 +156,8 @@ netlists, whose 13,852 clock pins move the mean, and picks a partition register
 (``u_part2/u_banks.capture0[88]``). At the fast corner its late arrival is 1.580 ns
 against 1.505 ns, so every core_clk output meets hold 0.075 ns later in flat timing than
 in the sign-off, which read +0.098 ns for the whole top. The new top's own registers sit
-earlier against the partitions than in 1.4 (3.169 to 3.394 ns at the slow corner, 3.314
-to 3.526 ns in 1.4), which used up the 0.024 ns that 1.4 had.
+earlier against the partitions than in 1.4 (3.169 to 3.394 ns at the slow corner in the
+first layout, 3.314 to 3.526 ns in 1.4), which used up the 0.024 ns that 1.4 had.
 
 The layout's ECO stage now repairs the core_clk outputs against 0.1 ns more hold than
 their budgets give (``0091a0c``, flow/top/eco.tcl, section Output hold); the later stages
