@@ -10,6 +10,30 @@ sign-off, against a netlist of the top and partition written from their final ne
 Each target prints the SHA-256 of the file it read, so that a record shows which
 release it checked.
 
+Release 1.5
+-----------
+
+Both targets ran side by side on the filled top GDS of the 1.5 build (layout of
+``0091a0c``, ``2ff6a075...``), 3 threads each, while the sign-offs, the own checks and a
+clean clone's build ran. An earlier pair, on the first 1.5 layout (``a2c3aaa6...``), was
+stopped after 1 h 27 min when that layout was replaced, and gave no result.
+
+DRC, ``make merged-drc``, 2 h 4 min, 5.1 GB at most::
+
+    rule                               markers   in SRAM
+    metal1_pin_Offgrid                   16384     16384
+    MERGED DRC FAIL: 16384 markers in 1 rules (16384 of them the kit SRAM's own metal1_pin_Offgrid, 0 others)
+
+As in releases 1.2 to 1.4, every marker is the kit SRAM's own Metal1 pin off the grid,
+and no other rule fired. The markers stay in signoff/pending.
+
+LVS, ``make merged-lvs`` with the top's and the ECO partition's final netlists, 1 h 49
+min, 2.8 GB at most::
+
+    layout    devices   1402200, instances   127733, circuits 61
+    schematic devices   1402200, instances   127733, circuits 61
+    MERGED LVS PASS: netlists match, RM_IHPSG13_1P_256x64_c2_bm_bist compared at its pins
+
 Release 1.4
 -----------
 

@@ -61,7 +61,7 @@ metal-only ECO of the partition".
 | antennas, each metal counted until a diode joins it | zero | 0 markers in 31 rules at both levels | make strict-antenna, strict-antenna-fault |
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
 | kit's full deck with its extra rules, merged filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (signoff/pending) | make merged-drc (runs/merged_checks.rst) |
-| LVS of the merged filled top with the partitions' contents | match | 1,405,484 devices and 128,467 instances a side, SRAMs at their pins | make merged-lvs (runs/merged_checks.rst) |
+| LVS of the merged filled top with the partitions' contents | match | 1,402,200 devices and 127,733 instances a side, SRAMs at their pins | make merged-lvs (runs/merged_checks.rst) |
 | hand-off views | read back within 25 ps | read back; every port within 0.025 ns of the sign-off at slow and fast (largest 0.0229 ns) | make views, views-check |
 | partition density, Activ | 35% at least | 35.21% | kit density deck, build of `0121975` |
 | decap share of standard-cell area | at least 5% | 5.43% top, 5.50% partition | make check-final |
@@ -78,8 +78,8 @@ metal-only ECO of the partition".
 
 ## Open items
 
-signoff/pending keeps the `merged-drc` row: on the merged, filled 1.4 top (`6669e773...`),
-as on 1.2's and 1.3's, the kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
+signoff/pending keeps the `merged-drc` row: on the merged, filled 1.5 top (`2ff6a075...`),
+as on those of 1.2 to 1.4, the kit's full deck reported 16,384 `metal1_pin_Offgrid` markers, all inside the kit's SRAM
 cell `RM_IHPSG13_1P_BLDRV`, which is taken as it is. Weaknesses that stay:
 
 - The partition's Activ density is 35.21% against a 35% minimum.
