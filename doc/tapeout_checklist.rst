@@ -22,10 +22,11 @@ Both levels gave SIGNOFF PASS with 30 checks and ``--record``. The partition ran
 on the sources of ``4472aee``, because its bench is the top's RTL, and gave the figures
 of release 1.4 (P5). The top's sign-off followed on the second layout (S5). The own
 checks run for 1.5 passed (TL5, O5). ``make frontend-sweep`` passes on 1.5 and
-fails, as it must, on release 1.4's front end (FS5). The strict antenna check, the
-merged top's DRC and LVS, the hand-off views and the clean-clone runs have no 1.5
-results yet, so their rows still give the runs of release 1.4 (O4, M4, V4, R4, L4) on
-its top GDS (``6669e773...``). The kit SRAM's offgrid markers stand in signoff/pending.
+fails, as it must, on release 1.4's front end (FS5). On the merged, filled 1.5 GDS the
+kit's full deck found only the kit SRAM's offgrid markers and the LVS with the
+partitions' contents matched (M5). The hand-off views and the clean-clone runs have no
+1.5 results yet, so their rows still give the runs of release 1.4 (V4, R4, L4) on its
+top GDS (``6669e773...``). The kit SRAM's offgrid markers stand in signoff/pending.
 
 Runs
 ----
@@ -55,9 +56,10 @@ S5     top sign-off of the second layout with ``--record``:        0091a0c    Re
        report, goals 5 of 5 items, recorded figures committed
        in ``9179b94``
 O5     own checks on the build of S5 (``make flat-timing``,        0091a0c,   Release 1.5 of the top, section Own checks
-       ``ir-total``, ``power-sources``, ``partition-xor``), and    4472aee
-       on the sources of ``4472aee``, whose netlists the layout
-       took, ``eco-xor``, ``equiv-units``, ``eco-equiv-old``,
+       ``ir-total``, ``power-sources``, ``partition-xor``,         4472aee
+       ``strict-antenna``), and on the sources of ``4472aee``,
+       whose netlists the layout took, ``eco-xor``,
+       ``equiv-units``, ``eco-equiv-old``,
        ``eco-bench-old-check``, ``store-depths``,
        ``partition-view-check`` and ``strict-antenna-fault``
 B4     the bench's reset sweep as specified, ``make                f29b36d,   Release 1.4 of the top, section Faults and their tests
@@ -82,6 +84,8 @@ O4     own checks on the build of S4, as O3, with ``make           c94e4c7    Re
        layout's netlist of the top
 V4     ``make views`` from the signed-off databases of P4 and S4,  c94e4c7    Release 1.4 of the top, section Own checks
        then ``make views-check``
+M5     ``make merged-drc`` and ``make merged-lvs`` on the merged,  0091a0c    Merged top: the kit's full deck and LVS,
+       filled top GDS of 1.5 (``2ff6a075...``)                                Release 1.5
 M4     ``make merged-drc`` and ``make merged-lvs`` on the merged,  bd345ef    Merged top: the kit's full deck and LVS,
        filled top GDS of 1.4 (``6669e773...``)                                Release 1.4
 R4     ``make signoff``, ``make views`` and ``views-check`` in a   87b72df    make signoff from a clean clone, section
@@ -209,8 +213,8 @@ Partition
      - zero violations
      - 0 (antenna, 1 of 1 items); 0 nets over the antenna ratio after the ECO's routing;
        strict deck (each metal counted until a diode joins it): 0 markers in 31 rules
-       at 1.2 (SA) and on the 1.3 and 1.4 builds (O3, O4)
-     - PE, EC, SA, O3, O4
+       at 1.2 (SA) and on the 1.3, 1.4 and 1.5 builds (O3, O4, O5)
+     - PE, EC, SA, O3, O4, O5
    * - fill and density on the final GDS
      - every density rule of the kit's deck on the filled GDS: 35% global on Activ and
        Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, and the minimums in any
@@ -430,10 +434,10 @@ Top
      - TL5, TL4
    * - antenna
      - zero violations
-     - 0 nets over a rule (S5). The strict deck finds 0 markers in 31 rules on the 1.4
-       GDS of both levels, and 12 markers on its bad input where the kit's deck finds 0
-       (O4). ``make strict-antenna-fault`` passed again on the 1.5 sources (O5).
-     - S5, O4, O5
+     - 0 nets over a rule (S5). The strict deck finds 0 markers in 31 rules on the 1.5
+       GDS of both levels (``2ff6a075...`` and ``da5880d9...``), and 12 markers on its bad
+       input where the kit's deck finds 0 (O5).
+     - S5, O5
    * - fill and density on the final GDS
      - as for the partition, on the filled top GDS with its partitions
      - drc with the density deck passes (S5), as at 1.4 with 862 rules (S4). The fill
@@ -473,8 +477,8 @@ Top
      - the kit's full deck with its extra rules, clean on the merged, filled GDS
      - 16,384 ``metal1_pin_Offgrid``, all in the kit's SRAM cell
        ``RM_IHPSG13_1P_BLDRV`` inside the partitions, 0 others, as on the merged tops of
-       1.2 (MD) and 1.3 (M3); stands in signoff/pending
-     - M4
+       1.2 (MD), 1.3 (M3) and 1.4 (M4); stands in signoff/pending
+     - M5
    * - LVS
      - clean on the filled GDS
      - lvs 10 of 10 items, with the partitions as black boxes (S5). At 1.4 the check
@@ -482,9 +486,9 @@ Top
      - S5, S4
    * - LVS of the merged top with the partitions' contents
      - clean on the merged, filled GDS
-     - netlists match, 1,405,484 devices and 128,467 instances a side, SRAMs compared at
+     - netlists match, 1,402,200 devices and 127,733 instances a side, SRAMs compared at
        their pins
-     - M4
+     - M5
    * - static IR drop
      - 1.3% at the workload power, the top's share; 2% for both levels summed at 1.25
        times the workload power

@@ -218,4 +218,7 @@ um, longest routed pin wire 22.98 um), ``power-sources``, ``partition-xor`` (0 o
 layers). On the sources of ``4472aee``, whose netlists the layout took: ``eco-xor``,
 ``equiv-units`` (both synthesized levels and the routed partition proved equal to the
 RTL), ``eco-equiv-old``, ``eco-bench-old-check`` (135 call errors on the 1.1 RTL),
-``store-depths`` (4 of 4), ``partition-view-check`` and ``strict-antenna-fault``.
+``store-depths`` (4 of 4), ``partition-view-check`` and ``strict-antenna-fault``. On the
+filled GDS of both levels (``2ff6a075...``, ``da5880d9...``): ``strict-antenna``, 0
+markers in 31 rules. The merged top's DRC and LVS are in the record "Merged top: the
+kit's full deck and LVS", section Release 1.5.
