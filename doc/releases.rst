@@ -17,6 +17,7 @@ the installed tools.
 =======  ===========  ============================================================
 release  commit       record
 =======  ===========  ============================================================
+1.5      ``9179b94``  run record "make signoff from a clean clone", section Release 1.5
 1.4      ``f3fc8d6``  run record "make signoff from a clean clone", section Release 1.4
 1.3      ``922187d``  run record "make signoff from a clean clone", section Release 1.3
 1.2      ``1212a8f``  run record "make signoff from a clean clone", section Release 1.2
@@ -24,7 +25,7 @@ release  commit       record
 1.0      ``1718dcc``  run record "make signoff from a clean clone", section Release 1.0
 =======  ===========  ============================================================
 
-Main builds release 1.4: the partition of release 1.2 and a new top, checked by
+Main builds release 1.5: the partition of release 1.2 and a new top, checked by
 ``make signoff``, ``make views``, ``make views-check`` and ``signoff run --release`` on
 signoff/ppc_partition_eco.toml and signoff/nazca_ppc.toml. The top of release
 1.2 was the 1.1 top with the ECO partition in its GDS, and main no longer builds it, so
@@ -49,6 +50,52 @@ sources and signs them off on their own configurations::
     make views-check
     signoff run signoff/ppc_partition.toml --release
     signoff run signoff/nazca_ppc.toml --release
+
+Release 1.5
+-----------
+
+Release 1.5 (``9179b94``) mends the register-port front end of release 1.4, where a core
+reset within a nanosecond of a reg_clk edge could hang the port, perform a write mixed
+from two accesses, or acknowledge a write and perform it again after the reset (run
+record "Release 1.5 of the top"). What changes against release 1.4:
+
+* Register port. ``core_rst_n`` clears only the first stages of the front end's
+  synchronizers of the core's acknowledge and active levels. ``csr_ack`` alone reads the
+  core reset and decides between acknowledging and holding an access, and the state
+  follows it one edge later (``58000cd``, ``10e8afc``). ``make frontend-sweep`` sweeps
+  the fall of ``core_rst_n`` in 10 ps steps through a write and a read of the front end's
+  netlist with its cell delays, and every trial ends in an outcome that the interface
+  allows. ``make frontend-sweep-old`` runs it on release 1.4's front end, which fails in
+  289 of 28,002 trials (``218631d``). Both run in ``make ci``.
+* The top synthesizes to 19,992 standard cells and 6,839 flops (19,986 in 1.4).
+* The layout's ECO stage repairs the core_clk outputs for 0.1 ns more hold than their
+  budgets, since flat timing of both levels takes their reference inside a partition
+  (``0091a0c``). The first layout of the mended RTL met its sign-off but missed flat hold
+  at ``call_data[19]`` by 0.005 ns.
+* The top is laid out anew on the die, spine and grid of release 1.3 (build of
+  ``0091a0c``, filled GDS ``2ff6a075...``). The partition is release 1.2's, and the
+  build's ECO partition GDS is ``da5880d9...`` again.
+
+Both levels are signed off on the working tree's build with ``--record``. The
+partition's sign-off, whose bench is the top's RTL, gave SIGNOFF PASS with 30 checks and
+the figures of release 1.4. The top gave SIGNOFF PASS with 30 checks: setup +0.190 ns
+(func, slow) and +0.691 ns (shift, slow), hold +0.098 ns (fast), 143.3 mW and 0.506% IR
+drop at the workload, goals 5 of 5. Every own check passed on that build: flat timing
+func +0.190/+0.083 ns, shift +0.692/+0.083 ns, removal at the partitions' synchronizers
++0.449 ns (fast), ``make ir-total`` 0.687%, strict antenna 0 markers at both levels.
+
+A clean clone of ``9179b94`` ran ``make signoff`` (2 h 3 min): the same GDS digests,
+both levels SIGNOFF PASS with the recorded figures compared, every own check passed.
+``make views`` and ``make views-check`` passed there (largest difference 0.0082 ns), and
+``signoff run --release`` gave SIGNOFF PASS at both levels, 32 checks each, with 3 of 3
+and 8 of 8 planted faults caught (run record "make signoff from a clean clone", section
+Release 1.5). The commits after ``9179b94`` change documents, run records, the text of
+one pending row and CI's package list, which ``make signoff`` does not run. On the
+merged, filled 1.5 GDS the kit's full deck found only the kit SRAM's 16,384
+``metal1_pin_Offgrid`` markers, which stay in signoff/pending, and the LVS with the
+partitions' contents matched.
+
+The weaknesses that stay listed are in the README (Open items).
 
 Release 1.4
 -----------

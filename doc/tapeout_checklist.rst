@@ -6,7 +6,7 @@ nazca-ppc is signed off at two levels: the partition ``ppc_partition`` and the t
 specification's tapeout items and sign-off targets. Each row gives the limit, the figure
 measured and the run that gave it.
 
-The rows describe release 1.5. Release 1.5 mends the register-port front end's
+The rows describe release 1.5 (``9179b94``). Release 1.5 mends the register-port front end's
 handling of a core reset that falls near a reg_clk edge (``58000cd``, ``10e8afc``),
 adds a sweep of that reset through a register access of the front end's netlist with
 its cell delays (``218631d``), and lays the top out again on the die, spine and grid of
@@ -24,9 +24,10 @@ of release 1.4 (P5). The top's sign-off followed on the second layout (S5). The 
 checks run for 1.5 passed (TL5, O5). ``make frontend-sweep`` passes on 1.5 and
 fails, as it must, on release 1.4's front end (FS5). On the merged, filled 1.5 GDS the
 kit's full deck found only the kit SRAM's offgrid markers and the LVS with the
-partitions' contents matched (M5). The hand-off views and the clean-clone runs have no
-1.5 results yet, so their rows still give the runs of release 1.4 (V4, R4, L4) on its
-top GDS (``6669e773...``). The kit SRAM's offgrid markers stand in signoff/pending.
+partitions' contents matched (M5). A clean clone of ``9179b94`` rebuilt and signed off
+both levels with ``make signoff``, wrote and read back the views (R5), and passed
+``--release`` at both levels with every planted fault caught (L5). Release 1.5 is
+``9179b94``. The kit SRAM's offgrid markers stand in signoff/pending.
 
 Runs
 ----
@@ -62,6 +63,13 @@ O5     own checks on the build of S5 (``make flat-timing``,        0091a0c,   Re
        ``equiv-units``, ``eco-equiv-old``,
        ``eco-bench-old-check``, ``store-depths``,
        ``partition-view-check`` and ``strict-antenna-fault``
+C5     ``make ci`` on a clean clone, with the four-state check,    bed7235    Release 1.5 of the top, section CI
+       the W and late-reset variants and both front end sweeps
+R5     ``make signoff``, ``make views`` and ``views-check`` in a   9179b94    make signoff from a clean clone, section
+       clean clone                                                            Release 1.5
+L5     ``signoff run --release`` of both levels in that clone      9179b94    same
+M5     ``make merged-drc`` and ``make merged-lvs`` on the merged,  0091a0c    Merged top: the kit's full deck and LVS,
+       filled top GDS of 1.5 (``2ff6a075...``)                                Release 1.5
 B4     the bench's reset sweep as specified, ``make                f29b36d,   Release 1.4 of the top, section Faults and their tests
        reset-skew-variant`` and ``make top-w6-variant``, on the    0dd448d,
        1.3 RTL and after each mend                                 85f65c4
@@ -84,8 +92,6 @@ O4     own checks on the build of S4, as O3, with ``make           c94e4c7    Re
        layout's netlist of the top
 V4     ``make views`` from the signed-off databases of P4 and S4,  c94e4c7    Release 1.4 of the top, section Own checks
        then ``make views-check``
-M5     ``make merged-drc`` and ``make merged-lvs`` on the merged,  0091a0c    Merged top: the kit's full deck and LVS,
-       filled top GDS of 1.5 (``2ff6a075...``)                                Release 1.5
 M4     ``make merged-drc`` and ``make merged-lvs`` on the merged,  bd345ef    Merged top: the kit's full deck and LVS,
        filled top GDS of 1.4 (``6669e773...``)                                Release 1.4
 R4     ``make signoff``, ``make views`` and ``views-check`` in a   87b72df    make signoff from a clean clone, section
@@ -158,7 +164,7 @@ MR     bench and mutants alone on the sources with the 27-bit      after      Mu
        scan ports, second round                                    6b9fb92    Tests for the mutant survivors
 =====  ==========================================================  =========  ==============================================
 
-FS5 to O5 are the runs of release 1.5, B4 to L4 those of release 1.4, and SY to V3 those
+FS5 to M5 are the runs of release 1.5, B4 to L4 those of release 1.4, and SY to V3 those
 of release 1.3. EC to LE are the runs of release 1.2, whose partition the 1.3 and 1.4
 builds reproduce (PB, PB4) and the 1.5 top keeps. At release 1.3 the top's sign-off
 figures were quoted from the reports of T3. S3 ran the same configuration on the same layout, and its figures (setup
@@ -350,8 +356,8 @@ Partition
        (``da5880d9...``), SIGNOFF PASS with 31 checks; L3: SIGNOFF PASS, 32 checks, 3 of
        3 faults caught, ``base_changed`` among them. At release 1.4, R4: the same
        partition GDS, SIGNOFF PASS with 31 checks; L4: SIGNOFF PASS, 32 checks, 3 of 3
-       faults caught.
-     - R4, L4, R3, L3, RE, LE
+       faults caught. At release 1.5, R5 and L5 gave the same.
+     - R5, L5, R4, L4, R3, L3, RE, LE
 
 Top
 ---
@@ -425,7 +431,7 @@ Top
    * - input pin capacitance
      - at most 10 fF at the slow corner, in the Liberty view
      - every signal input within 10 fF in the slow Liberty view (``make views-check``)
-     - V4
+     - R5
    * - clock pins
      - each drives only its root ``sg13g2_buf_16``, within 25 um
      - within the limit in ``make check-final`` on the 1.5 layout (TL5). At 1.4
@@ -565,8 +571,8 @@ Top
      - TL5
    * - four-state after reset
      - no control output unknown after reset
-     - XCHECK PASS on the 1.4 RTL (``make xcheck``)
-     - XC4
+     - XCHECK PASS on the 1.5 RTL (``make xcheck`` in CI)
+     - C5
    * - coverage and mutants
      - 90% of lines and branches; 85% of 30 mutants over all modules and 70% of 20 in
        control logic
@@ -578,24 +584,24 @@ Top
        models' port slacks within 25 ps of the sign-off's at the slow and fast corners
      - ``make views`` wrote the views after both levels' sign-offs passed, and
        ``make views-check`` gave VIEWS READBACK PASS, every port's slack within 0.025 ns
-       of the sign-off's at the slow and fast corners (largest difference 0.0229 ns,
-       ``in_data[63]``, slow hold)
-     - V4
+       of the sign-off's at the slow and fast corners (largest difference 0.0082 ns,
+       ``scan_out[19]``, slow setup)
+     - R5
    * - views' pin check
      - every LEF pin held to its buffer in the netlist (one buffer pin on the net, the
        buffer's gate or diffusion area in the LEF, a stub within 40 um), and every
        signal input of the slow Liberty view within 10 fF
-     - passes (``make views-check``): largest signal input 8.04 fF (``load_data[111]``),
+     - passes (``make views-check``): largest signal input 8.41 fF (``csr_wdata[4]``),
        every stub within 40 um, and the LEF and GDS agree on the outline of 4,137.12 x
        1,731.24 um and on 497 pins
-     - V4
+     - R5
    * - clean clone and release run
      - ``make signoff`` rebuilds and signs off from a clean clone, and
        ``signoff run --release`` passes
-     - R4: the same top GDS (``6669e773...``), SIGNOFF PASS with 31 checks, every own
-       check passed, views written and read back. L4: SIGNOFF PASS, 32 checks, 8 of 8
+     - R5: the same top GDS (``2ff6a075...``), SIGNOFF PASS with 31 checks, every own
+       check passed, views written and read back. L5: SIGNOFF PASS, 32 checks, 8 of 8
        faults caught.
-     - R4, L4
+     - R5, L5
 
 Not run
 -------
@@ -609,8 +615,8 @@ Not run
 * Paths through the 1.2 ECO's nets on their own in shift mode. The worst path into the
   same pins is inside the sign-off's shift items.
 * A scan capture cycle or any test pattern. The shift simulation runs without delays.
-* The four-state simulation of the partition alone. The block's ran on the 1.4 RTL
-  (XC4).
+* The four-state simulation of the partition alone. The block's ran on the 1.5 RTL
+  (C5).
 * A sweep of ``reg_rst_n`` through a register access with the front end's cell delays.
   ``make frontend-sweep`` sweeps ``core_rst_n`` alone, at one phase of core_clk, with
   the core side in RTL.

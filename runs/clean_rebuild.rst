@@ -310,6 +310,41 @@ release commit. The same clone, fast-forwarded to ``102e494`` with its build kep
     da5880d9...  ppc_partition.gds   6 min 17 s   STRICT ANTENNA PASS: 0 markers in 31 rules
     6347735d...  nazca_ppc.gds      24 min 27 s   STRICT ANTENNA PASS: 0 markers in 31 rules
 
+Release 1.5, clean clone of 9179b94
+-----------------------------------
+
+A clean clone of ``9179b94`` with an empty build folder ran ``make signoff THREADS=6
+SIGNOFF_JOBS=6`` beside the working tree's merged checks and release runs (2 h 3 min).
+It rebuilt the 1.1 partition, whose GDS matched the released digest, applied the 1.2 ECO
+and laid the 1.5 top out. The ECO partition's GDS (``da5880d9...``) and the top's filled
+GDS (``2ff6a075...``) came out with the working tree's digests, and the top's
+synthesized netlist equals the working tree's. Both sign-offs passed with the recorded
+figures compared::
+
+    SIGNOFF PASS ppc_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS nazca_ppc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check of the target passed and the target wrote no failed step (``make
+signoff exit 0``). ``make views`` and ``make views-check`` then passed (``VIEWS READBACK
+PASS``, 15 views matching their manifest, largest difference 0.0082 ns at
+``scan_out[19]``, slow setup).
+
+The release runs of both levels, in the clone after each level's sign-off of ``make
+signoff`` and beside its own checks, each with an output folder of its own::
+
+    signoff run signoff/ppc_partition_eco.toml --release -j 4 --out build/signoff/release_partition
+    SIGNOFF PASS ppc_partition_eco: 32 passed; not applicable: rebuilt, levels
+    signoff run signoff/nazca_ppc.toml --release -j 5 --out build/signoff/release_top
+    SIGNOFF PASS nazca_ppc: 32 passed; not applicable: frozen, rebuilt
+
+The partition's three planted faults and the top's eight were each caught
+(runs/release_ppc_partition_eco.txt, runs/release_nazca_ppc.txt); the runs took 18 and
+29 minutes. An earlier clone, of ``0c5af3c``, was stopped in its partition stages when
+the top's layout was replaced, and its results are not used. The commits after
+``9179b94`` change documents, run records, the text of the ``merged-drc`` row of
+signoff/pending and CI's package list, which ``make signoff`` and ``make views`` do not
+run.
+
 Release 1.4, clean clone of 87b72df
 -----------------------------------
 

@@ -222,3 +222,19 @@ RTL), ``eco-equiv-old``, ``eco-bench-old-check`` (135 call errors on the 1.1 RTL
 filled GDS of both levels (``2ff6a075...``, ``da5880d9...``): ``strict-antenna``, 0
 markers in 31 rules. The merged top's DRC and LVS are in the record "Merged top: the
 kit's full deck and LVS", section Release 1.5.
+
+Views and the clean clone
+-------------------------
+
+The hand-off views were written and read back in a clean clone of ``9179b94``, whose
+``make signoff`` rebuilt both GDS files with the working tree's digests and whose
+release runs passed at both levels (record "make signoff from a clean clone", section
+Release 1.5).
+
+CI
+--
+
+``make ci`` passed on a clone of ``bed7235`` in 14 min 8 s beside the other runs, with
+``make frontend-sweep``, ``make frontend-sweep-old``, the four-state check, the W
+variants and the late-reset variant among its runs. Its first form ran ``patch`` from
+the machine, and CI now installs it where it is missing.

@@ -23,7 +23,13 @@ partition's layout is release 1.2's. Its sign-off, which takes the top's RTL as 
 bench, was run again and gave SIGNOFF PASS with the same figures. The top gave SIGNOFF
 PASS with 30 checks and `--record`, and every own check of `make signoff` passed, flat
 timing after the layout's ECO stage gave the core_clk outputs a hold allowance (record
-"Release 1.5 of the top").
+"Release 1.5 of the top"). The merged, filled top's LVS with the partitions' contents
+matched, and its full DRC found only the kit SRAM's own offgrid markers (open items). A
+clean clone of `9179b94` rebuilt every result with `make signoff` (same GDS digests, both
+levels SIGNOFF PASS with the recorded figures compared, every own check passed), wrote
+and read back the views, and gave SIGNOFF PASS at both levels with `--release`: 32
+checks each, 3 of 3 and 8 of 8 planted faults caught (record "make signoff from a clean
+clone", Release 1.5). Release 1.5 is commit `9179b94` (doc/releases.rst).
 
 ## Targets and results
 
@@ -62,7 +68,7 @@ metal-only ECO of the partition".
 | partition in the top's GDS | the signed-off partition GDS | 0 of 56 layers differ | make partition-xor |
 | kit's full deck with its extra rules, merged filled top | no marker | 16,384 `metal1_pin_Offgrid`, all in the kit's SRAM cell; 0 others (signoff/pending) | make merged-drc (runs/merged_checks.rst) |
 | LVS of the merged filled top with the partitions' contents | match | 1,402,200 devices and 127,733 instances a side, SRAMs at their pins | make merged-lvs (runs/merged_checks.rst) |
-| hand-off views | read back within 25 ps | read back; every port within 0.025 ns of the sign-off at slow and fast (largest 0.0229 ns) | make views, views-check |
+| hand-off views | read back within 25 ps | read back in the clean clone of `9179b94`; every port within 0.025 ns of the sign-off at slow and fast (largest 0.0082 ns) | make views, views-check |
 | partition density, Activ | 35% at least | 35.21% | kit density deck, build of `0121975` |
 | decap share of standard-cell area | at least 5% | 5.43% top, 5.50% partition | make check-final |
 | spare groups, farthest flop | about 1%, 150 um | top 1.32%, 143.70 um; partition 1.40%, 145.86 um | make check-final |
@@ -73,7 +79,7 @@ metal-only ECO of the partition".
 | equivalence, netlists against the RTL | proved | sign-off: proved but 48 compare points of `u_estimator.u_lq` left to random simulation; make equiv-units: synthesized partition and top and the routed partition proved equal | top sign-off, make equiv-units |
 | RTL coverage | 90% lines and branches | top 99.0%, 97.7%; partition 100%, 96.2% | both sign-offs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 and 16; partition 28 and 18; every survivor answered by argument | both sign-offs |
-| `make signoff` from a clean clone | rebuilds and signs off | clone of `87b72df`: same GDS, both levels SIGNOFF PASS (31 checks, record compared), every own check passes, 1 h 48 min | runs/clean_rebuild.rst |
+| `make signoff` from a clean clone | rebuilds and signs off | clone of `9179b94`: same GDS, both levels SIGNOFF PASS (31 checks, record compared), every own check passes, 2 h 3 min | runs/clean_rebuild.rst |
 | `signoff run --release`, clean clone | SIGNOFF PASS at both levels | partition 32 checks, 3 of 3 faults; top 32 checks, 8 of 8 faults | runs/clean_rebuild.rst |
 
 ## Open items
