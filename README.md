@@ -22,7 +22,7 @@ failed on 1.4's front end with 289 failing trials (`make frontend-sweep-old`). T
 partition's layout is release 1.2's. Its sign-off, which takes the top's RTL as its
 bench, was run again and gave SIGNOFF PASS with the same figures. The top gave SIGNOFF
 PASS with 30 checks and `--record`, and every own check of `make signoff` passed, flat
-timing after the layout's ECO stage gave the core_clk outputs a hold allowance (record
+timing once the layout's ECO stage gave the core_clk outputs a hold allowance (record
 "Release 1.5 of the top"). The merged, filled top's LVS with the partitions' contents
 matched, and its full DRC found only the kit SRAM's own offgrid markers (open items). A
 clean clone of `9179b94` rebuilt every result with `make signoff` (same GDS digests, both
