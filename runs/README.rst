@@ -128,6 +128,7 @@ f3fc8d6  release_1_5.rst         top        front end   4       n/a      n/a    
 0091a0c  release_1_5.rst         both       own checks  4       +0.19    0      +0.08 f   n/a    0        flat outputs +0.107 ns f; IR sum 0.687%
 0091a0c  merged_checks.rst       top        merged      4       n/a      n/a    n/a       n/a    0 (d)    LVS match, 1,402,200 devices a side
 bed7235  release_1_5.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes, 14 min 8 s
+645ec50  release_1_5.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes, 13 min 34 s
 9179b94  clean_rebuild.rst       both       clone       4       +0.19    0      +0.10 f   0      0        make signoff: same GDS, both PASS, every own check
 9179b94  clean_rebuild.rst       both       --release   4       +0.19    0      +0.10 f   0      0        PASS 32 and 32 checks, faults 3 of 3 and 8 of 8
 9179b94  clean_rebuild.rst       top        views       4       +0.19    0      +0.10 f   n/a    n/a      read-back passes, 0.0082 ns at most

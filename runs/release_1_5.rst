@@ -234,7 +234,8 @@ Release 1.5).
 CI
 --
 
-``make ci`` passed on a clone of ``bed7235`` in 14 min 8 s beside the other runs, with
+``make ci`` passed on clones of ``bed7235`` (14 min 8 s) and ``645ec50`` (13 min 34 s)
+beside the other runs, with
 ``make frontend-sweep``, ``make frontend-sweep-old``, the four-state check, the W
 variants and the late-reset variant among its runs. Its first form ran ``patch`` from
 the machine, and CI now installs it where it is missing.
