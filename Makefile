@@ -300,7 +300,7 @@ ci-early: $(PARTITION_PLACED) $(TOP_NETLIST) partition-bench
 	$(MAKE) --no-print-directory $(TOP_LAYOUT_NETLIST)
 	$(SIGNOFF) run signoff/ppc_partition.toml --early $(PARTITION_PLACED_DEF)
 	$(SIGNOFF) run signoff/nazca_ppc.toml --early $(TOP_LAYOUT_NETLIST)
-ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants reset-skew-variant frontend-sweep frontend-sweep-old strict-antenna-fault
+ci: tools-present model-test ci-bench ci-flow ci-equiv ci-early ci-top ci-scan xcheck w-variants reset-skew-variant frontend-sweep frontend-sweep-old reset-drain reset-drain-fault strict-antenna-fault
 
 tools-present:
 	@for tool in $(TOOLS_PRESENT) $(SIGNOFF) openroad python3; do \
@@ -437,6 +437,8 @@ include scripts/strict_antenna.mk
 include tools/breakdown.mk
 include tools/timed_sim.mk
 include tests/frontend/frontend.mk
+include tools/reset_sim.mk
+include tests/reset_drain/reset_drain.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PARTITION_DIR)/*.odb $(PARTITION_DIR)/*.def $(PARTITION_DIR)/*.v \
