@@ -1,34 +1,42 @@
-// Core reset while a bank drain runs, and from a random start state.
+// Core reset while slots and a bank drain are in flight, and from a random start state.
 //
 // The interface specification (Resets) says that after a core reset no call, drain or
 // sample of the slots in flight appears, that drain_valid and call_valid are low while
 // the core is in reset and until its synchronizer releases, and that a register access
-// not acknowledged when the core enters reset is performed once after it. Each trial
-// here resets the core, loads eight new records, sends their clusters, writes
-// COMMAND.flush, and resets the core again for the minimum length (100 ns) a given
-// number of core cycles after the flush request was raised; the trials of the sweep
-// take 64 consecutive offsets, from before the core takes the flush, through the start
-// of the drain and its first turns of the slot wheel. After each reset the drain and
-// call ports must stay idle for 400 core cycles, and STATUS must show the flush
-// performed after the reset (drained and intake_closed) when it was acknowledged after
-// it, and undone when it was acknowledged before. A last pass flushes without a reset
-// and checks the whole drain: 1,024 records at the port, the eight issued ones written
-// back, STATUS.drained set, and nothing after it. No slot here emits a call.
+// not acknowledged when the core enters reset is performed once after it.
+//
+// A round loads sixteen records marked valid, sends their clusters, waits for their
+// sixteen calls (indices 0 to 15 in order; each slot of a valid record emits one), writes
+// COMMAND.flush and takes the whole drain of the bank: 1,024 records, the sixteen issued
+// ones written back with their intensities, then STATUS.drained. No drain may appear
+// before the flush, and no call after the sixteenth.
+//
+// Each trial of the sweep starts a round after a core reset and resets the core again,
+// for the minimum length (100 ns), a given number of core cycles after the round began;
+// the 144 consecutive offsets reach from the first load through the calls, the flush and
+// the drain's first turns of the slot wheel. After that reset the drain and call ports
+// must stay idle for 400 core cycles, and STATUS must show the flush performed once
+// after the reset (drained and intake_closed) when it was acknowledged after it, and
+// undone when it was acknowledged before. Then a whole round must run as above, without
+// another reset, so that a result or record of a lost slot that the reset left in the
+// top's stores shows as a call or record out of place. A flush held over the reset has
+// closed the intake, so after one the round follows a second core reset.
 //
 // With +random_start the simulator starts the design's registers and memories from
-// random values instead of unknown ones; there is no sweep, the power-up reset is the
-// one under test, and the last pass follows it.
+// random values instead of unknown ones; there is no sweep, and a round follows the
+// power-up reset.
 //
-// Only the block's ports are judged. The partitions' drain pins are read at each reset
-// only to count the trials in which a partition held a record on its pin; the run fails
-// unless some did, so a sweep that never meets that case cannot pass.
+// Only the block's ports are judged. The partitions' drain and call pins are read at
+// each reset only to count the trials in which a partition held a record or a call
+// result on its pin; the run fails unless some trials met each, so a sweep that never
+// meets those cases cannot pass.
 `timescale 1ns/1ps
 module reset_drain_tb;
 
     localparam real CORE_HALF_NS = 3.57;
     localparam real REG_HALF_NS = 10.0;
     localparam real RESET_MIN_NS = 100.0;     // Interface, Resets
-    localparam int  CLUSTERS = 8;             // slots issued before each flush
+    localparam int  CLUSTERS = 16;            // slots issued before each flush
     localparam int  BANK_RECORDS = 1024;      // a flush drains the whole bank
     localparam int  QUIET_CYCLES = 400;       // idle core cycles checked after a reset
     localparam int  TIMEOUT_CYCLES = 4000;
@@ -117,10 +125,13 @@ module reset_drain_tb;
     // asserted at that edge has acted. A valid and ready seen here transfer at the next
     // rising edge.
     bit          checking = 1'b0;         // set once the power-up reset has begun
-    bit          quiet = 1'b0;            // no drain or call may be offered
+    bit          quiet_drain = 1'b1;      // no drain may be offered
+    bit          quiet_call = 1'b1;       // no call may be offered
     int          release_edges = 100;     // rising edges since core_rst_n last rose
-    int          drain_count = 0;         // drain transfers since the last flush
+    int          drain_count = 0;         // drain transfers since the round's flush
+    int          call_count = 0;          // call transfers since the round began
     logic [127:0] drained [0:BANK_RECORDS-1];
+    logic [31:0] called [0:CLUSTERS-1];
 
     always @(posedge core_clk) begin
         if (!core_rst_n)
@@ -143,13 +154,15 @@ module reset_drain_tb;
                 if ($isunknown({in_ready, load_ready, drain_valid, call_valid}))
                     fail($sformatf("unknown handshake output: in_ready %b load_ready %b drain_valid %b call_valid %b",
                                    in_ready, load_ready, drain_valid, call_valid));
-                // Every slot here is a first pass on a new record, which emits no call.
-                if (call_valid !== 1'b0)
-                    fail($sformatf("call_valid %b with call_data %h: no slot of this test emits a call",
-                                   call_valid, call_data));
-                if (quiet && drain_valid !== 1'b0)
-                    fail($sformatf("drain_valid %b after a core reset with nothing flushed since (drain_data %h)",
-                                   drain_valid, drain_data));
+                if (quiet_call && call_valid !== 1'b0)
+                    fail($sformatf("call_valid %b with call_data %h where no call may come", call_valid, call_data));
+                if (quiet_drain && drain_valid !== 1'b0)
+                    fail($sformatf("drain_valid %b with drain_data %h where no drain may come", drain_valid, drain_data));
+                if (call_valid === 1'b1 && call_ready) begin
+                    if (call_count < CLUSTERS)
+                        called[call_count] = call_data;
+                    call_count = call_count + 1;
+                end
                 if (drain_valid === 1'b1 && drain_ready) begin
                     if (drain_count < BANK_RECORDS)
                         drained[drain_count] = drain_data;
@@ -160,6 +173,8 @@ module reset_drain_tb;
     end
 
     // STIMULUS
+    bit abort = 1'b0;                         // a trial's reset ends the round's streams
+
     task automatic core_cycles(input int count);
         repeat (count) @(negedge core_clk);
     endtask
@@ -184,19 +199,24 @@ module reset_drain_tb;
         end
     endfunction
 
+    // A loaded record: valid, not missing, a past pass's intensities, no past calls.
+    function automatic logic [127:0] loaded_record(input int index);
+        loaded_record = {2'b10, 78'd0, cluster_raw(index + 100)};
+    endfunction
+
     task automatic send_loads;
         int waited;
         begin
-            for (int i = 0; i < CLUSTERS; i++) begin
+            for (int i = 0; i < CLUSTERS && !abort; i++) begin
                 load_valid = 1'b1;
-                load_data = 128'd0;                    // a new cluster
+                load_data = loaded_record(i);
                 waited = 0;
-                while (load_ready !== 1'b1 && waited < TIMEOUT_CYCLES) begin
+                while (load_ready !== 1'b1 && waited < TIMEOUT_CYCLES && !abort) begin
                     @(negedge core_clk);
                     waited = waited + 1;
                 end
                 if (waited >= TIMEOUT_CYCLES) fail($sformatf("load of record %0d not taken", i));
-                @(negedge core_clk);
+                if (!abort) @(negedge core_clk);
             end
             load_valid = 1'b0;
         end
@@ -205,16 +225,16 @@ module reset_drain_tb;
     task automatic send_clusters;
         int waited;
         begin
-            for (int i = 0; i < CLUSTERS; i++) begin
+            for (int i = 0; i < CLUSTERS && !abort; i++) begin
                 in_valid = 1'b1;
                 in_data = {16'(i), cluster_raw(i)};
                 waited = 0;
-                while (in_ready !== 1'b1 && waited < TIMEOUT_CYCLES) begin
+                while (in_ready !== 1'b1 && waited < TIMEOUT_CYCLES && !abort) begin
                     @(negedge core_clk);
                     waited = waited + 1;
                 end
                 if (waited >= TIMEOUT_CYCLES) fail($sformatf("cluster %0d not taken", i));
-                @(negedge core_clk);
+                if (!abort) @(negedge core_clk);
             end
             in_valid = 1'b0;
         end
@@ -255,108 +275,139 @@ module reset_drain_tb;
         csr_access(1'b0, addr, 32'd0, rdata, unused);
     endtask
 
-    task automatic issue_slots;
+    // ROUND
+    // The phases of a round; a trial's reset sets abort, which ends the loads, the
+    // clusters and the waits, but never a register access once its request is up.
+    bit          flush_sent;
+    realtime     flush_ack;
+
+    task automatic round(input bit judged);
+        logic [31:0] unused;
+        logic [31:0] status;
+        int waited;
         begin
+            flush_sent = 1'b0;
+            call_count = 0;
+            drain_count = 0;
+            quiet_call = 1'b0;
+            quiet_drain = 1'b1;
             fork
                 send_loads;
                 send_clusters;
             join
-            drain_count = 0;
-            quiet = 1'b0;
+            waited = 0;
+            while (call_count < CLUSTERS && waited < TIMEOUT_CYCLES && !abort) begin
+                @(negedge core_clk);
+                waited = waited + 1;
+            end
+            if (!abort) begin
+                quiet_call = 1'b1;
+                if (call_count < CLUSTERS)
+                    fail($sformatf("%0d of %0d calls", call_count, CLUSTERS));
+                for (int i = 0; i < CLUSTERS && i < call_count; i++) begin
+                    if (called[i][31:16] !== 16'(i))
+                        fail($sformatf("call %0d is for index %0d (call word %h), expected index %0d",
+                                       i, called[i][31:16], called[i], i));
+                end
+                quiet_drain = 1'b0;
+                flush_sent = 1'b1;
+                csr_access(1'b1, ADDR_COMMAND, COMMAND_FLUSH, unused, flush_ack);
+            end
+            waited = 0;
+            while (drain_count < BANK_RECORDS && waited < TIMEOUT_CYCLES && !abort) begin
+                @(negedge core_clk);
+                waited = waited + 1;
+            end
+            if (!abort) begin
+                if (drain_count < BANK_RECORDS)
+                    fail($sformatf("%0d of %0d records drained", drain_count, BANK_RECORDS));
+                status = 32'd0;
+                for (int poll = 0; poll < 20 && status[STATUS_DRAINED] !== 1'b1; poll++)
+                    csr_read(ADDR_STATUS, status);
+                if (status[STATUS_DRAINED] !== 1'b1)
+                    fail($sformatf("STATUS %h, drained not set", status));
+                core_cycles(QUIET_CYCLES);
+                if (drain_count != BANK_RECORDS)
+                    fail($sformatf("%0d records drained, expected %0d", drain_count, BANK_RECORDS));
+                if (call_count != CLUSTERS)
+                    fail($sformatf("%0d calls, expected %0d", call_count, CLUSTERS));
+                for (int i = 0; i < CLUSTERS; i++) begin
+                    if (drained[i][127:126] !== 2'b10 || drained[i][47:0] !== cluster_raw(i))
+                        fail($sformatf("drained record %0d is %h, expected valid, not missing, raw %h",
+                                       i, drained[i], cluster_raw(i)));
+                end
+                if (judged)
+                    $display("%s: %0d calls, %0d records drained, STATUS %h", stage, call_count, drain_count, status);
+            end
         end
     endtask
 
     // TRIALS
-    // A core reset `offset` core cycles after the flush request is raised. A reset before
-    // the flush is acknowledged holds it: it is performed after the reset, with no slot
-    // issued since, so it drains nothing and sets STATUS.drained at once. A flush
-    // acknowledged before the reset is undone by it. Either way the drain port stays idle.
     int first_offset = 0;
-    int offset_count = 64;
-    int armed = 0;
+    int offset_count = 144;
+    int armed_drain = 0;
+    int armed_call = 0;
     int held = 0;
     int trials = 0;
-    realtime reset_time;
 
     task automatic reset_trial(input int offset);
-        logic [31:0] unused;
         logic [31:0] status;
-        logic [3:0] pins;
-        realtime ack_rise;
+        logic [3:0] drain_pins;
+        logic [3:0] call_pins;
+        realtime reset_time;
+        bit ack_later;
         begin
             stage = $sformatf("offset %0d", offset);
             core_reset;
-            issue_slots;
+            abort = 1'b0;
             fork
-                csr_access(1'b1, ADDR_COMMAND, COMMAND_FLUSH, unused, ack_rise);
+                round(1'b0);
                 begin
-                    wait (csr_req === 1'b1);
-                    @(negedge core_clk);
                     core_cycles(offset);
-                    pins = {dut.u_part3.drain_valid, dut.u_part2.drain_valid,
-                            dut.u_part1.drain_valid, dut.u_part0.drain_valid};
-                    if (pins != 4'b0000) armed = armed + 1;
-                    $display("TRIAL offset %0d: %0d records at the port before the reset, partition drain pins %b",
-                             offset, drain_count, pins);
-                    quiet = 1'b1;
+                    drain_pins = {dut.u_part3.drain_valid, dut.u_part2.drain_valid,
+                                  dut.u_part1.drain_valid, dut.u_part0.drain_valid};
+                    call_pins = {dut.u_part3.call_valid, dut.u_part2.call_valid,
+                                 dut.u_part1.call_valid, dut.u_part0.call_valid};
+                    if (drain_pins != 4'b0000) armed_drain = armed_drain + 1;
+                    if (call_pins != 4'b0000) armed_call = armed_call + 1;
+                    $display("TRIAL offset %0d: %0d calls and %0d records at the ports before the reset, partition call pins %b, drain pins %b",
+                             offset, call_count, drain_count, call_pins, drain_pins);
+                    abort = 1'b1;
+                    quiet_call = 1'b1;
+                    quiet_drain = 1'b1;
                     reset_time = $realtime;
                     core_reset;
                 end
             join
+            abort = 1'b0;
             core_cycles(QUIET_CYCLES);
-            csr_read(ADDR_STATUS, status);
-            // A flush acknowledged more than 2 ns after the reset began was held over it.
-            // One acknowledged within 2 ns may have been taken with the reset (the
-            // specification, Clocks and resets), so either outcome stands there.
-            if (ack_rise > reset_time + 2.0) begin
-                held = held + 1;
-                if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b11)
-                    fail($sformatf("flush held over the reset, STATUS %h, expected drained and intake_closed",
-                                   status));
-            end else if (ack_rise < reset_time) begin
-                if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b00)
-                    fail($sformatf("flush acknowledged before the reset, STATUS %h, expected drained and intake_closed clear",
-                                   status));
-            end else if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b00
-                         && status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b11) begin
-                fail($sformatf("flush acknowledged with the reset, STATUS %h", status));
-            end
-            trials = trials + 1;
-        end
-    endtask
-
-    // The whole drain of a flush, after a core reset: every record, the issued ones
-    // written back, then STATUS.drained and nothing more.
-    task automatic full_drain(input string label);
-        logic [31:0] unused;
-        logic [31:0] status;
-        realtime ack_rise;
-        int waited;
-        begin
-            stage = label;
-            issue_slots;
-            csr_access(1'b1, ADDR_COMMAND, COMMAND_FLUSH, unused, ack_rise);
-            waited = 0;
-            while (drain_count < BANK_RECORDS && waited < TIMEOUT_CYCLES) begin
-                @(negedge core_clk);
-                waited = waited + 1;
-            end
-            if (drain_count < BANK_RECORDS)
-                fail($sformatf("%0d of %0d records drained", drain_count, BANK_RECORDS));
-            status = 32'd0;
-            for (int poll = 0; poll < 20 && status[STATUS_DRAINED] !== 1'b1; poll++)
+            ack_later = 1'b0;
+            if (flush_sent) begin
                 csr_read(ADDR_STATUS, status);
-            if (status[STATUS_DRAINED] !== 1'b1)
-                fail($sformatf("STATUS %h, drained not set", status));
-            core_cycles(QUIET_CYCLES);
-            if (drain_count != BANK_RECORDS)
-                fail($sformatf("%0d records drained, expected %0d", drain_count, BANK_RECORDS));
-            for (int i = 0; i < CLUSTERS; i++) begin
-                if (drained[i][127:126] !== 2'b10 || drained[i][47:0] !== cluster_raw(i))
-                    fail($sformatf("drained record %0d is %h, expected valid, not missing, raw %h",
-                                   i, drained[i], cluster_raw(i)));
+                // A flush acknowledged more than 2 ns after the reset began was held over
+                // it. One acknowledged within 2 ns may have been taken with the reset (the
+                // specification, Clocks and resets), so either outcome stands there.
+                if (flush_ack > reset_time + 2.0) begin
+                    held = held + 1;
+                    ack_later = 1'b1;
+                    if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b11)
+                        fail($sformatf("flush held over the reset, STATUS %h, expected drained and intake_closed",
+                                       status));
+                end else if (flush_ack < reset_time) begin
+                    if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b00)
+                        fail($sformatf("flush acknowledged before the reset, STATUS %h, expected drained and intake_closed clear",
+                                       status));
+                end else if (status[STATUS_CLOSED:STATUS_DRAINED] === 2'b11) begin
+                    ack_later = 1'b1;
+                end else if (status[STATUS_CLOSED:STATUS_DRAINED] !== 2'b00) begin
+                    fail($sformatf("flush acknowledged with the reset, STATUS %h", status));
+                end
             end
-            $display("%s: %0d records drained, STATUS %h", label, drain_count, status);
+            // the round after the reset; a flush performed after it has closed the intake
+            stage = $sformatf("offset %0d, round after the reset", offset);
+            if (ack_later) core_reset;
+            round(1'b0);
+            trials = trials + 1;
         end
     endtask
 
@@ -375,7 +426,6 @@ module reset_drain_tb;
         core_rst_n = 1'b0;
         reg_rst_n = 1'b0;
         checking = 1'b1;
-        quiet = 1'b1;
         #(RESET_MIN_NS);
         @(negedge core_clk);
         reg_rst_n = 1'b1;
@@ -387,16 +437,20 @@ module reset_drain_tb;
             fail($sformatf("ID reads %h", id));
 
         if (random_start) begin
-            full_drain("after the power-up reset");
+            stage = "round after the power-up reset";
+            round(1'b1);
         end else begin
             for (int offset = first_offset; offset < first_offset + offset_count; offset++)
                 reset_trial(offset);
-            $display("%0d trials, %0d with a record on a partition's drain pin at the reset, %0d flushes held over the reset",
-                     trials, armed, held);
-            if (armed == 0)
+            $display("%0d trials: %0d with a call result and %0d with a record on a partition's pin at the reset, %0d flushes held over the reset",
+                     trials, armed_call, armed_drain, held);
+            if (armed_call == 0)
+                fail("no trial reset the core while a partition held a call result on its pin");
+            if (armed_drain == 0)
                 fail("no trial reset the core while a partition held a record on its drain pin");
+            stage = "last round";
             core_reset;
-            full_drain("after the last trial");
+            round(1'b1);
         end
 
         if (errors != 0) begin
