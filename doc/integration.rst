@@ -602,7 +602,11 @@ record has loaded. ``core_rst_n`` may fall at any point of a register access. Th
 end then either acknowledges the access, at the latest on the reg_clk edge that the
 reset reaches while that edge samples it, and the reset undoes it, or holds the access
 without an acknowledge and performs it once after the reset. It never hangs and never
-mixes two accesses.
+mixes two accesses. A core reset while calls or drain records are in flight loses them:
+none leaves the call or drain port after the reset, and the next calls and records come
+in order. ``make reset-drain`` resets the core at each of 144 cycles of a round of calls
+and a drain, and runs the block from random register and memory values through its
+power-up reset.
 
 In test mode the synchronizers are bypassed and the raw pins reset the flops. The raw
 ``core_rst_n`` then has 7.0 ns from the pin to every flop, 3.0 ns to each partition's

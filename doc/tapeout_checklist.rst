@@ -24,7 +24,10 @@ of release 1.4 (P5). The top's sign-off followed on the second layout (S5). The 
 checks run for 1.5 passed (TL5, O5). ``make frontend-sweep`` passes on 1.5 and
 fails, as it must, on release 1.4's front end (FS5). On the merged, filled 1.5 GDS the
 kit's full deck found only the kit SRAM's offgrid markers and the LVS with the
-partitions' contents matched (M5). A clean clone of ``9179b94`` rebuilt and signed off
+partitions' contents matched (M5). After the release, ``make reset-drain`` was added: it
+resets the core at each of 144 cycles of a round of calls and a drain, and starts the
+block from random states, and it fails on two planted faults of that kind (RD). A clean
+clone of ``9179b94`` rebuilt and signed off
 both levels with ``make signoff``, wrote and read back the views (R5), and passed
 ``--release`` at both levels with every planted fault caught (L5). Release 1.5 is
 ``9179b94``. The kit SRAM's offgrid markers stand in signoff/pending.
@@ -40,6 +43,11 @@ FS5    ``make frontend-sweep``: the front end's netlist with its   218631d,   Re
        steps through a write and a read, on the mended front
        end, and ``make frontend-sweep-old``, the same on release
        1.4's front end
+RD     ``make reset-drain`` on the 1.5 RTL: the core reset at      14ab49f    Core reset with slots and a drain in flight
+       each of 144 cycles of a round of calls and a drain, and
+       8 random start states; ``make reset-drain-fault``, the
+       same with ``drain_valid`` and with ``call_valid`` of a
+       partition kept through reset
 B5     the bench's reset sweep (``+reset_sweep=all``) on the       58000cd,   Release 1.5 of the top, section The test
        mended RTL                                                  10e8afc
 SY5    synthesis of the 1.5 top RTL (``make synth-top``)           10e8afc    Release 1.5 of the top, section Top layout
@@ -573,6 +581,14 @@ Top
      - no control output unknown after reset
      - XCHECK PASS on the 1.5 RTL (``make xcheck`` in CI)
      - C5
+   * - core reset in flight, random start states
+     - no call or drain of a slot lost in a core reset, and the next round's calls and
+       records in place; the same after a power-up reset from a random state
+     - RESET DRAIN PASS on the 1.5 RTL: 144 trials (5 with a call result, 19 with a
+       record on a partition's pin at the reset) and seeds 1 to 8. A partition's
+       ``drain_valid`` kept through reset fails 19 trials and 8 of 8 starts, its
+       ``call_valid`` 2 trials and 8 of 8 starts
+     - RD
    * - coverage and mutants
      - 90% of lines and branches; 85% of 30 mutants over all modules and 70% of 20 in
        control logic
@@ -620,6 +636,9 @@ Not run
 * A sweep of ``reg_rst_n`` through a register access with the front end's cell delays.
   ``make frontend-sweep`` sweeps ``core_rst_n`` alone, at one phase of core_clk, with
   the core side in RTL.
+* A core reset with a sink holding a transfer back, at another phase of core_clk than
+  the falling edge, or with ``reg_rst_n``, in ``make reset-drain``; and the estimator's
+  result after such a reset (a stale sample would add zero, see RD's record).
 * Removal at the partitions' reset pins in the top's own sign-off, whose views carry no
   removal check there; flat timing covers it.
 * The split of each rail's current among its six taps.

@@ -48,6 +48,7 @@ metal-only ECO of the partition".
 | intensity in to call out | at most 24 cycles | 23 | top sign-off, bench |
 | register access over a core reset, bench reset sweep | held, never acknowledged in the reset | core resets: 228 accesses, 148 acknowledged before the reset, 80 held and acknowledged after it, 0 lost | top sign-off, bench |
 | core reset at any point of an access, front end netlist with cell delays | one outcome of the two that the interface allows, `csr_ack` within 1,500 ns | 28,002 trials in 10 ps steps, 0 failing: 8,114 acknowledged before the reset or with it (at most 0.82 ns after its fall), 19,888 held; 289 failing on release 1.4's front end | make frontend-sweep, frontend-sweep-old |
+| core reset with call results and drain records in flight, and from random start states | no call or drain of a lost slot after the reset; the next round's calls and records in place | 144 trials (5 with a call result, 19 with a record on a partition's pin at the reset) and 8 random starts pass; a planted `drain_valid` and a planted `call_valid` kept through reset each fail the sweep and 8 of 8 random starts | make reset-drain, reset-drain-fault (runs/reset_drain.rst, `14ab49f`) |
 | partitions leave reset together | on one edge after every reset | estimator case passes with u_part2's reset pin 5 ns late (fails on 1.3) | make reset-skew-variant |
 | the top's W reaches the partitions | W = 6 top alone passes | W = 6 smoke case passes (fails on 1.3) | make top-w6-variant |
 | top standard cells, synthesis | goal 20,000, ceiling 24,000 | 19,992 and 6,839 flops (19,986 in 1.4) | make synth-top, top sign-off |
@@ -100,6 +101,7 @@ cell `RM_IHPSG13_1P_BLDRV`, which is taken as it is. Weaknesses that stay:
 - The sign-off's `rtl` check leaves 48 compare points of `u_estimator.u_lq` to 20,000 random cycles.
 - Flat timing takes the budgets of the core_clk ports from a register inside a partition, which the fast corner clocks about 0.075 ns after the sign-off's reference among the top's registers. The layout's ECO stage gives the core_clk outputs a fixed 0.1 ns of hold for that, and is not told the difference of each layout; flat hold at the top's ports is +0.098 ns (an input), and the first 1.5 layout, without the allowance, read -0.005 ns at `call_data[19]`.
 - `make frontend-sweep` moves `core_rst_n` alone, at one phase of core_clk, with the core side in RTL without delays and the front end synthesized alone without wires; metastability is taken as the old or the new value of each flop. No sweep of `reg_rst_n` with cell delays was run.
+- `make reset-drain` resets the core at one phase of core_clk, alone, at the minimum length, on the RTL without delays and with every sink ready, and reads no estimator result after a reset. A partition's `est_valid` kept through reset passes it and can show at no port: the stale sample's data is the reset's zero, in the parity that the estimator tracks after reset, and adds zero to every sum. Where all four partitions held a call result at the reset, a `call_valid` kept through reset leaves the calls in order (three of the five such trials).
 - The partition's timing view gives `core_rst_n` no removal check (the partition's own constraints take no hold check from it), so the top's sign-off times only recovery at the partitions' reset pins; `make flat-timing` times removal (+0.449 ns, fast).
 - The partition's workload power rose from 25.66 to 26.21 mW with the 1.4 top RTL around the same layout. The changed activity lies in the slot wheels' phase decodes, since the stream now meets the wheels at another phase; which paths carry the SRAMs' added power was not traced.
 
@@ -112,7 +114,9 @@ scan shift of the placed netlists, the four-state check, the smoke case at W = 5
 and with the top alone at W = 6, the estimator case with one partition's reset pin 5 ns
 late, the core reset swept through a register access of the front end's netlist with its
 cell delays (`make frontend-sweep`) and the same sweep on release 1.4's front end, which
-must fail (`make frontend-sweep-old`), and the strict antenna check on its bad input. The partition's sign-off takes the
+must fail (`make frontend-sweep-old`), the core reset at each cycle of a round of calls
+and a drain and from random start states (`make reset-drain`) with its planted faults,
+which must fail (`make reset-drain-fault`), and the strict antenna check on its bad input. The partition's sign-off takes the
 top's RTL as its bench with the partitions at their own W (`make partition-bench`).
 
 `make signoff` rebuilds the 1.1 partition, stops unless its GDS equals the released
