@@ -101,6 +101,9 @@ result and others did not.
 ``make reset-drain`` took 12 s and ``reset-drain-fault`` 1 min 41 s at four threads; the
 failing runs wait out their time-outs. Both run in ``make ci``.
 
+``make ci`` (``.ci/run`` with an empty HOME) passed on a clean clone of ``5a3f4a5`` in
+16 min 14 s at four threads, with both rules and the counts above.
+
 Not covered
 -----------
 
