@@ -24,9 +24,9 @@ of release 1.4 (P5). The top's sign-off followed on the second layout (S5). The 
 checks run for 1.5 passed (TL5, O5). ``make frontend-sweep`` passes on 1.5 and
 fails, as it must, on release 1.4's front end (FS5). On the merged, filled 1.5 GDS the
 kit's full deck found only the kit SRAM's offgrid markers and the LVS with the
-partitions' contents matched (M5). After the release, ``make reset-drain`` was added: it
-resets the core at each of 144 cycles of a round of calls and a drain, and starts the
-block from random states, and it fails on two planted faults of that kind (RD). A clean
+partitions' contents matched (M5). ``make reset-drain`` resets the core of the 1.5 RTL
+at each of 144 cycles of a round of calls and a drain and starts the block from random
+states, and fails on two planted faults of that kind (RD). A clean
 clone of ``9179b94`` rebuilt and signed off
 both levels with ``make signoff``, wrote and read back the views (R5), and passed
 ``--release`` at both levels with every planted fault caught (L5). Release 1.5 is

@@ -5,31 +5,29 @@ Core reset with slots and a drain in flight
 of release 1.5 (the patched copy that the top's sign-off holds). The design, its layout
 and its sign-off figures are unchanged by them.
 
-Fault
------
+Faults that only a reset in flight shows
+----------------------------------------
 
-A partition's drain sender whose ``drain_valid`` kept its value through a core reset
-(the reset assignment of ``rtl/ppc_part_drain_tx.v`` taken out) passed every test of
-``make ci``. The partitions and the top leave reset on the same core_clk edge (the
-specification, Clocks and resets), so on the first edge after the release the top's link
-register takes the value that the partition's pin held when the reset began. A record on
-the pin at that moment therefore reaches the drain port after the reset, as a record of
-a slot that the reset lost, and the interface specification (Resets) allows no drain of
-a lost slot. No test reset the core while a partition held a record on its drain pin:
-the bench's core resets fall between drains, and no test started from a random state, in
-which the power-up reset meets the same case.
+The partitions and the top leave reset on the same core_clk edge (the specification,
+Clocks and resets), so on the first edge after the release the top's link registers take
+the values that the partitions' pins held when the reset began. A partition's drain
+sender whose ``drain_valid`` keeps its value through a core reset (the reset assignment
+of ``rtl/ppc_part_drain_tx.v`` taken out) therefore sends a record of a lost slot to the
+drain port after the reset, which the interface specification (Resets) forbids, but only
+when the reset meets a record on its pin. The bench's core resets fall between drains,
+so its runs do not meet that case; a random start state meets it at the power-up reset.
 
-The same fault on the partition's ``call_valid`` (``rtl/ppc_part_record.v``) also passed
-the twelve bench runs of the top's sign-off, run on it with the simulator by hand. The
-stale result pairs with the call data that the reset cleared, so it emits no call, but it
-takes the place of a later slot's result in the top's call FIFO, and calls then leave out
-of slot order.
+The same fault on the partition's ``call_valid`` (``rtl/ppc_part_record.v``): the stale
+result pairs with the call data that the reset cleared, so it emits no call, but it takes
+the place of a later slot's result in the top's call FIFO, and calls then leave out of
+slot order. The twelve bench runs of the top's sign-off pass with it (run on it with the
+simulator by hand).
 
-The same fault on ``est_valid`` of the same register cannot show at any port. The stale
-sample pairs with the partition's estimator data, which the reset clears: every term is
-zero, its chemistry-cycle parity is 0, the parity that the estimator tracks after reset,
-so it starts no cycle and adds zero to every sum. The test passes on it (probe by hand:
-the sweep and the eight random starts).
+The same fault on ``est_valid`` of that register shows at no port. The stale sample pairs
+with the partition's estimator data, which the reset clears: every term is zero and its
+chemistry-cycle parity is 0, the parity that the estimator tracks after reset, so it
+starts no cycle and adds zero to every sum. The test passes with it (by hand: the sweep
+and the eight random starts).
 
 The test
 --------
