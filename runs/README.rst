@@ -134,6 +134,7 @@ bed7235  release_1_5.rst         both       CI          4       n/a      n/a    
 9179b94  clean_rebuild.rst       top        views       4       +0.19    0      +0.10 f   n/a    n/a      read-back passes, 0.0082 ns at most
 14ab49f  reset_drain.rst         block      RTL reset   4       n/a      n/a    n/a       n/a    n/a      144 trials and 8 random starts pass; 2 of 2 planted faults fail
 5a3f4a5  reset_drain.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes with make reset-drain, 16 min 14 s
+4da3597  reset_drain.rst         both       CI          4       n/a      n/a    n/a       n/a    n/a      make ci passes, 15 min 49 s
 =======  ======================  =========  ==========  ======  =======  =====  ========  =====  =======  ====================
 
 n/m: not measured in that run; n/r: stage not reached; f: hold at the fast corner.

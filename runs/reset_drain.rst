@@ -100,7 +100,8 @@ result and others did not.
 failing runs wait out their time-outs. Both run in ``make ci``.
 
 ``make ci`` (``.ci/run`` with an empty HOME) passed on a clean clone of ``5a3f4a5`` in
-16 min 14 s at four threads, with both rules and the counts above.
+16 min 14 s at four threads, with both rules and the counts above. It passed again on a clean clone
+of ``4da3597`` (the commits between change docs and run records only) in 15 min 49 s.
 
 Not covered
 -----------

@@ -37,7 +37,9 @@ The 1.5 figures come from the build of `0091a0c` (top layout), the top's sign-of
 `--record` on those sources, the partition's on the sources of `4472aee`, and the own
 checks run on that build (record "Release 1.5 of the top"). The partition's layout is
 release 1.2's, which the build reproduces (GDS `da5880d9...`), and its sign-off figures
-are those of release 1.4. All are at W = 4 and the slow corner (1.08 V, 125 C), with hold
+are those of release 1.4. The row of the core reset with calls and records in flight
+comes from `make reset-drain` and `reset-drain-fault` at `14ab49f` on the 1.5 RTL, and
+`make ci` passed with them on a clean clone of `4da3597` (runs/reset_drain.rst). All are at W = 4 and the slow corner (1.08 V, 125 C), with hold
 at the fast corner. The records in runs/ give the detail, chiefly "Release 1.5 of the
 top", "Release 1.4 of the top", "Top floorplan and grid of release 1.3" and "Release 1.2:
 metal-only ECO of the partition".
